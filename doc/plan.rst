@@ -1,0 +1,535 @@
+.. ===========================================================================
+.. plan.rst  Jackdaw LFD decoder specification
+.. ===========================================================================
+
+==================================
+Jackdaw LFD decoder: specification
+==================================
+
+1 Design
+========
+
+Jackdaw is the decoder die of a closed-loop neural implant. It receives 32
+channels of 16-bit local field potential samples at 2 kSa/s from the analog
+front end, measures four bands per channel over blocks of 128 samples with a
+Goertzel bank, and keeps two class covariance matrices per band. A rotation
+engine runs cyclic Jacobi sweeps that diagonalize the composite of the two
+class matrices, and applies every plane rotation to both class matrices and
+to the eigenvector matrix of the band. At the end of each block, sixteen log
+band-power features of the four extreme filters of every band feed a linear
+discriminant with an adaptive bias, and a decision word leaves on the decision
+port. A register ring on its own clock carries weights, labels, the forgetting
+factor and status.
+
+The die is built in IHP SG13G2 as one flat level, ``jackdaw``, with its pad
+ring of 52 pads, 11 SRAM macros and about 31,000 standard cells. The core runs
+at 115 MHz at the slow corner (1.08 V, 125 C). The level is flat, so there is
+no hierarchy to time across.
+
+All arithmetic below is two's complement. ``>>>`` is an arithmetic right
+shift (rounding towards minus infinity), ``sat16`` and ``sat32`` clamp a value
+to the signed 16-bit and 32-bit range, and ``bitlen(m)`` is the number of bits
+of the non-negative integer ``m`` (``bitlen(0) = 0``).
+
+2 Ports and pads
+================
+
+Every signal port is a pad. The signal ports are listed in the table below.
+
+================  =====  ==========  =========  ===============================
+Port              Dir    Edge        Clock      Shift mode use
+================  =====  ==========  =========  ===============================
+``smp_clk``       in     west        own        unused
+``smp_frame``     in     west        smp_clk    scan enable
+``smp_data[7:0]`` in     west        smp_clk    scan inputs 0 to 7
+``dec_score[7:0]`` out   east        smp_clk    scan outputs 0 to 7
+``dec_decision``  out    east        smp_clk    functional value
+``dec_valid``     out    east        smp_clk    functional value
+``dec_irq``       out    east        smp_clk    functional value
+``ring_clk``      in     north       own        unused
+``ring_din``      in     north       ring_clk   unused
+``ring_dout``     out    north       ring_clk   unused
+``tck``           in     north       own        TAP stays live
+``tms``           in     north       tck        TAP stays live
+``tdi``           in     north       tck        TAP stays live
+``tdo``           out    north       tck        TAP stays live
+``trst_n``        in     north       async      TAP stays live
+``test_mode``     in     north       static     selects test mode
+``clk``           in     south       own        scan clock
+``rst_n``         in     south       async      scan reset
+================  =====  ==========  =========  ===============================
+
+Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``. Each edge
+holds one I/O supply pair (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``).
+Core supply pairs (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) sit one on east
+and west and two on north and south, and are the only feed points of the core
+grid. The pad instances are named ``u_pad_<port>`` for signal pads and
+``u_pad_<edge>_<kind><n>`` for supply pads.
+
+3 Clocks and modes
+==================
+
+The four clocks are mutually asynchronous.
+
+============  ===========  ===========================================
+Clock         Period       Contents
+============  ===========  ===========================================
+``clk``       8.695 ns     all processing and the 11 macros
+``smp_clk``   80 ns        sample capture, FIFO write side, decision port
+``ring_clk``  100 ns       ring shift logic and the ring register copies
+``tck``       100 ns min   TAP and its test control register
+============  ===========  ===========================================
+
+In ``func`` mode ``test_mode`` is low. In ``shift`` mode ``test_mode`` is high,
+every flop but the TAP's runs on the ``clk`` pad (25 MHz) through clock
+multiplexers, the scan enable is ``smp_frame`` gated by ``test_mode``, the
+eight chains enter on ``smp_data`` and leave on ``dec_score``, every clock gate
+is forced open by the scan enable, and the domain resets come straight from
+``rst_n``.
+
+4 Sample receiver
+=================
+
+4.1 Frame format
+----------------
+
+Bytes are sampled on the rising edge of ``smp_clk``. A frame is 64 bytes: the
+samples of channels 0 to 31 in order, each as two bytes, most significant byte
+first. ``smp_frame`` is high with the first byte of a frame and low with every
+other byte. A frame start may follow the last byte of the previous frame
+directly. Bytes after the 64th of a frame and before the next frame start are
+ignored. A frame start that arrives before the 64th byte ends the frame early:
+the samples already completed stand, a half sample is dropped, and the new
+frame starts with channel 0.
+
+4.2 FIFO
+--------
+
+Each completed sample is written, tagged with its channel number, into an
+asynchronous FIFO of 16 entries of 21 bits (channel in bits 20:16, sample in
+bits 15:0) with Gray-coded pointers. When the FIFO is full the sample is
+dropped and the FIFO overflow count (status) is incremented, saturating at
+255. The core side reads one entry whenever the Goertzel bank can take it.
+
+4.3 Reset unit
+--------------
+
+The sample receiver and both sides of the FIFO form one reset unit. A reset of
+the sample domain or of the core domain resets both sides and clears both
+pointers. After the unit leaves reset, input is dropped until the next frame
+start.
+
+5 Goertzel bank
+===============
+
+5.1 Recurrence
+--------------
+
+Band ``b`` uses bin ``k`` of the 128-point block, with the constants below
+(``C`` in Q2.14, ``S`` in Q1.15). A block holds 128 sample indices ``n``.
+
+====  ====  ==========  ======  =======  ================  ===============
+Band  Bin   Frequency   C       S        Tone peak state   Headroom (24 b)
+====  ====  ==========  ======  =======  ================  ===============
+0     1     15.6 Hz     32729   1608     5,342,499         1.23 (any input)
+1     2     31.3 Hz     32610   3212     2,674,471         2.47
+2     4     62.5 Hz     32138   6393     1,343,706         4.92
+3     8     125 Hz      30274   12540    685,015           9.74
+====  ====  ==========  ======  =======  ================  ===============
+
+The headroom column is 2^23 over the largest state that any input can
+produce, ``4096 * sum(|sin(w j)|, j = 1..128) / sin(w)``. No input wraps a
+state.
+
+For each sample ``d`` of channel ``ch`` the bank computes, for each band:
+
+* ``u = d >>> 3``
+* ``s = u + ((C * s1 + 8192) >>> 14) - s2``, kept in 24 bits
+* ``s2 = s1`` and ``s1 = s``
+
+where ``s1`` and ``s2`` are the states of ``(ch, b)`` in the working buffer.
+At sample index ``n = 0`` the stored states are taken as zero. The index
+``n`` advances after a sample of channel 31, and a block ends when ``n`` passes
+127. A channel that receives two samples at one index (after a frame that was
+cut short) is updated twice.
+
+5.2 Block end and outputs
+-------------------------
+
+At block end the working and finished buffers swap, unless a block-end job is
+still running. In that case the block is dropped, the overrun count (status)
+is incremented, saturating at 255, and the working buffer is used again from
+``n = 0``. After a swap a job is requested. The job reads the finished buffer
+of band ``b`` for channels 0 to 31 as:
+
+* ``xi = sat16((s1 - ((C * s2 + 16384) >>> 15)) >>> 5)``
+* ``xq = sat16(((S * s2 + 16384) >>> 15) >>> 5)``
+
+Note that the constant for the cosine in Q1.15 equals ``C``.
+
+6 Rotation engine
+=================
+
+6.1 Memories
+------------
+
+Every 512x64 macro sits behind a wrapper that ties ``A_DLY`` high and the BIST
+port off. The layouts are given in the table below.
+
+==============  ==========================  =================================
+Instance        Contents                    Word at address ``a``
+==============  ==========================  =================================
+``u_cov[2b+k]`` class ``k`` matrix of band  ``a = 16 i + w``: bits 31:0 hold
+                ``b``, 32 x 32 x 32 bits    ``A(i, 2w)``, bits 63:32 hold
+                                            ``A(i, 2w + 1)``
+``u_vec[m]``    rows ``16m`` to ``16m+15``  ``a = 32 (i - 16m) + j``: bits
+                of ``V`` for all bands      ``16b+15:16b`` hold ``V_b(i, j)``
+``u_gtz_state`` Goertzel states, two        ``a = 128 buf + 4 ch + b``: bits
+                buffers of 128              23:0 hold ``s1``, 47:24 ``s2``
+==============  ==========================  =================================
+
+Writes of single entries use the bit masks. A mask travels as one bit per
+entry and is expanded to 32 or 16 bits beside the macro. ``V`` entries are
+Q1.15, and the matrices are kept symmetric, ``A(j, i) = A(i, j)``.
+
+6.2 Init pass
+-------------
+
+After every core reset an init pass writes ``A = 0`` into all eight covariance
+macros and ``V = I`` (diagonal entries 32767, others 0) into both eigenvector
+macros, all ten in parallel over 512 cycles. Nothing reads these macros before
+the pass ends, and no job or rotation starts before it ends.
+
+6.3 Step sequence
+-----------------
+
+The sequencer works through steps ``t = 0, 1, 2, ...`` counted from the end of
+the init pass. Step ``t`` handles band ``b = t mod 4`` and pair number
+``(t div 4) mod 496`` in the cyclic order (0,1), (0,2), ..., (0,31), (1,2),
+..., (30,31). Each step computes an angle from the current matrices of its
+band, and either skips or applies one plane rotation. The results depend only
+on the order of steps and jobs, never on timing.
+
+6.4 Angle
+---------
+
+For band ``b`` and pair ``(p, q)``, with ``A0`` and ``A1`` its class matrices:
+
+* ``X = (A0(q,q) + A1(q,q)) - (A0(p,p) + A1(p,p))``
+* ``Y = 2 (A0(p,q) + A1(p,q))``
+* if ``X < 0``, ``X = -X`` and ``Y = -Y``
+* if ``X = 0`` and ``Y = 0`` the step is skipped
+* ``e = bitlen(max(X, |Y|)) - 16``; if ``e >= 0`` then ``x = X >>> e`` and
+  ``y = Y >>> e``, else ``x = X << -e`` and ``y = Y << -e``
+
+The CORDIC unit uses the table ``T = 51472, 30386, 16055, 8150, 4091, 2047,
+1024, 512, 256, 128, 64, 32, 16, 8, 4, 2`` (``atan(2^-i)`` in units of 2^-16
+rad). In vectoring mode it starts with ``z = 0`` and for ``i = 0..15``:
+
+* if ``y >= 0``: ``x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]``
+* else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
+
+with ``x`` and ``y`` updated from their old values together. ``Z = z`` is the
+double angle. If ``|Z| < 64`` the step is skipped. Otherwise the rotation mode
+starts with ``x = 19898``, ``y = 0``, ``z = Z >>> 1`` and for ``i = 0..15``:
+
+* if ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
+* else: ``x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]``
+
+and gives ``c = sat16(x)`` and ``s = sat16(y)`` in Q1.15. Internal values need
+20 bits signed and never overflow.
+
+6.5 Rotation
+------------
+
+With ``rotm(a, b) = sat32((c a - s b + 16384) >>> 15)`` and
+``rotp(a, b) = sat32((s a + c b + 16384) >>> 15)``, a rotation of band ``b``
+in ``(p, q)`` updates each class matrix ``A`` from its values before the step:
+
+* for every ``j`` other than ``p`` and ``q``: ``A(p,j) = rotm(A(p,j), A(q,j))``
+  and ``A(q,j) = rotp(A(p,j), A(q,j))``, with ``A(j,p)`` and ``A(j,q)``
+  written equal to them
+* ``rpp = rotm(A(p,p), A(q,p))``, ``rpq = rotm(A(p,q), A(q,q))``,
+  ``rqp = rotp(A(p,p), A(q,p))``, ``rqq = rotp(A(p,q), A(q,q))``
+* ``A(p,p) = rotm(rpp, rpq)``, ``A(p,q) = A(q,p) = rotp(rpp, rpq)``,
+  ``A(q,q) = rotp(rqp, rqq)``
+
+and the eigenvectors of the band, for every row ``i``, with ``rotm16`` and
+``rotp16`` the same forms clamped by ``sat16``:
+
+* ``V(i,p) = rotm16(V(i,p), V(i,q))`` and ``V(i,q) = rotp16(V(i,p), V(i,q))``
+
+6.6 Lanes and pipeline
+----------------------
+
+A lane holds two 16 x 16 multipliers, enough for one 32 x 16 product per pass,
+and forms one rotated entry in two passes. The number of lanes is the
+parameter ``LANES`` (3 to 6) and is read from the capability register. Rows
+``p`` and ``q`` are two words of one single-port macro and are read a cycle
+apart. An entry is written at most 9 core cycles after the read of its row
+``p`` word is launched, and a read never issues to an entry with a write in
+flight. Every rotation ends within ``1024 / LANES`` core cycles of its first
+read. The angle of a later step may be computed while a rotation runs, but an
+angle of a band reads that band's matrices only after the band's previous
+rotation has written its last entry.
+
+6.7 Counters
+------------
+
+The step count (steps completed since the init pass) and the rotation count
+(rotations applied since the init pass) are 32-bit status registers. A skipped
+step completes when its angle is known and every earlier step has completed.
+
+7 Block-end job
+===============
+
+7.1 Order
+---------
+
+When a job is requested the sequencer stops issuing rotations, the rotation in
+flight completes, and any angle computed ahead is discarded. The job then
+latches the step count into ``JOB_STEPS`` and the configuration snapshot that
+the core holds, and runs bands 0 to 3 in turn. After the job the sequencer
+starts again from the next step, computing its angle from the stored
+matrices. For band ``b`` the job performs the steps below.
+
+1. Read ``xi`` and ``xq`` of channels 0 to 31 (section 5.2).
+2. Project: ``yi(j) = sat16((sum over i of V_b(i,j) xi(i) + 65536) >>> 17)``
+   and ``yq(j)`` alike, for ``j = 0..31``.
+3. Update the class matrix ``A_L`` of the band, where ``L`` is the label, if
+   the label is 0 or 1. For every ``(i, j)``, with ``P = yi(i) yi(j)`` and
+   ``f`` the forgetting rate: ``A(i,j) = sat32(A(i,j) - ((A(i,j) f + 32768)
+   >>> 16) + ((P f + 32768) >>> 16))``.
+4. Choose the four extreme filters from ``d(i) = A0(i,i) - A1(i,i)`` after the
+   update: sort the indices by ``d`` from largest to smallest, the lower index
+   first where equal. Feature ``4b + 0`` uses the first index, ``4b + 1`` the
+   second, ``4b + 2`` the last and ``4b + 3`` the second last.
+5. For each chosen filter ``i``, ``P = yi(i)^2 + yq(i)^2`` (32 bits unsigned)
+   and the feature is ``8 (bitlen(P) - 1) + m``, where ``m`` is the 3 bits
+   below the leading one of ``P`` (zeros shifted in where ``P < 8``), or 0 for
+   ``P = 0``.
+
+The forgetting factor is ``1 - f / 65536``. A steady tone gives the same
+feature at any phase, because the feature uses both ``yi`` and ``yq``.
+
+7.2 Discriminant and decision
+-----------------------------
+
+``raw = sum over k of w(k) feat(k)``, with the 16 signed 8-bit weights. The
+mean ``M`` is a signed 32-bit value in Q24.8, zero after a core reset. Then
+``score = raw - (M >>> 8)``, and when bias adaptation is enabled
+``M = M + ((256 raw - M) >>> kb)`` with ``kb`` the bias shift. The decision
+word holds ``dec_score = sat8(score >>> ks)`` (``ks`` is the score shift),
+``dec_decision = 1`` when ``score > 0``, and ``dec_irq = 1`` when the
+interrupt is enabled and the decision differs from the previous word's (0
+after a core reset).
+
+8 Stress mode
+=============
+
+Bit 0 of the TAP test control register requests the stress mode. A core flop
+holds the mode. It is set at the next rotation boundary after a rising edge of
+the synchronized bit, and cleared by any core reset. After every core reset
+entry is armed only once the synchronized bit has been seen low. In the mode,
+every covariance and eigenvector macro writes in every core cycle, with all
+mask bits set and address and data alternating between complementary
+patterns, and every lane takes operands that alternate in the same way. Jobs
+and rotations stop, the Goertzel bank keeps running, and a block that ends is
+dropped and counted as an overrun. Memory contents are lost. Only a core reset
+ends the mode, and its init pass restores the memories.
+
+9 Register ring
+===============
+
+9.1 Frame format
+----------------
+
+The ring is a daisy chain of up to 16 chips on ``ring_clk``. Bits are sampled
+on the rising edge. The line idles low. A frame is 48 bits, most significant
+first, as given in the table below.
+
+=======  =====  ==============================================
+Bits     Field  Meaning
+=======  =====  ==============================================
+47       start  always 1
+46:43    hop    the chip with ``hop = 0`` takes the frame
+42       write  1 for a write, 0 for a read
+41:40    -      zero
+39:32    addr   register address
+31:0     data   write data, or read data on the way out
+=======  =====  ==============================================
+
+``ring_dout`` repeats ``ring_din`` 16 cycles later. Every chip forwards the
+hop field decremented by one (modulo 16). The chip that takes a read replaces
+the data field with the register value, captured as the address completes. A
+write takes effect after its last bit. Frames may follow each other without a
+gap. An unknown address reads as zero and ignores writes.
+
+9.2 Register map
+----------------
+
+The registers are listed in the table below. RW registers live in the ring
+domain and keep their values through core and sample resets.
+
+=======  ============  ====  ===========  ==========================================
+Address  Name          Type  Reset        Fields
+=======  ============  ====  ===========  ==========================================
+0x00     CAPABILITY    RO    see fields   7:0 LANES, 15:8 channels (32), 23:16
+                                          bands (4), 31:24 version (1)
+0x01     CONTROL       RW    0x0000000C   0 core soft reset, 1 sample soft reset,
+                                          2 bias adaptation enable, 3 interrupt
+                                          enable
+0x02     LABEL         RW    0x00000003   1:0 label (0, 1 = class; 2, 3 = none)
+0x03     FORGET        RW    0x00000800   15:0 forgetting rate ``f``
+0x04     SCORE         RW    0x00000804   3:0 bias shift ``kb``, 11:8 score
+                                          shift ``ks``
+0x08     WEIGHT0       RW    0            ``w(4n + r)`` in bits ``8r+7:8r``,
+0x09     WEIGHT1       RW    0            for register ``WEIGHTn``
+0x0A     WEIGHT2       RW    0
+0x0B     WEIGHT3       RW    0
+0x10     STATUS        RO    0            0 init busy, 1 stress, 2 job busy, 3
+                                          snapshot taken, 15:8 overruns, 23:16
+                                          FIFO overflows
+0x11     JOB_STEPS     RO    0            step count at the last job start
+0x12     ROTATIONS     RO    0            rotations applied
+0x13     STEPS         RO    0            steps completed
+0x14     BLOCKS        RO    0            jobs completed
+0x15     DECISION      RO    0            7:0 score, 8 decision, 9 irq of the
+                                          last decision word
+=======  ============  ====  ===========  ==========================================
+
+9.3 Crossings
+-------------
+
+The RW registers from LABEL to WEIGHT3 and bits 3:2 of CONTROL form the
+configuration. After every write the ring copies them into a held bundle and
+toggles a request. The core takes the bundle into its snapshot when it sees
+the toggle, and answers with an acknowledge toggle. The ring refreshes the
+bundle only after the acknowledge. After every core reset the core sends a
+refresh request back, so that it receives the current values again. Status
+moves from the core to the ring the same way, continuously. A write completes
+in the core snapshot at most 2 us after its last bit. The two soft reset bits
+drive the asynchronous assert of their domain's reset synchronizer directly.
+
+10 TAP
+======
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. TDO
+changes on the falling edge of ``tck`` and is low outside the shift states.
+
+===========  ======  ================================================
+Instruction  Code    Data register
+===========  ======  ================================================
+IDCODE       0001    32 bits, 0x14A4C001 (selected after reset)
+TEST_CTRL    1000    8 bits, bit 0 requests the stress mode
+BYPASS       1111    1 bit; every other code selects it too
+===========  ======  ================================================
+
+11 Decision port
+================
+
+The core passes each decision word to the ``smp_clk`` domain through a
+request and acknowledge handshake, with the word held stable in flops without
+reset. The port registers the word on a rising edge of ``smp_clk``, drives
+``dec_score``, ``dec_decision`` and ``dec_irq`` until the next word, and
+raises ``dec_valid`` for one ``smp_clk`` cycle with each word. The outputs
+settle within 12 ns of the edge into 10 pF. The handshake forms one reset unit
+with the sample receiver: a reset of either domain clears both ends, and no
+new request is raised until the acknowledge reads low. A word whose transfer
+is cut by a reset is either delivered whole or not at all.
+
+12 Resets
+=========
+
+Every domain has its own reset synchronizer, asserted asynchronously and
+released after two edges of its clock. The resets and their effects are given
+in the table below.
+
+=================  ========================  ======================================  ==========
+Reset              Source                    Effect                                  Min length
+=================  ========================  ======================================  ==========
+``rst_n``          pad                       every domain and the TAP                300 ns
+core soft reset    CONTROL bit 0             core domain, sample receiver, FIFO and  one frame
+                                             decision handshake; init pass follows
+sample soft reset  CONTROL bit 1             sample receiver, FIFO and decision      one frame
+                                             handshake (both ends)
+``trst_n``         pad                       the TAP alone                           100 ns
+=================  ========================  ======================================  ==========
+
+No port accepts a transfer while the logic behind it is in reset. The ring
+registers are reset by ``rst_n`` alone.
+
+13 Floorplan and clocking
+=========================
+
+The floorplan and clock tree follow the architecture: ten 512x64 macros in two
+columns of five with pin edges facing 100 um channels, a vertical spine of
+about 470 um between the columns, the 256x48 rotated along the west pads, and
+the 300 x 300 um keep-out at the north-east corner of the core. The die
+estimate is 3.17 x 2.53 mm with a core of 2.45 x 1.81 mm, fixed at RTL freeze
+from 53% utilization.
+
+14 Units
+========
+
+The core is split into the units below. Every unit is one module in one file
+of ``rtl/``, with helper modules of its own where it needs them. Widths are in
+bits, and every signal is in the ``clk`` domain unless stated.
+
+==============  ========  ================================================
+Unit            Module    Job
+==============  ========  ================================================
+sample rx       smp_rx    byte capture, sample assembly, asynchronous FIFO
+Goertzel bank   gtz       recurrence, state macro, block end, x readout
+projection      prj       ``y = V^T x`` for one band, x and y in flops
+covariance      cov       job control and the rank-one update sequence
+rotation        rot       sequencer, CORDIC, lanes, memory interface,
+                          init pass, stress mode
+classifier      cls       extreme filters, log power, discriminant, bias
+decision port   dec_tx    handshake and output registers
+register ring   ring      frame decode, registers, crossings
+TAP             tap       1149.1 controller and TEST_CTRL
+clocks, resets  crg       clock multiplexers and reset synchronizers
+core            jackdaw_core  the units above and their wiring
+chip            jackdaw   pad ring, ``crg`` and ``jackdaw_core``
+==============  ========  ================================================
+
+14.1 Signals between units
+--------------------------
+
+The table lists the signals between units. A stream is a sequence of cycles
+with its valid signal high, in the order given, with gaps allowed.
+
+======================  ============  ==================================================
+Signal                  From, to      Meaning
+======================  ============  ==================================================
+fifo_valid, fifo_data   smp_rx, gtz   FIFO head, 21 bits (section 4.2)
+fifo_ready              gtz, smp_rx   pop the head this cycle
+fifo_overflow           smp_rx, core  one-cycle pulse per dropped sample
+block_done              gtz, cov      one-cycle pulse after a swap (job request)
+overrun                 gtz, core     one-cycle pulse per dropped block
+job_busy                cov, gtz      a job is running (block end then drops)
+stress                  rot, gtz      stress mode is active
+x_start, x_band[1:0]    cov, gtz      start the x stream of one band
+x_valid, x_chan[4:0],   gtz, prj      x stream, channels 0 to 31 in order
+x_i[15:0], x_q[15:0]
+x_loaded                prj, cov      all 32 x pairs of the band are held
+v_valid, v_col[4:0],    rot, prj      V stream of the job's band: column j outer
+v_row[3:0], v_lo[15:0],               (0 to 31), row r inner (0 to 15); v_lo is
+v_hi[15:0]                            V(r, j), v_hi is V(r + 16, j)
+y_ready                 prj, cov      yi and yq of the band are complete
+yi[31:0][15:0]          prj, rot      projections, held until the next x_start
+d_valid, d_index[4:0],  rot, cls      diagonal stream after the update, index 0 to
+d_a0[31:0], d_a1[31:0]                31: A0(i,i) and A1(i,i) of the band
+d_band[1:0]             cov, cls      band of the diagonal stream
+feat_done               cls, cov      the four features of the band are done
+decide                  cov, cls      one-cycle pulse after band 3
+word_valid, word[9:0]   cls, dec_tx   decision word: 7:0 score, 8 decision, 9 irq
+cfg_*                   ring, cov     core snapshot: label, forget, kb, ks, adapt,
+                                      irq_en, weights[15:0][7:0], snapshot taken
+job_*                   cov, rot/cls  snapshot latched at job start
+stress_req              core, rot     TEST_CTRL bit 0 after a two-stage synchronizer
+status fields           rot/cov, ring init_busy, stress, job_busy, job_steps, rotations,
+                                      steps, blocks (32 bits each where counts)
+scan_en                 crg, units    scan enable, forces clock gates open
+======================  ============  ==================================================
