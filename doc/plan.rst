@@ -27,8 +27,8 @@ at 115 MHz at the slow corner (1.08 V, 125 C). The level is flat, so there is
 no hierarchy to time across.
 
 All arithmetic below is two's complement. ``>>>`` is an arithmetic right
-shift (rounding towards minus infinity), ``sat16`` and ``sat32`` clamp a value
-to the signed 16-bit and 32-bit range, and ``bitlen(m)`` is the number of bits
+shift (rounding towards minus infinity), ``sat8``, ``sat16`` and ``sat32`` clamp
+a value to the signed 8-bit, 16-bit and 32-bit range, and ``bitlen(m)`` is the number of bits
 of the non-negative integer ``m`` (``bitlen(0) = 0``).
 
 2 Ports and pads
@@ -36,28 +36,28 @@ of the non-negative integer ``m`` (``bitlen(0) = 0``).
 
 Every signal port is a pad. The signal ports are listed in the table below.
 
-================  =====  ==========  =========  ===============================
-Port              Dir    Edge        Clock      Shift mode use
-================  =====  ==========  =========  ===============================
-``smp_clk``       in     west        own        unused
-``smp_frame``     in     west        smp_clk    scan enable
-``smp_data[7:0]`` in     west        smp_clk    scan inputs 0 to 7
-``dec_score[7:0]`` out   east        smp_clk    scan outputs 0 to 7
-``dec_decision``  out    east        smp_clk    functional value
-``dec_valid``     out    east        smp_clk    functional value
-``dec_irq``       out    east        smp_clk    functional value
-``ring_clk``      in     north       own        unused
-``ring_din``      in     north       ring_clk   unused
-``ring_dout``     out    north       ring_clk   unused
-``tck``           in     north       own        TAP stays live
-``tms``           in     north       tck        TAP stays live
-``tdi``           in     north       tck        TAP stays live
-``tdo``           out    north       tck        TAP stays live
-``trst_n``        in     north       async      TAP stays live
-``test_mode``     in     north       static     selects test mode
-``clk``           in     south       own        scan clock
-``rst_n``         in     south       async      scan reset
-================  =====  ==========  =========  ===============================
+==================  =====  ==========  =========  ===============================
+Port                Dir    Edge        Clock      Shift mode use
+==================  =====  ==========  =========  ===============================
+``smp_clk``         in     west        own        unused
+``smp_frame``       in     west        smp_clk    scan enable
+``smp_data[7:0]``   in     west        smp_clk    scan inputs 0 to 7
+``dec_score[7:0]``  out    east        smp_clk    scan outputs 0 to 7
+``dec_decision``    out    east        smp_clk    functional value
+``dec_valid``       out    east        smp_clk    functional value
+``dec_irq``         out    east        smp_clk    functional value
+``ring_clk``        in     north       own        unused
+``ring_din``        in     north       ring_clk   unused
+``ring_dout``       out    north       ring_clk   unused
+``tck``             in     north       own        TAP stays live
+``tms``             in     north       tck        TAP stays live
+``tdi``             in     north       tck        TAP stays live
+``tdo``             out    north       tck        TAP stays live
+``trst_n``          in     north       async      TAP stays live
+``test_mode``       in     north       static     selects test mode
+``clk``             in     south       own        scan clock
+``rst_n``           in     south       async      scan reset
+==================  =====  ==========  =========  ===============================
 
 Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``. Each edge
 holds one I/O supply pair (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``).
@@ -176,17 +176,17 @@ Note that the constant for the cosine in Q1.15 equals ``C``.
 Every 512x64 macro sits behind a wrapper that ties ``A_DLY`` high and the BIST
 port off. The layouts are given in the table below.
 
-==============  ==========================  =================================
-Instance        Contents                    Word at address ``a``
-==============  ==========================  =================================
-``u_cov[2b+k]`` class ``k`` matrix of band  ``a = 16 i + w``: bits 31:0 hold
-                ``b``, 32 x 32 x 32 bits    ``A(i, 2w)``, bits 63:32 hold
-                                            ``A(i, 2w + 1)``
-``u_vec[m]``    rows ``16m`` to ``16m+15``  ``a = 32 (i - 16m) + j``: bits
-                of ``V`` for all bands      ``16b+15:16b`` hold ``V_b(i, j)``
-``u_gtz_state`` Goertzel states, two        ``a = 128 buf + 4 ch + b``: bits
-                buffers of 128              23:0 hold ``s1``, 47:24 ``s2``
-==============  ==========================  =================================
+===============  ==========================  =================================
+Instance         Contents                    Word at address ``a``
+===============  ==========================  =================================
+``u_cov[2b+k]``  class ``k`` matrix of band  ``a = 16 i + w``: bits 31:0 hold
+                 ``b``, 32 x 32 x 32 bits    ``A(i, 2w)``, bits 63:32 hold
+                                             ``A(i, 2w + 1)``
+``u_vec[m]``     rows ``16m`` to ``16m+15``  ``a = 32 (i - 16m) + j``: bits
+                 of ``V`` for all bands      ``16b+15:16b`` hold ``V_b(i, j)``
+``u_gtz_state``  Goertzel states, two        ``a = 128 buf + 4 ch + b``: bits
+                 buffers of 128              23:0 hold ``s1``, 47:24 ``s2``
+===============  ==========================  =================================
 
 Writes of single entries use the bit masks. A mask travels as one bit per
 entry and is expanded to 32 or 16 bits beside the macro. ``V`` entries are
@@ -277,8 +277,9 @@ rotation has written its last entry.
 ------------
 
 The step count (steps completed since the init pass) and the rotation count
-(rotations applied since the init pass) are 32-bit status registers. A skipped
-step completes when its angle is known and every earlier step has completed.
+(rotations applied since the init pass) are 32-bit status registers that wrap
+around. A skipped step completes when its angle is known and every earlier step
+has completed. The job count and ``JOB_STEPS`` wrap alike.
 
 7 Block-end job
 ===============
@@ -456,18 +457,247 @@ sample soft reset  CONTROL bit 1             sample receiver, FIFO and decision 
 ``trst_n``         pad                       the TAP alone                           100 ns
 =================  ========================  ======================================  ==========
 
-No port accepts a transfer while the logic behind it is in reset. The ring
-registers are reset by ``rst_n`` alone.
+A soft reset lasts from the ring write that sets its bit to the ring write
+that clears it, so it is never shorter than one ring frame (48 ``ring_clk``
+cycles). No port accepts a transfer while the logic behind it is in reset. The
+ring registers are reset by ``rst_n`` alone.
 
 13 Floorplan and clocking
 =========================
 
-The floorplan and clock tree follow the architecture: ten 512x64 macros in two
-columns of five with pin edges facing 100 um channels, a vertical spine of
-about 470 um between the columns, the 256x48 rotated along the west pads, and
-the 300 x 300 um keep-out at the north-east corner of the core. The die
-estimate is 3.17 x 2.53 mm with a core of 2.45 x 1.81 mm, fixed at RTL freeze
-from 53% utilization.
+13.1 Die and core
+-----------------
+
+The core is sized from the area of the cells and macros at 53% utilization,
+where utilization is that area over the core less the keep-out. The areas are
+given in the table below. The macro sizes come from the kit's LEFs, and the
+cell figures are estimates for ``LANES`` = 4 before synthesis.
+
+===================================  ======  ==================  ===================
+Item                                 Count   Each                Area (mm\ :sup:`2`)
+===================================  ======  ==================  ===================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  10      784.48 x 191.34 um  1.501
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  1       596.48 x 118.78 um  0.071
+scan flip-flops (estimate)           7,500   63.5 um\ :sup:`2`   0.476
+other cells (estimate)               23,500  11 um\ :sup:`2`     0.259
+total                                                            2.307
+===================================  ======  ==================  ===================
+
+Most flip-flops are the ``x`` and ``y`` registers of the projection unit, the
+registers beside the macros and the register ring. The other cells are mainly
+two-input, XOR and AOI gates of 7 to 18 um\ :sup:`2`.
+
+At 53% the core less the keep-out needs 4.353 mm\ :sup:`2`, or 4.443
+mm\ :sup:`2` with the 0.09 mm\ :sup:`2` keep-out. The macro columns fix the
+core width at 2.45 mm (section 13.2), so the core is 2.45 x 1.81 mm. At this
+outline the utilization is 53.1%. The sign-off figure counts placed cells over
+the whole core and reads 52.0% at the same cell area. Clock tree and repair
+buffers are expected to add 15 to 20% to the cell area, which brings the
+sign-off figure to about 55%.
+
+Each side of the die adds 140 um from the die edge to the pads (bond pads and
+seal ring), 180 um of pad and about 40 um for the core ring. The die is
+therefore the core plus 2 x 360 um, or 3.17 x 2.53 mm, which is 1.25:1. With
+the 140 um margin and a corner cell of 180 um at each end of an edge, 2.53 mm
+of pad row remain on the north and south edges and 1.89 mm on the east and
+west edges. The fullest edge, east, needs 1.2 mm for its 15 pads of 80 um.
+
+13.2 Macros and zones
+---------------------
+
+The ten 512x64 macros stand in two columns of five. A macro has all its
+signal pins along one long edge, and is placed unrotated (R0, pins south) or
+mirrored about the x axis (MX, pins north), so that every pin edge faces a
+horizontal channel. Two facing pin edges share a channel of 100 um, and two
+backs are apart only by a gap of about 10 um for the supply straps. Each
+column is stacked from the south edge of the core as given in the table below.
+
+=========  ===========  ===========  ========
+Item       Orientation  Height (um)  Top (um)
+=========  ===========  ===========  ========
+macro 1    MX           191.34       191.34
+channel A               100          291.34
+macro 2    R0           191.34       482.68
+strap gap               10           492.68
+macro 3    MX           191.34       684.02
+channel B               100          784.02
+macro 4    R0           191.34       975.36
+strap gap               10           985.36
+macro 5    MX           191.34       1,176.70
+channel C               100          1,276.70
+=========  ===========  ===========  ========
+
+The east column must end below the keep-out, which starts 300 um below the
+north edge of the core at 1,510 um, so 233 um are left. Above the west
+column, 533 um of height hold the ring and TAP logic.
+
+Channels A and B each carry the buses of two macros, of about 142 wires each:
+64 data inputs, 64 data outputs, 9 address bits, 3 controls and one mask bit
+for each entry of the word. With a pitch of 0.42 um, Metal3 and Metal5 give
+238 horizontal tracks each in 100 um, about 476 in all for 284 wires.
+Channel C carries one bus. The registers of each macro stand in its channel
+within 150 um of its pins.
+
+From west to east the zones of the core add up as given in the table below.
+
+===========  ==========  ==========================================================
+Zone         Width (um)  Contents
+===========  ==========  ==========================================================
+west zone    360         the 256x48, the sample receiver and the Goertzel bank
+west column  784.48      five 512x64 macros and their channels
+spine        470         lanes, CORDIC unit, sequencer, projection unit, classifier
+east column  784.48      five 512x64 macros and their channels
+halos        51          placement halos beside the columns
+core         2,450
+===========  ==========  ==========================================================
+
+The 256x48 stands rotated along the west pads. The spine holds about 21,000
+of the cells. Without the registers in the channels that is about 0.41
+mm\ :sup:`2` over 0.85 mm\ :sup:`2` of spine, a density of about 48%. The
+west zone holds about 0.1 mm\ :sup:`2` of logic and its macro in 0.65
+mm\ :sup:`2`, about 27%.
+
+The keep-out is the 300 x 300 um square at the north-east corner of the core.
+It blocks placement and Metal1 to TopMetal1, and TopMetal2 may cross it. The
+ring and TAP logic stand in the north-west above the west column, the
+decision port registers at the east pads, and the core clock pad on the south
+edge below the spine.
+
+13.3 Clock trees
+----------------
+
+The core clock enters at the south pad below the spine. A trunk runs north
+from the pad into the spine and branches into each channel and into the west
+zone. The tree reaches the clock pins of the 11 macros and about 7,000
+flip-flops, all but those of the sample, ring and test clocks. Every leaf net
+drives at most 8 sinks, the kit's fanout limit, which gives about 900 leaf
+nets and four levels of branching above them.
+
+The insertion delay from the outer pin of the pad must stay within 3.5 ns,
+and the skew within 0.6 ns over the flip-flops and the macro clock pins. The
+estimate in the table below follows the path to the farthest sink, about 3.2
+mm from the pad, at the slow corner.
+
+=========================================  ==========
+Stage                                      Delay (ns)
+=========================================  ==========
+input pad, rising edge                     0.2
+trunk and branches, a buffer every 400 um  2.0
+clock gate                                 0.3
+leaf buffer and wire                       0.3
+total                                      2.8
+=========================================  ==========
+
+The 0.7 ns left covers the spread of the built tree. The macro clock pins may
+be up to 0.3 ns early, which helps their input hold and the read path of
+section 13.5. The flip-flops then share the other 0.3 ns of the skew limit.
+
+The sample clock has two branches from its west pad. A short one reaches the
+input registers beside the west pads, and a long one crosses the die to the
+decision port registers at the east pads. The registers of each port share
+one local branch, so their clock arrivals stay within sign-off's port skew.
+The ring clock and the TAP clock stay in the north-west. In shift mode the
+sample and ring clock trees hang behind their multiplexers, driven from the
+core clock pad.
+
+The port paths are estimated against the budgets of *Jackdaw LFD decoder:
+interface*, section 3, in the table below.
+
+====================  =========================================  ============
+Port path             Estimate at the slow corner                Margin
+====================  =========================================  ============
+sample inputs, setup  data pad 1.2 ns, clock branch 0.7 ns       about 43 ns
+sample inputs, hold   data pad 0.2 ns, clock branch 0.7 ns       about 1.4 ns
+decision outputs      clock 2.2 ns, register 0.4 ns, pad 4.4 ns  about 4 ns
+``ring_dout``         clock 0.6 ns, register 0.4 ns, pad 4.4 ns  about 44 ns
+``tdo``               clock 1.1 ns, register 0.4 ns, pad 4.4 ns  about 3.5 ns
+====================  =========================================  ============
+
+``ring_din``, ``tms`` and ``tdi`` have no hold time at the pins, while their
+registers get the clock about 0.6 ns after the pad. Their paths therefore
+need about 0.6 ns of delay cells. In shift mode the scan inputs face a clock
+that arrives about 2.8 ns late, and need about 3 ns of delay before the first
+flip-flop of each chain.
+
+13.4 Power grid and IR drop
+---------------------------
+
+The limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the power-virus
+power. Static drop is linear in current, so sign-off holds it as 1.6%
+(19.2 mV) at the virus power itself. The chip is one flat level, so the whole
+budget belongs to it. The virus power is estimated at the typical corner in
+the table below, from the kit's Liberty energies.
+
+=================  =======================================================================  ===========
+Load               Basis                                                                    Power (mW)
+=================  =======================================================================  ===========
+ten 512x64 macros  a write in every cycle at 80.0 pJ and 115 MHz, and 7% for the data pins  98
+256x48 macro       at most one access a cycle at 48.4 pJ                                    5.6 at most
+logic              estimate before synthesis                                                30 to 50
+total                                                                                       134 to 154
+=================  =======================================================================  ===========
+
+At 1.2 V that is at most 128 mA on each rail, or 21 mA per core supply pad
+on average.
+
+The grid has Metal1 followpins, Metal5 straps over the macros only that cross
+their Metal4 supply pins, and meshes of vertical TopMetal1 and horizontal
+TopMetal2 straps over the whole core, with a core ring on both top metals.
+The channels get no Metal5 straps, so that the buses keep Metal5. Each core
+supply pad joins the ring through a wide TopMetal strap. TopMetal1 straps
+stop at the keep-out, and TopMetal2 straps cross it. The hot spot is expected
+in the east column beside the keep-out, farthest from the pads, so the north
+and east core supply pairs are placed as close to it as the pad order allows.
+
+A first sizing uses straps of 10 um on both top metals, with each rail
+repeating every 100 um. Each rail then has an effective sheet resistance of
+0.21 ohm/sq on TopMetal1 and 0.145 ohm/sq on TopMetal2, about 0.17 ohm/sq
+together. The drop at the virus power is estimated in the table below, for a
+busiest pad that carries 30 mA.
+
+=========================  ======================================================================  =========
+Part                       Model                                                                   Drop (mV)
+=========================  ======================================================================  =========
+feed pad spreading         half-plane point feed, (Rs / pi) ln(900 / 50), Rs = 0.17 ohm/sq, 30 mA  4.8
+mesh under load            TopMetal1 alone across the core height, J Rs H\ :sup:`2` / 8            2.5
+macro straps and vias      Metal5 straps and via arrays, about 8 mA a macro                        under 0.5
+via stacks and followpins  one via stack every 100 um of each row                                  under 1
+total                                                                                              about 9
+=========================  ======================================================================  =========
+
+The estimate leaves about half of the 19.2 mV for the uneven current of the
+macro columns. IR maps of the virus and sustained workloads, from the first
+full pass and from the final database, replace it.
+
+13.5 Critical paths
+-------------------
+
+The read path from a macro and the 16 x 16 multiply bind the core period. The
+read data of each macro is captured by a register in its channel, with the
+budget at the slow corner given in the table below.
+
+======================================================  =========
+Item                                                    Time (ns)
+======================================================  =========
+clock period                                            8.695
+setup uncertainty                                       -0.26
+macro clock to output, upper end of the kit's table     -6.60
+late derate of 5%                                       -0.33
+wire to the register within 150 um (estimate)           -0.15
+register setup through its scan multiplexer (estimate)  -0.33
+left for clock skew                                     1.02
+======================================================  =========
+
+The kit's table gives 6.4 to 6.6 ns for the loads and clock slews that occur
+here. The skew limit fits in the 1.02 ns left, and an early macro clock adds
+to it.
+
+A 16 x 16 product takes 6.8 ns at the slow corner. In one stage it would need
+6.8 x 1.05 + 0.35 + 0.33 + 0.26 = 8.08 ns with the register's clock to output,
+its setup and the uncertainty, which leaves 0.6 ns for wire, the scan
+multiplexer and skew. The lanes therefore split the multiply over two stages.
+With about half of the product in each, a stage needs about 4.5 ns and has
+about 4 ns to spare.
 
 14 Units
 ========
@@ -476,23 +706,23 @@ The core is split into the units below. Every unit is one module in one file
 of ``rtl/``, with helper modules of its own where it needs them. Widths are in
 bits, and every signal is in the ``clk`` domain unless stated.
 
-==============  ========  ================================================
-Unit            Module    Job
-==============  ========  ================================================
-sample rx       smp_rx    byte capture, sample assembly, asynchronous FIFO
-Goertzel bank   gtz       recurrence, state macro, block end, x readout
-projection      prj       ``y = V^T x`` for one band, x and y in flops
-covariance      cov       job control and the rank-one update sequence
-rotation        rot       sequencer, CORDIC, lanes, memory interface,
-                          init pass, stress mode
-classifier      cls       extreme filters, log power, discriminant, bias
-decision port   dec_tx    handshake and output registers
-register ring   ring      frame decode, registers, crossings
-TAP             tap       1149.1 controller and TEST_CTRL
-clocks, resets  crg       clock multiplexers and reset synchronizers
+==============  ============  ================================================
+Unit            Module        Job
+==============  ============  ================================================
+sample rx       smp_rx        byte capture, sample assembly, asynchronous FIFO
+Goertzel bank   gtz           recurrence, state macro, block end, x readout
+projection      prj           ``y = V^T x`` for one band, x and y in flops
+covariance      cov           job control and the rank-one update sequence
+rotation        rot           sequencer, CORDIC, lanes, memory interface,
+                              init pass, stress mode
+classifier      cls           extreme filters, log power, discriminant, bias
+decision port   dec_tx        handshake and output registers
+register ring   ring          frame decode, registers, crossings
+TAP             tap           1149.1 controller and TEST_CTRL
+clocks, resets  crg           clock multiplexers and reset synchronizers
 core            jackdaw_core  the units above and their wiring
-chip            jackdaw   pad ring, ``crg`` and ``jackdaw_core``
-==============  ========  ================================================
+chip            jackdaw       pad ring, ``crg`` and ``jackdaw_core``
+==============  ============  ================================================
 
 14.1 Signals between units
 --------------------------
@@ -500,36 +730,36 @@ chip            jackdaw   pad ring, ``crg`` and ``jackdaw_core``
 The table lists the signals between units. A stream is a sequence of cycles
 with its valid signal high, in the order given, with gaps allowed.
 
-======================  ============  ==================================================
-Signal                  From, to      Meaning
-======================  ============  ==================================================
-fifo_valid, fifo_data   smp_rx, gtz   FIFO head, 21 bits (section 4.2)
-fifo_ready              gtz, smp_rx   pop the head this cycle
-fifo_overflow           smp_rx, core  one-cycle pulse per dropped sample
-block_done              gtz, cov      one-cycle pulse after a swap (job request)
-overrun                 gtz, core     one-cycle pulse per dropped block
-job_busy                cov, gtz      a job is running (block end then drops)
-stress                  rot, gtz      stress mode is active
-x_start, x_band[1:0]    cov, gtz      start the x stream of one band
-x_valid, x_chan[4:0],   gtz, prj      x stream, channels 0 to 31 in order
+=======================  =============  ==================================================
+Signal                   From, to       Meaning
+=======================  =============  ==================================================
+fifo_valid, fifo_data    smp_rx, gtz    FIFO head, 21 bits (section 4.2)
+fifo_ready               gtz, smp_rx    pop the head this cycle
+fifo_overflow            smp_rx, core   one-cycle pulse per dropped sample
+block_done               gtz, cov       one-cycle pulse after a swap (job request)
+overrun                  gtz, core      one-cycle pulse per dropped block
+job_busy                 cov, gtz       a job is running (block end then drops)
+stress                   rot, gtz       stress mode is active
+x_start, x_band[1:0]     cov, gtz       start the x stream of one band
+x_valid, x_chan[4:0],    gtz, prj       x stream, channels 0 to 31 in order
 x_i[15:0], x_q[15:0]
-x_loaded                prj, cov      all 32 x pairs of the band are held
-v_valid, v_col[4:0],    rot, prj      V stream of the job's band: column j outer
-v_row[3:0], v_lo[15:0],               (0 to 31), row r inner (0 to 15); v_lo is
-v_hi[15:0]                            V(r, j), v_hi is V(r + 16, j)
-y_ready                 prj, cov      yi and yq of the band are complete
-yi[31:0][15:0]          prj, rot      projections, held until the next x_start
-d_valid, d_index[4:0],  rot, cls      diagonal stream after the update, index 0 to
-d_a0[31:0], d_a1[31:0]                31: A0(i,i) and A1(i,i) of the band
-d_band[1:0]             cov, cls      band of the diagonal stream
-feat_done               cls, cov      the four features of the band are done
-decide                  cov, cls      one-cycle pulse after band 3
-word_valid, word[9:0]   cls, dec_tx   decision word: 7:0 score, 8 decision, 9 irq
-cfg_*                   ring, cov     core snapshot: label, forget, kb, ks, adapt,
-                                      irq_en, weights[15:0][7:0], snapshot taken
-job_*                   cov, rot/cls  snapshot latched at job start
-stress_req              core, rot     TEST_CTRL bit 0 after a two-stage synchronizer
-status fields           rot/cov, ring init_busy, stress, job_busy, job_steps, rotations,
-                                      steps, blocks (32 bits each where counts)
-scan_en                 crg, units    scan enable, forces clock gates open
-======================  ============  ==================================================
+x_loaded                 prj, cov       all 32 x pairs of the band are held
+v_valid, v_col[4:0],     rot, prj       V stream of the job's band: column j outer
+v_row[3:0], v_lo[15:0],                 (0 to 31), row r inner (0 to 15); v_lo is
+v_hi[15:0]                              V(r, j), v_hi is V(r + 16, j)
+y_ready                  prj, cov       yi and yq of the band are complete
+yi[31:0][15:0]           prj, rot       projections, held until the next x_start
+d_valid, d_index[4:0],   rot, cls       diagonal stream after the update, index 0 to
+d_a0[31:0], d_a1[31:0]                  31: A0(i,i) and A1(i,i) of the band
+d_band[1:0]              cov, cls       band of the diagonal stream
+feat_done                cls, cov       the four features of the band are done
+decide                   cov, cls       one-cycle pulse after band 3
+word_valid, word[9:0]    cls, dec_tx    decision word: 7:0 score, 8 decision, 9 irq
+cfg_*                    ring, cov      core snapshot: label, forget, kb, ks, adapt,
+                                        irq_en, weights[15:0][7:0], snapshot taken
+job_*                    cov, rot/cls   snapshot latched at job start
+stress_req               core, rot      TEST_CTRL bit 0 after a two-stage synchronizer
+status fields            rot/cov, ring  init_busy, stress, job_busy, job_steps, rotations,
+                                        steps, blocks (32 bits each where counts)
+scan_en                  crg, units     scan enable, forces clock gates open
+=======================  =============  ==================================================

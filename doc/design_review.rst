@@ -1,0 +1,278 @@
+.. ===========================================================================
+.. design_review.rst  Jackdaw plan review cases and their fixes
+.. ===========================================================================
+
+==================================
+Jackdaw LFD decoder: design review
+==================================
+
+1 Review
+========
+
+The plan of the Jackdaw decoder was reviewed against its requirements before
+design work started. Concrete cases were worked through the plan and the
+kit's views, its budgets were recomputed, and only faults shown by a failing
+case were kept. A second read of the corrected plan found four more cases.
+Every fix below is part of the specification.
+
+Severity is high where the case breaks a decision, a target or the chip's
+safe behaviour, medium where it degrades a result over time, and low where it
+changes an estimate or a margin. A test marked planned has not been run yet.
+
+2 Cases
+=======
+
+The cases of the first read are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A rotated 32-bit entry needs four 16 x 16 products, and rows ``p`` and
+       ``q`` come from one single-port macro a cycle apart. With one
+       multiplier a lane, an entry was written 11 or 12 cycles after its
+       first read, against the limit of 9.
+     - high
+     - Each lane holds two 16 x 16 multipliers and forms an entry in two
+       passes. The stage count from the row ``p`` address to the write is 9.
+       A plane rotation covers one band, and the bands take turns.
+     - Assertions in the memory interface and the sequencer in every bench
+       run, and the sustained run at ``LANES`` = 3, 4 and 6 (planned).
+   * - R2
+     - At 53% utilization the rotation engine, the projection unit and the
+       classifier needed 0.34 to 0.42 mm\ :sup:`2` in a 200 um spine of
+       0.24 mm\ :sup:`2`, over 140% density, while the west zone stayed
+       below 25%.
+     - high
+     - The spine is widened to about 470 um, the west column moves west, and
+       the 256x48 stands rotated along the west pads.
+     - Density map and global-route overflow of the spine and the channels
+       on the first placed floorplan (planned).
+   * - R3
+     - A 2.9 mm die around a 2.4 mm core left 250 um a side, less than the
+       pad ring needs before the core ring.
+     - high
+     - The die is the core plus 2 x (140 + 180 + 40) um.
+     - The floorplan script's pad ring and the floorplan check (planned).
+   * - R4
+     - Nothing initialized the SRAMs after reset. From all ones, ``V`` is
+       minus the all-ones matrix, of rank 1, and rotations keep it so. Every
+       projection then equals minus the sum of ``x``, and the features
+       collapse. Stress mode leaves the same state.
+     - high
+     - After every core reset an init pass writes ``V = I`` and ``A = 0``
+       into all ten macros, and nothing reads them before it ends.
+     - Gate-level bench runs from all ones and from random starts, and the
+       first decision after each reset compared with the model (planned).
+   * - R5
+     - A core reset did not end stress mode. The request lived in the TAP,
+       which only ``trst_n`` reset, so the synchronizer delivered it again
+       two cycles after the reset and stress writes resumed.
+     - high
+     - A core flop holds the mode. It is set at a rotation boundary after
+       the synchronized request rises, and cleared by any core reset.
+       ``rst_n`` also resets the TAP.
+     - Bench run that enters stress mode, applies a core soft reset and then
+       ``rst_n``, and checks normal decisions after the init pass (planned).
+   * - R6
+     - A reset of one domain alone corrupted the sample FIFO. With write
+       pointer 13 and read pointer 11, a core reset left the reader seeing 13
+       entries in an 8-entry store. A sample reset left it reading 3 stale
+       entries, and the Gray code jumped by three bits.
+     - high
+     - The sample receiver and both sides of the FIFO form one reset unit. A
+       reset of either domain clears both pointers, and input waits for the
+       next frame start.
+     - Each domain's reset alone in mid-frame, with the first frame after it
+       received intact (planned).
+   * - R7
+     - A core reset alone broke the ring-to-core toggle handshake. After two
+       host writes the request toggle is back at 0, and the core's last-seen
+       toggle resets to 0, so the core never took the host's values again
+       while ring reads still returned them.
+     - high
+     - Each soft reset drives its domain's reset synchronizer directly, as a
+       listed reset crossing, and the core asks for a fresh snapshot after
+       every core reset.
+     - Core soft reset after several ring writes, then decisions checked
+       against the model with the host's weights (planned).
+   * - R8
+     - The 24-bit Goertzel states overflowed on ordinary low-band input. A
+       full-scale tone on bin 1 drives a state to about 4.3e7, against 8.4e6
+       for 24 bits, and the recurrence never recovers from a wrap.
+     - high
+     - Samples are shifted right by 3 bits before the recurrence, and the
+       specification gives the headroom of each band.
+     - Full-scale tone on the lowest bin in the bench and the model, with no
+       wrap (planned).
+   * - R9
+     - The in-phase output alone is not band power. A bin-centred tone gives
+       the same in-phase value in every block, and at one phase that value is
+       zero while the quadrature part holds all the power.
+     - high
+     - Both outputs are handed over, and each feature uses
+       ``yi^2 + yq^2``. The rank-one update stays on the in-phase part.
+     - A tone on each band's bin at two phases 90 degrees apart gives the
+       same feature within rounding (planned).
+   * - R10
+     - The number of rotations before each job depends on the phase of the
+       sample clock against the core clock, and one extra rotation changes
+       the score, so an untimed model cannot match the decisions.
+     - high
+     - The step count at each job start is latched into JOB_STEPS, and the
+       model replays it.
+     - Sustained run comparing every decision, at two or more phases of
+       ``smp_clk`` against ``clk`` (planned).
+
+The cases of the second read are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Every rotation rounds ``V``, and nothing restores its orthogonality,
+       so ``V^T V`` drifts from ``I`` without limit over a long run.
+     - medium
+     - Open. No fix is chosen yet. The reference model measures the drift,
+       and the case stays listed as an open item.
+     - Long model run that reports the largest entry of ``V^T V - I``
+       (planned).
+   * - S2
+     - A core-only reset during a decision transfer could clear the word or
+       the request while the sample side captures it. The stimulator
+       controller would then see a false or a repeated decision.
+     - high
+     - The word is held in flops without reset, both ends of the handshake
+       are reset together, and no new request is raised until the
+       acknowledge reads low.
+     - The bench's reset-in-transfer cases, with each reset in each cycle of
+       a decision transfer (planned).
+   * - S3
+     - When rotations are skipped, an angle computed ahead can read a band's
+       matrices before that band's previous rotation has written them. The
+       result then differs from the order of steps that the model follows.
+     - high
+     - The angle of a band reads its matrices only after the band's previous
+       rotation has written its last entry.
+     - Bench run with signal on band 0 alone, so that bands 1 to 3 skip,
+       compared with the model (planned).
+   * - S4
+     - The TAP keeps the stress request set through a core soft reset, so
+       the synchronized request rises again after the reset and stress mode
+       restarts.
+     - high
+     - After a core reset, entry is armed only once the synchronized request
+       has been seen low.
+     - Bench run with a core soft reset while the request stays set, then a
+       clear and a new request (planned).
+
+The lesser points, and the one proposal that was not taken, are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - In normal operation each covariance macro is busy about 20% of the
+       cycles, not 40%, so normal operation cannot serve as the power virus.
+     - low
+     - The virus uses stress mode.
+     - Virus run (planned).
+   * - L2
+     - Full 64-bit masks would widen each macro's bus and crowd the channels.
+     - low
+     - Masks travel as one bit per entry and are expanded beside the macro.
+       Facing pin edges are at least 100 um apart.
+     - Global-route overflow of the channels (planned).
+   * - L3
+     - The projection unit's estimate left out ``x`` and ``y`` of one band.
+     - low
+     - Both are held in flops during the job, and the estimate covers them.
+     - Trial synthesis cell count (planned).
+   * - L4
+     - Rotations with tiny angles add rounding without improving the result.
+     - low
+     - A rotation below the angle threshold is skipped.
+     - Sustained run against the model (planned).
+   * - L5
+     - A write costs 7% more energy than a read, so a virus built on reads
+       understates the power.
+     - low
+     - The virus uses each macro's highest-energy access in every cycle, and
+       its power window covers the stress phase alone.
+     - Virus run (planned).
+   * - L6
+     - The throughput figure did not say what one rotation is.
+     - low
+     - ``FIGURE rotation_cycles`` counts one band's plane rotation, as a mean
+       over the sustained run.
+     - Sustained run (planned).
+   * - L7
+     - An angle computed ahead of a job is stale once the job has updated
+       the matrices.
+     - low
+     - The angle is discarded after a job, and the job latches the
+       configuration snapshot at its start.
+     - Sustained run against the model (planned).
+   * - L8
+     - A 128-word handover burst stalls the Goertzel bank for as long as 7
+       samples, which leaves an 8-entry FIFO no margin.
+     - low
+     - The FIFO holds 16 entries.
+     - Sustained run with frames back to back and no FIFO overflow
+       (planned).
+   * - L9
+     - In shift mode a chain that passes between clock trees can fail hold.
+     - low
+     - Such a chain gets a lockup latch.
+     - Scan shift simulation through every chain (planned).
+   * - L10
+     - The 10 pF board load exceeds the output pads' Liberty maximum
+       capacitance.
+     - low
+     - Each output pad pin is listed as a pad exception and held to the range
+       of its tables.
+     - Sign-off electrical check (planned).
+   * - L11
+     - The sample inputs' 2 ns hold and the SRAM input hold had no plan.
+     - low
+     - A short ``smp_clk`` branch and delay cells serve the sample inputs.
+       The SRAM inputs get one delay cell a pin and an early macro clock
+       within the skew budget.
+     - Sign-off hold at the slow and fast corners (planned).
+   * - L12
+     - The macro power estimate left out the toggling of the data pins.
+     - low
+     - About 7% is added to the macro power estimate.
+     - Virus run (planned).
+   * - L13
+     - The project's utilization (scan netlist and macros over the core less
+       the keep-out) differs by about a point from the sign-off figure
+       (placed cells over the whole core).
+     - low
+     - The documents give both figures.
+     - Floorplan check and sign-off placement figures (planned).
+   * - N1
+     - A one-stage 16 x 16 multiply fits the period at the slow corner.
+     - none
+     - Not taken. Two stages stay, for the margin derived in the
+       specification, section 13.5.
+     - Sign-off setup on the lanes (planned).
