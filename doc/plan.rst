@@ -131,15 +131,16 @@ Band ``b`` uses bin ``k`` of the 128-point block, with the constants below
 ====  ====  ==========  ======  =======  ================  ===============
 Band  Bin   Frequency   C       S        Tone peak state   Headroom (24 b)
 ====  ====  ==========  ======  =======  ================  ===============
-0     1     15.6 Hz     32729   1608     5,342,499         1.23 (any input)
+0     1     15.6 Hz     32729   1608     5,342,499         1.22 (any input)
 1     2     31.3 Hz     32610   3212     2,674,471         2.47
 2     4     62.5 Hz     32138   6393     1,343,706         4.92
 3     8     125 Hz      30274   12540    685,015           9.74
 ====  ====  ==========  ======  =======  ================  ===============
 
 The headroom column is 2^23 over the largest state that any input can
-produce, ``4096 * sum(|sin(w j)|, j = 1..128) / sin(w)``. No input wraps a
-state.
+produce, ``4096 * sum(|sin(w j)|, j = 1..128) / sin(w)``, which the
+recurrence's rounding raises to 6,885,134 on band 0 in the reference model. No
+input wraps a state.
 
 For each sample ``d`` of channel ``ch`` the bank computes, for each band:
 
@@ -151,7 +152,11 @@ where ``s1`` and ``s2`` are the states of ``(ch, b)`` in the working buffer.
 At sample index ``n = 0`` the stored states are taken as zero. The index
 ``n`` advances after a sample of channel 31, and a block ends when ``n`` passes
 127. A channel that receives two samples at one index (after a frame that was
-cut short) is updated twice.
+cut short) is updated twice, and at ``n = 0`` only its last sample counts.
+The init pass does not clear the state macro. A channel that misses a sample
+(after a FIFO overflow) keeps its states for that index, so a channel that
+misses index 0 continues from the old contents of the working buffer, and the
+result of that block is not defined.
 
 5.2 Block end and outputs
 -------------------------
@@ -279,7 +284,22 @@ rotation has written its last entry.
 The step count (steps completed since the init pass) and the rotation count
 (rotations applied since the init pass) are 32-bit status registers that wrap
 around. A skipped step completes when its angle is known and every earlier step
-has completed. The job count and ``JOB_STEPS`` wrap alike.
+has completed. The job count and ``JOB_STEPS`` wrap alike. The step number
+``t`` of section 6.3 does not wrap, so the pair sequence is kept by its own
+band and pair counters.
+
+6.8 Orthogonality of V
+----------------------
+
+Nothing restores the orthogonality of ``V``. The Q1.15 cosine and sine from
+the CORDIC do not keep ``c^2 + s^2 = 1`` (over random angles the error lies
+between -6.9e-4 and +4.8e-4, with a mean of -6.4e-5), and for small angles
+``c`` is clamped to 32767. The columns of ``V`` therefore shrink by about a
+factor ``exp(-2.1e-6)`` per rotation of their band. The reference model's
+drift program, with 500 steps per block, measured the largest element of
+``V^T V - I`` as 5.1e-3 after 10 blocks, 2.7e-2 after 100, 0.165 after 1000 and
+0.79 after 9000 blocks (2.7 million rotations). No bound holds over a long
+run, which is an open item of this specification.
 
 7 Block-end job
 ===============
