@@ -1,0 +1,306 @@
+// ============================================================================
+// rot_seq.sv   step sequencer, init pass and stress mode
+// ============================================================================
+
+module rot_seq (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Job control
+  input  logic              pause_req,
+  output logic              paused,
+
+  // Stress mode
+  input  logic              stress_req,
+  output logic              stress,
+  output logic              stress_phase,
+
+  // Init pass
+  output logic              init_busy,
+  output logic [8:0]        init_addr,
+
+  // Angle unit
+  output logic              angle_start,
+  output logic              angle_abort,
+  output logic [1:0]        angle_band,
+  output logic [4:0]        angle_p,
+  output logic [4:0]        angle_q,
+  input  logic              angle_busy,
+  input  logic              angle_done,
+  input  logic              angle_skip,
+  input  logic [15:0]       angle_cos,
+  input  logic [15:0]       angle_sin,
+
+  // Rotation plan
+  output logic              plan_start,
+  output logic              plan_half,
+  output logic [4:0]        plan_p,
+  output logic [4:0]        plan_q,
+  output logic [1:0]        plan_act,
+  output logic [1:0][15:0]  plan_cos,
+  output logic [1:0][15:0]  plan_sin,
+  input  logic              plan_busy,
+  input  logic              plan_done,
+  input  logic              plan_half_now,
+  input  logic [1:0]        plan_act_now,
+
+  // Status
+  output logic [31:0]       rotations,
+  output logic [31:0]       steps
+);
+
+  // ---------------------------------------------------------------------------
+  // Step positions
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0] band;
+    logic [4:0] p;
+    logic [4:0] q;
+  } position_t;
+
+  // Next pair in the cyclic order (0,1), (0,2), ..., (30,31)
+  function automatic position_t advance(input position_t at, input logic [1:0] count);
+    position_t next;
+    logic [2:0] band_sum;
+    next     = at;
+    band_sum = {1'b0, at.band} + {1'b0, count};
+    next.band = band_sum[1:0];
+    if (band_sum[2]) begin
+      if (at.q != 5'd31) begin
+        next.q = at.q + 5'd1;
+      end else if (at.p != 5'd30) begin
+        next.p = at.p + 5'd1;
+        next.q = at.p + 5'd2;
+      end else begin
+        next.p = 5'd0;
+        next.q = 5'd1;
+      end
+    end
+    return next;
+  endfunction
+
+  localparam position_t FIRST = '{band: 2'd0, p: 5'd0, q: 5'd1};
+
+  position_t done_at;
+  position_t angle_at;
+  position_t pending_at;
+
+  // Results waiting for launch, in step order
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_skip;
+  logic [1:0][15:0] entry_cos;
+  logic [1:0][15:0] entry_sin;
+  position_t [1:0]  entry_at;
+
+  logic [1:0]  run_steps;
+  logic [1:0]  run_rotations;
+  logic        run_free;
+  logic        discard;
+  logic        complete_skip;
+  logic        launch_pair;
+  logic        launch_single;
+  logic        band_busy;
+
+  // ---------------------------------------------------------------------------
+  // Init pass and stress mode
+  // ---------------------------------------------------------------------------
+
+  logic armed;
+  logic stress_pending;
+  logic enter_stress;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_addr <= 9'd0;
+    end else if (init_busy) begin
+      init_addr <= init_addr + 9'd1;
+      if (init_addr == 9'd511) begin
+        init_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Entry is armed only once the request was seen low after reset, so that
+  // a request still high from before the reset does not enter the mode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed          <= 1'b0;
+      stress_pending <= 1'b0;
+      stress         <= 1'b0;
+      stress_phase   <= 1'b0;
+    end else begin
+      if (!stress_req) begin
+        armed <= 1'b1;
+      end
+      if (armed && stress_req) begin
+        stress_pending <= 1'b1;
+      end
+      if (enter_stress) begin
+        stress <= 1'b1;
+      end
+      if (stress) begin
+        stress_phase <= !stress_phase;
+      end
+    end
+  end
+
+  assign run_free     = !plan_busy && !init_busy && !stress;
+  assign enter_stress = run_free && stress_pending && !pause_req && !paused;
+
+  // ---------------------------------------------------------------------------
+  // Launch and completion
+  // ---------------------------------------------------------------------------
+
+  // A skipped step at the head completes once all earlier steps have
+  // completed, also while a job waits. An even step rotates together with
+  // the next step of its pair, so it waits for that step's angle.
+  assign complete_skip = run_free && !paused && entry_valid[0] && entry_skip[0];
+  assign launch_pair   = run_free && !pause_req && !paused && !stress_pending
+                      && entry_valid[0] && !entry_skip[0] && !entry_at[0].band[0] && entry_valid[1];
+  assign launch_single = run_free && !pause_req && !paused && !stress_pending
+                      && entry_valid[0] && !entry_skip[0] && entry_at[0].band[0];
+
+  assign discard = run_free && (enter_stress || (pause_req && !paused && !complete_skip));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paused <= 1'b0;
+    end else if (!pause_req) begin
+      paused <= 1'b0;
+    end else if (discard) begin
+      paused <= 1'b1;
+    end
+  end
+
+  assign plan_start = launch_pair || launch_single;
+  assign plan_half  = entry_at[0].band[1];
+  assign plan_p     = entry_at[0].p;
+  assign plan_q     = entry_at[0].q;
+
+  always_ff @(posedge clk) begin
+    if (launch_pair) begin
+      plan_cos <= {entry_cos[1], entry_cos[0]};
+      plan_sin <= {entry_sin[1], entry_sin[0]};
+    end else if (launch_single) begin
+      plan_cos[1] <= entry_cos[0];
+      plan_sin[1] <= entry_sin[0];
+    end
+  end
+
+  always_comb begin
+    plan_act = 2'b00;
+    if (launch_pair) begin
+      plan_act = {!entry_skip[1], 1'b1};
+    end else if (launch_single) begin
+      plan_act = 2'b10;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps         <= 32'd0;
+      rotations     <= 32'd0;
+      done_at       <= FIRST;
+      run_steps     <= 2'd0;
+      run_rotations <= 2'd0;
+    end else begin
+      if (plan_done) begin
+        steps     <= steps + 32'(run_steps);
+        rotations <= rotations + 32'(run_rotations);
+        done_at   <= advance(done_at, run_steps);
+      end else if (complete_skip) begin
+        steps   <= steps + 32'd1;
+        done_at <= advance(done_at, 2'd1);
+      end
+      if (launch_pair) begin
+        run_steps     <= 2'd2;
+        run_rotations <= entry_skip[1] ? 2'd1 : 2'd2;
+      end else if (launch_single) begin
+        run_steps     <= 2'd1;
+        run_rotations <= 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Angles ahead
+  // ---------------------------------------------------------------------------
+
+  // A band whose rotation is in flight is read only after its last write.
+  assign band_busy = plan_busy && (angle_at.band[1] == plan_half_now) && plan_act_now[angle_at.band[0]];
+
+  assign angle_start = !init_busy && !stress && !pause_req && !paused && !stress_pending
+                    && !angle_busy && !angle_done && !entry_valid[1] && !band_busy;
+  assign angle_abort = discard;
+  assign angle_band  = angle_at.band;
+  assign angle_p     = angle_at.p;
+  assign angle_q     = angle_at.q;
+
+  logic [1:0] shift_out;
+
+  assign shift_out = launch_pair ? 2'd2 : ((launch_single || complete_skip) ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_at    <= FIRST;
+      pending_at  <= FIRST;
+      entry_valid <= 2'b00;
+    end else if (discard) begin
+      angle_at    <= done_at;
+      entry_valid <= 2'b00;
+    end else begin
+      if (angle_start) begin
+        pending_at <= angle_at;
+        angle_at   <= advance(angle_at, 2'd1);
+      end
+      case (shift_out)
+        2'd2: begin
+          entry_valid <= 2'b00;
+        end
+        2'd1: begin
+          entry_valid <= {1'b0, entry_valid[1]};
+        end
+        default: begin
+        end
+      endcase
+      if (angle_done) begin
+        if (shift_out == 2'd2 || (shift_out == 2'd1 && !entry_valid[1]) || (shift_out == 2'd0 && !entry_valid[0])) begin
+          entry_valid[0] <= 1'b1;
+        end else begin
+          entry_valid[1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Entry data moves with the valid bits
+  logic write_first;
+
+  assign write_first = (shift_out == 2'd2) || (shift_out == 2'd1 && !entry_valid[1])
+                    || (shift_out == 2'd0 && !entry_valid[0]);
+
+  always_ff @(posedge clk) begin
+    if (shift_out == 2'd1) begin
+      entry_skip[0] <= entry_skip[1];
+      entry_cos[0]  <= entry_cos[1];
+      entry_sin[0]  <= entry_sin[1];
+      entry_at[0]   <= entry_at[1];
+    end
+    if (angle_done && !discard) begin
+      if (write_first) begin
+        entry_skip[0] <= angle_skip;
+        entry_cos[0]  <= angle_cos;
+        entry_sin[0]  <= angle_sin;
+        entry_at[0]   <= pending_at;
+      end else begin
+        entry_skip[1] <= angle_skip;
+        entry_cos[1]  <= angle_cos;
+        entry_sin[1]  <= angle_sin;
+        entry_at[1]   <= pending_at;
+      end
+    end
+  end
+
+endmodule
