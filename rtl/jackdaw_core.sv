@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jackdaw_core #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Clocks and resets
   input  logic       clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ring #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Ring domain
   input  logic              ring_clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ring_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         ring_clk,
   input  logic         rst_n,
