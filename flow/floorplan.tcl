@@ -1,0 +1,250 @@
+# ============================================================================
+# floorplan.tcl   die, pad ring, macros and keep-out
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $netlist_file
+link_design $top_module
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Supplies are named before the pads abut, so the ring takes these nets
+add_global_connection -net $power_net  -pin_pattern {^(VDD|vdd|VDD!|VDDARRAY!)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VSS|vss|VSS!)$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# ============================================================================
+# Die, rows and tracks
+# ============================================================================
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
+
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y \
+    -x_offset [expr {fmod($core_x0, $track_pitch_x)}] \
+    -y_offset [expr {fmod($core_y0, $track_pitch_y) + $track_pitch_y / 2}]
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ============================================================================
+# Pad ring
+# ============================================================================
+
+make_io_sites -horizontal_site $io_site -vertical_site $io_site \
+  -corner_site $io_corner_site -offset $pad_offset
+
+# Every edge is cut into equal slots, one pad centred in each, so a filler
+# always stands between two pads.
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+set edge_start [expr {$pad_offset + $pad_depth}]
+set edge_length(north) [expr {$die_x1 - $die_x0 - 2 * $edge_start}]
+set edge_length(south) $edge_length(north)
+set edge_length(east)  [expr {$die_y1 - $die_y0 - 2 * $edge_start}]
+set edge_length(west)  $edge_length(east)
+
+foreach edge {north south east west} {
+  set count [llength $pad_order($edge)]
+  set slot [expr {double($edge_length($edge)) / $count}]
+  set row IO_[string toupper $edge]
+  for {set i 0} {$i < $count} {incr i} {
+    set name [lindex $pad_order($edge) $i]
+    set pad [$block findInst $name]
+    if {$pad eq "NULL"} {
+      error "pad $name of the $edge edge is not in the netlist"
+    }
+    set width [expr {double([[$pad getMaster] getWidth]) / $units}]
+    set location [expr {round($edge_start + $slot * ($i + 0.5) - $width / 2)}]
+    place_pad -row $row -location $location [string map {[ \\[ ] \\]} $name]
+  }
+}
+
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {[string match PAD* $type] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "pad [$inst getName] has no place in the pad order"
+  }
+}
+
+place_corners $pad_corner
+foreach edge {NORTH SOUTH EAST WEST} {
+  place_io_fill -row IO_$edge {*}$pad_fillers
+}
+connect_by_abutment
+
+# The pads' pad pins are 3 um strips at the outer edge, so each needs a bond pad
+set signal_and_supply_pads {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend signal_and_supply_pads [$inst getName]
+  }
+}
+place_bondpad -bond $bond_pad -offset $bond_pad_offset $signal_and_supply_pads
+remove_io_rows
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+proc macro_key {name} {
+  if {![regexp {(cov|vec)\D{0,4}(\d+)} $name -> kind index]} {
+    error "macro $name is neither a covariance nor an eigenvector memory"
+  }
+  return $kind$index
+}
+
+set large_macros {}
+set small_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $large_macro} {
+    dict set large_macros [macro_key [$inst getName]] $inst
+  } elseif {$master eq $small_macro} {
+    lappend small_macros $inst
+  }
+}
+if {[dict size $large_macros] != 10 || [llength $small_macros] != 1} {
+  error "expected ten $large_macro and one $small_macro"
+}
+
+# Slot heights, bottom to top
+set large_width  [expr {double([[[lindex [dict values $large_macros] 0] getMaster] getWidth]) / $units}]
+set large_height [expr {double([[[lindex [dict values $large_macros] 0] getMaster] getHeight]) / $units}]
+set slot_y {}
+set y $core_y0
+foreach orient $macro_slot_orient {
+  lappend slot_y $y
+  set y [expr {$y + $large_height}]
+  if {$orient eq "MX"} {
+    set y [expr {$y + $channel_height}]
+  } else {
+    set y [expr {$y + $macro_back_gap}]
+  }
+}
+
+set column_x(west) [expr {$core_x0 + $west_zone_width + $column_halo}]
+set column_x(east) [expr {$core_x1 - $large_width}]
+foreach column {west east} {
+  foreach key $macro_column($column) y $slot_y orient $macro_slot_orient {
+    set inst [dict get $large_macros $key]
+    place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] \
+      -orientation $orient -exact
+  }
+}
+
+# The east column must stop below the keep-out
+lassign $keepout_area keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set column_top [expr {[lindex $slot_y end] + $large_height}]
+if {$column_top + $min_channel > $keepout_y0} {
+  error "east column top at $column_top um leaves no channel below the keep-out"
+}
+
+set small [lindex $small_macros 0]
+set small_height [expr {double([[$small getMaster] getWidth]) / $units}]
+set small_y [expr {$small_macro_centre_y - $small_height / 2}]
+place_macro -macro_name [$small getName] -location [list $core_x0 $small_y] \
+  -orientation $small_macro_orient -exact
+
+# ============================================================================
+# Keep-out, halos and rows
+# ============================================================================
+
+create_blockage -region $keepout_area
+foreach layer $keepout_layers {
+  create_obstruction -region $keepout_area -layer $layer
+}
+
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# The keep-out holds no instance, so its rows are cut here
+set cut_x0 [expr {round($keepout_x0 * $units)}]
+set cut_y0 [expr {round($keepout_y0 * $units)}]
+set cut_x1 [expr {round($keepout_x1 * $units)}]
+set cut_y1 [expr {round($keepout_y1 * $units)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [$box xMin]
+  set row_y0 [$box yMin]
+  set row_x1 [$box xMax]
+  set row_y1 [$box yMax]
+  if {$row_y1 <= $cut_y0 || $row_y0 >= $cut_y1 || $row_x1 <= $cut_x0 || $row_x0 >= $cut_x1} {
+    continue
+  }
+  set site   [$row getSite]
+  set step   [$row getSpacing]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_x0 - $row_x0) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y0 $orient HORIZONTAL $west_sites $step
+  }
+  set east_x0 [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $step)) * $step}]
+  set east_sites [expr {($row_x1 - $east_x0) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x0 $row_y0 $orient HORIZONTAL $east_sites $step
+  }
+}
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+source [file join $flow_dir scan_swap.tcl]
+
+# ============================================================================
+# Side registers
+# ============================================================================
+
+# The side registers of each macro, the rest of the unit that holds its
+# wrapper, are kept in a strip of the channel along its pin edge. This
+# follows the scan swap, which makes the flops anew.
+set strip_depth [expr {round($side_register_depth * $units)}]
+set strip_gap   [expr {round($macro_halo_y * $units)}]
+dict for {key inst} $large_macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set strip_y0 [expr {[$box yMax] + $strip_gap}]
+  } else {
+    set strip_y0 [expr {[$box yMin] - $strip_gap - $strip_depth}]
+  }
+  set region [odb::dbRegion_create $block side_$key]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $strip_y0 [$box xMax] [expr {$strip_y0 + $strip_depth}]
+  set group [odb::dbGroup_create $region side_$key]
+  set unit [join [lrange [split [$inst getName] .] 0 end-$side_register_levels] .].
+  set members 0
+  foreach cell [$block getInsts] {
+    if {$cell ne $inst && [string first $unit [$cell getName]] == 0} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no side registers found under $unit"
+  }
+}
+
+# ============================================================================
+# Save
+# ============================================================================
+
+write_db  $result_dir/1_floorplan.odb
+write_def $result_dir/1_floorplan.def

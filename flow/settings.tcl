@@ -1,0 +1,246 @@
+# ============================================================================
+# settings.tcl   layout flow settings by stage
+# ============================================================================
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+foreach {variable default} {NETLIST build/synth/jackdaw.v SDC constraints/func.sdc PNR_DIR build/pnr} {
+  if {![info exists ::env($variable)]} {
+    set ::env($variable) [file join $project_dir $default]
+  }
+}
+set netlist_file $::env(NETLIST)
+set sdc_file     $::env(SDC)
+set result_dir   $::env(PNR_DIR)
+set top_module   jackdaw
+set thread_count 4
+
+set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_flow  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
+
+# The kit ships its bond pad as a layout cell only, so the abstract comes
+# from the open flow's platform for the same kit.
+lappend cell_lefs $kit_flow/lef/bondpad_70x70.lef
+
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Wire estimates foretell extraction by the kit's own rules
+set rc_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die and core in um. The core stands 360 um in from every die edge, less
+# what the rows lose to their 3.78 um pitch from the die origin.
+set die_area  {0 0 3170 2530}
+set core_area {360 362.88 2809.92 2169.72}
+set site_name CoreSite
+
+# Keep-out for the process monitor, north-east corner of the core
+set keepout_area   {2509.92 1869.72 2809.92 2169.72}
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# Routing tracks on Metal1 to Metal5, and the layers that signals take
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal2 Metal5}
+set clock_layers  {Metal2 Metal5}
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+# 70 um bond pad plus 70 um to the seal ring
+set pad_offset       140
+set pad_depth        180
+set io_site          sg13g2_ioSite
+set io_corner_site   sg13g2_cornerSite
+set pad_corner       sg13g2_Corner
+set pad_fillers      {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                      sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad         bondpad_70x70
+set bond_pad_offset  {5 -70}
+
+# Sides of the signal ports by name, and of the supply pads by the edge in
+# their own names; the core supply pairs of each edge
+set port_side {
+  smp_*     west
+  dec_*     east
+  ring_*    north
+  tck       north
+  tms       north
+  tdi       north
+  tdo       north
+  trst_n    north
+  test_mode north
+  clk       south
+  rst_n     south
+}
+set core_supply_pairs {north 2 south 2 east 1 west 1}
+set io_supply_pairs   {north 1 south 1 east 1 west 1}
+
+# Pads in order, west to east on north and south, south to north on east
+# and west; each edge is cut into equal slots with the pad centred in its own.
+set pad_order(north) {
+  u_pad_ring_clk u_pad_ring_din u_pad_ring_dout u_pad_north_iovdd0
+  u_pad_north_iovss0 u_pad_tck u_pad_tms u_pad_tdi u_pad_tdo u_pad_trst_n
+  u_pad_test_mode u_pad_north_vdd0 u_pad_north_vss0 u_pad_north_vdd1
+  u_pad_north_vss1
+}
+set pad_order(south) {
+  u_pad_south_vdd0 u_pad_south_vss0 u_pad_south_iovdd0 u_pad_south_iovss0
+  u_pad_clk u_pad_rst_n u_pad_south_vdd1 u_pad_south_vss1
+}
+set pad_order(west) {
+  u_pad_west_vdd0 u_pad_west_vss0 u_pad_west_iovdd0 u_pad_west_iovss0
+  u_pad_smp_data[0] u_pad_smp_data[1] u_pad_smp_data[2] u_pad_smp_data[3]
+  u_pad_smp_clk u_pad_smp_frame
+  u_pad_smp_data[4] u_pad_smp_data[5] u_pad_smp_data[6] u_pad_smp_data[7]
+}
+set pad_order(east) {
+  u_pad_dec_score[0] u_pad_dec_score[1] u_pad_dec_score[2] u_pad_dec_score[3]
+  u_pad_dec_score[4] u_pad_dec_score[5] u_pad_dec_score[6] u_pad_dec_score[7]
+  u_pad_dec_decision u_pad_dec_valid u_pad_dec_irq u_pad_east_iovdd0
+  u_pad_east_iovss0 u_pad_east_vdd0 u_pad_east_vss0
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set large_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set small_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Each column holds five 512x64 macros, stacked from the south edge of the
+# core. MX turns the pin edge north and R0 leaves it south, so slots 0 and 1
+# face channel A, 2 and 3 channel B, and slot 4 channel C above the column.
+# The two classes of a band sit level on either side of the spine, and the
+# eigenvector macros in the middle.
+set west_zone_width 360
+set column_halo     17
+set channel_height  100
+set macro_back_gap  10
+set macro_slot_orient {MX R0 MX R0 MX}
+set macro_column(west) {cov0 cov2 vec0 cov4 cov6}
+set macro_column(east) {cov1 cov3 vec1 cov5 cov7}
+
+# The 256x48 stands along the west pads, pins facing east (R90)
+set small_macro_orient   R90
+set small_macro_centre_y 1400
+
+# Placement halos, and the least channel in front of a pin edge
+set macro_halo_x $column_halo
+set macro_halo_y 5
+set min_channel  100
+
+# Side registers stand in a strip of the channel along their macro's pin
+# edge; they belong to the unit two levels above the macro instance
+set side_register_depth  30
+set side_register_levels 2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net  VDD
+set ground_net VSS
+
+# Core ring on both top metals, between the pads and the core
+set ring_width       10
+set ring_spacing     5
+set ring_core_offset 6
+
+# Straps from each core supply pad to the ring
+set pad_strap_width 28
+
+# Metal1 rails along the rows
+set rail_width 0.44
+
+# Meshes over the whole core
+set mesh_vertical_layer    TopMetal1
+set mesh_vertical_width    10
+set mesh_vertical_pitch    100
+set mesh_vertical_offset   30
+set mesh_horizontal_layer  TopMetal2
+set mesh_horizontal_width  10
+set mesh_horizontal_pitch  100
+set mesh_horizontal_offset 30
+
+# Straps over the 512x64 macros only, across their Metal4 supply pins
+set macro_strap_layer  Metal5
+set macro_strap_width  3
+set macro_strap_pitch  24
+set macro_strap_offset 6
+
+# TopMetal1 straps over the turned 256x48
+set small_macro_strap_width  4
+set small_macro_strap_pitch  20
+set small_macro_strap_offset 4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density 0.62
+set place_seed    1
+
+# Utilization of the floorplan in percent: standard cells of the scan
+# netlist and macros over the core less the keep-out
+set utilization_target    53
+set utilization_tolerance 3
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains and their balance, in flops between the longest and the shortest
+set scan_chain_limit  8
+set scan_chain_spread 1
+
+set scan_twin(sg13g2_dfrbp_1)  sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2)  sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set scan_lockup_latch sg13g2_dllrq_1
+
+# Scan enable tree
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# Chain ends, the test mode pad, and what stays off the chains
+set scan_in_pads {
+  u_pad_smp_data[0] u_pad_smp_data[1] u_pad_smp_data[2] u_pad_smp_data[3]
+  u_pad_smp_data[4] u_pad_smp_data[5] u_pad_smp_data[6] u_pad_smp_data[7]
+}
+set scan_out_pads {
+  u_pad_dec_score[0] u_pad_dec_score[1] u_pad_dec_score[2] u_pad_dec_score[3]
+  u_pad_dec_score[4] u_pad_dec_score[5] u_pad_dec_score[6] u_pad_dec_score[7]
+}
+set test_mode_pad        u_pad_test_mode
+set unscanned_clock_pads {u_pad_tck}
+set sync_first_stage     *u_stage1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set repair_setup_margin 0.0
