@@ -81,7 +81,9 @@ module cov (
   // ---------------------------------------------------------------------------
 
   // The handshakes from prj and cls can arrive before the state that waits
-  // for them, so each one is remembered from the start of its band.
+  // for them, so each one is remembered from the start of its band. The
+  // x_loaded and y_ready levels still show the last band while x_start is
+  // high, so they are ignored in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
@@ -100,10 +102,10 @@ module cov (
       x_start   <= 1'b0;
       cmd_valid <= 1'b0;
       decide    <= 1'b0;
-      if (x_loaded) begin
+      if (x_loaded && !x_start) begin
         x_seen <= 1'b1;
       end
-      if (y_ready) begin
+      if (y_ready && !x_start) begin
         y_seen <= 1'b1;
       end
       if (feat_done) begin
