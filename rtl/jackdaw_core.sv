@@ -230,9 +230,13 @@ module jackdaw_core #(
   // Rotation engine
   // ==========================================================================
 
+  // The stress request synchronizer has no reset. After a core soft reset it
+  // still shows a request that stayed high, so that rot re-arms entry only
+  // once the bit is seen low. rst_n clears the TAP bit, and the clock flushes
+  // this synchronizer while rst_n is held.
   sync2 u_stress_sync (
     .clk   (clk),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (stress_request),
     .q     (stress_req)
   );
