@@ -57,212 +57,139 @@ module jackdaw (
   wire [7:0] core_score;
   wire [7:0] scan_out;
 
-  // Pad supply pins stay open here because the layout joins them to the rings.
-  // verilator lint_off PINCONNECTEMPTY
+  // Pad supply pins are left out here because the layout joins them to the
+  // rings.
 
   // ==========================================================================
   // West edge: sample port
   // ==========================================================================
 
   sg13g2_IOPadIn u_pad_smp_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (smp_clk),
     .p2c   (smp_clk_in)
   );
 
   sg13g2_IOPadIn u_pad_smp_frame (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (smp_frame),
     .p2c   (smp_frame_in)
   );
 
   sg13g2_IOPadIn u_pad_smp_data [7:0] (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (smp_data),
     .p2c   (smp_data_in)
   );
 
-  (* keep *) sg13g2_IOPadIOVdd u_pad_west_iovdd0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_west_iovss0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_west_vdd0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_west_vss0   (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_west_iovdd0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_west_iovss0 ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_west_vdd0   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_west_vss0   ();
 
   // ==========================================================================
   // East edge: decision port
   // ==========================================================================
 
   sg13g2_IOPadOut16mA u_pad_dec_score [7:0] (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (dec_score),
     .c2p   (dec_score_out)
   );
 
   sg13g2_IOPadOut16mA u_pad_dec_decision (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (dec_decision),
     .c2p   (dec_decision_out)
   );
 
   sg13g2_IOPadOut16mA u_pad_dec_valid (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (dec_valid),
     .c2p   (dec_valid_out)
   );
 
   sg13g2_IOPadOut16mA u_pad_dec_irq (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (dec_irq),
     .c2p   (dec_irq_out)
   );
 
-  (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_east_vdd0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_east_vss0   (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss0 ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_east_vdd0   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_east_vss0   ();
 
   // ==========================================================================
   // North edge: ring, TAP and test mode
   // ==========================================================================
 
   sg13g2_IOPadIn u_pad_ring_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_clk),
     .p2c   (ring_clk_in)
   );
 
   sg13g2_IOPadIn u_pad_ring_din (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_din),
     .p2c   (ring_din_in)
   );
 
   sg13g2_IOPadOut16mA u_pad_ring_dout (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_dout),
     .c2p   (ring_dout_out)
   );
 
   sg13g2_IOPadIn u_pad_tck (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tck),
     .p2c   (tck_in)
   );
 
   sg13g2_IOPadIn u_pad_tms (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tms),
     .p2c   (tms_in)
   );
 
   sg13g2_IOPadIn u_pad_tdi (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tdi),
     .p2c   (tdi_in)
   );
 
   sg13g2_IOPadOut16mA u_pad_tdo (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tdo),
     .c2p   (tdo_out)
   );
 
   sg13g2_IOPadIn u_pad_trst_n (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (trst_n),
     .p2c   (trst_n_in)
   );
 
   sg13g2_IOPadIn u_pad_test_mode (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (test_mode),
     .p2c   (test_mode_in)
   );
 
-  (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_north_vdd0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_north_vss0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_north_vdd1   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_north_vss1   (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss0 ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_north_vdd0   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_north_vss0   ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_north_vdd1   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_north_vss1   ();
 
   // ==========================================================================
   // South edge: core clock and reset
   // ==========================================================================
 
   sg13g2_IOPadIn u_pad_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (clk),
     .p2c   (clk_in)
   );
 
   sg13g2_IOPadIn u_pad_rst_n (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rst_n),
     .p2c   (rst_n_in)
   );
 
-  (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss0 (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_south_vdd0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_south_vss0   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_south_vdd1   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_south_vss1   (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss0 ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_south_vdd0   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_south_vss0   ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_south_vdd1   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_south_vss1   ();
 
-  // verilator lint_on PINCONNECTEMPTY
 
   // ==========================================================================
   // Clocks and resets
