@@ -351,7 +351,9 @@ after a core reset).
 Bit 0 of the TAP test control register requests the stress mode. A core flop
 holds the mode. It is set at the next rotation boundary after a rising edge of
 the synchronized bit, and cleared by any core reset. After every core reset
-entry is armed only once the synchronized bit has been seen low. In the mode,
+entry is armed only once the synchronized bit has been seen low. The
+synchronizer of the bit is not reset by a core reset, so a bit that stays set
+across a soft reset keeps the mode off. In the mode,
 every covariance and eigenvector macro writes in every core cycle, with all
 mask bits set and address and data alternating between complementary
 patterns, and every lane takes operands that alternate in the same way. Jobs
@@ -763,11 +765,13 @@ stress                   rot, gtz       stress mode is active
 x_start, x_band[1:0]     cov, gtz       start the x stream of one band
 x_valid, x_chan[4:0],    gtz, prj       x stream, channels 0 to 31 in order
 x_i[15:0], x_q[15:0]
-x_loaded                 prj, cov       all 32 x pairs of the band are held
+x_loaded                 prj, cov       all 32 x pairs of the band are held, low
+                                        from x_start
 v_valid, v_col[4:0],     rot, prj       V stream of the job's band: column j outer
 v_row[3:0], v_lo[15:0],                 (0 to 31), row r inner (0 to 15); v_lo is
 v_hi[15:0]                              V(r, j), v_hi is V(r + 16, j)
-y_ready                  prj, cov       yi and yq of the band are complete
+y_ready                  prj, cov       yi and yq of the band are complete, low
+                                        from x_start
 yi[31:0][15:0]           prj, rot       projections, held until the next x_start
 d_valid, d_index[4:0],   rot, cls       diagonal stream after the update, index 0 to
 d_a0[31:0], d_a1[31:0]                  31: A0(i,i) and A1(i,i) of the band

@@ -18,7 +18,7 @@ set netlist_file $::env(NETLIST)
 set sdc_file     $::env(SDC)
 set result_dir   $::env(PNR_DIR)
 set top_module   jackdaw
-set thread_count 4
+set thread_count 6
 
 set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_flow  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -49,14 +49,19 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Floorplan
 # ============================================================================
 
-# Die and core in um. The core stands 360 um in from every die edge, less
-# what the rows lose to their 3.78 um pitch from the die origin.
-set die_area  {0 0 3170 2530}
-set core_area {360 362.88 2809.92 2169.72}
+# Die and core in um, sized for 53% utilization at LANES = 3. The scan
+# netlist holds 879,334 um2 of standard cells and the macros 1,571,874 um2,
+# so the core less the keep-out needs 4,624,920 um2 and the whole core
+# 4,714,920 um2. The die is the core plus 2 x 360 um, and at 1.25:1 that
+# gives a die of 3240 x 2592 um. The core stands 360 um in from every die
+# edge, less what its edges lose to the 0.48 um site and the 3.78 um row
+# pitch from the die origin, which leaves 2520 x 1867.32 um and 53.1%.
+set die_area  {0 0 3240 2592}
+set core_area {360 362.88 2880 2230.2}
 set site_name CoreSite
 
 # Keep-out for the process monitor, north-east corner of the core
-set keepout_area   {2509.92 1869.72 2809.92 2169.72}
+set keepout_area   {2580 1930.2 2880 2230.2}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Routing tracks on Metal1 to Metal5, and the layers that signals take

@@ -13,7 +13,7 @@ PLACED_DEF := $(PNR_DIR)/4_stitch.def
 EQ_NETLIST := $(PNR_DIR)/4_stitch.v
 
 PNR_ENV  = NETLIST=$(NETLIST) SDC=$(SDC) PNR_DIR=$(PNR_DIR)
-PNR_RUN  = $(PNR_ENV) $(PNR) -exit -no_splash -threads 4
+PNR_RUN  = $(PNR_ENV) $(PNR) -exit -no_splash -threads 6
 PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
 .PHONY: floorplan pdn place stitch repair images check-floorplan check-floorplan-case

@@ -102,7 +102,7 @@ foreach lib_cell [get_lib_cells *] {
   }
 }
 
-# Units by instance path; the stress synchronizer of the core wiring counts
+# Units by instance path. The stress synchronizer of the core wiring counts
 # with the chip top.
 proc unit_of {instance} {
   if {[regexp {^u_core\.u_stress_sync\.} $instance]} {
@@ -137,7 +137,7 @@ while {[gets $netlist line] >= 0} {
     continue
   }
   incr logic($unit)
-  if {[regexp {^sg13g2_(s?df|dl[hl])} $cell]} {
+  if {[regexp {^sg13g2_s?df} $cell]} {
     incr flops($unit)
   }
   if {[string match RM_IHPSG13_* $cell]} {

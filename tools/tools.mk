@@ -29,54 +29,22 @@ $(SYNTH_DIR)/cells.txt: tools/synth.tcl constraints/func.sdc design.json $(RTL)
 	cat $@
 
 # ----------------------------------------------------------------------------
-# Four-state simulation of the bench runs (Poppy)
+# Bench runs in four states (Poppy)
 # ----------------------------------------------------------------------------
 
-SIM_DIR  := $(BUILD)/sim
-SIM_SEED ?= 1
+# The kit's cell models and the simulator options are those of the project
+# checks in checks.mk.
+SIM_DIR := $(BUILD)/sim
 
-sim: $(SIM_MODELS)
+sim:
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH) > $(SIM_DIR)/files.f
+	printf '%s\n' $(CHECK_MODELS) $(RTL) $(BENCH) > $(SIM_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+'); \
-	  poppy sim -f $(SIM_DIR)/files.f +define+FUNCTIONAL --top $(BENCH_TOP) $(addprefix -I ,$(BENCH_INC)) \
-	    --seed $(SIM_SEED) $$(echo $$run | tr ',' ' ') \
+	  $(CHECK_SIM) -f $(SIM_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) $$(echo $$run | tr ',' ' ') \
 	    > $(SIM_DIR)/$$name.log 2>&1 || { tail -n 20 $(SIM_DIR)/$$name.log; exit 1; }; \
 	  echo "$$name: $$(tail -n 1 $(SIM_DIR)/$$name.log)"; \
 	done
-
-# ----------------------------------------------------------------------------
-# Unknown control outputs after reset and scan shift (Poppy)
-# ----------------------------------------------------------------------------
-
-XCHECK_NETLIST ?= $(SYNTH_DIR)/jackdaw.v
-SCAN_NETLIST   ?= $(EQ_NETLIST)
-
-xcheck: $(SIM_MODELS)
-	mkdir -p $(SIM_DIR)
-	python3 scripts/xcheck.py --name rtl --log $(SIM_DIR)/xcheck_rtl.log -- \
-	  poppy sim +define+FUNCTIONAL --top xcheck_tb --seed $(SIM_SEED) \
-	  $(SIM_MODELS) $(RTL) tests/xcheck/xcheck_tb.sv
-
-xcheck-netlist: $(SIM_MODELS) $(XCHECK_NETLIST)
-	mkdir -p $(SIM_DIR)
-	python3 scripts/xcheck.py --name netlist --log $(SIM_DIR)/xcheck_netlist.log -- \
-	  poppy sim +define+FUNCTIONAL -nospecify --top xcheck_tb --seed $(SIM_SEED) \
-	  $(SIM_MODELS) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv
-
-virus-length: $(SIM_MODELS)
-	mkdir -p $(SIM_DIR)
-	python3 scripts/virus_length.py --log $(SIM_DIR)/virus_length.log -- \
-	  poppy sim +define+FUNCTIONAL --top $(BENCH_TOP) --seed $(SIM_SEED) $(addprefix -I ,$(BENCH_INC)) \
-	  $(SIM_MODELS) $(RTL) $(BENCH) +test=virus
-
-scan-shift: $(SIM_MODELS) $(SCAN_NETLIST)
-	mkdir -p $(SIM_DIR)
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SIM_DIR)/scan_chains.txt \
-	  --log $(SIM_DIR)/scan_shift.log -- \
-	  poppy sim +define+FUNCTIONAL -nospecify --top scan_shift_tb --seed $(SIM_SEED) \
-	  $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL (eqcheck)
