@@ -1,0 +1,2137 @@
+// ============================================================================
+// jackdaw_tb.sv   self-checking top-level testbench of the decoder
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module jackdaw_tb;
+
+  import jackdaw_tb_pkg::*;
+  import jackdaw_model_pkg::*;
+
+  localparam realtime RING_PERIOD   = 100.0;
+  localparam realtime TCK_PERIOD    = 100.0;
+  localparam realtime SMP_NOMINAL   = 80.0;
+  localparam realtime RST_N_MIN     = 300.0;
+  localparam realtime TRST_N_MIN    = 100.0;
+  localparam int      FRAME_BYTES   = 64;
+  localparam int      BLOCK_FRAMES  = 128;
+  localparam int      SOFT_RESET_EDGES = 52;
+  localparam realtime NEVER         = 1.0e15;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string       test_name;
+  real         clk_period;
+  real         smp_phase;
+  real         ring_phase;
+  real         tck_phase;
+  realtime     smp_period;
+  int unsigned seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained";
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.695;
+    if (!$value$plusargs("smp_phase_ns=%f", smp_phase))
+      smp_phase = 0.0;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase))
+      ring_phase = 13.0;
+    if (!$value$plusargs("tck_phase_ns=%f", tck_phase))
+      tck_phase = 31.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    smp_period = SMP_NOMINAL;
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic   clk;
+  logic   smp_clk;
+  logic   ring_clk;
+  logic   tck;
+  longint clk_cycles;
+
+  initial begin
+    realtime high;
+    clk = 1'b0;
+    #0.001;
+    high = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(clk_period - high);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_cycles = 0;
+    forever begin
+      @(posedge clk);
+      clk_cycles = clk_cycles + 1;
+    end
+  end
+
+  initial begin
+    smp_clk = 1'b0;
+    #0.001;
+    #(smp_phase);
+    forever begin
+      #(smp_period / 2.0);
+      smp_clk = 1'b1;
+      #(smp_period / 2.0);
+      smp_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #0.001;
+    #(ring_phase);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #0.001;
+    #(tck_phase);
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+    end
+  end
+
+  // Time of rising edge number k of ring_clk, counted from 1
+  function automatic realtime ring_edge_time(longint k);
+    return 0.001 + ring_phase + RING_PERIOD / 2.0 + RING_PERIOD * (k - 1);
+  endfunction
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic       rst_n = 1'b0;
+  logic       trst_n = 1'b1;
+  logic       test_mode = 1'b0;
+  logic       smp_frame;
+  logic [7:0] smp_data;
+  logic       ring_din;
+  logic       tms;
+  logic       tdi;
+  wire  [7:0] dec_score;
+  wire        dec_decision;
+  wire        dec_valid;
+  wire        dec_irq;
+  wire        ring_dout;
+  wire        tdo;
+
+  jackdaw dut (
+    .smp_clk      (smp_clk),
+    .smp_frame    (smp_frame),
+    .smp_data     (smp_data),
+    .dec_score    (dec_score),
+    .dec_decision (dec_decision),
+    .dec_valid    (dec_valid),
+    .dec_irq      (dec_irq),
+    .ring_clk     (ring_clk),
+    .ring_din     (ring_din),
+    .ring_dout    (ring_dout),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .test_mode    (test_mode),
+    .clk          (clk),
+    .rst_n        (rst_n)
+  );
+
+  // ==========================================================================
+  // Bus models
+  // ==========================================================================
+
+  bit   reset_acted;
+  logic ring_active;
+  logic tap_active;
+  logic dec_active;
+  logic dec_in_reset;
+  logic [1:0] ring_sync;
+  logic [1:0] tap_sync;
+  wire  tap_reset_in;
+
+  smp_source u_smp (
+    .smp_clk   (smp_clk),
+    .smp_frame (smp_frame),
+    .smp_data  (smp_data)
+  );
+
+  ring_host u_ring (
+    .ring_clk  (ring_clk),
+    .ring_dout (ring_dout),
+    .active    (ring_active),
+    .clk_stamp (clk_cycles),
+    .ring_din  (ring_din)
+  );
+
+  tap_host u_tap (
+    .tck         (tck),
+    .tdo         (tdo),
+    .tap_reset_n (tap_sync[1]),
+    .active      (tap_active),
+    .tms         (tms),
+    .tdi         (tdi)
+  );
+
+  dec_monitor u_dec (
+    .smp_clk      (smp_clk),
+    .dec_score    (dec_score),
+    .dec_decision (dec_decision),
+    .dec_valid    (dec_valid),
+    .dec_irq      (dec_irq),
+    .active       (dec_active),
+    .in_reset     (dec_in_reset)
+  );
+
+  // Reset of each domain: asserted at once, released after two edges of its
+  // clock
+  always @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n)
+      ring_sync <= 2'b00;
+    else
+      ring_sync <= {ring_sync[0], 1'b1};
+  end
+
+  assign tap_reset_in = rst_n & trst_n;
+
+  always @(posedge tck or negedge tap_reset_in) begin
+    if (!tap_reset_in)
+      tap_sync <= 2'b00;
+    else
+      tap_sync <= {tap_sync[0], 1'b1};
+  end
+
+  always @(*) begin
+    ring_active = reset_acted & rst_n & ring_sync[1];
+    tap_active = reset_acted & tap_reset_in & tap_sync[1];
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int errors;
+  int checks;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    checks++;
+    if (!condition)
+      fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Reference model and register shadow
+  // ==========================================================================
+
+  jackdaw_model model;
+  bit [31:0]    shadow [256];
+  realtime      cfg_settled_at;
+  realtime      last_block_end;
+  jackdaw_cfg_t job_cfg [$];
+  realtime      job_block_end [$];
+  int           bench_n;
+  int           blocks_ended;
+  int           decisions_checked;
+  int           jobs_lost;
+  int           overruns_expected;
+  bit           expect_overrun;
+  bit           blocks_known;
+  int unsigned  blocks_last;
+  int unsigned  job_steps_last;
+  bit           scoreboard_busy;
+  logic [9:0]   last_word;
+  realtime      last_word_time;
+  realtime      last_word_block_end;
+  int           writes_in_flight;
+
+  function automatic void shadow_reset();
+    for (int a = 0; a < 256; a++)
+      shadow[a] = reset_value(a[7:0]);
+  endfunction
+
+  function automatic jackdaw_cfg_t cfg_now();
+    jackdaw_cfg_t cfg;
+    cfg.label = shadow[REG_LABEL][1:0];
+    cfg.forget = shadow[REG_FORGET][15:0];
+    cfg.kb = shadow[REG_SCORE][3:0];
+    cfg.ks = shadow[REG_SCORE][11:8];
+    cfg.adapt = shadow[REG_CONTROL][CONTROL_ADAPT];
+    cfg.irq_en = shadow[REG_CONTROL][CONTROL_IRQ];
+    for (int k = 0; k < 16; k++)
+      cfg.weight[k] = byte'(shadow[REG_WEIGHT0 + k / 4] >> (8 * (k % 4)));
+    return cfg;
+  endfunction
+
+  // The model restarts exactly as the core does after any core reset
+  function automatic void model_core_reset();
+    model.core_reset();
+    job_cfg.delete();
+    job_block_end.delete();
+    bench_n = 0;
+    blocks_known = 1'b0;
+    job_steps_last = 0;
+  endfunction
+
+  function automatic void block_ended(realtime t);
+    blocks_ended++;
+    last_block_end = t;
+    if (t < cfg_settled_at || writes_in_flight > 0)
+      fail("bench: a configuration write lands too close to a block end");
+    if (expect_overrun) begin
+      model.drop_block();
+      overruns_expected++;
+      note($sformatf("block %0d ended in stress mode and is expected to be dropped", blocks_ended));
+    end else begin
+      job_cfg.push_back(cfg_now());
+      job_block_end.push_back(t);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sample stream
+  // ==========================================================================
+
+  stimulus_t   stim_set [2];
+  int          schedule [$];
+  bit          stream_on;
+  bit          arm_generator;
+  realtime     restart_at;
+  realtime     hold_from;
+  realtime     hold_to;
+  int          cut_next;
+  int          cut_all;
+  int          cut_limit;
+  bit          switch_period_at_open;
+  bit          accept_at_open;
+  int          idle_next;
+  int          idle_left;
+  longint      gen_index;
+  int          frame_pos;
+  shortint     frame_words [32];
+  longint      frames_started;
+  realtime     frame_start_time;
+  int          frame_class;
+
+  // Samples reach the Goertzel bank only while the bench believes so
+  bit          smp_accept;
+  realtime     smp_accept_from;
+  realtime     unsure_from;
+  realtime     unsure_to;
+  longint      samples_sent;
+  longint      samples_delivered;
+
+  function automatic void deliver(int ch, shortint d, realtime t);
+    samples_sent++;
+    if (t >= unsure_from && t <= unsure_to) begin
+      if (!stim_set[frame_class].silent[ch])
+        fail($sformatf("bench: sample of channel %0d completes inside a reset window", ch));
+      return;
+    end
+    if (!smp_accept)
+      return;
+    samples_delivered++;
+    if (ch == 31)
+      bench_n++;
+    if (model.push_sample(ch, d)) begin
+      bench_n = 0;
+      block_ended(t);
+    end
+  endfunction
+
+  function automatic void frame_opened(realtime t);
+    frames_started++;
+    frame_start_time = t;
+    if (accept_at_open) begin
+      smp_accept = 1'b1;
+      accept_at_open = 1'b0;
+    end
+    if (!smp_accept && t >= smp_accept_from)
+      smp_accept = 1'b1;
+  endfunction
+
+  function automatic bit overlaps_hold(realtime first_edge);
+    realtime last_edge;
+    last_edge = first_edge + (FRAME_BYTES - 1) * smp_period;
+    return (first_edge < hold_to) && (last_edge + 400.0 > hold_from);
+  endfunction
+
+  function automatic void open_frame();
+    int gen_block;
+    if (arm_generator) begin
+      gen_index = 0;
+      arm_generator = 1'b0;
+    end
+    gen_block = int'(gen_index / BLOCK_FRAMES);
+    frame_class = 0;
+    if (gen_block < schedule.size() && schedule[gen_block] == 1)
+      frame_class = 1;
+    for (int ch = 0; ch < 32; ch++)
+      frame_words[ch] = stimulus_sample(stim_set[frame_class], gen_index[31:0], ch);
+    gen_index++;
+    frame_pos = 0;
+    cut_limit = cut_all > 0 ? cut_all : FRAME_BYTES;
+    if (cut_next > 0) begin
+      cut_limit = cut_next;
+      cut_next = 0;
+    end
+  endfunction
+
+  initial begin : stream
+    realtime  next_edge;
+    bit       start;
+    bit       in_frame;
+    bit [7:0] data;
+    int       ch;
+    frame_pos = FRAME_BYTES;
+    forever begin
+      @(negedge smp_clk);
+      next_edge = $realtime + smp_period / 2.0;
+      start = 1'b0;
+      if (restart_at > 0.0 && next_edge >= restart_at) begin
+        start = 1'b1;
+        restart_at = 0.0;
+      end else if (frame_pos < FRAME_BYTES && frame_pos == cut_limit) begin
+        start = 1'b1;
+      end else if (frame_pos >= FRAME_BYTES && stream_on && !overlaps_hold(next_edge)) begin
+        if (idle_left > 0)
+          idle_left--;
+        else
+          start = 1'b1;
+      end
+      if (start) begin
+        open_frame();
+        idle_left = idle_next;
+        idle_next = 0;
+        if (switch_period_at_open) begin
+          smp_period = SMP_NOMINAL;
+          switch_period_at_open = 1'b0;
+        end
+      end
+
+      in_frame = frame_pos < FRAME_BYTES;
+      ch = frame_pos / 2;
+      if (in_frame)
+        data = frame_pos[0] ? frame_words[ch][7:0] : frame_words[ch][15:8];
+      else
+        data = hash3(seed, 32'hD1E, u_smp.edge_count[31:0]) & 8'hFF;
+      u_smp.drive(in_frame && frame_pos == 0, data);
+
+      @(posedge smp_clk);
+      if (in_frame) begin
+        if (frame_pos == 0)
+          frame_opened($realtime);
+        if (frame_pos[0])
+          deliver(ch, frame_words[ch], $realtime);
+        frame_pos++;
+      end
+    end
+  end
+
+  task automatic wait_frames(input int count);
+    longint target;
+    target = frames_started + count;
+    while (frames_started < target)
+      @(posedge smp_clk);
+  endtask
+
+  // Waits until the current block has taken n whole frames
+  task automatic wait_block_index(input int n);
+    while (bench_n != n)
+      @(posedge smp_clk);
+  endtask
+
+  task automatic wait_time(input realtime t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // ==========================================================================
+  // Register ring access
+  // ==========================================================================
+
+  // A write changes the shadow as its request starts. A block must not end
+  // while it is in flight or within 3 us of its last bit, nor may it land
+  // within 6 us after a block end whose job is still to come, because the
+  // core takes a write into its snapshot within 2 us.
+  function automatic void write_landed(realtime last_bit);
+    if (last_bit + 3000.0 > cfg_settled_at)
+      cfg_settled_at = last_bit + 3000.0;
+    if (last_bit >= last_block_end && last_bit < last_block_end + 6000.0 && job_cfg.size() > 0)
+      fail("bench: a configuration write lands while a block-end job may start");
+  endfunction
+
+  function automatic void check_return(bit [47:0] sent, bit [47:0] back, bit [31:0] expected);
+    bit [3:0]  hop;
+    bit        write;
+    bit [7:0]  addr;
+    hop = sent[46:43];
+    write = sent[42];
+    addr = sent[39:32];
+    check(back[47] === 1'b1, "ring: returned frame without start bit");
+    check(back[46:43] === hop - 4'd1,
+          $sformatf("ring: hop %0d came back as %0d, expected %0d", hop, back[46:43], hop - 4'd1));
+    check(back[42:32] === sent[42:32],
+          $sformatf("ring: write and address field %03h came back as %03h", sent[42:32], back[42:32]));
+    if (hop != 0 || write) begin
+      check(back[31:0] === sent[31:0],
+            $sformatf("ring: data %08h of a frame not read here came back as %08h", sent[31:0], back[31:0]));
+    end else if (!is_known(addr)) begin
+      check(back[31:0] === 32'h0,
+            $sformatf("ring: unknown address %02h read as %08h, expected 0", addr, back[31:0]));
+    end else if (is_rw(addr)) begin
+      check((back[31:0] & field_mask(addr)) === expected,
+            $sformatf("ring: register %02h read %08h, expected %08h in mask %08h",
+                      addr, back[31:0], expected, field_mask(addr)));
+    end
+  endfunction
+
+  function automatic bit [47:0] ring_word(bit [3:0] hop, bit write, bit [7:0] addr, bit [31:0] data);
+    return {1'b1, hop, write, 2'b00, addr, data};
+  endfunction
+
+  // Ring requests are queued and carried out by one service process, so
+  // that the transfer and its checks exist once in the bench
+  bit [47:0] ring_request_frame [$];
+  longint    ring_request_edge [$];
+  int        ring_request_size [$];
+  int        ring_request_id [$];
+  int        ring_next_id;
+  int        ring_unserved;
+  bit [31:0] ring_result_data [longint];
+  longint    ring_result_stamp [longint];
+  realtime   ring_result_last [int];
+  event      ring_kick;
+
+  // Frames in order; edges[k] > 0 places frame k at that start edge
+  function automatic int ring_submit(input bit [47:0] frames [$], input longint edges [$]);
+    int     id;
+    longint span_end;
+    id = ring_next_id;
+    ring_next_id++;
+    span_end = 0;
+    foreach (frames[k]) begin
+      ring_request_frame.push_back(frames[k]);
+      ring_request_edge.push_back(edges[k]);
+      if (edges[k] > 0)
+        span_end = edges[k] + 48;
+      else if (span_end > 0)
+        span_end = span_end + 48;
+    end
+    ring_request_size.push_back(frames.size());
+    ring_request_id.push_back(id);
+    ring_unserved++;
+    if (edges[0] > 0)
+      u_ring.claim(edges[0], span_end);
+    return id;
+  endfunction
+
+  bit trace;
+  initial trace = $test$plusargs("trace");
+
+  task automatic ring_execute_next();
+    int        id;
+    int        size;
+    bit [47:0] frames [$];
+    longint    edges [$];
+    bit [47:0] returned [$];
+    longint    stamps [$];
+    bit [31:0] expected [$];
+    realtime   last_bit;
+    bit        config_write;
+    bit [7:0]  addr;
+    id = ring_request_id.pop_front();
+    size = ring_request_size.pop_front();
+    repeat (size) begin
+      frames.push_back(ring_request_frame.pop_front());
+      edges.push_back(ring_request_edge.pop_front());
+    end
+    config_write = 1'b0;
+    foreach (frames[k]) begin
+      addr = frames[k][39:32];
+      if (frames[k][46:43] == 4'd0 && is_rw(addr)) begin
+        if (frames[k][42]) begin
+          if (addr != REG_CONTROL || shadow[addr][3:2] != frames[k][3:2])
+            config_write = config_write | (shadow[addr] != (frames[k][31:0] & field_mask(addr)));
+          shadow[addr] = frames[k][31:0] & field_mask(addr);
+        end
+        expected.push_back(shadow[addr]);
+      end else begin
+        expected.push_back(32'h0);
+      end
+    end
+    if (config_write)
+      writes_in_flight++;
+    if (trace)
+      note($sformatf("ring request %0d: %0d frames, first %012h at edge %0d", id, size, frames[0], edges[0]));
+    u_ring.burst(frames, edges, 1'b1, returned, stamps, last_bit);
+    if (trace)
+      note($sformatf("ring request %0d done: first returned %012h", id, returned[0]));
+    if (config_write) begin
+      writes_in_flight--;
+      write_landed(last_bit);
+    end
+    foreach (frames[k]) begin
+      check_return(frames[k], returned[k], expected[k]);
+      ring_result_data[id * 256 + k] = returned[k][31:0];
+      ring_result_stamp[id * 256 + k] = stamps[k];
+    end
+    ring_result_last[id] = last_bit;
+  endtask
+
+  initial begin : ring_service
+    ring_next_id = 0;
+    ring_unserved = 0;
+    forever begin
+      @(posedge ring_clk or ring_kick);
+      while (ring_unserved > 0) begin
+        ring_unserved--;
+        fork
+          ring_execute_next();
+        join_none
+      end
+    end
+  end
+
+  task automatic ring_burst(input bit [47:0] frames [$], input longint edges [$],
+                            output bit [31:0] data [$], output longint stamps [$]);
+    int id;
+    id = ring_submit(frames, edges);
+    -> ring_kick;
+    while (!ring_result_last.exists(id))
+      @(posedge ring_clk);
+    data.delete();
+    stamps.delete();
+    foreach (frames[k]) begin
+      data.push_back(ring_result_data[id * 256 + k]);
+      stamps.push_back(ring_result_stamp[id * 256 + k]);
+      ring_result_data.delete(id * 256 + k);
+      ring_result_stamp.delete(id * 256 + k);
+    end
+    ring_result_last.delete(id);
+  endtask
+
+  // Frames back to back at the first free edge
+  task automatic ring_sequence(input bit [47:0] frames [$], output bit [31:0] data [$],
+                               output longint stamps [$]);
+    longint edges [$];
+    foreach (frames[k])
+      edges.push_back(0);
+    ring_burst(frames, edges, data, stamps);
+  endtask
+
+  // One frame, the common case, without the queues of a burst
+  task automatic ring_frame(input bit [3:0] hop, input bit write, input bit [7:0] addr,
+                            input bit [31:0] value, input longint at_edge,
+                            output bit [31:0] data, output longint stamp);
+    int id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_request_frame.push_back({1'b1, hop, write, 2'b00, addr, value});
+    ring_request_edge.push_back(at_edge);
+    ring_request_size.push_back(1);
+    ring_request_id.push_back(id);
+    ring_unserved++;
+    if (at_edge > 0)
+      u_ring.claim(at_edge, at_edge + 48);
+    -> ring_kick;
+    while (!ring_result_last.exists(id))
+      @(posedge ring_clk);
+    data = ring_result_data[id * 256];
+    stamp = ring_result_stamp[id * 256];
+    ring_result_data.delete(id * 256);
+    ring_result_stamp.delete(id * 256);
+    ring_result_last.delete(id);
+  endtask
+
+  task automatic ring_write(input bit [7:0] addr, input bit [31:0] value);
+    bit [31:0] data;
+    longint    stamp;
+    ring_frame(4'd0, 1'b1, addr, value, 0, data, stamp);
+  endtask
+
+  task automatic ring_read(input bit [7:0] addr, output bit [31:0] value);
+    longint stamp;
+    ring_frame(4'd0, 1'b0, addr, 32'h0, 0, value, stamp);
+  endtask
+
+  task automatic ring_read_stamped(input bit [7:0] addr, output bit [31:0] value, output longint stamp);
+    ring_frame(4'd0, 1'b0, addr, 32'h0, 0, value, stamp);
+  endtask
+
+  // ==========================================================================
+  // Decision checking
+  // ==========================================================================
+
+  // What the model computed for the job just run, for a mismatch report
+  function automatic void explain_job(jackdaw_cfg_t cfg);
+    string text;
+    text = "";
+    for (int k = 0; k < 16; k++)
+      text = {text, $sformatf(" %0d*%0d", cfg.weight[k], model.last_features(k))};
+    note($sformatf("model job: label %0d forget %0d kb %0d ks %0d adapt %0d irq %0d, raw %0d, mean after %0d, weight*feature:%s",
+                   cfg.label, cfg.forget, cfg.kb, cfg.ks, cfg.adapt, cfg.irq_en, model.last_raw(),
+                   model.get_mean(), text));
+  endfunction
+
+  task automatic check_word(input logic [9:0] word, input realtime t);
+    bit [31:0]    job_steps;
+    bit [31:0]    blocks;
+    bit [31:0]    decision;
+    jackdaw_cfg_t cfg;
+    logic [9:0]   expected;
+    realtime      block_end;
+    scoreboard_busy = 1'b1;
+    if (job_cfg.size() == 0) begin
+      fail($sformatf("decision word %03h without a finished block", word));
+      scoreboard_busy = 1'b0;
+      return;
+    end
+    cfg = job_cfg.pop_front();
+    block_end = job_block_end.pop_front();
+    ring_read(REG_JOB_STEPS, job_steps);
+    ring_read(REG_BLOCKS, blocks);
+    ring_read(REG_DECISION, decision);
+    check(job_steps >= job_steps_last,
+          $sformatf("JOB_STEPS went back from %0d to %0d", job_steps_last, job_steps));
+    if (blocks_known)
+      check(blocks == blocks_last + 1,
+            $sformatf("BLOCKS moved from %0d to %0d over one decision", blocks_last, blocks));
+    blocks_known = 1'b1;
+    blocks_last = blocks;
+    job_steps_last = job_steps;
+    expected = model.run_job(job_steps, cfg);
+    decisions_checked++;
+    check(word === expected,
+          $sformatf("decision %0d (block end %0.1f ns, JOB_STEPS %0d): expected %03h (irq %0d, decision %0d, score %0d), seen %03h (irq %0d, decision %0d, score %0d)",
+                    decisions_checked, block_end, job_steps, expected, expected[9], expected[8],
+                    $signed(expected[7:0]), word, word[9], word[8], $signed(word[7:0])));
+    if (word !== expected)
+      explain_job(cfg);
+    check(decision[9:0] === word,
+          $sformatf("DECISION register %03h differs from the word %03h", decision[9:0], word));
+    note($sformatf("decision %0d: word %03h (score %0d) after %0d steps, %0d rotations in the model, %0.1f us after the block end",
+                   decisions_checked, word, $signed(word[7:0]), job_steps, model.rotations(),
+                   (t - block_end) / 1000.0));
+    last_word = word;
+    last_word_time = t;
+    last_word_block_end = block_end;
+    scoreboard_busy = 1'b0;
+  endtask
+
+  initial begin : scoreboard
+    logic [9:0] word;
+    realtime    t;
+    forever begin
+      @(posedge smp_clk);
+      #1;
+      while (u_dec.words.size() > 0) begin
+        word = u_dec.words.pop_front();
+        t = u_dec.word_time.pop_front();
+        check_word(word, t);
+      end
+    end
+  end
+
+  // Waits until every finished block has been decided and checked
+  task automatic wait_decisions(input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while ((job_cfg.size() > 0 || scoreboard_busy || u_dec.words.size() > 0) && $realtime < deadline)
+      @(posedge smp_clk);
+    check(job_cfg.size() == 0 && !scoreboard_busy,
+          $sformatf("%0d finished blocks still without a decision word after %0.0f us",
+                    job_cfg.size() + scoreboard_busy, limit / 1000.0));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  bit restart_after_reset;
+
+  // Bookkeeping for a reset of the sample unit (and of the core when core
+  // is set); the sample side leaves reset two smp_clk edges after the core
+  task automatic smp_unit_released(input bit core);
+    if (core)
+      repeat (2) @(posedge clk);
+    repeat (2) @(posedge smp_clk);
+    #1;
+    smp_accept_from = $realtime;
+    if (restart_after_reset)
+      restart_at = $realtime;
+  endtask
+
+  function automatic void core_asserted();
+    model_core_reset();
+    smp_accept = 1'b0;
+    smp_accept_from = NEVER;
+    u_dec.forget_word();
+  endfunction
+
+  task automatic pulse_rst_n(input realtime length, input bit with_trst);
+    rst_n = 1'b0;
+    if (with_trst)
+      trst_n = 1'b0;
+    core_asserted();
+    shadow_reset();
+    cfg_settled_at = 0.0;
+    u_ring.flush();
+    dec_in_reset = 1'b1;
+    #1;
+    reset_acted = 1'b1;
+    if (!dec_active) begin
+      fork
+        begin
+          @(posedge smp_clk);
+          #1;
+          dec_active = 1'b1;
+        end
+      join_none
+    end
+    #(length - 1.0);
+    rst_n = 1'b1;
+    if (with_trst)
+      trst_n = 1'b1;
+    dec_in_reset = 1'b0;
+    fork
+      smp_unit_released(1'b1);
+    join_none
+  endtask
+
+  task automatic pulse_trst_n(input realtime length);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+  endtask
+
+  // Soft reset through CONTROL. The write takes effect at the edge that
+  // samples its last bit, and the release write follows so that the reset
+  // lasts its minimum of one frame (52 ring cycles). Writes in between go to
+  // other registers while the domain is in reset.
+  task automatic soft_reset(input bit core, input bit sample, input longint at_edge,
+                            input bit [7:0] between_addr [$], input bit [31:0] between_data [$],
+                            input bit [1:0] control_bits);
+    bit [31:0] set_value;
+    bit [31:0] release_value;
+    longint    first;
+    longint    release_edge;
+    realtime   asserted;
+    realtime   released;
+    bit [47:0] frames [$];
+    longint    edges [$];
+    int        request;
+    bit [31:0] status;
+    set_value = shadow[REG_CONTROL];
+    set_value[3:2] = control_bits;
+    set_value[CONTROL_CORE_RESET] = core;
+    set_value[CONTROL_SAMPLE_RESET] = sample;
+    first = at_edge;
+    asserted = ring_edge_time(first + 47);
+    release_edge = first + SOFT_RESET_EDGES;
+    if (between_addr.size() > 0)
+      release_edge = release_edge + 48 * (between_addr.size() + 1);
+    released = ring_edge_time(release_edge + 47);
+    if (!core) begin
+      unsure_from = asserted - 300.0;
+      unsure_to = asserted + 200.0;
+    end
+
+    release_value = set_value;
+    release_value[CONTROL_CORE_RESET] = 1'b0;
+    release_value[CONTROL_SAMPLE_RESET] = 1'b0;
+    frames.push_back(ring_word(4'd0, 1'b1, REG_CONTROL, set_value));
+    edges.push_back(first);
+    if (between_addr.size() > 0) begin
+      frames.push_back(ring_word(4'd0, 1'b0, REG_CONTROL, 32'h0));
+      edges.push_back(first + 50);
+    end
+    foreach (between_addr[k]) begin
+      frames.push_back(ring_word(4'd0, 1'b1, between_addr[k], between_data[k]));
+      edges.push_back(0);
+    end
+    frames.push_back(ring_word(4'd0, 1'b1, REG_CONTROL, release_value));
+    edges.push_back(release_edge);
+
+    // STATUS with its address taken 2.5 us after a core reset ends, inside
+    // the init pass even after 2 us for the status to reach the ring
+    if (core) begin
+      frames.push_back(ring_word(4'd0, 1'b0, REG_STATUS, 32'h0));
+      edges.push_back(release_edge + 72);
+    end
+    request = ring_submit(frames, edges);
+    -> ring_kick;
+
+    fork
+      begin
+        if (!core) begin
+          wait_time(unsure_from);
+          smp_accept = 1'b0;
+        end
+        wait_time(asserted);
+        if (core)
+          core_asserted();
+        smp_accept = 1'b0;
+        smp_accept_from = NEVER;
+        u_dec.forget_word();
+        #200;
+        dec_in_reset = 1'b1;
+      end
+    join_none
+
+    wait_time(released);
+    dec_in_reset = 1'b0;
+    note($sformatf("soft reset (core %0d, sample %0d) held %0.0f ns", core, sample, released - asserted));
+    smp_unit_released(core);
+    if (core) begin
+      while (!ring_result_last.exists(request))
+        @(posedge ring_clk);
+      status = ring_result_data[request * 256 + frames.size() - 1];
+      check(status[STATUS_INIT_BUSY] === 1'b1,
+            $sformatf("STATUS init busy clear 2.5 us after a core reset (%08h)", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // TAP access
+  // ==========================================================================
+
+  // TAP operations run one at a time in a service process
+  localparam int TAP_LEAVE_RESET = 0;
+  localparam int TAP_RESET_BY_TMS = 1;
+  localparam int TAP_IR_SCAN = 2;
+  localparam int TAP_DR_SCAN = 3;
+  localparam int TAP_BLIND_SCAN = 4;
+
+  int        tap_request_op [$];
+  int        tap_request_length [$];
+  bit [63:0] tap_request_value [$];
+  int        tap_request_id [$];
+  int        tap_next_id;
+  bit [63:0] tap_result [int];
+  event      tap_kick;
+
+  initial begin : tap_service
+    int        op;
+    int        id;
+    int        length;
+    bit [63:0] value;
+    bit [63:0] captured;
+    bit [3:0]  ir_captured;
+    tap_next_id = 0;
+    forever begin
+      @(posedge tck or tap_kick);
+      while (tap_request_id.size() > 0) begin
+        op = tap_request_op.pop_front();
+        length = tap_request_length.pop_front();
+        value = tap_request_value.pop_front();
+        id = tap_request_id.pop_front();
+        captured = 64'h0;
+        if (trace)
+          note($sformatf("tap request %0d: operation %0d, %0d bits, value %0h", id, op, length, value));
+        case (op)
+          TAP_LEAVE_RESET  : u_tap.leave_reset();
+          TAP_RESET_BY_TMS : u_tap.reset_by_tms();
+          TAP_IR_SCAN      : begin
+            u_tap.ir_scan(value[3:0], ir_captured);
+            captured[3:0] = ir_captured;
+          end
+          TAP_DR_SCAN      : u_tap.dr_scan(length, value, captured);
+          default          : u_tap.blind_scan(value[7:0]);
+        endcase
+        tap_result[id] = captured;
+        if (trace)
+          note($sformatf("tap request %0d done: %0h", id, captured));
+      end
+    end
+  end
+
+  task automatic tap_op(input int op, input int length, input bit [63:0] value,
+                        output bit [63:0] captured);
+    int id;
+    id = tap_next_id;
+    tap_next_id++;
+    tap_request_op.push_back(op);
+    tap_request_length.push_back(length);
+    tap_request_value.push_back(value);
+    tap_request_id.push_back(id);
+    -> tap_kick;
+    while (!tap_result.exists(id))
+      @(posedge tck);
+    captured = tap_result[id];
+    tap_result.delete(id);
+  endtask
+
+  task automatic tap_leave_reset();
+    bit [63:0] ignored;
+    tap_op(TAP_LEAVE_RESET, 0, 64'h0, ignored);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit [63:0] ignored;
+    tap_op(TAP_RESET_BY_TMS, 0, 64'h0, ignored);
+  endtask
+
+  task automatic tap_dr_scan(input int length, input bit [63:0] value, output bit [63:0] captured);
+    tap_op(TAP_DR_SCAN, length, value, captured);
+  endtask
+
+  task automatic tap_select(input bit [3:0] ir);
+    bit [63:0] captured;
+    tap_op(TAP_IR_SCAN, 4, {60'h0, ir}, captured);
+    check(captured[1:0] === 2'b01,
+          $sformatf("tap: IR captured %b, the low bits must be 01", captured[3:0]));
+  endtask
+
+  task automatic tap_read_idcode(input string when);
+    bit [63:0] out;
+    tap_dr_scan(32, 64'h0, out);
+    check(out[31:0] === IDCODE_VALUE,
+          $sformatf("tap: IDCODE %s read %08h, expected %08h", when, out[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_test_ctrl(input bit [7:0] value, output bit [7:0] previous);
+    bit [63:0] out;
+    tap_select(IR_TEST_CTRL);
+    tap_dr_scan(8, {56'h0, value}, out);
+    previous = out[7:0];
+  endtask
+
+  // A ring frame and a TAP access, each in the first cycle after its domain
+  // leaves reset; started as rst_n rises
+  task automatic first_cycle_access(input bit [7:0] addr, input string when);
+    bit [31:0] value;
+    longint    stamp;
+    fork
+      begin
+        @(posedge ring_sync[1]);
+        #1;
+        ring_frame(4'd0, 1'b0, addr, 32'h0, u_ring.edge_count + 1, value, stamp);
+      end
+      begin
+        @(posedge tap_sync[1]);
+        tap_leave_reset();
+        tap_read_idcode(when);
+      end
+    join
+  endtask
+
+  // A TAP access in the first cycle after trst_n alone
+  task automatic trst_n_with_access(input string when);
+    pulse_trst_n(TRST_N_MIN);
+    @(posedge tap_sync[1]);
+    tap_leave_reset();
+    tap_read_idcode(when);
+  endtask
+
+  // ==========================================================================
+  // Run start and end
+  // ==========================================================================
+
+  realtime watchdog_ns;
+
+  task automatic run_start(input realtime watchdog, input bit frames);
+    watchdog_ns = watchdog;
+    model = new();
+    errors = 0;
+    checks = 0;
+    stream_on = 1'b0;
+    arm_generator = 1'b1;
+    restart_at = 0.0;
+    hold_from = NEVER;
+    hold_to = 0.0;
+    cut_next = 0;
+    idle_next = 0;
+    idle_left = 0;
+    frames_started = 0;
+    frame_class = 0;
+    unsure_from = NEVER;
+    unsure_to = 0.0;
+    smp_accept = 1'b0;
+    smp_accept_from = NEVER;
+    last_block_end = -1.0e9;
+    cfg_settled_at = 0.0;
+    blocks_ended = 0;
+    decisions_checked = 0;
+    jobs_lost = 0;
+    samples_sent = 0;
+    samples_delivered = 0;
+    bench_n = 0;
+    overruns_expected = 0;
+    expect_overrun = 1'b0;
+    scoreboard_busy = 1'b0;
+    restart_after_reset = frames;
+    cut_all = 0;
+    switch_period_at_open = 1'b0;
+    accept_at_open = 1'b0;
+    writes_in_flight = 0;
+    reset_acted = 1'b0;
+    dec_active = 1'b0;
+    dec_in_reset = 1'b1;
+    stim_set[0] = quiet_stimulus(seed);
+    stim_set[1] = quiet_stimulus(seed);
+    test_mode = 1'b0;
+    trst_n = 1'b1;
+    shadow_reset();
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_ns / 1000.0));
+        finish_run();
+      end
+    join_none
+    pulse_rst_n(RST_N_MIN, 1'b0);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_ring.errors + u_tap.errors + u_dec.errors;
+    $display("SUMMARY test %s: %0d checks, %0d decisions compared, %0d blocks ended, %0d of %0d samples delivered, %0d core cycles, %0.1f us",
+             test_name, checks, decisions_checked, blocks_ended, samples_delivered, samples_sent, clk_cycles,
+             $realtime / 1000.0);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  task automatic write_weights(input int w [16]);
+    for (int n = 0; n < 4; n++)
+      ring_write(REG_WEIGHT0 + n, pack_weights(w[4 * n], w[4 * n + 1], w[4 * n + 2], w[4 * n + 3]));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    ring_read(REG_STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // Stimuli
+  // ==========================================================================
+
+  // Two classes with their own spatial patterns and band powers, plus noise,
+  // with tone phases redrawn each block
+  task automatic class_stimuli(input bit [31:0] silent);
+    for (int c = 0; c < 2; c++) begin
+      stim_set[c] = quiet_stimulus(seed * 7 + c);
+      stim_set[c].silent = silent;
+      stim_set[c].phase_per_block = 1'b1;
+      stim_set[c].noise = 1200;
+      for (int ch = 0; ch < 32; ch++) begin
+        int unsigned h;
+        h = hash3(seed, c, ch);
+        if (c == 0) begin
+          stim_set[c].tone_amp[ch][1] = (ch < 16) ? 3000 + int'(h % 3000) : 400;
+          stim_set[c].tone_amp[ch][0] = 1500 + int'((h >> 12) % 1000);
+          stim_set[c].tone_amp[ch][3] = 300;
+        end else begin
+          stim_set[c].tone_amp[ch][3] = (ch >= 16) ? 3000 + int'(h % 3000) : 400;
+          stim_set[c].tone_amp[ch][2] = 1500 + int'((h >> 12) % 1000);
+          stim_set[c].tone_amp[ch][1] = 300;
+        end
+      end
+    end
+  endtask
+
+  function automatic void random_weights(input int unsigned key, output int w [16]);
+    for (int k = 0; k < 16; k++)
+      w[k] = spread(hash3(seed, key, k), 12);
+  endfunction
+
+  // Standard configuration: weights, score and bias shifts, forgetting rate
+  task automatic configure(input int unsigned key, input int label);
+    int w [16];
+    random_weights(key, w);
+    write_weights(w);
+    ring_write(REG_SCORE, 32'h0000_0505);
+    ring_write(REG_FORGET, 32'h0000_1000);
+    ring_write(REG_LABEL, label);
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic wait_blocks(input int count);
+    while (blocks_ended < count)
+      @(posedge smp_clk);
+  endtask
+
+  // Mid-block status: no job, no init pass, snapshot taken, counters as given
+  task automatic check_status(input bit stress, input int overruns, input int overflows,
+                              input string where);
+    bit [31:0] status;
+    read_status(status);
+    check(status[STATUS_INIT_BUSY] === 1'b0, $sformatf("STATUS init busy set %s (%08h)", where, status));
+    check(status[STATUS_STRESS] === stress,
+          $sformatf("STATUS stress bit %0d %s, expected %0d (%08h)", status[STATUS_STRESS], where, stress, status));
+    check(status[STATUS_JOB_BUSY] === 1'b0, $sformatf("STATUS job busy set %s (%08h)", where, status));
+    check(status[STATUS_SNAPSHOT] === 1'b1, $sformatf("STATUS snapshot taken clear %s (%08h)", where, status));
+    if (overruns >= 0)
+      check(status[15:8] == overruns,
+            $sformatf("STATUS overruns %0d %s, expected %0d", status[15:8], where, overruns));
+    if (overflows >= 0)
+      check(status[23:16] == overflows,
+            $sformatf("STATUS FIFO overflows %0d %s, expected %0d", status[23:16], where, overflows));
+  endtask
+
+  // Start edge of a frame whose last bit is sampled at the first edge at or
+  // after time t
+  function automatic longint ring_start_for_last_bit(realtime t);
+    longint last;
+    last = longint'((t - ring_edge_time(1)) / RING_PERIOD) + 1;
+    while (ring_edge_time(last) < t)
+      last++;
+    return last - 47;
+  endfunction
+
+  // Sample soft reset whose assertion lands time offset after the start of
+  // the frame that opens frames_ahead frames from now. The channels around
+  // it must be silent, so the outcome does not hang on which of them had
+  // crossed the FIFO.
+  task automatic sample_reset_in_frame(input int frames_ahead, input realtime offset);
+    bit [7:0]  none_addr [$];
+    bit [31:0] none_data [$];
+    longint    first;
+    realtime   target;
+    longint    opened;
+    opened = frames_started;
+    while (frames_started == opened)
+      @(posedge smp_clk);
+    target = frame_start_time + frames_ahead * FRAME_BYTES * smp_period + offset;
+    first = ring_start_for_last_bit(target);
+    if (!u_ring.span_free(first, first + 48 + SOFT_RESET_EDGES + 2))
+      fail("bench: ring busy where a planned sample reset must go");
+    soft_reset(1'b0, 1'b1, first, none_addr, none_data, shadow[REG_CONTROL][3:2]);
+  endtask
+
+  // Status flows again after a core reset: no rotation while both class
+  // matrices are zero, and skipped steps counted afresh
+  task automatic check_after_core_reset();
+    bit [31:0] rotations;
+    bit [31:0] steps [2];
+    ring_read(REG_STEPS, steps[0]);
+    ring_read(REG_ROTATIONS, rotations);
+    ring_read(REG_STEPS, steps[1]);
+    check(rotations == 0, $sformatf("ROTATIONS %0d just after a core reset", rotations));
+    check(steps[1] > steps[0], $sformatf("STEPS stays at %0d after a core reset", steps[0]));
+  endtask
+
+  task automatic core_reset_now(input bit [7:0] between_addr [$], input bit [31:0] between_data [$],
+                                input bit [1:0] control_bits);
+    longint first;
+    first = u_ring.next_free_edge(3, 48 * (3 + between_addr.size()) + SOFT_RESET_EDGES + 72);
+    soft_reset(1'b1, 1'b0, first, between_addr, between_data, control_bits);
+  endtask
+
+  // ==========================================================================
+  // Sustained workload: throughput and decisions
+  // ==========================================================================
+
+  task automatic test_sustained();
+    bit [31:0] capability;
+    bit [31:0] rotations_start;
+    bit [31:0] rotations_end;
+    bit [31:0] steps_start;
+    bit [31:0] steps_end;
+    longint    stamp_start;
+    longint    stamp_end;
+    longint    stamp_status;
+    bit [31:0] status;
+    longint    cycles;
+    int        lanes;
+    int        applied;
+    run_start(3.2e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 1, 0, 1};
+    stream_on = 1'b1;
+    configure(11, 0);
+    ring_read(REG_CAPABILITY, capability);
+    lanes = capability[7:0];
+    check(lanes >= 3 && lanes <= 6, $sformatf("CAPABILITY lanes %0d outside 3 to 6", lanes));
+
+    for (int b = 0; b < 4; b++) begin
+      wait_block_index(64);
+      if (b > 0)
+        ring_write(REG_LABEL, schedule[b]);
+      wait_block_index(100);
+      check_status(1'b0, 0, 0, $sformatf("in block %0d", b));
+      if (b == 2) begin
+        ring_read_stamped(REG_STEPS, steps_end, stamp_end);
+        ring_read_stamped(REG_ROTATIONS, rotations_end, stamp_end);
+      end
+      wait_blocks(b + 1);
+
+      // STATUS 10 us into the job; it must show the job busy unless the
+      // word comes within 3 us of that
+      wait_time(last_block_end + 10.0e3);
+      ring_read_stamped(REG_STATUS, status, stamp_status);
+      wait_decisions(300.0e3);
+      if (stamp_status * clk_period < last_word_time - 3000.0)
+        check(status[STATUS_JOB_BUSY] === 1'b1,
+              $sformatf("STATUS job busy clear %0.1f us before the decision word (%08h)",
+                        (last_word_time - stamp_status * clk_period) / 1000.0, status));
+      else
+        note("decision word came too soon to judge the job busy bit");
+
+      // Rotation rate over block 2
+      if (b == 1) begin
+        ring_read_stamped(REG_STEPS, steps_start, stamp_start);
+        ring_read_stamped(REG_ROTATIONS, rotations_start, stamp_start);
+      end
+    end
+    wait_decisions(300.0e3);
+    check(decisions_checked == 4, $sformatf("%0d of 4 decisions compared", decisions_checked));
+
+    applied = rotations_end - rotations_start;
+    cycles = stamp_end - stamp_start;
+    check(applied > 0, "no rotation applied over the measurement window");
+    if (applied > 0) begin
+      note($sformatf("%0d rotations and %0d steps in %0d core cycles, %0.2f cycles per rotation",
+                     applied, steps_end - steps_start, cycles, real'(cycles) / real'(applied)));
+      $display("FIGURE rotation_cycles %0d", (cycles + applied - 1) / applied);
+    end
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // ==========================================================================
+  // Power workload: stress mode with the Goertzel bank running
+  // ==========================================================================
+
+  task automatic test_virus();
+    bit [7:0]  previous;
+    bit [31:0] status;
+    bit [31:0] rotations [2];
+    bit [31:0] steps [2];
+    realtime   stress_from;
+    realtime   stress_to;
+    int        polls;
+    run_start(120.0e3, 1'b1);
+    class_stimuli(32'h0);
+    stream_on = 1'b1;
+
+    wait (tap_sync[1]);
+    tap_leave_reset();
+    tap_test_ctrl(8'h01, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after reset, expected 00", previous));
+
+    polls = 0;
+    status = 32'h0;
+    while (!status[STATUS_STRESS] && polls < 6) begin
+      read_status(status);
+      polls++;
+    end
+    check(status[STATUS_STRESS] === 1'b1, "stress mode not entered after TEST_CTRL bit 0 was set");
+    stress_from = $realtime;
+
+    ring_read(REG_ROTATIONS, rotations[0]);
+    ring_read(REG_STEPS, steps[0]);
+    check_status(1'b1, 0, 0, "in stress mode");
+    wait_time(stress_from + 40.0e3);
+    ring_read(REG_ROTATIONS, rotations[1]);
+    ring_read(REG_STEPS, steps[1]);
+    check(rotations[0] == rotations[1],
+          $sformatf("ROTATIONS moved from %0d to %0d in stress mode", rotations[0], rotations[1]));
+    check(steps[0] == steps[1], $sformatf("STEPS moved from %0d to %0d in stress mode", steps[0], steps[1]));
+    stress_to = $realtime;
+    check_status(1'b1, 0, 0, "at the end of the stress phase");
+    check(u_dec.word_count == 0, "decision word in stress mode");
+    check(clk_cycles < 10000, $sformatf("virus run took %0d core cycles", clk_cycles));
+    $display("FIGURE stress_from_ns %0d", $rtoi(stress_from) + 1);
+    $display("FIGURE stress_to_ns %0d", $rtoi(stress_to));
+  endtask
+
+  // ==========================================================================
+  // Register ring and TAP
+  // ==========================================================================
+
+  task automatic read_all_rw();
+    bit [31:0] value;
+    ring_read(REG_CONTROL, value);
+    ring_read(REG_LABEL, value);
+    ring_read(REG_FORGET, value);
+    ring_read(REG_SCORE, value);
+    for (int n = 0; n < 4; n++)
+      ring_read(REG_WEIGHT0 + n, value);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] capability;
+    bit [31:0] value;
+    bit [31:0] steps_before;
+    bit [7:0]  previous;
+    bit [63:0] out;
+    bit [47:0] frames [$];
+    bit [31:0] data [$];
+    longint    stamps [$];
+    bit [7:0]  unknown [$];
+    bit [7:0]  rw [$];
+    bit [31:0] patterns [$];
+    bit [3:0]  bypass_codes [$];
+    bit [7:0]  counters [$];
+    bit [31:0] controls [$];
+    counters = '{REG_JOB_STEPS, REG_ROTATIONS, REG_BLOCKS, REG_DECISION};
+    controls = '{32'hFFFF_FFF0, 32'h0000_0004, 32'h0000_0008, 32'h0000_0000, 32'h0000_000C};
+    run_start(2.0e6, 1'b0);
+
+    // First cycle after reset, ring and TAP together
+    first_cycle_access(REG_CAPABILITY, "in the first cycle after rst_n");
+    ring_read(REG_CAPABILITY, capability);
+    check(capability[7:0] >= 3 && capability[7:0] <= 6,
+          $sformatf("CAPABILITY lanes %0d outside 3 to 6", capability[7:0]));
+    check(capability[31:8] === 24'h01_04_20,
+          $sformatf("CAPABILITY %08h, expected version 1, 4 bands, 32 channels", capability));
+
+    // Reset values after the init pass
+    wait_time(15.0e3);
+    read_all_rw();
+    check_status(1'b0, 0, 0, "after reset");
+    foreach (counters[k]) begin
+      ring_read(counters[k], value);
+      check(value == 0, $sformatf("register %02h read %08h after reset, expected 0", counters[k], value));
+    end
+    ring_read(REG_STEPS, steps_before);
+    ring_read(REG_STEPS, value);
+    check(value > steps_before, $sformatf("STEPS did not advance (%0d, then %0d) with skipped steps", steps_before, value));
+    steps_before = value;
+
+    // Every RW register written and read back
+    rw = '{REG_LABEL, REG_FORGET, REG_SCORE, REG_WEIGHT0, REG_WEIGHT1, REG_WEIGHT2, REG_WEIGHT3};
+    patterns = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5, 32'h0000_0000, 32'h1234_5678};
+    foreach (rw[k]) begin
+      foreach (patterns[p]) begin
+        ring_write(rw[k], patterns[p] ^ {24'h0, rw[k]});
+        ring_read(rw[k], value);
+      end
+    end
+    foreach (controls[p]) begin
+      ring_write(REG_CONTROL, controls[p]);
+      ring_read(REG_CONTROL, value);
+    end
+
+    // RO registers ignore writes
+    ring_write(REG_CAPABILITY, 32'h0);
+    ring_read(REG_CAPABILITY, value);
+    check(value == capability, $sformatf("CAPABILITY changed to %08h by a write", value));
+    foreach (counters[k]) begin
+      ring_write(counters[k], 32'hFFFF_FFFF);
+      ring_read(counters[k], value);
+      check(value == 0, $sformatf("RO register %02h read %08h after a write", counters[k], value));
+    end
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_status(1'b0, 0, 0, "after a write to STATUS");
+    ring_write(REG_STEPS, 32'h0);
+    ring_read(REG_STEPS, value);
+    check(value > steps_before, $sformatf("STEPS read %0d after a write of 0, %0d before", value, steps_before));
+
+    // Unknown addresses read as zero and ignore writes
+    unknown = '{8'h05, 8'h06, 8'h07, 8'h0C, 8'h0F, 8'h16, 8'h1F, 8'h20, 8'h41, 8'h80, 8'hC3, 8'hFF};
+    foreach (unknown[k]) begin
+      ring_write(unknown[k], 32'hFFFF_FFFF);
+      ring_read(unknown[k], value);
+    end
+    read_all_rw();
+
+    // Frames back to back, including read after write and write after read
+    frames = '{ring_word(4'd0, 1'b1, REG_LABEL, 32'h1),
+               ring_word(4'd0, 1'b0, REG_LABEL, 32'h0),
+               ring_word(4'd0, 1'b1, REG_FORGET, 32'h1234),
+               ring_word(4'd0, 1'b0, REG_FORGET, 32'h0),
+               ring_word(4'd0, 1'b0, REG_SCORE, 32'h0),
+               ring_word(4'd0, 1'b1, REG_SCORE, 32'h0A07),
+               ring_word(4'd0, 1'b0, REG_SCORE, 32'h0),
+               ring_word(4'd0, 1'b0, REG_CAPABILITY, 32'h0),
+               ring_word(4'd0, 1'b0, 8'h33, 32'hFFFF_FFFF)};
+    ring_sequence(frames, data, stamps);
+    check(data[7] == capability, "CAPABILITY read in a burst differs");
+
+    // Frames for other chips pass with the hop count decremented
+    frames = '{ring_word(4'd1, 1'b1, REG_LABEL, 32'h0),
+               ring_word(4'd5, 1'b0, REG_FORGET, 32'hCAFE_F00D),
+               ring_word(4'd15, 1'b1, REG_WEIGHT2, 32'h1111_1111),
+               ring_word(4'd0, 1'b1, REG_LABEL, 32'h2),
+               ring_word(4'd0, 1'b0, REG_LABEL, 32'h0),
+               ring_word(4'd3, 1'b0, REG_LABEL, 32'h0BAD_BEEF),
+               ring_word(4'd8, 1'b1, REG_CONTROL, 32'h3)};
+    ring_sequence(frames, data, stamps);
+    read_all_rw();
+
+    // A write sent while the ring is in reset is not taken
+    fork
+      begin
+        pulse_rst_n(6000.0, 1'b0);
+        first_cycle_access(REG_LABEL, "in the first cycle after a long rst_n");
+      end
+      begin
+        bit [47:0] lost [$];
+        bit [47:0] back [$];
+        realtime   last_bit;
+        longint    edges [$];
+        #200;
+        lost.push_back(ring_word(4'd0, 1'b1, REG_LABEL, 32'h0));
+        edges.push_back(0);
+        u_ring.burst(lost, edges, 1'b0, back, stamps, last_bit);
+      end
+    join
+
+    // TAP data registers
+    tap_select(IR_IDCODE);
+    tap_read_idcode("selected by its code");
+    bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b0111, 4'b1110};
+    foreach (bypass_codes[k]) begin
+      tap_select(bypass_codes[k]);
+      tap_dr_scan(9, 64'h0B5, out);
+      check(out[8:0] === 9'h16A,
+            $sformatf("tap: code %b shifted %03h through, expected one bypass bit (16A)", bypass_codes[k], out[8:0]));
+    end
+    tap_test_ctrl(8'hA4, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after reset, expected 00", previous));
+    tap_test_ctrl(8'h5A, previous);
+    check(previous == 8'hA4, $sformatf("TEST_CTRL read %02h, expected A4", previous));
+    tap_test_ctrl(8'hA4, previous);
+    check(previous == 8'h5A, $sformatf("TEST_CTRL read %02h, expected 5A", previous));
+
+    // trst_n alone at its minimum length, with ring traffic going on
+    frames = '{ring_word(4'd0, 1'b0, REG_LABEL, 32'h0),
+               ring_word(4'd0, 1'b0, REG_WEIGHT2, 32'h0),
+               ring_word(4'd0, 1'b0, REG_FORGET, 32'h0)};
+    fork
+      ring_sequence(frames, data, stamps);
+      begin
+        #2000;
+        trst_n_with_access("in the first cycle after trst_n");
+      end
+    join
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after trst_n, expected 00", previous));
+
+    // trst_n in the middle of a TEST_CTRL scan that would request stress
+    tap_select(IR_TEST_CTRL);
+    fork
+      tap_dr_scan(8, 64'h01, out);
+      begin
+        repeat (6) @(posedge tck);
+        #20;
+        pulse_trst_n(TRST_N_MIN);
+      end
+    join
+    tap_reset_by_tms();
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after a scan cut by trst_n", previous));
+
+    // TAP traffic while trst_n is low is not taken
+    trst_n = 1'b0;
+    begin
+      bit [63:0] ignored;
+      tap_op(TAP_BLIND_SCAN, 8, 64'h01, ignored);
+    end
+    trst_n = 1'b1;
+    wait (tap_sync[1]);
+    tap_leave_reset();
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after a scan sent in reset", previous));
+    check_status(1'b0, 0, 0, "after the TAP tests");
+
+    // rst_n and trst_n together
+    ring_write(REG_LABEL, 32'h1);
+    tap_test_ctrl(8'h5A, previous);
+    pulse_rst_n(RST_N_MIN, 1'b1);
+    first_cycle_access(REG_LABEL, "after rst_n and trst_n together");
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after rst_n and trst_n", previous));
+    wait_time($realtime + 10.0e3);
+    read_all_rw();
+  endtask
+
+  // ==========================================================================
+  // Tones: no wrap at full scale, and phase independence
+  // ==========================================================================
+
+  task automatic test_tones();
+    int        w [16];
+    int        score;
+    int        rest;
+    int        digit;
+    int        feature;
+    real       amplitude;
+    real       power;
+    int        expected;
+    bit [31:0] value;
+    run_start(1.6e6, 1'b1);
+    stim_set[0] = quiet_stimulus(seed);
+    stim_set[0].tone_amp[0][0] = 32767;
+    for (int b = 0; b < 4; b++) begin
+      stim_set[0].tone_amp[31][b] = 8000 >> b;
+      stim_set[0].tone_amp[30][b] = 8000 >> b;
+      stim_set[0].tone_phase[30][b] = 32;
+    end
+    stream_on = 1'b1;
+
+    // Each band's pair of filters 31 and 30, weighted by 4^b
+    for (int k = 0; k < 16; k++)
+      w[k] = 0;
+    for (int b = 0; b < 4; b++) begin
+      w[4 * b + 2] = 1 << (2 * b);
+      w[4 * b + 3] = -(1 << (2 * b));
+    end
+    write_weights(w);
+    ring_write(REG_SCORE, 32'h0000_0000);
+    ring_write(REG_CONTROL, 32'h0000_0008);
+    wait_blocks(1);
+    wait_decisions(300.0e3);
+
+    score = $signed(last_word[7:0]);
+    rest = score;
+    for (int b = 0; b < 4; b++) begin
+      digit = ((rest % 4) + 4) % 4;
+      if (digit == 3)
+        digit = -1;
+      check(digit != 2, $sformatf("band %0d: tones 90 degrees apart differ by 2 or more codes (score %0d)", b, score));
+      note($sformatf("band %0d: feature at 0 degrees minus feature at 90 degrees is %0d", b, digit));
+      rest = (rest - digit) / 4;
+    end
+    check(rest == 0, $sformatf("tones 90 degrees apart differ by more than one code (score %0d)", score));
+
+    // Full-scale tone on the lowest bin, read as feature 0, less the same
+    // channel in the other bands, which see none of it
+    for (int k = 0; k < 16; k++)
+      w[k] = 0;
+    w[0] = 1;
+    w[4] = -1;
+    w[8] = -1;
+    w[12] = -1;
+    write_weights(w);
+    ring_write(REG_SCORE, 32'h0000_0100);
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+    amplitude = 32767.0 / 8.0 * 64.0 / 32.0 * 32767.0 / 131072.0;
+    power = amplitude * amplitude;
+    expected = 0;
+    while (power >= 2.0) begin
+      power = power / 2.0;
+      expected = expected + 8;
+    end
+    expected = expected + $rtoi((power - 1.0) * 8.0);
+    feature = 2 * $signed(last_word[7:0]) + model.last_features(4) + model.last_features(8)
+              + model.last_features(12);
+    check(feature >= expected - 2 && feature <= expected + 1,
+          $sformatf("full-scale tone: feature %0d or %0d, expected %0d", feature, feature + 1, expected));
+    note($sformatf("full-scale tone on bin 1: feature %0d or %0d, expected %0d", feature, feature + 1, expected));
+    ring_read(REG_ROTATIONS, value);
+    check(value == 0, $sformatf("ROTATIONS %0d with both class matrices at zero", value));
+  endtask
+
+  // ==========================================================================
+  // Configuration changes, cut frames and a core reset after ring writes
+  // ==========================================================================
+
+  task automatic test_config();
+    int        w [16];
+    bit [7:0]  addr [$];
+    bit [31:0] data [$];
+    run_start(3.2e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 1, 0, 0, 0};
+    stream_on = 1'b1;
+    configure(21, 0);
+
+    // Frames cut short and gaps between frames
+    wait_block_index(10);
+    cut_next = 37;
+    wait_block_index(20);
+    cut_next = 20;
+    wait_block_index(30);
+    cut_next = 63;
+    wait_block_index(40);
+    cut_next = 1;
+    wait_block_index(50);
+    idle_next = 10;
+    wait_block_index(60);
+    idle_next = 100;
+    wait_block_index(70);
+    cut_next = 2;
+    wait_block_index(80);
+    cut_next = 62;
+    idle_next = 3;
+    wait_blocks(1);
+
+    // Label and weights changed in the middle of a block
+    wait_block_index(64);
+    random_weights(22, w);
+    write_weights(w);
+    ring_write(REG_LABEL, 32'h1);
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+
+    // Several writes, then a core reset that also changes CONTROL bits, and
+    // one more write while the core is in reset
+    wait_block_index(30);
+    random_weights(23, w);
+    write_weights(w);
+    ring_write(REG_FORGET, 32'h0000_2000);
+    ring_write(REG_SCORE, 32'h0000_0204);
+    ring_write(REG_CONTROL, 32'h0000_000C);
+    ring_write(REG_LABEL, 32'h1);
+    addr = '{REG_LABEL};
+    data = '{32'h0};
+    core_reset_now(addr, data, 2'b01);
+    check_after_core_reset();
+    wait_blocks(3);
+    wait_decisions(300.0e3);
+    check(decisions_checked == 3, $sformatf("%0d of 3 decisions compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
+  // Each reset alone in mid-traffic, at its minimum length
+  // ==========================================================================
+
+  task automatic test_resets();
+    bit [7:0]  none_addr [$];
+    bit [31:0] none_data [$];
+    bit [31:0] value;
+    run_start(4.0e6, 1'b1);
+    class_stimuli(32'h0000_0FFF);
+    schedule = '{0, 1, 0, 1, 0, 1};
+    stream_on = 1'b1;
+    configure(31, 0);
+    wait_blocks(1);
+    wait_decisions(300.0e3);
+
+    // Sample resets mid-frame, swept over the phase of a FIFO transfer, and
+    // trst_n alone
+    ring_write(REG_LABEL, 32'h1);
+    // Every other one lets the cut frame run on after the reset, so its
+    // remaining bytes must be dropped until the next frame start
+    for (int k = 0; k < 6; k++) begin
+      wait_block_index(30 + 12 * k);
+      restart_after_reset = k[0] == 1'b0;
+      sample_reset_in_frame(3, 600.0 + 117.0 * k);
+    end
+    restart_after_reset = 1'b1;
+    fork
+      ring_read(REG_WEIGHT1, value);
+      begin
+        #1500;
+        trst_n_with_access("in the first cycle after trst_n in mid-traffic");
+      end
+    join
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+
+    // Core reset alone in mid-frame
+    wait_block_index(30);
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    wait_blocks(3);
+    wait_decisions(300.0e3);
+
+    // rst_n alone in mid-frame; the ring registers return to their reset
+    // values, so the host writes its configuration again
+    wait_block_index(30);
+    #1234;
+    pulse_rst_n(RST_N_MIN, 1'b0);
+    first_cycle_access(REG_LABEL, "in the first cycle after rst_n in mid-traffic");
+    configure(32, 1);
+    wait_blocks(4);
+    wait_decisions(300.0e3);
+    check(decisions_checked == 4, $sformatf("%0d of 4 decisions compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
+  // Resets together
+  // ==========================================================================
+
+  task automatic test_together();
+    bit [7:0]  none_addr [$];
+    bit [31:0] none_data [$];
+    bit [31:0] value;
+    bit [7:0]  previous;
+    longint    stamp;
+    longint    first;
+    realtime   reset_time;
+    run_start(2.6e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 1, 0, 1};
+    stream_on = 1'b1;
+    tap_leave_reset();
+    configure(41, 0);
+
+    // Core and sample soft resets in one write
+    wait_block_index(30);
+    first = u_ring.next_free_edge(3, 48 * 2 + SOFT_RESET_EDGES + 72);
+    soft_reset(1'b1, 1'b1, first, none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    wait_blocks(1);
+    wait_decisions(300.0e3);
+
+    // rst_n and trst_n together, in mid-frame, in a TEST_CTRL scan and
+    // three core cycles after a weight write, while its snapshot crosses.
+    // The host then leaves the defaults, weights of zero, so that a stale
+    // weight in the core shows in the score.
+    wait_block_index(30);
+    tap_select(IR_TEST_CTRL);
+    first = u_ring.next_free_edge(3, 48);
+    reset_time = ring_edge_time(first + 47) + 3.0 * clk_period;
+    u_ring.claim(first, first + 48);
+    fork
+      begin
+        bit [47:0] frames [$];
+        bit [47:0] back [$];
+        longint    edges [$];
+        longint    stamps [$];
+        realtime   last_bit;
+        frames.push_back(ring_word(4'd0, 1'b1, REG_WEIGHT1, 32'h7F7F_7F7F));
+        edges.push_back(first);
+        u_ring.burst(frames, edges, 1'b0, back, stamps, last_bit);
+      end
+      begin
+        bit [63:0] out;
+        wait_time(reset_time - 600.0);
+        tap_dr_scan(8, 64'h5A, out);
+      end
+      begin
+        wait_time(reset_time);
+        pulse_rst_n(RST_N_MIN, 1'b1);
+        @(posedge ring_sync[1]);
+        #1;
+        ring_frame(4'd0, 1'b0, REG_SCORE, 32'h0, u_ring.edge_count + 1, value, stamp);
+      end
+    join
+    tap_reset_by_tms();
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after rst_n and trst_n", previous));
+    read_all_rw();
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+    check(decisions_checked == 2, $sformatf("%0d of 2 decisions compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
+  // Sample resets across the decision handshake
+  // ==========================================================================
+
+  task automatic test_handshake();
+    bit [7:0]  none_addr [$];
+    bit [31:0] none_data [$];
+    realtime   latency;
+    realtime   block_end;
+    realtime   target;
+    realtime   asserted;
+    longint    first;
+    longint    words_before;
+    bit [31:0] blocks;
+    bit [31:0] job_steps;
+    logic [9:0] lost_word;
+    realtime   offsets [4];
+    offsets = '{-400.0, -200.0, -40.0, 60.0};
+    run_start(4.6e6, 1'b1);
+    stim_set[0] = quiet_stimulus(seed);
+    stim_set[0].noise = 6000;
+    for (int ch = 0; ch < 32; ch++)
+      stim_set[0].tone_amp[ch][ch % 4] = 2000 + 100 * ch;
+    stim_set[0].phase_per_block = 1'b1;
+    stream_on = 1'b1;
+    configure(51, 3);
+
+    // The first block after the configuration writes takes longer, so the
+    // second one gives the latency
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+    latency = last_word_time - last_word_block_end;
+    note($sformatf("decision word %0.0f ns after the block end", latency));
+
+    for (int k = 0; k < 4; k++) begin
+      wait_block_index(118);
+      block_end = $realtime + (BLOCK_FRAMES - 118) * FRAME_BYTES * smp_period;
+      target = block_end + latency + offsets[k];
+      first = ring_start_for_last_bit(target);
+      asserted = ring_edge_time(first + 47);
+      hold_from = asserted - 400.0;
+      hold_to = ring_edge_time(first + SOFT_RESET_EDGES + 47) + 100.0;
+      words_before = u_dec.word_count;
+      soft_reset(1'b0, 1'b1, first, none_addr, none_data, shadow[REG_CONTROL][3:2]);
+      hold_from = NEVER;
+      hold_to = 0.0;
+
+      // The word is delivered whole or not at all
+      wait_time($realtime + 30.0e3);
+      if (u_dec.word_count > words_before) begin
+        wait_decisions(100.0e3);
+        note($sformatf("sample reset asserted %0.0f ns from dec_valid: word delivered", asserted - last_word_time));
+      end else begin
+        ring_read(REG_BLOCKS, blocks);
+        check(!blocks_known || blocks == blocks_last + 1,
+              $sformatf("BLOCKS %0d after a job whose word was cut, %0d before", blocks, blocks_last));
+        ring_read(REG_JOB_STEPS, job_steps);
+        check(u_dec.word_count == words_before, "decision word delivered late after a reset");
+        if (job_cfg.size() > 0) begin
+          lost_word = model.run_job(job_steps, job_cfg.pop_front());
+          void'(job_block_end.pop_front());
+          jobs_lost++;
+          blocks_last = blocks;
+          job_steps_last = job_steps;
+          note($sformatf("sample reset asserted %0.0f ns from the predicted dec_valid: word %03h not delivered",
+                         offsets[k], lost_word));
+        end else begin
+          fail("no decision and no finished block after a cut handshake");
+        end
+      end
+    end
+    wait_decisions(300.0e3);
+    check(decisions_checked + jobs_lost == 6,
+          $sformatf("%0d decisions compared and %0d cut, of 6", decisions_checked, jobs_lost));
+  endtask
+
+  // ==========================================================================
+  // FIFO overflow and recovery
+  // ==========================================================================
+
+  task automatic test_overflow();
+    bit [31:0] status;
+    run_start(1.6e6, 1'b0);
+    stim_set[0] = quiet_stimulus(seed);
+    stim_set[0].silent = 32'hFFFF_FFFF;
+    wait_time(12.0e3);
+    check_status(1'b0, 0, 0, "before the overflow");
+
+    // Zero samples in frames cut before channel 31 leave the bank as reset,
+    // whichever of them the FIFO drops. Each burst ends with one whole zero
+    // frame at the nominal clock, so that channel 31 arrives intact.
+    for (int phase = 0; phase < 2; phase++) begin
+      smp_period = 10.0;
+      smp_accept = 1'b0;
+      cut_all = 62;
+      stream_on = 1'b1;
+      wait_frames(phase == 0 ? 6 : 60);
+      cut_all = 0;
+      switch_period_at_open = 1'b1;
+      accept_at_open = 1'b1;
+      wait_frames(1);
+      stream_on = 1'b0;
+      wait_time($realtime + 7.0e3);
+      read_status(status);
+      if (phase == 0)
+        check(status[23:16] > 0 && status[23:16] < 255,
+              $sformatf("FIFO overflows %0d after 186 samples at 10 ns a byte", status[23:16]));
+      else
+        check(status[23:16] == 255,
+              $sformatf("FIFO overflows %0d, expected to saturate at 255", status[23:16]));
+      note($sformatf("FIFO overflow count %0d", status[23:16]));
+    end
+
+    // Recovery at the next frame start
+    class_stimuli(32'h0);
+    configure(61, 0);
+    stream_on = 1'b1;
+    wait_blocks(1);
+    wait_decisions(300.0e3);
+    check_status(1'b0, 0, 255, "after the recovery");
+    check(decisions_checked == 1, $sformatf("%0d of 1 decision compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
+  // Stress mode ended by a core reset and by rst_n
+  // ==========================================================================
+
+  task automatic test_stress();
+    bit [7:0]  none_addr [$];
+    bit [31:0] none_data [$];
+    bit [31:0] status;
+    bit [31:0] value [2];
+    bit [7:0]  previous;
+    int        polls;
+    run_start(3.2e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 0, 1, 1};
+    stream_on = 1'b1;
+    tap_leave_reset();
+    configure(71, 0);
+
+    // Stress mode entered late in the first block, so that the block ends
+    // in it and is dropped
+    wait_block_index(110);
+    @(posedge tck);
+    tap_test_ctrl(8'h01, previous);
+    polls = 0;
+    status = 32'h0;
+    while (!status[STATUS_STRESS] && polls < 4) begin
+      read_status(status);
+      polls++;
+    end
+    check(status[STATUS_STRESS] === 1'b1, "stress mode not entered");
+    expect_overrun = 1'b1;
+    ring_read(REG_STEPS, value[0]);
+    wait_blocks(1);
+    wait_time($realtime + 50.0e3);
+    ring_read(REG_STEPS, value[1]);
+    check(value[0] == value[1], $sformatf("STEPS moved from %0d to %0d in stress mode", value[0], value[1]));
+    check_status(1'b1, overruns_expected, 0, "after a block end in stress mode");
+    check(u_dec.word_count == 0, "decision word from a block that ended in stress mode");
+    ring_read(REG_BLOCKS, value[0]);
+    check(value[0] == 0, $sformatf("BLOCKS %0d after a block dropped in stress mode", value[0]));
+
+    // Core reset with TEST_CTRL bit 0 still set: the mode must not return
+    expect_overrun = 1'b0;
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    for (int k = 0; k < 3; k++) begin
+      wait_block_index(20 + 40 * k);
+      check_status(1'b0, -1, 0, "after a core reset with TEST_CTRL bit 0 set");
+    end
+    wait_blocks(2);
+    wait_decisions(300.0e3);
+
+    // Entry is armed again once the bit has been seen low
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h01, $sformatf("TEST_CTRL read %02h, expected 01", previous));
+    wait_time($realtime + 2.0e3);
+    tap_test_ctrl(8'h01, previous);
+    polls = 0;
+    status = 32'h0;
+    while (!status[STATUS_STRESS] && polls < 4) begin
+      read_status(status);
+      polls++;
+    end
+    check(status[STATUS_STRESS] === 1'b1, "stress mode not entered again after TEST_CTRL bit 0 went low and high");
+
+    // rst_n ends the mode and clears TEST_CTRL
+    pulse_rst_n(RST_N_MIN, 1'b0);
+    first_cycle_access(REG_LABEL, "in the first cycle after rst_n in stress mode");
+    tap_test_ctrl(8'h00, previous);
+    check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after rst_n", previous));
+    configure(72, 1);
+    wait_block_index(40);
+    check_status(1'b0, 0, 0, "after rst_n ended the stress mode");
+    wait_blocks(3);
+    wait_decisions(300.0e3);
+    check(decisions_checked == 2, $sformatf("%0d of 2 decisions compared", decisions_checked));
+  endtask
+
+  // One process a run, so that each test body stays a function of its own
+  // in the simulator's generated code
+
+  initial begin : run_sustained
+    #0.002;
+    if (test_name == "sustained") begin
+      test_sustained();
+      finish_run();
+    end
+  end
+
+  initial begin : run_virus
+    #0.002;
+    if (test_name == "virus") begin
+      test_virus();
+      finish_run();
+    end
+  end
+
+  initial begin : run_registers
+    #0.002;
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin : run_tones
+    #0.002;
+    if (test_name == "tones") begin
+      test_tones();
+      finish_run();
+    end
+  end
+
+  initial begin : run_config
+    #0.002;
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin : run_resets
+    #0.002;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : run_together
+    #0.002;
+    if (test_name == "together") begin
+      test_together();
+      finish_run();
+    end
+  end
+
+  initial begin : run_handshake
+    #0.002;
+    if (test_name == "handshake") begin
+      test_handshake();
+      finish_run();
+    end
+  end
+
+  initial begin : run_overflow
+    #0.002;
+    if (test_name == "overflow") begin
+      test_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin : run_stress
+    #0.002;
+    if (test_name == "stress") begin
+      test_stress();
+      finish_run();
+    end
+  end
+
+  initial begin : run_unknown
+    #0.002;
+    case (test_name)
+      "sustained", "virus", "registers", "tones", "config", "resets", "together",
+      "handshake", "overflow", "stress" : ;
+      default : begin
+        run_start(1000.0, 1'b0);
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
