@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync2.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_mux.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x48.sv",

@@ -121,11 +121,46 @@ module crg (
   // ==========================================================================
 
   // Scanned flops take the reset pad directly in test mode.
-  assign rst_core_n = test_mode ? rst_n : core_sync_n;
-  assign rst_smp_core_n = test_mode ? rst_n : smp_core_sync_n;
-  assign rst_smp_n = test_mode ? rst_n : smp_sync_n;
-  assign rst_dec_n = test_mode ? rst_n : dec_sync_n;
-  assign rst_handshake_n = test_mode ? rst_n : handshake_sync_n;
-  assign rst_ring_n = test_mode ? rst_n : ring_sync_n;
+  reset_mux u_core_reset_mux (
+    .rst_func_n (core_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_core_n)
+  );
+
+  reset_mux u_smp_core_reset_mux (
+    .rst_func_n (smp_core_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_smp_core_n)
+  );
+
+  reset_mux u_smp_reset_mux (
+    .rst_func_n (smp_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_smp_n)
+  );
+
+  reset_mux u_dec_reset_mux (
+    .rst_func_n (dec_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_dec_n)
+  );
+
+  reset_mux u_handshake_reset_mux (
+    .rst_func_n (handshake_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_handshake_n)
+  );
+
+  reset_mux u_ring_reset_mux (
+    .rst_func_n (ring_sync_n),
+    .rst_test_n (rst_n),
+    .sel_test   (test_mode),
+    .rst_out_n  (rst_ring_n)
+  );
 
 endmodule
