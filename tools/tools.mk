@@ -2,12 +2,23 @@
 # tools.mk   synthesis, simulator and equivalence checker command lines
 # ============================================================================
 
-
+# Slow corner views, standard cells first and SRAMs last
 SLOW_LIBS := \
   $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Tools on the machine
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-present
+
+tools-present:
+	@for command in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis (gatesyn)
@@ -55,10 +66,10 @@ sim:
 # those marks lets the scan enable and the score multiplexers see it.
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQ_DIR  := $(BUILD)/eqcheck
+EQ_DIR  := $(BUILD)/equivalence
 EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) in/pads.lib
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/jackdaw.v
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/jackdaw.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	sed -e '/pad_cell/d' -e '/is_pad/d' \
