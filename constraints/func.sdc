@@ -229,6 +229,6 @@ set_false_path -hold \
 # test_mode is held low above, so scan_en (smp_frame and test_mode) is low at
 # the scan enable of every scan flop, which then never captures its scan data
 # input. The kit's Liberty puts no scan enable condition on the scan data
-# checks, so they are removed here; shift mode times these paths. The scan
-# flops exist from the floorplan on, so synthesis finds no such pin.
-set_false_path -to [get_pins -hierarchical */SCD]
+# checks, so these check arcs are disabled here; shift mode times them. The
+# scan flops exist from the floorplan on, so synthesis finds no such cell.
+set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdfrbpq_*]
