@@ -35,8 +35,8 @@ module dec_monitor (
     $display("BENCH FAIL %0.1f ns decision port: %s", $realtime, text);
   endfunction
 
-  // Outputs may change when the port is reset, so the hold check restarts
-  // with the next word
+  // Only rst_n clears the outputs, so the hold check restarts with the next
+  // word after it and goes on through soft resets
   function automatic void forget_word();
     held_known = 1'b0;
   endfunction
@@ -62,7 +62,7 @@ module dec_monitor (
       word_count++;
       valid_before = 1'b1;
     end else begin
-      if (held_known && !in_reset && {dec_irq, dec_decision, dec_score} !== held)
+      if (held_known && {dec_irq, dec_decision, dec_score} !== held)
         fail($sformatf("decision outputs changed from %03h to %03h without dec_valid",
                        held, {dec_irq, dec_decision, dec_score}));
       valid_before = 1'b0;

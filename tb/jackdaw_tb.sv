@@ -252,6 +252,23 @@ module jackdaw_tb;
   endfunction
 
   // ==========================================================================
+  // Outputs in reset
+  // ==========================================================================
+
+  // rst_n holds every output low and trst_n holds tdo low. The reset at the
+  // start of a run is left out, because a random start state is cleared
+  // only at the first edges of the clocks.
+  bit outputs_judged;
+
+  always @(posedge clk) begin
+    if (outputs_judged && !rst_n && {dec_valid, dec_score, dec_decision, dec_irq, ring_dout, tdo} !== 12'h000)
+      fail($sformatf("outputs under rst_n: dec_valid %b, dec_score %b, dec_decision %b, dec_irq %b, ring_dout %b, tdo %b",
+                     dec_valid, dec_score, dec_decision, dec_irq, ring_dout, tdo));
+    if (outputs_judged && !trst_n && tdo !== 1'b0)
+      fail($sformatf("tdo %b under trst_n", tdo));
+  end
+
+  // ==========================================================================
   // Reference model and register shadow
   // ==========================================================================
 
@@ -797,7 +814,6 @@ module jackdaw_tb;
     model_core_reset();
     smp_accept = 1'b0;
     smp_accept_from = NEVER;
-    u_dec.forget_word();
   endfunction
 
   task automatic pulse_rst_n(input realtime length, input bit with_trst);
@@ -805,6 +821,7 @@ module jackdaw_tb;
     if (with_trst)
       trst_n = 1'b0;
     core_asserted();
+    u_dec.forget_word();
     shadow_reset();
     cfg_settled_at = 0.0;
     u_ring.flush();
@@ -825,6 +842,7 @@ module jackdaw_tb;
     if (with_trst)
       trst_n = 1'b1;
     dec_in_reset = 1'b0;
+    outputs_judged = 1'b1;
     fork
       smp_unit_released(1'b1);
     join_none
@@ -904,8 +922,13 @@ module jackdaw_tb;
           core_asserted();
         smp_accept = 1'b0;
         smp_accept_from = NEVER;
-        u_dec.forget_word();
-        #200;
+
+        // The port end of the handshake clears at the first smp_clk edge
+        // after the assertion, so a word registered at that edge is still
+        // delivered, and dec_valid must stay low from the next one on
+        @(posedge smp_clk);
+        @(posedge smp_clk);
+        #1;
         dec_in_reset = 1'b1;
       end
     join_none
@@ -933,9 +956,14 @@ module jackdaw_tb;
   localparam int TAP_IR_SCAN = 2;
   localparam int TAP_DR_SCAN = 3;
   localparam int TAP_BLIND_SCAN = 4;
+  localparam int TAP_IR_PAUSED = 5;
+  localparam int TAP_DR_PAUSED = 6;
+  localparam int TAP_DR_EMPTY = 7;
+  localparam int TAP_IR_EMPTY = 8;
 
   int        tap_request_op [$];
   int        tap_request_length [$];
+  int        tap_request_pause [$];
   bit [63:0] tap_request_value [$];
   int        tap_request_id [$];
   int        tap_next_id;
@@ -946,6 +974,7 @@ module jackdaw_tb;
     int        op;
     int        id;
     int        length;
+    int        pause_after;
     bit [63:0] value;
     bit [63:0] captured;
     bit [3:0]  ir_captured;
@@ -955,6 +984,7 @@ module jackdaw_tb;
       while (tap_request_id.size() > 0) begin
         op = tap_request_op.pop_front();
         length = tap_request_length.pop_front();
+        pause_after = tap_request_pause.pop_front();
         value = tap_request_value.pop_front();
         id = tap_request_id.pop_front();
         captured = 64'h0;
@@ -968,6 +998,13 @@ module jackdaw_tb;
             captured[3:0] = ir_captured;
           end
           TAP_DR_SCAN      : u_tap.dr_scan(length, value, captured);
+          TAP_IR_PAUSED    : begin
+            u_tap.ir_scan_paused(value[3:0], ir_captured);
+            captured[3:0] = ir_captured;
+          end
+          TAP_DR_PAUSED    : u_tap.dr_scan_paused(length, pause_after, value, captured);
+          TAP_DR_EMPTY     : u_tap.empty_scan(1'b0);
+          TAP_IR_EMPTY     : u_tap.empty_scan(1'b1);
           default          : u_tap.blind_scan(value[7:0]);
         endcase
         tap_result[id] = captured;
@@ -978,12 +1015,13 @@ module jackdaw_tb;
   end
 
   task automatic tap_op(input int op, input int length, input bit [63:0] value,
-                        output bit [63:0] captured);
+                        output bit [63:0] captured, input int pause_after = 0);
     int id;
     id = tap_next_id;
     tap_next_id++;
     tap_request_op.push_back(op);
     tap_request_length.push_back(length);
+    tap_request_pause.push_back(pause_after);
     tap_request_value.push_back(value);
     tap_request_id.push_back(id);
     -> tap_kick;
@@ -1097,6 +1135,7 @@ module jackdaw_tb;
     accept_at_open = 1'b0;
     writes_in_flight = 0;
     reset_acted = 1'b0;
+    outputs_judged = 1'b0;
     dec_active = 1'b0;
     dec_in_reset = 1'b1;
     stim_set[0] = quiet_stimulus(seed);
@@ -1269,10 +1308,15 @@ module jackdaw_tb;
     longint    stamp_end;
     longint    stamp_status;
     bit [31:0] status;
+    bit [47:0] frames [$];
+    bit [31:0] in_job [$];
+    longint    stamps [$];
+    int        counters_judged;
     longint    cycles;
     int        lanes;
     int        applied;
     run_start(3.2e6, 1'b1);
+    counters_judged = 0;
     class_stimuli(32'h0);
     schedule = '{0, 1, 0, 1};
     stream_on = 1'b1;
@@ -1297,6 +1341,13 @@ module jackdaw_tb;
       // word comes within 3 us of that
       wait_time(last_block_end + 10.0e3);
       ring_read_stamped(REG_STATUS, status, stamp_status);
+
+      // The sequencer stands still during a job, so counts read between two
+      // STATUS reads that both show the job busy are those at its start
+      frames = '{ring_word(4'd0, 1'b0, REG_STEPS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_ROTATIONS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_STATUS, 32'h0)};
+      ring_sequence(frames, in_job, stamps);
       wait_decisions(300.0e3);
       if (stamp_status * clk_period < last_word_time - 3000.0)
         check(status[STATUS_JOB_BUSY] === 1'b1,
@@ -1304,6 +1355,14 @@ module jackdaw_tb;
                         (last_word_time - stamp_status * clk_period) / 1000.0, status));
       else
         note("decision word came too soon to judge the job busy bit");
+      if (status[STATUS_JOB_BUSY] && in_job[2][STATUS_JOB_BUSY]) begin
+        counters_judged++;
+        check(in_job[0] == job_steps_last,
+              $sformatf("STEPS read %0d during a job that latched JOB_STEPS %0d", in_job[0], job_steps_last));
+        check(in_job[1] == model.rotations(),
+              $sformatf("ROTATIONS read %0d during a job, the model applied %0d by its start",
+                        in_job[1], model.rotations()));
+      end
 
       // Rotation rate over block 2
       if (b == 1) begin
@@ -1313,6 +1372,8 @@ module jackdaw_tb;
     end
     wait_decisions(300.0e3);
     check(decisions_checked == 4, $sformatf("%0d of 4 decisions compared", decisions_checked));
+    check(counters_judged > 0, "no job lasted long enough to judge STEPS and ROTATIONS during it");
+    note($sformatf("STEPS and ROTATIONS judged during %0d of 4 jobs", counters_judged));
 
     applied = rotations_end - rotations_start;
     cycles = stamp_end - stamp_start;
@@ -1522,6 +1583,23 @@ module jackdaw_tb;
     tap_test_ctrl(8'hA4, previous);
     check(previous == 8'h5A, $sformatf("TEST_CTRL read %02h, expected 5A", previous));
 
+    // Scans that rest in the pause states, and scans that shift nothing
+    tap_op(TAP_IR_PAUSED, 4, {60'h0, IR_TEST_CTRL}, out);
+    check(out[1:0] === 2'b01, $sformatf("tap: IR captured %b in a paused scan, the low bits must be 01", out[3:0]));
+    tap_op(TAP_DR_PAUSED, 8, 64'h3C, out, 3);
+    check(out[7:0] === 8'hA4, $sformatf("TEST_CTRL read %02h in a paused scan, expected A4", out[7:0]));
+    tap_op(TAP_DR_EMPTY, 0, 64'h0, out);
+    tap_dr_scan(8, 64'h96, out);
+    check(out[7:0] === 8'h3C,
+          $sformatf("TEST_CTRL read %02h after an update with nothing shifted, expected 3C", out[7:0]));
+    tap_op(TAP_IR_EMPTY, 0, 64'h0, out);
+    tap_op(TAP_DR_PAUSED, 32, 64'h0, out, 13);
+    check(out[31:0] === IDCODE_VALUE,
+          $sformatf("tap: IDCODE read %08h in a paused scan after an instruction update with nothing shifted",
+                    out[31:0]));
+    tap_test_ctrl(8'hA4, previous);
+    check(previous == 8'h96, $sformatf("TEST_CTRL read %02h, expected 96", previous));
+
     // trst_n alone at its minimum length, with ring traffic going on
     frames = '{ring_word(4'd0, 1'b0, REG_LABEL, 32'h0),
                ring_word(4'd0, 1'b0, REG_WEIGHT2, 32'h0),
@@ -1588,7 +1666,9 @@ module jackdaw_tb;
     real       power;
     int        expected;
     bit [31:0] value;
-    run_start(1.6e6, 1'b1);
+    longint    gap;
+    longint    widest;
+    run_start(3.4e6, 1'b1);
     stim_set[0] = quiet_stimulus(seed);
     stim_set[0].tone_amp[0][0] = 32767;
     for (int b = 0; b < 4; b++) begin
@@ -1650,6 +1730,35 @@ module jackdaw_tb;
     note($sformatf("full-scale tone on bin 1: feature %0d or %0d, expected %0d", feature, feature + 1, expected));
     ring_read(REG_ROTATIONS, value);
     check(value == 0, $sformatf("ROTATIONS %0d with both class matrices at zero", value));
+
+    // The same tone on every channel, learned as class 0 at the largest
+    // forgetting rate. The rotations gather it into one filter of band 0,
+    // so the extreme filters are then chosen from class diagonals that
+    // differ by more than 2^26.
+    stim_set[0] = quiet_stimulus(seed);
+    for (int ch = 0; ch < 32; ch++)
+      stim_set[0].tone_amp[ch][0] = 28000;
+    for (int k = 0; k < 16; k++)
+      w[k] = 0;
+    w[0] = 1;
+    w[1] = -1;
+    w[2] = 1;
+    w[3] = -1;
+    write_weights(w);
+    ring_write(REG_FORGET, 32'h0000_FFFF);
+    ring_write(REG_LABEL, 32'h0);
+    wait_blocks(4);
+    wait_decisions(300.0e3);
+    widest = 0;
+    for (int i = 0; i < 32; i++) begin
+      gap = longint'(model.get_a(0, 0, i, i)) - longint'(model.get_a(0, 1, i, i));
+      if (gap > widest)
+        widest = gap;
+    end
+    check(widest >= 64'd1 << 26,
+          $sformatf("bench: the coherent tone left the widest class diagonal gap of band 0 at %0d, below 2^26", widest));
+    note($sformatf("coherent tone on every channel: widest class diagonal gap of band 0 is %0d", widest));
+    check(decisions_checked == 4, $sformatf("%0d of 4 decisions compared", decisions_checked));
   endtask
 
   // ==========================================================================
@@ -1853,9 +1962,9 @@ module jackdaw_tb;
     bit [31:0] blocks;
     bit [31:0] job_steps;
     logic [9:0] lost_word;
-    realtime   offsets [4];
-    offsets = '{-400.0, -200.0, -40.0, 60.0};
-    run_start(4.6e6, 1'b1);
+    realtime   offsets [5];
+    offsets = '{-400.0, -370.0, -270.0, -40.0, 60.0};
+    run_start(5.4e6, 1'b1);
     stim_set[0] = quiet_stimulus(seed);
     stim_set[0].noise = 6000;
     for (int ch = 0; ch < 32; ch++)
@@ -1871,7 +1980,9 @@ module jackdaw_tb;
     latency = last_word_time - last_word_block_end;
     note($sformatf("decision word %0.0f ns after the block end", latency));
 
-    for (int k = 0; k < 4; k++) begin
+    // Resets before the request crosses, while it is inside the port end's
+    // synchronizer, at the edge that registers the word and after it
+    for (int k = 0; k < 5; k++) begin
       wait_block_index(118);
       block_end = $realtime + (BLOCK_FRAMES - 118) * FRAME_BYTES * smp_period;
       target = block_end + latency + offsets[k];
@@ -1909,8 +2020,8 @@ module jackdaw_tb;
       end
     end
     wait_decisions(300.0e3);
-    check(decisions_checked + jobs_lost == 6,
-          $sformatf("%0d decisions compared and %0d cut, of 6", decisions_checked, jobs_lost));
+    check(decisions_checked + jobs_lost == 7,
+          $sformatf("%0d decisions compared and %0d cut, of 7", decisions_checked, jobs_lost));
   endtask
 
   // ==========================================================================

@@ -171,6 +171,85 @@ module tap_host (
     unlock();
   endtask
 
+  // IR scan that rests in Pause-IR after two bits and returns to Shift-IR
+  // through Exit2-IR, then rests there again before Update-IR
+  task automatic ir_scan_paused(input bit [3:0] value, output bit [3:0] captured);
+    logic bit_out;
+    lock();
+    if (state != RUN_TEST_IDLE)
+      fail($sformatf("IR scan started in state %s", state.name()));
+    step(1'b1, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 1 || i == 3, value[i], bit_out);
+      if ($isunknown(bit_out))
+        fail("tdo unknown in Shift-IR");
+      captured[i] = bit_out;
+      if (i == 1) begin
+        step(1'b0, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+        step(1'b1, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+      end
+    end
+    step(1'b0, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    unlock();
+  endtask
+
+  // DR scan that rests in Pause-DR after bit pause_after - 1 and returns to
+  // Shift-DR through Exit2-DR, then rests there again before Update-DR
+  task automatic dr_scan_paused(input int length, input int pause_after, input bit [63:0] value,
+                                output bit [63:0] captured);
+    logic bit_out;
+    lock();
+    if (state != RUN_TEST_IDLE)
+      fail($sformatf("DR scan started in state %s", state.name()));
+    captured = 64'h0;
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_after - 1 || i == length - 1, value[i], bit_out);
+      if ($isunknown(bit_out))
+        fail("tdo unknown in Shift-DR");
+      captured[i] = bit_out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        step(1'b0, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+        step(1'b1, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+      end
+    end
+    step(1'b0, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    unlock();
+  endtask
+
+  // Capture and update with no bit shifted, through Exit1 straight from
+  // Capture-DR or Capture-IR
+  task automatic empty_scan(input bit instruction);
+    logic ignored;
+    lock();
+    if (state != RUN_TEST_IDLE)
+      fail($sformatf("empty scan started in state %s", state.name()));
+    step(1'b1, 1'b0, ignored);
+    if (instruction)
+      step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    unlock();
+  endtask
+
   // A TEST_CTRL write sent whatever the state, for traffic during reset
   task automatic blind_scan(input bit [7:0] value);
     logic     ignored;
