@@ -61,7 +61,7 @@ bench:
 	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench
 
 function:
-	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 synth: $(SYNTH_DIR)/jackdaw.v
 

@@ -140,7 +140,9 @@ Band  Bin   Frequency   C       S        Tone peak state   Headroom (24 b)
 The headroom column is 2^23 over the largest state that any input can
 produce, ``4096 * sum(|sin(w j)|, j = 1..128) / sin(w)``, which the
 recurrence's rounding raises to 6,885,134 on band 0 in the reference model. No
-input wraps a state.
+input wraps a state while each channel receives one sample at each index. A
+channel updated twice at one index, after a frame cut short, can pass the
+headroom.
 
 For each sample ``d`` of channel ``ch`` the bank computes, for each band:
 
