@@ -96,9 +96,9 @@ signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function synth floorplan pdn place stitch equivalence early check-floorplan
+CI_STEPS  := function xcheck-rtl synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
-CI_LAYOUT := $(CI_CHAIN) equivalence early check-floorplan
+CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci; \

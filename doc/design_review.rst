@@ -18,6 +18,7 @@ Every fix below is part of the specification.
 Severity is high where the case breaks a decision, a target or the chip's
 safe behaviour, medium where it degrades a result over time, and low where it
 changes an estimate or a margin. A test marked planned has not been run yet.
+Bench runs are named by their plus argument (``+test=NAME``).
 
 2 Cases
 =======
@@ -43,7 +44,10 @@ The cases of the first read are listed in the table below.
        passes. The stage count from the row ``p`` address to the write is 9.
        A plane rotation covers one band, and the bands take turns.
      - Assertions in the memory interface and the sequencer in every bench
-       run, and the sustained run at ``LANES`` = 3, 4 and 6 (planned).
+       run, silent in all ten passing runs. The sustained run passes at
+       ``LANES`` = 3 (190 cycles a rotation) and passed in a debug build at
+       ``LANES`` = 6 (116). ``LANES`` = 4 and 5 ran in the rotation
+       engine's own bench only.
    * - R2
      - At 53% utilization the rotation engine, the projection unit and the
        classifier needed 0.34 to 0.42 mm\ :sup:`2` in a 200 um spine of
@@ -53,13 +57,15 @@ The cases of the first read are listed in the table below.
      - The spine is widened to about 470 um, the west column moves west, and
        the 256x48 stands rotated along the west pads.
      - Density map and global-route overflow of the spine and the channels
-       on the first placed floorplan (planned).
+       on the first placed floorplan (run 02): the spine was not over-full,
+       but global routing overflowed at the channel mouths, taken up in
+       run 03.
    * - R3
      - A 2.9 mm die around a 2.4 mm core left 250 um a side, less than the
        pad ring needs before the core ring.
      - high
      - The die is the core plus 2 x (140 + 180 + 40) um.
-     - The floorplan script's pad ring and the floorplan check (planned).
+     - The floorplan script's pad ring and the floorplan check, in CI.
    * - R4
      - Nothing initialized the SRAMs after reset. From all ones, ``V`` is
        minus the all-ones matrix, of rank 1, and rotations keep it so. Every
@@ -69,7 +75,9 @@ The cases of the first read are listed in the table below.
      - After every core reset an init pass writes ``V = I`` and ``A = 0``
        into all ten macros, and nothing reads them before it ends.
      - Gate-level bench runs from all ones and from random starts, and the
-       first decision after each reset compared with the model (planned).
+       first decision after each reset compared with the model in the
+       ``config``, ``resets`` and ``stress`` runs. Gate-level runs are
+       planned.
    * - R5
      - A core reset did not end stress mode. The request lived in the TAP,
        which only ``trst_n`` reset, so the synchronizer delivered it again
@@ -79,7 +87,8 @@ The cases of the first read are listed in the table below.
        the synchronized request rises, and cleared by any core reset.
        ``rst_n`` also resets the TAP.
      - Bench run that enters stress mode, applies a core soft reset and then
-       ``rst_n``, and checks normal decisions after the init pass (planned).
+       ``rst_n``, and checks normal decisions after the init pass: the
+       ``stress`` run.
    * - R6
      - A reset of one domain alone corrupted the sample FIFO. With write
        pointer 13 and read pointer 11, a core reset left the reader seeing 13
@@ -90,7 +99,7 @@ The cases of the first read are listed in the table below.
        reset of either domain clears both pointers, and input waits for the
        next frame start.
      - Each domain's reset alone in mid-frame, with the first frame after it
-       received intact (planned).
+       received intact: the ``resets`` run.
    * - R7
      - A core reset alone broke the ring-to-core toggle handshake. After two
        host writes the request toggle is back at 0, and the core's last-seen
@@ -101,7 +110,7 @@ The cases of the first read are listed in the table below.
        listed reset crossing, and the core asks for a fresh snapshot after
        every core reset.
      - Core soft reset after several ring writes, then decisions checked
-       against the model with the host's weights (planned).
+       against the model with the host's weights: the ``config`` run.
    * - R8
      - The 24-bit Goertzel states overflowed on ordinary low-band input. A
        full-scale tone on bin 1 drives a state to about 4.3e7, against 8.4e6
@@ -110,7 +119,7 @@ The cases of the first read are listed in the table below.
      - Samples are shifted right by 3 bits before the recurrence, and the
        specification gives the headroom of each band.
      - Full-scale tone on the lowest bin in the bench and the model, with no
-       wrap (planned).
+       wrap: the ``tones`` run (feature 175, as expected).
    * - R9
      - The in-phase output alone is not band power. A bin-centred tone gives
        the same in-phase value in every block, and at one phase that value is
@@ -119,7 +128,7 @@ The cases of the first read are listed in the table below.
      - Both outputs are handed over, and each feature uses
        ``yi^2 + yq^2``. The rank-one update stays on the in-phase part.
      - A tone on each band's bin at two phases 90 degrees apart gives the
-       same feature within rounding (planned).
+       same feature within one code: the ``tones`` run.
    * - R10
      - The number of rotations before each job depends on the phase of the
        sample clock against the core clock, and one extra rotation changes
@@ -128,7 +137,8 @@ The cases of the first read are listed in the table below.
      - The step count at each job start is latched into JOB_STEPS, and the
        model replays it.
      - Sustained run comparing every decision, at two or more phases of
-       ``smp_clk`` against ``clk`` (planned).
+       ``smp_clk`` against ``clk``: the ``sustained`` run at phase 0 and
+       the ``config`` run at 41.7 ns, with rotations running.
 
 The cases of the second read are listed in the table below.
 
@@ -145,10 +155,12 @@ The cases of the second read are listed in the table below.
      - Every rotation rounds ``V``, and nothing restores its orthogonality,
        so ``V^T V`` drifts from ``I`` without limit over a long run.
      - medium
-     - Open. No fix is chosen yet. The reference model measures the drift,
-       and the case stays listed as an open item.
-     - Long model run that reports the largest entry of ``V^T V - I``
-       (planned).
+     - Open. The drift is worse than a random walk: the Q1.15 cosine and
+       sine shrink the columns by about ``exp(-2.1e-6)`` per rotation. The
+       specification, section 6.8, states the measured drift, and the case
+       stays an open item.
+     - The model's drift program: largest element of ``V^T V - I`` 0.165
+       after 1,000 blocks and 0.79 after 9,000.
    * - S2
      - A core-only reset during a decision transfer could clear the word or
        the request while the sample side captures it. The stimulator
@@ -157,8 +169,10 @@ The cases of the second read are listed in the table below.
      - The word is held in flops without reset, both ends of the handshake
        are reset together, and no new request is raised until the
        acknowledge reads low.
-     - The bench's reset-in-transfer cases, with each reset in each cycle of
-       a decision transfer (planned).
+     - The ``handshake`` run: sample resets at five points across a
+       decision transfer, each word delivered whole or accounted lost. Core
+       resets were swept across a transfer in the decision port's own
+       bench only.
    * - S3
      - When rotations are skipped, an angle computed ahead can read a band's
        matrices before that band's previous rotation has written them. The
@@ -166,17 +180,20 @@ The cases of the second read are listed in the table below.
      - high
      - The angle of a band reads its matrices only after the band's previous
        rotation has written its last entry.
-     - Bench run with signal on band 0 alone, so that bands 1 to 3 skip,
-       compared with the model (planned).
+     - Partly: the ``tones`` run ends with a band 0 tone on all channels,
+       compared with the model, and the rotation engine's own bench ran
+       mixed skipped and applied steps against a bit-exact calculation. A
+       top-level run in which bands 1 to 3 are seen to skip is planned.
    * - S4
      - The TAP keeps the stress request set through a core soft reset, so
        the synchronized request rises again after the reset and stress mode
        restarts.
      - high
      - After a core reset, entry is armed only once the synchronized request
-       has been seen low.
-     - Bench run with a core soft reset while the request stays set, then a
-       clear and a new request (planned).
+       has been seen low, and the request's synchronizer is not reset by a
+       core reset.
+     - The ``stress`` run, which found the first design restarting the mode
+       (commit 8acf150 fixed it).
 
 The lesser points, and the one proposal that was not taken, are listed in the
 table below.
@@ -195,55 +212,57 @@ table below.
        cycles, not 40%, so normal operation cannot serve as the power virus.
      - low
      - The virus uses stress mode.
-     - Virus run (planned).
+     - The ``virus`` run: 8,759 core cycles, stress window 6,118.
    * - L2
      - Full 64-bit masks would widen each macro's bus and crowd the channels.
      - low
      - Masks travel as one bit per entry and are expanded beside the macro.
        Facing pin edges are at least 100 um apart.
-     - Global-route overflow of the channels (planned).
+     - Global-route overflow of the channels (run 02, open).
    * - L3
      - The projection unit's estimate left out ``x`` and ``y`` of one band.
      - low
      - Both are held in flops during the job, and the estimate covers them.
-     - Trial synthesis cell count (planned).
+     - Trial synthesis (run 01): ``prj`` 7,675 cells, above the
+       estimate.
    * - L4
      - Rotations with tiny angles add rounding without improving the result.
      - low
      - A rotation below the angle threshold is skipped.
-     - Sustained run against the model (planned).
+     - The ``sustained`` run against the model.
    * - L5
      - A write costs 7% more energy than a read, so a virus built on reads
        understates the power.
      - low
      - The virus uses each macro's highest-energy access in every cycle, and
        its power window covers the stress phase alone.
-     - Virus run (planned).
+     - The ``virus`` run; the power of its window is not measured yet.
    * - L6
      - The throughput figure did not say what one rotation is.
      - low
      - ``FIGURE rotation_cycles`` counts one band's plane rotation, as a mean
        over the sustained run.
-     - Sustained run (planned).
+     - The ``sustained`` run: 190 cycles at ``LANES`` = 3.
    * - L7
      - An angle computed ahead of a job is stale once the job has updated
        the matrices.
      - low
      - The angle is discarded after a job, and the job latches the
        configuration snapshot at its start.
-     - Sustained run against the model (planned).
+     - The ``sustained`` run against the model.
    * - L8
      - A 128-word handover burst stalls the Goertzel bank for as long as 7
        samples, which leaves an 8-entry FIFO no margin.
      - low
      - The FIFO holds 16 entries.
-     - Sustained run with frames back to back and no FIFO overflow
-       (planned).
+     - The ``sustained`` and ``virus`` runs, frames back to back with no
+       FIFO overflow.
    * - L9
      - In shift mode a chain that passes between clock trees can fail hold.
      - low
      - Such a chain gets a lockup latch.
-     - Scan shift simulation through every chain (planned).
+     - The scan shift simulation through every chain of the stitched
+       netlist after placement, in CI (8 chains, 14 lockup latches).
    * - L10
      - The 10 pF board load exceeds the output pads' Liberty maximum
        capacitance.
