@@ -5,10 +5,14 @@
 include = "signoff/jackdaw.limits.toml"
 design = "design.json"
 
+# The layout folder can be set per run (-D layout=FOLDER) to judge a copy
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/jackdaw.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # The layout is built on the kit's own LEF views, whose technology LEF names
 # the top via rules that its power grid uses, so sign-off reads the same.
