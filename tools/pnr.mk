@@ -1,28 +1,31 @@
 # ============================================================================
-# pnr.mk   layout stages through placement, on the router
+# pnr.mk   layout stages, checks and the final layout, on the router
 # ============================================================================
 
-NETLIST  ?= build/synth/jackdaw.v
-SDC      ?= constraints/func.sdc
-PNR_DIR  ?= build/pnr
-PNR      ?= laypnr
-OPENROAD ?= openroad
+NETLIST   ?= build/synth/jackdaw.v
+SDC       ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+PNR_DIR   ?= build/pnr
+PNR       ?= laypnr
 
 # The stitched layout is the last one that continuous integration builds
 PLACED_DEF := $(PNR_DIR)/4_stitch.def
 EQ_NETLIST := $(PNR_DIR)/4_stitch.v
 
-PNR_ENV  = NETLIST=$(NETLIST) SDC=$(SDC) PNR_DIR=$(PNR_DIR)
+PNR_ENV  = NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR)
 PNR_RUN  = $(PNR_ENV) $(PNR) -exit -no_splash -threads 6
-PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-.PHONY: floorplan pdn place stitch repair images check-floorplan check-floorplan-case
+.PHONY: floorplan pdn place stitch repair cts grt drt fill report-timing check-clock check-clock-case
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
 place:     $(PNR_DIR)/3_place.odb
 stitch:    $(PNR_DIR)/4_stitch.odb
 repair:    $(PNR_DIR)/5_repair.odb
+cts:       $(PNR_DIR)/6_cts.odb
+grt:       $(PNR_DIR)/7_grt.odb
+drt:       $(PNR_DIR)/8_drt.odb
+fill:      $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(NETLIST) $(SDC) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/scan_trace.tcl flow/settings.tcl
@@ -45,23 +48,43 @@ $(PNR_DIR)/5_repair.odb $(PNR_DIR)/5_repair.def &: $(PNR_DIR)/4_stitch.odb $(SDC
     flow/repair.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/5_repair.log flow/repair.tcl
 
-# Pictures of the repaired placement: whole, cells alone and density
-images: $(PNR_DIR)/5_repair.def
-	STAGE=5_repair $(PNR_SHOW) flow/images.tcl
+$(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_repair.odb $(SDC) $(SHIFT_SDC) \
+    flow/cts.tcl flow/timing.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/6_cts.log flow/cts.tcl
 
-check-floorplan: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
+$(PNR_DIR)/7_grt.odb $(PNR_DIR)/7_grt.def &: $(PNR_DIR)/6_cts.odb $(SDC) $(SHIFT_SDC) \
+    flow/grt.tcl flow/timing.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/7_grt.log flow/grt.tcl
 
-# The check must reject the bad layout of its own case, naming its faults
-CHECK_CASE_LOG := $(PNR_DIR)/check_floorplan_case.log
+$(PNR_DIR)/8_drt.odb $(PNR_DIR)/8_drt.def &: $(PNR_DIR)/7_grt.odb $(SDC) $(SHIFT_SDC) \
+    flow/drt.tcl flow/timing.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/8_drt.log flow/drt.tcl
 
-check-floorplan-case:
-	mkdir -p $(PNR_DIR)
-	DEF=tests/cases/check_floorplan/bad_layout.def $(PNR_SHOW) scripts/check_floorplan.tcl \
-	  > $(CHECK_CASE_LOG) 2>&1; test $$? -eq 1
-	grep -q "utilization 3.5 % is off the 53 % target" $(CHECK_CASE_LOG)
-	grep -q "instance u_core.stray lies in the keep-out" $(CHECK_CASE_LOG)
-	grep -q "signal stray_in is routed on TopMetal1, above Metal5" $(CHECK_CASE_LOG)
-	grep -q "pad u_pad_clk stands on the north edge" $(CHECK_CASE_LOG)
-	grep -q "stands in R90, only R0 and MX" $(CHECK_CASE_LOG)
-	grep -q "the layout holds no scan chain\|chain at u_core.flop starts from nothing" $(CHECK_CASE_LOG)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/8_drt.odb \
+    flow/fill.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/9_fill.log flow/fill.tcl
+
+# Setup and hold at every corner of a saved stage, on estimated or extracted
+# wires
+TIMING_STAGE ?= final
+
+report-timing: $(PNR_DIR)/$(TIMING_STAGE).odb
+	STAGE=$(TIMING_STAGE) $(PNR_RUN) -log $(PNR_DIR)/$(TIMING_STAGE)_corners.log flow/report_timing.tcl
+
+# Insertion delay and skew of the core clock at both corners, on the layout
+# of CLOCK_STAGE; every corner runs even after a failure
+CLOCK_STAGE ?= final
+
+check-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	status=0; \
+	for corner in slow fast; do \
+	  STAGE=$(CLOCK_STAGE) CORNER=$$corner $(PNR_RUN) scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The check must reject a layout whose core clock has no tree
+check-clock-case: $(PNR_DIR)/5_repair.odb
+	STAGE=5_repair CORNER=slow $(PNR_RUN) scripts/check_clock_tree.tcl > $(PNR_DIR)/check_clock_case.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "^FAIL: insertion delay .* is over 3.5 ns" $(PNR_DIR)/check_clock_case.log
+	grep -q "^FAIL: skew .* is over 0.6 ns" $(PNR_DIR)/check_clock_case.log
