@@ -40,6 +40,74 @@ include tools/checks.mk
 include tools/pnr.mk
 
 # ----------------------------------------------------------------------------
+# GDS, layout pictures and the floorplan check
+# ----------------------------------------------------------------------------
+
+.PHONY: gds images final-images density-map check-floorplan-case
+
+PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+gds: $(PNR_DIR)/final.gds
+
+# The merge, the seal ring and the metal fill run in KLayout with the kit's
+# layer map and its own scripts
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+# The seal ring spans the die of the layout's DEF. The kit's script lays
+# its width argument along y and its height along x, so they are swapped.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
+	  -rd output=$(PNR_DIR)/9_merged.gds > $(PNR_DIR)/9_gds.log 2>&1
+	die=($$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $<)); \
+	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(PNR_DIR)/9_merged.gds \
+	  -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$@ $(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+
+# Pictures of the repaired placement: whole and cells alone
+images: $(PNR_DIR)/5_repair.def
+	STAGE=5_repair $(PNR_SHOW) flow/images.tcl
+
+# Pictures of the final layout, routed and in the merged layout. The small
+# picture of the merged layout is committed for the README.
+final-images: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	STAGE=final $(PNR_SHOW) flow/images.tcl
+	$(KLAYOUT_RUN) -r flow/gds_image.py -rd gds=$(PNR_DIR)/final.gds -rd output=$(PNR_DIR)/final_gds.png
+	$(KLAYOUT_RUN) -r flow/gds_image.py -rd gds=$(PNR_DIR)/final.gds -rd output=runs/images/final_gds.png \
+	  -rd width=800
+
+# Placement density of the repaired placement in 20 um tiles, committed with
+# the run records
+DENSITY_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LIB)/sg13g2_io/lef/sg13g2_io.lef \
+  $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+CORE_AREA := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
+
+density-map: $(PNR_DIR)/5_repair.def
+	python3 scripts/density_map.py --def $< $(addprefix --lef ,$(DENSITY_LEFS)) \
+	  --core $(CORE_AREA) --output runs/images/placement_density.png
+
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
+
+# The check must reject the bad layout of its own case, naming its faults
+CHECK_CASE_LOG := $(PNR_DIR)/check_floorplan_case.log
+
+check-floorplan-case:
+	mkdir -p $(PNR_DIR)
+	DEF=tests/cases/check_floorplan/bad_layout.def $(PNR_SHOW) scripts/check_floorplan.tcl \
+	  > $(CHECK_CASE_LOG) 2>&1; test $$? -eq 1
+	grep -q "utilization 3.3 % is off the 53 % target" $(CHECK_CASE_LOG)
+	grep -q "instance u_core.stray lies in the keep-out" $(CHECK_CASE_LOG)
+	grep -q "signal stray_in is routed on TopMetal1, above Metal5" $(CHECK_CASE_LOG)
+	grep -q "pad u_pad_clk stands on the north edge" $(CHECK_CASE_LOG)
+	grep -q "stands in R90, only R0 and MX" $(CHECK_CASE_LOG)
+	grep -q "the layout holds no scan chain\|chain at u_core.flop starts from nothing" $(CHECK_CASE_LOG)
+
+# ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------
 

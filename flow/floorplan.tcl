@@ -99,6 +99,27 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $bond_pad -offset $bond_pad_offset $signal_and_supply_pads
 remove_io_rows
 
+# The terminals land on the top metal of the bond pads. Signal ports move to
+# the top signal layer of the same pad, since no signal may stand above it.
+set port_layer [[ord::get_db_tech] findLayer $signal_port_layer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach box $boxes {
+      set moved [odb::dbBPin_create $bterm]
+      odb::dbBox_create $moved $port_layer {*}$box
+      $moved setPlacementStatus FIRM
+    }
+  }
+}
+
 # ============================================================================
 # Macros
 # ============================================================================
@@ -129,17 +150,20 @@ set large_width  [expr {double([[[lindex [dict values $large_macros] 0] getMaste
 set large_height [expr {double([[[lindex [dict values $large_macros] 0] getMaster] getHeight]) / $units}]
 set slot_y {}
 set y $core_y0
+set channel 0
 foreach orient $macro_slot_orient {
   lappend slot_y $y
   set y [expr {$y + $large_height}]
-  if {$orient eq "MX"} {
-    set y [expr {$y + $channel_height}]
-  } else {
+  if {$orient eq "R0"} {
     set y [expr {$y + $macro_back_gap}]
+  } elseif {$channel < [llength $channel_heights]} {
+    set y [expr {$y + [lindex $channel_heights $channel]}]
+    incr channel
   }
 }
 
 set column_x(west) [expr {$core_x0 + $west_zone_width + $column_halo}]
+set column_x(west) [expr {floor(($column_x(west) + $large_width) / $gcell_size) * $gcell_size - $large_width}]
 set column_x(east) [expr {$core_x1 - $large_width}]
 foreach column {west east} {
   foreach key $macro_column($column) y $slot_y orient $macro_slot_orient {
@@ -173,33 +197,70 @@ foreach layer $keepout_layers {
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The keep-out holds no instance, so its rows are cut here
-set cut_x0 [expr {round($keepout_x0 * $units)}]
-set cut_y0 [expr {round($keepout_y0 * $units)}]
-set cut_x1 [expr {round($keepout_x1 * $units)}]
-set cut_y1 [expr {round($keepout_y1 * $units)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_x0 [$box xMin]
-  set row_y0 [$box yMin]
-  set row_x1 [$box xMax]
-  set row_y1 [$box yMax]
-  if {$row_y1 <= $cut_y0 || $row_y0 >= $cut_y1 || $row_x1 <= $cut_x0 || $row_x0 >= $cut_x1} {
-    continue
+# Cuts every row that meets a box given in um, keeping the parts on either side
+proc cut_rows_in {block x0 y0 x1 y1} {
+  set units [$block getDbUnitsPerMicron]
+  set cut_x0 [expr {round($x0 * $units)}]
+  set cut_y0 [expr {round($y0 * $units)}]
+  set cut_x1 [expr {round($x1 * $units)}]
+  set cut_y1 [expr {round($y1 * $units)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [$box xMin]
+    set row_y0 [$box yMin]
+    set row_x1 [$box xMax]
+    set row_y1 [$box yMax]
+    if {$row_y1 <= $cut_y0 || $row_y0 >= $cut_y1 || $row_x1 <= $cut_x0 || $row_x0 >= $cut_x1} {
+      continue
+    }
+    set site   [$row getSite]
+    set step   [$row getSpacing]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_x0 - $row_x0) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y0 $orient HORIZONTAL $west_sites $step
+    }
+    set east_x0 [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $step)) * $step}]
+    set east_sites [expr {($row_x1 - $east_x0) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x0 $row_y0 $orient HORIZONTAL $east_sites $step
+    }
   }
-  set site   [$row getSite]
-  set step   [$row getSpacing]
-  set name   [$row getName]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_x0 - $row_x0) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y0 $orient HORIZONTAL $west_sites $step
+}
+
+# The keep-out holds no instance
+cut_rows_in $block {*}$keepout_area
+
+# Channel mouths
+foreach column {west east} {
+  set insts {}
+  foreach key $macro_column($column) {
+    lappend insts [dict get $large_macros $key]
   }
-  set east_x0 [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $step)) * $step}]
-  set east_sites [expr {($row_x1 - $east_x0) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x0 $row_y0 $orient HORIZONTAL $east_sites $step
+  set channels {}
+  foreach lower [lrange $insts 0 end-1] upper [lrange $insts 1 end] orient [lrange $macro_slot_orient 0 end-1] {
+    if {$orient eq "MX"} {
+      lappend channels [expr {[[$lower getBBox] yMax] / double($units)}] [expr {[[$upper getBBox] yMin] / double($units)}]
+    }
+  }
+  set top_y [expr {[[[lindex $insts end] getBBox] yMax] / double($units)}]
+  lappend channels $top_y [expr {$column eq "east" ? $keepout_y0 : $core_y1}]
+  set box [[lindex $insts 0] getBBox]
+  if {$column eq "west"} {
+    set edge [expr {[$box xMax] / double($units)}]
+    set channel_part [list [expr {$edge - $mouth_depth}] [expr {$edge + $macro_halo_x}]]
+    set spine_part   [list [expr {$edge + $macro_halo_x}] [expr {$edge + $macro_halo_x + $mouth_spine_depth}]]
+  } else {
+    set edge [expr {[$box xMin] / double($units)}]
+    set channel_part [list [expr {$edge - $macro_halo_x}] [expr {$edge + $mouth_depth}]]
+    set spine_part   [list [expr {$edge - $macro_halo_x - $mouth_spine_depth}] [expr {$edge - $macro_halo_x}]]
+  }
+  foreach {channel_y0 channel_y1} $channels {
+    cut_rows_in $block [lindex $channel_part 0] $channel_y0 [lindex $channel_part 1] $channel_y1
+    cut_rows_in $block [lindex $spine_part 0] [expr {$channel_y0 - $mouth_spine_margin}] \
+      [lindex $spine_part 1] [expr {$channel_y1 + $mouth_spine_margin}]
   }
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# images.tcl   layout and density pictures of a stage
+# images.tcl   layout pictures of a stage
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -18,6 +18,3 @@ set resolution [expr {$die_height / 1600.0}]
 save_image -resolution $resolution $result_dir/$stage.png
 save_image -resolution $resolution -display_option {{Nets/*} false} \
   $result_dir/${stage}_cells.png
-save_image -resolution $resolution \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $result_dir/${stage}_density.png

@@ -29,7 +29,8 @@ add_pdn_stripe -grid core_grid -layer $mesh_horizontal_layer \
   -width $mesh_horizontal_width -pitch $mesh_horizontal_pitch \
   -offset $mesh_horizontal_offset -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers [list Metal1 $mesh_vertical_layer]
+add_pdn_connect -grid core_grid -layers [list Metal1 $mesh_vertical_layer] \
+  -max_columns $rail_stack_columns
 add_pdn_connect -grid core_grid -layers [list $mesh_vertical_layer $mesh_horizontal_layer]
 
 # ============================================================================

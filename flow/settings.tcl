@@ -9,7 +9,8 @@
 set flow_dir    [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 
-foreach {variable default} {NETLIST build/synth/jackdaw.v SDC constraints/func.sdc PNR_DIR build/pnr} {
+foreach {variable default} {NETLIST build/synth/jackdaw.v SDC constraints/func.sdc
+                            SHIFT_SDC constraints/shift.sdc PNR_DIR build/pnr} {
   if {![info exists ::env($variable)]} {
     set ::env($variable) [file join $project_dir $default]
   }
@@ -39,6 +40,22 @@ set slow_libs [list \
   $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
+
+set corners {slow fast}
+set corner_libs(slow) $slow_libs
+set corner_libs(fast) $fast_libs
+
+# Modes that the stages behind the clock tree time and repair, the main one
+# first
+set modes {func shift}
+set mode_sdc(func)  $sdc_file
+set mode_sdc(shift) $::env(SHIFT_SDC)
 
 # Wire estimates foretell extraction by the kit's own rules
 set rc_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -84,6 +101,10 @@ set pad_fillers      {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
                       sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bond_pad         bondpad_70x70
 set bond_pad_offset  {5 -70}
+
+# Signal ports stand on their bond pad on the top signal layer; the bond
+# pad carries every metal
+set signal_port_layer Metal5
 
 # Sides of the signal ports by name, and of the supply pads by the edge in
 # their own names; the core supply pairs of each edge
@@ -138,24 +159,48 @@ set small_macro RM_IHPSG13_1P_256x48_c2_bm_bist
 # Each column holds five 512x64 macros, stacked from the south edge of the
 # core. MX turns the pin edge north and R0 leaves it south, so slots 0 and 1
 # face channel A, 2 and 3 channel B, and slot 4 channel C above the column.
-# The two classes of a band sit level on either side of the spine, and the
-# eigenvector macros in the middle.
+# The covariance macros g and g + 4 share their write data and address and
+# one read multiplexer, so each such pair faces one channel, where the
+# shared wires fan out, and no bus runs along a column from one channel to
+# another. The two classes of a band sit level on either side of the spine,
+# and the eigenvector macros take the top slots.
 set west_zone_width 360
 set column_halo     17
-set channel_height  100
 set macro_back_gap  10
+
+# The west column's spine edge falls on the grid of the global router's
+# gcells, 15 Metal2 pitches, since a gcell cut by the column's edge lost
+# half of its upright tracks at the channel corners
+set gcell_size 7.2
+
+# Heights of channels A and B. With 100 um each, about 300 wires met some
+# 320 tracks at a mouth, and channel B meets the spine where its logic is
+# densest. The columns then end at 1739.6 um, 190 um below the keep-out,
+# which leaves channel C wider than the least channel.
+set channel_heights {150 250}
 set macro_slot_orient {MX R0 MX R0 MX}
-set macro_column(west) {cov0 cov2 vec0 cov4 cov6}
-set macro_column(east) {cov1 cov3 vec1 cov5 cov7}
+set macro_column(west) {cov0 cov4 cov2 cov6 vec0}
+set macro_column(east) {cov1 cov5 cov3 cov7 vec1}
 
 # The 256x48 stands along the west pads, pins facing east (R90)
 set small_macro_orient   R90
 set small_macro_centre_y 1400
 
-# Placement halos, and the least channel in front of a pin edge
+# Placement halos, and the least channel in front of a pin edge. The rows
+# stand 10 um off a pin edge, so that the 348 Metal2 pins and their tie
+# cells have room to turn onto Metal3 before the first row.
 set macro_halo_x $column_halo
-set macro_halo_y 5
+set macro_halo_y 10
 set min_channel  100
+
+# Every channel mouth holds no rows over the column halo, a depth of the
+# channel and a depth of the spine, which reaches past the channel so that
+# wires turning along the column pass its corners. All buses of a channel
+# leave it there, and cells or the via stacks of the mesh took up to a
+# fifth of their tracks.
+set mouth_depth        80
+set mouth_spine_depth  25
+set mouth_spine_margin 30
 
 # Side registers stand in a strip of the channel along their macro's pin
 # edge; they belong to the unit two levels above the macro instance
@@ -180,15 +225,23 @@ set pad_strap_width 28
 # Metal1 rails along the rows
 set rail_width 0.44
 
-# Meshes over the whole core
+# Meshes over the whole core. The vertical straps start 50 um in, which puts
+# the first strap past each channel mouth, and its rail stacks, 30 um clear
+# of the mouth in both columns.
 set mesh_vertical_layer    TopMetal1
 set mesh_vertical_width    10
 set mesh_vertical_pitch    100
-set mesh_vertical_offset   30
+set mesh_vertical_offset   50
 set mesh_horizontal_layer  TopMetal2
 set mesh_horizontal_width  10
 set mesh_horizontal_pitch  100
 set mesh_horizontal_offset 30
+
+# Columns of cuts in the stacks from the rails up to the vertical mesh. A
+# stack as wide as the strap closed 10 um of Metal2 and Metal4 tracks at
+# every strap, a fifth of them over the core. Six cuts leave each rail with
+# under 0.2 mV more drop, as it draws about 10 uA from a stack.
+set rail_stack_columns 6
 
 # Straps over the 512x64 macros only, across their Metal4 supply pins
 set macro_strap_layer  Metal5
@@ -249,3 +302,63 @@ set sync_first_stage     *u_stage1
 # ============================================================================
 
 set repair_setup_margin 0.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set core_clock     clk
+set core_clock_pad u_pad_clk
+
+# Limits of the specification, and the fanout limit of the kit's Liberty,
+# which binds clock nets too
+set clock_latency_limit 3.5
+set clock_skew_limit    0.6
+set clock_leaf_fanout   8
+
+# Skew bound of the tree builder, which otherwise spends skew on timing.
+# Buffers alone build the tree, since the smallest buffers and inverters put
+# 0.4 ns stages on some branches and left 70 flip-flops 0.3 ns late.
+set clock_max_skew 0.25
+set clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A macro clock that comes later than this lead ahead of the mean flip-flop
+# is moved up the tree. An early macro clock gives the read path and the
+# hold of the macro inputs time within the skew limit.
+set macro_clock_lead      0.15
+set macro_clock_tolerance 0.05
+
+# Hold is repaired to this margin at both corners, since the inputs of the
+# macros need 0.85 to 1.4 ns of hold at the slow corner
+set hold_margin 0.1
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Share of each layer's tracks kept back from the global router. Metal2
+# keeps about half for pin access, Metal3 less, since the channel buses run
+# on it in long straight wires, and Metal4 and Metal5 hold no cell pins.
+# With the 0.65, 0.5 and 0.15 that speed up detailed routing, a few gcell
+# edges at the channel mouths stayed one or two tracks over; with 0.25 on
+# Metal3, one edge did in one of three placement seeds.
+set global_route_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Antenna diodes, and the share of the antenna ratios that they keep free
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 30
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Signals route on Metal1 to Metal5 only; the top metals carry the grid
+set detailed_route_layers {Metal1 Metal5}
+set detailed_route_iterations 64
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Filler cells only: the kit's decap cells break rule M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

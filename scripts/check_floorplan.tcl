@@ -329,8 +329,8 @@ if {$large_count != 10} {
 # Scan chains
 # ============================================================================
 
-# Source of a scan input: back through buffers and inverters, which repair
-# may put on or take off a chain, and through a lockup latch
+# Source of a scan input: back through buffers, delay cells and inverters,
+# which repair may put on or take off a chain, and through a lockup latch
 proc scan_source {iterm} {
   set inverted 0
   while {1} {
@@ -350,7 +350,7 @@ proc scan_source {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set iterm [$inst findITerm A]
     } elseif {[string match sg13g2_inv_* $master]} {
       set iterm [$inst findITerm A]

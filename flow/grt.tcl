@@ -1,0 +1,69 @@
+# ============================================================================
+# grt.tcl   global route, antenna repair and repair on routed estimates
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir timing.tcl]
+set_thread_count $thread_count
+
+read_timing_libraries
+read_db $result_dir/6_cts.odb
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_mode $mode
+}
+propagate_clocks
+set_extraction_rules_file $rc_rules_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Route
+# ============================================================================
+
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router writes its congestion report only when it leaves overflow
+set congestion_report $result_dir/7_grt_congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
+
+# ============================================================================
+# Antennas and timing
+# ============================================================================
+
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement
+global_connect
+
+set antenna_count [check_antennas -report_file $result_dir/7_grt_antennas.rpt]
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_stage_timing 7_grt $result_dir/7_grt_timing.rpt
+report_design_area
+
+# ============================================================================
+# Save
+# ============================================================================
+
+write_db     $result_dir/7_grt.odb
+write_def    $result_dir/7_grt.def
+write_guides $result_dir/7_grt.guide
+
+if {[file exists $congestion_report]} {
+  error "global route left overflow, see $congestion_report"
+}
+puts "global route: no overflow, $antenna_count antenna violations left"

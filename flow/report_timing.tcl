@@ -1,0 +1,32 @@
+# ============================================================================
+# report_timing.tcl   timing summary of a saved stage at every corner
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir timing.tcl]
+set_thread_count $thread_count
+
+set stage $::env(STAGE)
+read_timing_libraries
+read_db $result_dir/$stage.odb
+
+# Stages before the clock tree are timed with ideal clocks
+set tree_built [expr {![regexp {^[1-5]_} $stage]}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+foreach mode $modes {
+  read_mode $mode
+}
+if {$tree_built} {
+  propagate_clocks
+}
+set_extraction_rules_file $rc_rules_file
+
+# Routed layouts are extracted, others estimated from placement
+if {[[ord::get_db_block] designIsRouted]} {
+  extract_parasitics -ext_model_file $rc_rules_file -for_timing
+} else {
+  estimate_parasitics -placement
+}
+report_stage_timing $stage $result_dir/${stage}_corners.rpt
