@@ -34,7 +34,7 @@ set_extraction_rules_file $rc_rules_file
 
 # Routed layouts are extracted, placed ones estimated
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -ext_model_file $rc_rules_file
+  extract_parasitics -ext_model_file $rc_rules_file -for_timing
   set wires extracted
 } else {
   estimate_parasitics -placement
