@@ -231,7 +231,14 @@ foreach inst [$block getInsts] {
   }
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap STRIPE
-  puts "pad strap: [$inst getName] on $strap_layer, [expr {$strap_width / $units}] um wide"
+
+  # The feed point of the rail lies on the strap where it covers the pad's
+  # landing shape
+  lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+  set feed_x [expr {(max($strap_x0, $land_x0) + min($strap_x1, $land_x1)) / 2.0 / $units}]
+  set feed_y [expr {(max($strap_y0, $land_y0) + min($strap_y1, $land_y1)) / 2.0 / $units}]
+  puts [format "pad strap: %s on %s, %g um wide, feed point %.1f %.1f" [$inst getName] $strap_layer \
+    [expr {$strap_width / $units}] $feed_x $feed_y]
 }
 
 # The straps meet ring and pad rails on the other top metal through vias

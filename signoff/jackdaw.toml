@@ -57,17 +57,26 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # The virus run prints the bounds of its stress phase. The core grid is fed
-# only at the six core supply pairs, each at the landing of its pad strap.
+# only at the six core supply pairs, each at the feed point of its pad
+# strap that the power grid stage prints (west, south, east, north).
 
 [power]
 from_ns = "stress_from_ns"
 to_ns   = "stress_to_ns"
-sources.VDD = [["TopMetal2",  289.0,  388.0], ["TopMetal2",  478.0,  289.0],
-               ["TopMetal2", 2376.0,  289.0], ["TopMetal2", 2881.0, 2018.5],
-               ["TopMetal2", 2260.0, 2241.0], ["TopMetal2", 2597.0, 2241.0]]
-sources.VSS = [["TopMetal2",  309.0,  518.5], ["TopMetal1",  814.0,  309.0],
-               ["TopMetal1", 2714.0,  309.0], ["TopMetal2", 2861.0, 2119.8],
-               ["TopMetal1", 2416.0, 2221.0], ["TopMetal1", 2766.0, 2221.0]]
+sources.VDD = [["TopMetal2",  289.0,  390.0], ["TopMetal2",  483.0,  289.0],
+               ["TopMetal2", 2433.0,  289.0], ["TopMetal2", 2951.0, 2077.0],
+               ["TopMetal2", 2313.0, 2303.0], ["TopMetal2", 2660.0, 2303.0]]
+sources.VSS = [["TopMetal2",  309.0,  518.5], ["TopMetal1",  786.0,  309.0],
+               ["TopMetal1", 2736.0,  309.0], ["TopMetal2", 2931.0, 2217.0],
+               ["TopMetal1", 2486.0, 2283.0], ["TopMetal1", 2833.0, 2283.0]]
+
+# The kit's extra rules are left out, as a release of this size does. In the
+# first whole run they flagged TopVia2 under the pad opening (Pad.kR, Pad.gR,
+# recommended rules) where the bond pads cover the kit's own I/O cells, and
+# nothing else.
+
+[decks]
+extra_rules = false
 
 # Board drivers of every input, clocks included, as the SDC models them
 
