@@ -38,6 +38,8 @@ SRAM_SIM := $(KIT_LIB)/sg13g2_sram/verilog
 include tools/tools.mk
 include tools/checks.mk
 include tools/pnr.mk
+include tools/ir.mk
+include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # GDS, layout pictures and the floorplan check
@@ -54,16 +56,27 @@ gds: $(PNR_DIR)/final.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
+# The kit's fill script skips Activ and GatPoly here, since it takes far
+# longer over the whole die than the rest of the flow. The project's own fill
+# adds them outside the cells, and the metal that the kit's spacing leaves out
+# of the core.
+CORE_AREA    := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
+KEEPOUT_AREA := $(shell sed -n 's/^set keepout_area *{\(.*\)}/\1/p' flow/settings.tcl)
+
 # The seal ring spans the die of the layout's DEF. The kit's script lays
 # its width argument along y and its height along x, so they are swapped.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py flow/fill_gds.py flow/settings.tcl
 	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
 	  -rd output=$(PNR_DIR)/9_merged.gds > $(PNR_DIR)/9_gds.log 2>&1
 	die=($$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $<)); \
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(PNR_DIR)/9_merged.gds \
 	  -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$@ $(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	  -rd output_file=$(PNR_DIR)/9_kit_fill.gds $(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	$(KLAYOUT_RUN) -r flow/fill_gds.py -rd input=$(PNR_DIR)/9_kit_fill.gds -rd output=$@ \
+	  -rd core=$(subst $(space),$(comma),$(CORE_AREA)) -rd keepout=$(subst $(space),$(comma),$(KEEPOUT_AREA)) \
+	  >> $(PNR_DIR)/9_gds.log 2>&1
+	grep '^fill_gds:' $(PNR_DIR)/9_gds.log
 
 # Pictures of the repaired placement: whole and cells alone
 images: $(PNR_DIR)/5_repair.def
@@ -84,7 +97,6 @@ DENSITY_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-CORE_AREA := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
 
 density-map: $(PNR_DIR)/5_repair.def
 	python3 scripts/density_map.py --def $< $(addprefix --lef ,$(DENSITY_LEFS)) \

@@ -21,6 +21,25 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Route
 # ============================================================================
 
+# Metal1 margin around the macros
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set margin [expr {round($macro_metal1_margin * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbObstruction_create $block $metal1 [expr {$x0 - $margin}] [expr {$y0 - $margin}] $x0 [expr {$y1 + $margin}]
+  odb::dbObstruction_create $block $metal1 $x1 [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  odb::dbObstruction_create $block $metal1 $x0 [expr {$y0 - $margin}] $x1 $y0
+  odb::dbObstruction_create $block $metal1 $x0 $y1 $x1 [expr {$y1 + $margin}]
+}
+
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -51,6 +51,14 @@ set corners {slow fast}
 set corner_libs(slow) $slow_libs
 set corner_libs(fast) $fast_libs
 
+# The typical corner is not timed by the stages and serves the hand-off
+# views only
+set corner_libs(typ) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib]
+
 # Modes that the stages behind the clock tree time and repair, the main one
 # first
 set modes {func shift}
@@ -343,6 +351,12 @@ set hold_margin 0.1
 # edges at the channel mouths stayed one or two tracks over; with 0.25 on
 # Metal3, one edge did in one of three placement seeds.
 set global_route_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Metal1 keeps this far from the edge of every macro. The macros' LEF gives
+# their Metal1 as a plain obstruction, so the router held a 135 um wire
+# 0.19 um from a wide Metal1 shape of the memory, where the kit's wide-metal
+# rule (M1.e) asks for 0.22 um.
+set macro_metal1_margin 0.5
 
 # Antenna diodes, and the share of the antenna ratios that they keep free
 set antenna_diode  sg13g2_antennanp
