@@ -218,7 +218,8 @@ table below.
      - low
      - Masks travel as one bit per entry and are expanded beside the macro.
        Facing pin edges are at least 100 um apart.
-     - Global-route overflow of the channels (run 02, open).
+     - Global route of run 03: no overflow with channels A and B widened
+       to 150 and 250 um.
    * - L3
      - The projection unit's estimate left out ``x`` and ``y`` of one band.
      - low
@@ -236,7 +237,8 @@ table below.
      - low
      - The virus uses each macro's highest-energy access in every cycle, and
        its power window covers the stress phase alone.
-     - The ``virus`` run; the power of its window is not measured yet.
+     - The ``virus`` run and the sign-off power check of run 03: 160.1 mW
+       over the stress window, 105.2 mW of it in the macros.
    * - L6
      - The throughput figure did not say what one rotation is.
      - low
@@ -261,37 +263,43 @@ table below.
      - In shift mode a chain that passes between clock trees can fail hold.
      - low
      - Such a chain gets a lockup latch.
-     - The scan shift simulation through every chain of the stitched
-       netlist after placement, in CI (8 chains, 14 lockup latches).
+     - The scan shift simulation through every chain, in CI on the
+       stitched netlist and on the final netlist of run 03 (8 chains of
+       1,025 flops, 13 lockup latches).
    * - L10
      - The 10 pF board load exceeds the output pads' Liberty maximum
        capacitance.
      - low
      - Each output pad pin is listed as a pad exception and held to the range
        of its tables.
-     - Sign-off electrical check (planned).
+     - Sign-off electrical check of run 03: passed, the 13 pad pins held
+       to their delay tables.
    * - L11
      - The sample inputs' 2 ns hold and the SRAM input hold had no plan.
      - low
      - A short ``smp_clk`` branch and delay cells serve the sample inputs.
        The SRAM inputs get one delay cell a pin and an early macro clock
        within the skew budget.
-     - Sign-off hold at the slow and fast corners (planned).
+     - Sign-off hold of run 03: worst +0.198 ns at slow and +0.083 ns at
+       fast, both on macro data inputs.
    * - L12
      - The macro power estimate left out the toggling of the data pins.
      - low
      - About 7% is added to the macro power estimate.
-     - Virus run (planned).
+     - The sign-off power check of run 03 takes the macros' power from
+       their Liberty with the pin activity of the ``virus`` run: 105.2 mW.
    * - L13
      - The project's utilization (scan netlist and macros over the core less
        the keep-out) differs by about a point from the sign-off figure
        (placed cells over the whole core).
      - low
      - The documents give both figures.
-     - Floorplan check and sign-off placement figures (planned).
+     - Run 03: 53.0% by the floorplan check, 54.1% by sign-off on the
+       final layout with the tree and repair buffers.
    * - N1
      - A one-stage 16 x 16 multiply fits the period at the slow corner.
      - none
      - Not taken. Two stages stay, for the margin derived in the
        specification, section 13.5.
-     - Sign-off setup on the lanes (planned).
+     - Sign-off setup of run 03: the lanes are not among the worst paths,
+       and the worst setup slack is +1.237 ns on a macro read.

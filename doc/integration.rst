@@ -212,16 +212,38 @@ the next one.
 9 Hand-off views
 ================
 
-The Makefile builds the views given in the table below from the final routed
-database. None of them is kept in the repository.
+``make handoff`` builds the views given in the table below from the final
+routed database into ``build/handoff/``. None of them is kept in the
+repository.
 
-=======  =========================================================================
-View     Content
-=======  =========================================================================
-GDS      the die with its pads, seal ring and fill
-LEF      the die outline, its pad pins and its obstructions
-Liberty  the timing of the pins at the slow, typical and fast corners
-netlist  the final Verilog gate netlist, with pads, scan chains and lockup latches
-SPEF     the extracted parasitics of the final layout at each corner
-SDC      the constraints of the ``func`` and ``shift`` modes
-=======  =========================================================================
+=====================  ======================================================================
+File                   Content
+=====================  ======================================================================
+``jackdaw.gds``        the die with its pads, seal ring and fill
+``jackdaw.lef``        the die outline (3240 x 2592 um), the 32 signal and 4 supply pins on
+                       the bond pads, and every layer obstructed over the die
+``jackdaw_slow.lib``   the timing of the pins in functional mode at 1.08 V and 125 C
+``jackdaw_typ.lib``    the same at 1.2 V and 25 C
+``jackdaw_fast.lib``   the same at 1.32 V and -40 C
+``jackdaw.v``          the final gate netlist, with pads, bond pads, scan chains and lockup
+                       latches
+``jackdaw_slow.spef``  the extracted parasitics of the final layout, one file a corner
+``jackdaw_typ.spef``
+``jackdaw_fast.spef``
+``jackdaw_func.sdc``   the constraints of the ``func`` and ``shift`` modes, as the project
+``jackdaw_shift.sdc``  times them
+=====================  ======================================================================
+
+The kit's reference extraction rules are nominal only, so the three SPEF
+files hold the same parasitics and differ only in rounding. The netlist
+contains the 52 ``bondpad_70x70`` cells, because the extracted port nets end
+on them. The kit has no Liberty or Verilog model of this cell, so a
+simulation of the netlist needs an empty module for it. The constraints name
+no library and serve every corner. Their clocks must be propagated when they
+are used with the netlist and the SPEF files.
+
+Each view is read back in a fresh session before the target completes. The
+LEF and the three Liberty files must hold the same signal pins, no two
+Liberty files may share their delay tables, and the netlist must link with
+every pad and bond pad, take both modes' constraints without warnings and
+have every driver annotated by each SPEF file.

@@ -22,7 +22,7 @@ port. A register ring on its own clock carries weights, labels, the forgetting
 factor and status.
 
 The die is built in IHP SG13G2 as one flat level, ``jackdaw``, with its pad
-ring of 52 pads, 11 SRAM macros and about 31,000 standard cells. The core runs
+ring of 52 pads, 11 SRAM macros and about 45,000 standard cells. The core runs
 at 115 MHz at the slow corner (1.08 V, 125 C). The level is flat, so there is
 no hierarchy to time across.
 
@@ -492,39 +492,55 @@ ring registers are reset by ``rst_n`` alone.
 13.1 Die and core
 -----------------
 
-The core is sized from the area of the cells and macros at 53% utilization,
-where utilization is that area over the core less the keep-out. The areas are
-given in the table below. The macro sizes come from the kit's LEFs, and the
-cell figures are estimates for ``LANES`` = 4 before synthesis.
+The chip is floorplanned as the one flat level of section 1, with no
+partitions. The core is sized for 53% utilization, where utilization is the
+area of the cells and macros over the core less the keep-out. The areas of the
+stitched netlist at ``LANES`` = 3, as measured by the floorplan check of run
+03, are given in the table below. The macro sizes come from the kit's LEFs.
 
 ===================================  ======  ==================  ===================
-Item                                 Count   Each                Area (mm\ :sup:`2`)
+Item                                 Count   Each                Area (um\ :sup:`2`)
 ===================================  ======  ==================  ===================
-``RM_IHPSG13_1P_512x64_c2_bm_bist``  10      784.48 x 191.34 um  1.501
-``RM_IHPSG13_1P_256x48_c2_bm_bist``  1       596.48 x 118.78 um  0.071
-scan flip-flops (estimate)           7,500   63.5 um\ :sup:`2`   0.476
-other cells (estimate)               23,500  11 um\ :sup:`2`     0.259
-total                                                            2.307
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  10      784.48 x 191.34 um  1,501,024
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  1       596.48 x 118.78 um  70,850
+scan flip-flops                      8,200   63.5 um\ :sup:`2`   520,778
+flip-flops of the TAP clock          55      49 um\ :sup:`2`     2,694
+lockup latches                       13      29 um\ :sup:`2`     377
+other cells                          36,726  9.6 um\ :sup:`2`    352,266
+cells                                44,994                      876,116
+macros                               11                          1,571,874
+total                                                            2,447,990
 ===================================  ======  ==================  ===================
 
-Most flip-flops are the ``x`` and ``y`` registers of the projection unit, the
-registers beside the macros and the register ring. The other cells are mainly
-two-input, XOR and AOI gates of 7 to 18 um\ :sup:`2`.
+Scan stitching formed 8 chains of 1,025 flip-flops and added the 13 lockup
+latches. Most flip-flops are the ``x`` and ``y`` registers of the projection
+unit, the registers beside the macros and the register ring.
 
-At 53% the core less the keep-out needs 4.353 mm\ :sup:`2`, or 4.443
-mm\ :sup:`2` with the 0.09 mm\ :sup:`2` keep-out. The macro columns fix the
-core width at 2.45 mm (section 13.2), so the core is 2.45 x 1.81 mm. At this
-outline the utilization is 53.1%. The sign-off figure counts placed cells over
-the whole core and reads 52.0% at the same cell area. Clock tree and repair
-buffers are expected to add 15 to 20% to the cell area, which brings the
-sign-off figure to about 55%.
-
+At 53% the core less the keep-out needs 2,447,990 / 0.53 = 4,618,849
+um\ :sup:`2`, or 4,708,849 um\ :sup:`2` with the 90,000 um\ :sup:`2` keep-out.
 Each side of the die adds 140 um from the die edge to the pads (bond pads and
-seal ring), 180 um of pad and about 40 um for the core ring. The die is
-therefore the core plus 2 x 360 um, or 3.17 x 2.53 mm, which is 1.25:1. With
-the 140 um margin and a corner cell of 180 um at each end of an edge, 2.53 mm
-of pad row remain on the north and south edges and 1.89 mm on the east and
-west edges. The fullest edge, east, needs 1.2 mm for its 15 pads of 80 um.
+seal ring), 180 um of pad and about 40 um for the core ring, so the die is the
+core plus 2 x 360 um. A die of 1.25:1 around that core measures 3,238 x 2,590
+um, which is rounded up to 3,240 x 2,592 um (8.398 mm\ :sup:`2`).
+
+The core stands 360 um in from every die edge, less what its edges lose to
+the 0.48 um site and the 3.78 um row pitch counted from the die origin. It
+spans 360 to 2,880 um in x and 362.88 to 2,230.2 um in y, which is 2,520 x
+1,867.32 um in 494 rows and 4,705,646 um\ :sup:`2`. The utilization is then
+2,447,990 / 4,615,646 = 53.0%. Sign-off counts placed cells over the whole
+core, which reads 52.0% for the same cells. After the clock tree, repair and
+routing of run 03, the router reported 2,545,592 um\ :sup:`2` of cells and
+macros, 54% of the whole core. These stages added 97,602 um\ :sup:`2` (11%) to
+the cells.
+
+With the 140 um margin and a corner cell of 180 um at each end of an edge,
+2,600 um of pad row remain on the north and south edges and 1,952 um on the
+east and west edges. The fullest edges, north and east, need 1,200 um for
+their 15 pads of 80 um. Each edge is cut into equal slots with one pad
+centred in each.
+
+This outline is the one fixed at RTL freeze. Later netlists are fitted to it
+and do not change it.
 
 13.2 Macros and zones
 ---------------------
@@ -532,75 +548,107 @@ west edges. The fullest edge, east, needs 1.2 mm for its 15 pads of 80 um.
 The ten 512x64 macros stand in two columns of five. A macro has all its
 signal pins along one long edge, and is placed unrotated (R0, pins south) or
 mirrored about the x axis (MX, pins north), so that every pin edge faces a
-horizontal channel. Two facing pin edges share a channel of 100 um, and two
-backs are apart only by a gap of about 10 um for the supply straps. Each
-column is stacked from the south edge of the core as given in the table below.
+horizontal channel. Two facing pin edges share a channel, and two backs are
+apart only by a gap of 10 um for the supply straps. Each column is stacked
+from the south edge of the core as given in the table below, with the tops
+in die coordinates.
 
-=========  ===========  ===========  ========
-Item       Orientation  Height (um)  Top (um)
-=========  ===========  ===========  ========
-macro 1    MX           191.34       191.34
-channel A               100          291.34
-macro 2    R0           191.34       482.68
-strap gap               10           492.68
-macro 3    MX           191.34       684.02
-channel B               100          784.02
-macro 4    R0           191.34       975.36
-strap gap               10           985.36
-macro 5    MX           191.34       1,176.70
-channel C               100          1,276.70
-=========  ===========  ===========  ========
+=========  ============  ============  ===========  ===========  ========
+Item       West column   East column   Orientation  Height (um)  Top (um)
+=========  ============  ============  ===========  ===========  ========
+slot 0     ``u_cov[0]``  ``u_cov[1]``  MX           191.34       554.22
+channel A                                           150          704.22
+slot 1     ``u_cov[4]``  ``u_cov[5]``  R0           191.34       895.56
+strap gap                                           10           905.56
+slot 2     ``u_cov[2]``  ``u_cov[3]``  MX           191.34       1,096.90
+channel B                                           250          1,346.90
+slot 3     ``u_cov[6]``  ``u_cov[7]``  R0           191.34       1,538.24
+strap gap                                           10           1,548.24
+slot 4     ``u_vec[0]``  ``u_vec[1]``  MX           191.34       1,739.58
+=========  ============  ============  ===========  ===========  ========
 
-The east column must end below the keep-out, which starts 300 um below the
-north edge of the core at 1,510 um, so 233 um are left. Above the west
-column, 533 um of height hold the ring and TAP logic.
+The covariance macros ``u_cov[g]`` and ``u_cov[g + 4]`` share their write
+data, their address and one read multiplexer. Each such pair faces one
+channel, where the shared wires fan out, and no bus runs along a column from
+one channel to another. The two classes of a band sit level on either side
+of the spine, and the eigenvector macros take the top slots, facing channel
+C above the columns.
 
-Channels A and B each carry the buses of two macros, of about 142 wires each:
-64 data inputs, 64 data outputs, 9 address bits, 3 controls and one mask bit
-for each entry of the word. With a pitch of 0.42 um, Metal3 and Metal5 give
-238 horizontal tracks each in 100 um, about 476 in all for 284 wires.
-Channel C carries one bus. The registers of each macro stand in its channel
-within 150 um of its pins.
+A macro's bus has 142 wires: 64 data inputs, 64 data outputs, 9 address bits,
+3 controls and one mask bit for each entry of the word. Metal3 and Metal5
+give 238 horizontal tracks each in 100 um at the 0.42 um pitch. Less the
+share kept back from the global router (a fifth on Metal3 and a tenth on
+Metal5) and up to a fifth taken by cells and the via stacks of the mesh,
+some 320 tracks are left at a channel mouth of 100 um. About 300 wires met
+them there, and the global route of run 02 on the first outline overflowed
+at the mouth of the east channel. Channel A is therefore 150 um high, which
+leaves about 485 tracks at its mouth. Channel B meets the spine where the
+spine's logic is densest, and is 250 um high (about 810 tracks).
 
-From west to east the zones of the core add up as given in the table below.
+Channel C carries the one bus of each eigenvector macro. The east column
+ends at 1,739.58 um, 190.62 um below the keep-out, which leaves channel C
+wider than the least channel of 100 um. Above the west column, 490.62 um of
+height remain up to the north edge of the core.
 
-===========  ==========  ==========================================================
-Zone         Width (um)  Contents
-===========  ==========  ==========================================================
-west zone    360         the 256x48, the sample receiver and the Goertzel bank
-west column  784.48      five 512x64 macros and their channels
-spine        470         lanes, CORDIC unit, sequencer, projection unit, classifier
-east column  784.48      five 512x64 macros and their channels
-halos        51          placement halos beside the columns
-core         2,450
-===========  ==========  ==========================================================
+The side registers of each macro, which are the cells of its memory unit
+(``u_mem``), are kept in a strip 30 um deep along its pin edge, 10 um off the
+macro. The macros have placement halos of 17 um beside the columns and 10 um
+at their pin edges, so that the 348 Metal2 pins and their tie cells can turn
+onto Metal3 before the first row. All buses of a channel leave it at its
+mouth, so the rows there are cut over the column halo and 80 um into the
+channel. They are also cut over 25 um of the spine, from 30 um below the
+channel to 30 um above it, so that wires turning along the column pass its
+corners.
 
-The 256x48 stands rotated along the west pads. The spine holds about 21,000
-of the cells. Without the registers in the channels that is about 0.41
-mm\ :sup:`2` over 0.85 mm\ :sup:`2` of spine, a density of about 48%. The
-west zone holds about 0.1 mm\ :sup:`2` of logic and its macro in 0.65
-mm\ :sup:`2`, about 27%.
+From west to east the zones of the core are given in the table below. Cell
+areas come from the placement of run 03 after scan stitching, and density is
+the cell area over the zone less its macros and the keep-out.
 
-The keep-out is the 300 x 300 um square at the north-east corner of the core.
-It blocks placement and Metal1 to TopMetal1, and TopMetal2 may cross it. The
-ring and TAP logic stand in the north-west above the west column, the
-decision port registers at the east pads, and the core clock pad on the south
-edge below the spine.
+===========  ========  ==========  ====================  =======  =============================================
+Zone         x (um)    Width (um)  Cells (um\ :sup:`2`)  Density  Contents
+===========  ========  ==========  ====================  =======  =============================================
+west zone    360.00    374.72      176,585               28%      the 256x48, sample receiver, Goertzel bank,
+                                                                  part of the projection unit
+west column  734.72    784.48      119,036               17%      five 512x64 macros and their side registers,
+                                                                  part of the projection unit, TAP
+spine        1,519.20  576.32      497,893               46%      lanes, CORDIC unit, sequencer, register ring,
+                                                                  projection unit, classifier
+east column  2,095.52  784.48      82,602                13%      five 512x64 macros and their side registers,
+                                                                  decision port, keep-out
+core         360.00    2,520.00    876,116
+===========  ========  ==========  ====================  =======  =============================================
+
+The west column's spine edge falls on the 7.2 um grid of the global router's
+gcells (15 Metal2 pitches), since a gcell cut by the column's edge lost half
+of its upright tracks at the channel corners. The column therefore stands at
+734.72 um, 2.28 um west of where the 360 um west zone and the 17 um halo
+would put it. The east column stands against the east edge of the core. The
+spine takes the rest of the core width, 576.32 um with the two 17 um halos.
+
+The 256x48 stands turned (R90) against the west edge of the core, centred at
+1,400 um, with its pins facing east. The register ring and the TAP are
+placed along the north edge above the west column and the spine, the
+decision port registers beside the east pads, and the core clock pad on the
+south edge below the spine.
+
+The keep-out is the 300 x 300 um square at the north-east corner of the core,
+from 2,580 to 2,880 um in x and 1,930.2 to 2,230.2 um in y. It holds no rows
+and blocks Metal1 to TopMetal1, and TopMetal2 may cross it.
 
 13.3 Clock trees
 ----------------
 
 The core clock enters at the south pad below the spine. A trunk runs north
 from the pad into the spine and branches into each channel and into the west
-zone. The tree reaches the clock pins of the 11 macros and about 7,000
-flip-flops, all but those of the sample, ring and test clocks. Every leaf net
-drives at most 8 sinks, the kit's fanout limit, which gives about 900 leaf
-nets and four levels of branching above them.
+zone. The tree built in run 03 reached 8,225 sinks, which are the clock pins
+of the 11 macros and of the flip-flops and lockup latches that take the core
+clock in either mode. Every leaf net drives at most 8 sinks, the kit's fanout
+limit, which calls for at least 1,029 leaf nets.
 
 The insertion delay from the outer pin of the pad must stay within 3.5 ns,
 and the skew within 0.6 ns over the flip-flops and the macro clock pins. The
-estimate in the table below follows the path to the farthest sink, about 3.2
-mm from the pad, at the slow corner.
+estimate in the table below follows the path to the farthest sink, about 3.3
+mm from the pad at the north-west corner of the core, at the slow corner.
 
 =========================================  ==========
 Stage                                      Delay (ns)
@@ -620,7 +668,7 @@ The sample clock has two branches from its west pad. A short one reaches the
 input registers beside the west pads, and a long one crosses the die to the
 decision port registers at the east pads. The registers of each port share
 one local branch, so their clock arrivals stay within sign-off's port skew.
-The ring clock and the TAP clock stay in the north-west. In shift mode the
+The ring clock and the TAP clock stay along the north edge. In shift mode the
 sample and ring clock trees hang behind their multiplexers, driven from the
 core clock pad.
 
@@ -668,10 +716,19 @@ The grid has Metal1 followpins, Metal5 straps over the macros only that cross
 their Metal4 supply pins, and meshes of vertical TopMetal1 and horizontal
 TopMetal2 straps over the whole core, with a core ring on both top metals.
 The channels get no Metal5 straps, so that the buses keep Metal5. Each core
-supply pad joins the ring through a wide TopMetal strap. TopMetal1 straps
-stop at the keep-out, and TopMetal2 straps cross it. The hot spot is expected
-in the east column beside the keep-out, farthest from the pads, so the north
-and east core supply pairs are placed as close to it as the pad order allows.
+supply pad joins the ring through a TopMetal strap 28 um wide. TopMetal1
+straps stop at the keep-out, and TopMetal2 straps cross it. The hot spot is
+expected in the east column beside the keep-out, farthest from the pads, so
+the north and east core supply pairs are placed as close to it as the pad
+order allows.
+
+The vertical straps start 50 um in from the west edge of the core and the
+horizontal straps 30 um in from the south edge. The 50 um offset puts the
+first strap past each channel mouth, with its rail stacks 30 um clear of the
+mouth in both columns. The rails reach TopMetal1 through via stacks of 6 cut
+columns. A stack as wide as the strap closed 10 um of Metal2 and Metal4
+tracks at every strap, a fifth of those tracks over the core. A stack draws
+about 10 uA from its rail, so the six columns add under 0.2 mV to the drop.
 
 A first sizing uses straps of 10 um on both top metals, with each rail
 repeating every 100 um. Each rail then has an effective sheet resistance of
@@ -685,7 +742,7 @@ Part                       Model                                                
 feed pad spreading         half-plane point feed, (Rs / pi) ln(900 / 50), Rs = 0.17 ohm/sq, 30 mA  4.8
 mesh under load            TopMetal1 alone across the core height, J Rs H\ :sup:`2` / 8            2.5
 macro straps and vias      Metal5 straps and via arrays, about 8 mA a macro                        under 0.5
-via stacks and followpins  one via stack every 100 um of each row                                  under 1
+via stacks and followpins  one via stack of 6 cut columns every 100 um of each row                 under 1
 total                                                                                              about 9
 =========================  ======================================================================  =========
 
