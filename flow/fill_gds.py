@@ -69,6 +69,22 @@ if outlines.is_empty():
     raise RuntimeError("fill_gds: the layout holds no cell of the kit")
 device_free = inside - outlines.sized(um(1.5)) - db.Region(keepout).sized(um(1.5))
 
+# The seal ring holds Activ, Cont and pSD of its own, which its chamfered
+# corners bring within the kit's 1.1 um of the first tiles (GFil.d)
+device_layers = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
+seal_devices = db.Region()
+for number, datatype in device_layers:
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        continue
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells("sealring")
+    seal_devices.insert(shapes)
+if seal_devices.is_empty():
+    raise RuntimeError("fill_gds: the seal ring holds no device layer")
+device_free -= seal_devices.sized(um(1.5))
+
 # Each 5 um tile holds a 3.4 um Activ square, crossed by a 1.4 um GatPoly bar
 # whose ends reach 0.3 um past it
 tile = um(5.0)
