@@ -158,8 +158,8 @@ early: $(PLACED_DEF)
 # They run on the final layout, and every one runs even after a failure.
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
-FINAL_NETLIST := $(BUILD)/signoff/jackdaw/layout/final.v
-PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan
+FINAL_NETLIST := $(PNR_DIR)/final.v
+PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop
 
 signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
