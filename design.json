@@ -90,7 +90,8 @@
       "+test=together +smp_phase_ns=61.9",
       "+test=handshake +smp_phase_ns=17.4",
       "+test=overflow",
-      "+test=stress +smp_phase_ns=33.3"
+      "+test=stress +smp_phase_ns=33.3",
+      "+test=skips"
     ],
     "timescale": "1ns/1ps"
   },

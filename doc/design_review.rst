@@ -180,10 +180,14 @@ The cases of the second read are listed in the table below.
      - high
      - The angle of a band reads its matrices only after the band's previous
        rotation has written its last entry.
-     - Partly: the ``tones`` run ends with a band 0 tone on all channels,
-       compared with the model, and the rotation engine's own bench ran
-       mixed skipped and applied steps against a bit-exact calculation. A
-       top-level run in which bands 1 to 3 are seen to skip is planned.
+     - The ``skips`` run: a band 0 tone whose spatial pattern changes every
+       block, with no energy in bands 1 to 3, which apply no rotation. Up
+       to 32 band 0 rotations follow each other with the other bands'
+       steps skipped, and every decision and rotation count matches the
+       model. A copy of the RTL in which skipped steps may complete during
+       a rotation fails it on decisions and counts. The band's own busy
+       term is not what holds the order today: a skipped step completes
+       only with no rotation in flight, so that term alone never blocks.
    * - S4
      - The TAP keeps the stress request set through a core soft reset, so
        the synchronized request rises again after the reset and stress mode

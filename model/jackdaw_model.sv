@@ -116,6 +116,11 @@ package jackdaw_model_pkg;
     protected int              pair_q [PAIRS];
     protected longint unsigned step_count;
     protected int unsigned     rotation_count;
+    protected int unsigned     band_rotation_count [BANDS];
+    protected int unsigned     alone_band;
+    protected int unsigned     alone_count;
+    protected int unsigned     alone_longest [BANDS];
+    protected int unsigned     alone_follows [BANDS];
 
     // job
     protected shortint         x_i [BANDS][CHANNELS];
@@ -186,6 +191,13 @@ package jackdaw_model_pkg;
 
       step_count = 0;
       rotation_count = 0;
+      alone_band = 0;
+      alone_count = 0;
+      for (int b = 0; b < BANDS; b++) begin
+        band_rotation_count[b] = 0;
+        alone_longest[b] = 0;
+        alone_follows[b] = 0;
+      end
       mean = 0;
       last_decision = 1'b0;
       raw_sum = 0;
@@ -431,13 +443,30 @@ package jackdaw_model_pkg;
       int pair;
       int c;
       int s;
+      bit applied;
       b = int'(step_count % 64'(BANDS));
       pair = int'((step_count / 64'(BANDS)) % 64'(PAIRS));
-      if (angle(b, pair_p[pair], pair_q[pair], c, s)) begin
+      applied = angle(b, pair_p[pair], pair_q[pair], c, s);
+      if (applied) begin
         rotate(b, pair_p[pair], pair_q[pair], c, s);
         rotation_count++;
+        band_rotation_count[b]++;
       end
       step_count++;
+
+      // Rotations of one band in successive steps of that band, with every
+      // step of the other bands between them skipped
+      if (applied && b == int'(alone_band) && alone_count > 0) begin
+        alone_count++;
+        alone_follows[b]++;
+      end else if (applied) begin
+        alone_band = b;
+        alone_count = 1;
+      end else if (b == int'(alone_band)) begin
+        alone_count = 0;
+      end
+      if (alone_count > alone_longest[alone_band])
+        alone_longest[alone_band] = alone_count;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -567,6 +596,21 @@ package jackdaw_model_pkg;
 
     function int unsigned rotations();
       return rotation_count;
+    endfunction
+
+    function int unsigned band_rotations(int band);
+      return band_rotation_count[band];
+    endfunction
+
+    // Longest run of rotations of the band while the other bands skipped
+    function int unsigned longest_alone(int band);
+      return alone_longest[band];
+    endfunction
+
+    // Rotations of the band that follow its previous step's rotation, with
+    // the other bands skipping in between
+    function int unsigned follows_alone(int band);
+      return alone_follows[band];
     endfunction
 
     function int get_a(int band, int cls, int i, int j);

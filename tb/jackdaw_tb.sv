@@ -2149,6 +2149,90 @@ module jackdaw_tb;
     check(decisions_checked == 2, $sformatf("%0d of 2 decisions compared", decisions_checked));
   endtask
 
+  // ==========================================================================
+  // Band 0 rotating alone while bands 1 to 3 skip
+  // ==========================================================================
+
+  // A band 0 tone on every channel, with its phases drawn afresh each block,
+  // keeps band 0 rotating, while bands 1 to 3 see no energy and skip every
+  // step. Band 0 rotations then follow each other with only skipped steps
+  // between them, so each band 0 angle waits on the rotation before it.
+  localparam int SKIP_BLOCKS         = 5;
+  localparam int SKIP_RUN_MINIMUM    = 24;
+  localparam int SKIP_FOLLOW_MINIMUM = 400;
+
+  task automatic test_skips();
+    bit [47:0]   frames [$];
+    bit [31:0]   in_job [$];
+    longint      stamps [$];
+    int unsigned steps_before;
+    int unsigned rotations_before;
+    int unsigned steps_moved;
+    int unsigned rotations_moved;
+    int          counters_judged;
+    run_start(4.4e6, 1'b1);
+    stim_set[0] = quiet_stimulus(seed);
+    stim_set[0].phase_per_block = 1'b1;
+
+    // The tone is kept small. A stronger one leaks into bins 2, 4 and 8
+    // through the rounding of the recurrence, and the update then leaves
+    // small entries in bands 1 to 3, which are rotated as well.
+    for (int ch = 0; ch < 32; ch++)
+      stim_set[0].tone_amp[ch][0] = 300 + int'(hash3(seed, 81, ch) % 600);
+    stream_on = 1'b1;
+    configure(81, 0);
+    counters_judged = 0;
+    steps_before = 0;
+    rotations_before = 0;
+
+    for (int k = 0; k < SKIP_BLOCKS; k++) begin
+      wait_blocks(k + 1);
+
+      // Counts during the job, when the sequencer stands still
+      wait_time(last_block_end + 10.0e3);
+      frames = '{ring_word(4'd0, 1'b0, REG_STATUS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_STEPS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_ROTATIONS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_STATUS, 32'h0)};
+      ring_sequence(frames, in_job, stamps);
+      wait_decisions(300.0e3);
+      if (!in_job[0][STATUS_JOB_BUSY] || !in_job[3][STATUS_JOB_BUSY])
+        continue;
+      counters_judged++;
+      check(in_job[1] == job_steps_last,
+            $sformatf("STEPS read %0d during a job that latched JOB_STEPS %0d", in_job[1], job_steps_last));
+      check(in_job[2] == model.rotations(),
+            $sformatf("ROTATIONS read %0d during job %0d, the model applied %0d by its start",
+                      in_job[2], k + 1, model.rotations()));
+
+      // Counts since the previous job
+      steps_moved = in_job[1] - steps_before;
+      rotations_moved = in_job[2] - rotations_before;
+      note($sformatf("block %0d: %0d steps and %0d rotations on the chip, model rotations by band %0d %0d %0d %0d",
+                     k + 1, steps_moved, rotations_moved, model.band_rotations(0), model.band_rotations(1),
+                     model.band_rotations(2), model.band_rotations(3)));
+      steps_before = in_job[1];
+      rotations_before = in_job[2];
+    end
+
+    check(decisions_checked == SKIP_BLOCKS,
+          $sformatf("%0d of %0d decisions compared", decisions_checked, SKIP_BLOCKS));
+    check(counters_judged == SKIP_BLOCKS,
+          $sformatf("STEPS and ROTATIONS judged during %0d of %0d jobs", counters_judged, SKIP_BLOCKS));
+    for (int b = 1; b < 4; b++)
+      check(model.band_rotations(b) == 0,
+            $sformatf("bench: band %0d applied %0d rotations, the run needs it to skip throughout",
+                      b, model.band_rotations(b)));
+    check(model.longest_alone(0) >= SKIP_RUN_MINIMUM,
+          $sformatf("bench: longest run of band 0 rotations with bands 1 to 3 skipping is %0d, below %0d",
+                    model.longest_alone(0), SKIP_RUN_MINIMUM));
+    check(model.follows_alone(0) >= SKIP_FOLLOW_MINIMUM,
+          $sformatf("bench: %0d band 0 rotations follow the previous band 0 rotation with bands 1 to 3 skipping, below %0d",
+                    model.follows_alone(0), SKIP_FOLLOW_MINIMUM));
+    note($sformatf("band 0 alone: longest run %0d rotations, %0d rotations right after the previous band 0 rotation, %0d rotations in all",
+                   model.longest_alone(0), model.follows_alone(0), model.band_rotations(0)));
+  endtask
+
   // One process a run, so that each test body stays a function of its own
   // in the simulator's generated code
 
@@ -2232,11 +2316,19 @@ module jackdaw_tb;
     end
   end
 
+  initial begin : run_skips
+    #0.002;
+    if (test_name == "skips") begin
+      test_skips();
+      finish_run();
+    end
+  end
+
   initial begin : run_unknown
     #0.002;
     case (test_name)
       "sustained", "virus", "registers", "tones", "config", "resets", "together",
-      "handshake", "overflow", "stress" : ;
+      "handshake", "overflow", "stress", "skips" : ;
       default : begin
         run_start(1000.0, 1'b0);
         fail($sformatf("unknown test %s", test_name));
