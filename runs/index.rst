@@ -30,3 +30,8 @@ overflow comes from a trial global route. The DRC count of run 03 A includes
 The records are titled by their run: run 01, trial synthesis and
 ``LANES``; run 02, first placement of the chip; run 03, first full pass to a
 sealed GDS.
+
+The pictures in ``images/`` are generated and committed with the records:
+``make final-images`` writes the picture of the final GDS, ``make
+density-map`` the placement density of the repaired placement, and ``make
+ir-drop`` the drop maps.
