@@ -13,8 +13,9 @@ This pass took the placed chip through the clock trees, global and detailed
 routing, filler cells, the seal ring and fill to a GDS, and ran the whole
 sign-off on it in ``func`` and ``shift`` at every corner. It also applied the
 final outline at 53% utilization. The layout was built from commit c48f893
-(the first sign-off run, A) and again from commit 61749bb with the fixes that
-run A called for (run B).
+(the first sign-off run, A), again from commit 61749bb with the fixes that
+run A called for (run B), and by ``make signoff`` from a fresh clone of
+commit ef0bdb9 (run C).
 
 2 Outline
 =========
@@ -76,7 +77,7 @@ corners.
 
 The project's clock check measures the core clock from the ``clk`` port,
 through the pad, to every flip-flop and macro clock pin, on extracted wires.
-Run B reads:
+Runs B and C read:
 
 ==========  ==============  ===============  =====================
 Corner      Insertion (ns)  Skew (ns)        Macros ahead (ns)
@@ -170,10 +171,28 @@ LVS                                       clean (25 items)
 DRC markers                               4 (GFil.d)
 ========================================  =============================
 
-7 Project checks
+7 Third run (C): make signoff from a clean checkout
+===================================================
+
+Run C ran ``make signoff`` in a fresh clone of commit ef0bdb9 with an empty
+build folder and an empty home. It rebuilt synthesis and every layout stage
+to the GDS in about 17 minutes, ran the whole sign-off and then the
+project's checks, 54 minutes in all. Its netlist and final DEF were equal,
+byte for byte, to those of run B, so the layout repeats exactly at the fixed
+thread counts. The sign-off ended::
+
+    PASS  drc          3 of 3 items passed, 1432 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS jackdaw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the project's own
+folder, so it reads N/A there, and it passes in the project's folder. Every
+project check passed too.
+
+8 Project checks
 ================
 
-The project's own checks on the final layout of run B are listed below.
+The project's own checks on the final layout of run C are listed below.
 
 ==============================  ============================================  =======
 Check                           Result                                        Verdict
@@ -183,17 +202,17 @@ scan shift, final netlist       8 chains of 1,025 flops, 13 lockup latches,   PA
 four-state outputs after reset  control outputs known from release on         PASS
 virus length                    8,759 core cycles, stress window 6,118        PASS
 clock tree, slow and fast       section 4                                     PASS
-floorplan and scan targets      53.0%, keep-out, pad sides, macros, chains    PASS
-IR drop at 1.25 x power         section 8                                     PASS
+floorplan and scan targets      55.2% final, keep-out, pads, macros, chains   PASS
+IR drop at 1.25 x power         section 9                                     PASS
 ==============================  ============================================  =======
 
-8 IR drop at 1.25 times the workload power
+9 IR drop at 1.25 times the workload power
 ==========================================
 
 The project's drop check dumps the nets of the final netlist over the stress
 window of the ``virus`` run (16,364 to 69,563 ns) and over two block periods
 of the ``sustained`` run (787,063 to 2,100,063 ns), scales every instance's
-power by 1.25, and solves both rails fed at the six pad pairs. Run B's final
+power by 1.25, and solves both rails fed at the six pad pairs. Run C's final
 layout reads as given in the table below, against 24 mV (2% of 1.2 V).
 
 =========  ============  ============  ==========================  ==========================
@@ -220,8 +239,8 @@ The VSS maps are ``images/ir_virus_vss.png`` and ``images/ir_sustained_vss.png``
 The check rejects its own case, a grid fed at the west pair alone, at
 44.23 mV on VDD and 39.40 mV on VSS.
 
-9 Surviving mutants
-===================
+10 Surviving mutants
+====================
 
 The mutation check of run A passed, with 27 of 30 mutants caught overall and
 16 of 20 in control logic. Each survivor was applied by hand to a copy of the
@@ -257,7 +276,7 @@ on the RTL, but on the netlist the same frames shift the scan chains, and the
 specification defines no function for frames in test mode, so no such run
 was added.
 
-10 Not checked
+11 Not checked
 ==============
 
 * The sign-off rtl check proves the final netlist equal to the RTL except at
