@@ -15,7 +15,8 @@ sign-off on it in ``func`` and ``shift`` at every corner. It also applied the
 final outline at 53% utilization. The layout was built from commit c48f893
 (the first sign-off run, A), again from commit 61749bb with the fixes that
 run A called for (run B), and by ``make signoff`` from a fresh clone of
-commit ef0bdb9 (run C).
+commit ef0bdb9 (run C), and the sign-off ran once more after a bench run was
+added (run D).
 
 2 Outline
 =========
@@ -186,8 +187,15 @@ thread counts. The sign-off ended::
     SIGNOFF PASS jackdaw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check has nothing to compare in a clone outside the project's own
-folder, so it reads N/A there, and it passes in the project's folder. Every
-project check passed too.
+folder, so it reads N/A there. Every project check passed too.
+
+After the ``skips`` bench run was added (commit 2d9535e), the whole sign-off
+ran once more in the project's folder on the same layout (run D, 21
+minutes). It passed all 29 checks, the lock included, with 17 bench items,
+22 gate-level items, coverage of 99.53% of lines and 99.36% of branches,
+and the same seven surviving mutants::
+
+    SIGNOFF PASS jackdaw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 8 Project checks
 ================

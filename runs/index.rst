@@ -21,6 +21,7 @@ Run     Record                        Stage reached   WNS     TNS      Hold slow
 03 A    first full pass, sign-off A   sign-off        +1.237  0.000    +0.198/+0.083   0         11,597  2,545,592
 03 B    first full pass, sign-off B   sign-off        +1.240  0.000    +0.200/+0.084   0         4       2,545,592
 03 C    first full pass, sign-off C   SIGNOFF PASS    +1.240  0.000    +0.200/+0.084   0         0       2,545,592
+03 D    first full pass, sign-off D   SIGNOFF PASS    +1.240  0.000    +0.200/+0.084   0         0       2,545,592
 ======  ============================  ==============  ======  =======  ==============  ========  ======  =========
 
 Run 02's failing paths all ended on scan data pins that functional mode does
