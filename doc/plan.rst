@@ -22,7 +22,11 @@ port. A register ring on its own clock carries weights, labels, the forgetting
 factor and status.
 
 The die is built in IHP SG13G2 as one flat level, ``jackdaw``, with its pad
-ring of 52 pads, 11 SRAM macros and about 45,000 standard cells. The core runs
+ring of 52 pads, 11 SRAM macros and about 44,000 logic cells at
+``LANES = 3``. The first estimate was about 31,000. It was corrected after
+the trial synthesis of run 01, which found the rotation engine and the
+projection unit above their first estimates, and whose table gives the
+cause. The core runs
 at 115 MHz at the slow corner (1.08 V, 125 C). The level is flat, so there is
 no hierarchy to time across.
 
@@ -214,7 +218,9 @@ The sequencer works through steps ``t = 0, 1, 2, ...`` counted from the end of
 the init pass. Step ``t`` handles band ``b = t mod 4`` and pair number
 ``(t div 4) mod 496`` in the cyclic order (0,1), (0,2), ..., (0,31), (1,2),
 ..., (30,31). Each step computes an angle from the current matrices of its
-band, and either skips or applies one plane rotation. The results depend only
+band, together with the Gram block of its two eigenvector columns (section
+6.8), and then applies one plane rotation with its correction, applies the
+correction alone, or is skipped and writes nothing. The results depend only
 on the order of steps and jobs, never on timing.
 
 6.4 Angle
@@ -225,7 +231,7 @@ For band ``b`` and pair ``(p, q)``, with ``A0`` and ``A1`` its class matrices:
 * ``X = (A0(q,q) + A1(q,q)) - (A0(p,p) + A1(p,p))``
 * ``Y = 2 (A0(p,q) + A1(p,q))``
 * if ``X < 0``, ``X = -X`` and ``Y = -Y``
-* if ``X = 0`` and ``Y = 0`` the step is skipped
+* if ``X = 0`` and ``Y = 0`` the step has no rotation
 * ``e = bitlen(max(X, |Y|)) - 16``; if ``e >= 0`` then ``x = X >>> e`` and
   ``y = Y >>> e``, else ``x = X << -e`` and ``y = Y << -e``
 
@@ -237,7 +243,7 @@ rad). In vectoring mode it starts with ``z = 0`` and for ``i = 0..15``:
 * else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
 
 with ``x`` and ``y`` updated from their old values together. ``Z = z`` is the
-double angle. If ``|Z| < 64`` the step is skipped. Otherwise the rotation mode
+double angle. If ``|Z| < 64`` the step has no rotation. Otherwise the rotation mode
 starts with ``x = 19898``, ``y = 0``, ``z = Z >>> 1`` and for ``i = 0..15``:
 
 * if ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
@@ -249,9 +255,14 @@ and gives ``c = sat16(x)`` and ``s = sat16(y)`` in Q1.15. Internal values need
 6.5 Rotation
 ------------
 
-With ``rotm(a, b) = sat32((c a - s b + 16384) >>> 15)`` and
-``rotp(a, b) = sat32((s a + c b + 16384) >>> 15)``, a rotation of band ``b``
-in ``(p, q)`` updates each class matrix ``A`` from its values before the step:
+A step that writes applies the 2 x 2 matrix ``M`` of section 6.8, whose four
+coefficients ``mpp``, ``mqp``, ``mpq`` and ``mqq`` are 17-bit signed values
+in units of 2^-15. Without a correction ``M`` is the plane rotation, with
+``mpp = mqq = c``, ``mpq = s`` and ``mqp = -s``. With
+``rotm(a, b) = sat32((mpp a + mqp b + 16384) >>> 15)`` and
+``rotp(a, b) = sat32((mpq a + mqq b + 16384) >>> 15)``, a step of band ``b``
+in ``(p, q)`` updates each class matrix ``A`` from its values before the step
+(the congruence ``M^T A M``):
 
 * for every ``j`` other than ``p`` and ``q``: ``A(p,j) = rotm(A(p,j), A(q,j))``
   and ``A(q,j) = rotp(A(p,j), A(q,j))``, with ``A(j,p)`` and ``A(j,q)``
@@ -261,10 +272,14 @@ in ``(p, q)`` updates each class matrix ``A`` from its values before the step:
 * ``A(p,p) = rotm(rpp, rpq)``, ``A(p,q) = A(q,p) = rotp(rpp, rpq)``,
   ``A(q,q) = rotp(rqp, rqq)``
 
-and the eigenvectors of the band, for every row ``i``, with ``rotm16`` and
-``rotp16`` the same forms clamped by ``sat16``:
+and the eigenvectors of the band (``V M``), for every row ``i``, with
+``rotm16`` and ``rotp16`` the same forms clamped by ``sat16``:
 
 * ``V(i,p) = rotm16(V(i,p), V(i,q))`` and ``V(i,q) = rotp16(V(i,p), V(i,q))``
+
+The coefficients reach the multipliers as they are. They are never clamped
+to 16 bits, since a diagonal coefficient of 32768 or more is what restores a
+column that has shrunk.
 
 6.6 Lanes and pipeline
 ----------------------
@@ -275,17 +290,20 @@ parameter ``LANES`` (3 to 6) and is read from the capability register. Rows
 ``p`` and ``q`` are two words of one single-port macro and are read a cycle
 apart. An entry is written at most 9 core cycles after the read of its row
 ``p`` word is launched, and a read never issues to an entry with a write in
-flight. Every rotation ends within ``1024 / LANES`` core cycles of its first
-read. The angle of a later step may be computed while a rotation runs, but an
-angle of a band reads that band's matrices only after the band's previous
-rotation has written its last entry.
+flight. Every step that writes ends within ``1024 / LANES`` core cycles of
+its first class matrix read. The angle and the Gram block of a later step may
+be computed while a step runs, but they read a band's class matrices and
+eigenvector columns only after the band's previous writing step has written
+its last entry, and the Gram block of a step is complete before the step's
+first class matrix read.
 
 6.7 Counters
 ------------
 
 The step count (steps completed since the init pass) and the rotation count
-(rotations applied since the init pass) are 32-bit status registers that wrap
-around. A skipped step completes when its angle is known and every earlier step
+(steps that wrote since the init pass, whether with a rotation or with the
+correction alone) are 32-bit status registers that wrap around. A skipped
+step completes when its angle and Gram block are known and every earlier step
 has completed. The job count and ``JOB_STEPS`` wrap alike. The step number
 ``t`` of section 6.3 does not wrap, so the pair sequence is kept by its own
 band and pair counters.
@@ -293,15 +311,60 @@ band and pair counters.
 6.8 Orthogonality of V
 ----------------------
 
-Nothing restores the orthogonality of ``V``. The Q1.15 cosine and sine from
-the CORDIC do not keep ``c^2 + s^2 = 1`` (over random angles the error lies
-between -6.9e-4 and +4.8e-4, with a mean of -6.4e-5), and for small angles
-``c`` is clamped to 32767. The columns of ``V`` therefore shrink by about a
-factor ``exp(-2.1e-6)`` per rotation of their band. The reference model's
-drift program, with 500 steps per block, measured the largest element of
-``V^T V - I`` as 5.1e-3 after 10 blocks, 2.7e-2 after 100, 0.165 after 1000 and
-0.79 after 9000 blocks (2.7 million rotations). No bound holds over a long
-run, which is an open item of this specification.
+Every step corrects the two columns that it touches towards orthonormality,
+so that ``V^T V`` stays near ``I``. The correction is the first-order
+symmetric orthonormalization ``N = I - (G - I) / 2`` of the 2 x 2 Gram block
+``G`` of columns ``p`` and ``q``, applied before the rotation, so the step
+applies ``M = N R`` to ``V`` and ``M^T A M`` to both class matrices of the
+band. ``A`` then keeps following ``V^T C V``, where ``C`` is the class
+covariance in channel terms that the updates of section 7.1 accumulate.
+
+The Gram block is read from ``V`` before the step writes. With
+``v(i) = V(i,p)`` and ``u(i) = V(i,q)`` as Q1.15 integers and the sums exact
+over the 32 rows ``i``:
+
+* ``Spp = sum v(i)^2``, ``Sqq = sum u(i)^2``, ``Spq = sum v(i) u(i)``
+* ``epp = sat12((2^30 - Spp + 32768) >>> 16)``
+* ``eqq = sat12((2^30 - Sqq + 32768) >>> 16)``
+* ``epq = sat12((32768 - Spq) >>> 16)``
+
+where ``sat12`` clamps to -2048 to 2047. The values ``e`` are the entries of
+``N - I = -(G - I) / 2`` in units of 2^-15. The deviation of the pair is
+``dev = max(|epp|, |eqq|, |epq|)``.
+
+A step with a rotation uses the ``c`` and ``s`` of section 6.4. A step with
+no rotation applies the correction alone, with ``c = 32768`` and ``s = 0``,
+when ``dev >= 8``, and is skipped otherwise. The coefficients of ``M`` are:
+
+* ``mpp = c + ((epp c - epq s + 16384) >>> 15)``
+* ``mqp = -s + ((epq c - eqq s + 16384) >>> 15)``
+* ``mpq = s + ((epp s + epq c + 16384) >>> 15)``
+* ``mqq = c + ((epq s + eqq c + 16384) >>> 15)``
+
+Each lies between -36,864 and 36,864, inside the 17-bit range, so none is
+clamped. ``V = I`` after the init pass has ``Spp = 32767^2`` and so
+``epp = 1``, which leaves every pair below the threshold.
+
+The bounds that follow are derived from what one step adds. A step rounds
+each of the 64 entries that it writes by at most 2^-16, and each
+coefficient of ``M`` by at most 2^-16, which moves an element of ``V^T V``
+in rows ``p`` or ``q`` by at most ``delta = 2 (32 x 2^-16 x 2^-0.5 +
+2 x 2^-16) ~ 7e-4`` in the worst case and by about 3e-5 as a standard
+deviation when the roundings are independent. The correction removes the
+deviation of its pair to second order, ``3/8 (G - I)^2``, and leaves the
+pair within one step's rounding of orthonormal. Between two visits of a pair
+in the cyclic order, each of its columns takes part in 60 other steps of the
+band, and a pair that is skipped is corrected once its deviation reaches 8
+units (``|G - I| >= 2^-11``). The largest element of ``|V^T V - I|`` is
+therefore bounded by ``2^-11 + 60 delta`` in the worst case and, for
+independent roundings, by about ``2^-11 + 8 x 3e-5 ~ 7e-4``. The class
+matrices carry the same congruence, so ``A`` differs from ``V^T C V`` only
+by the rounding of its own updates and rotations, at most 1.5 units of its
+last bit per step, which the forgetting factor bounds.
+
+The reference model's drift program runs 100,000 blocks of 500 steps, and
+the runs that hold one label for 10,000 blocks and keep one filter converged
+and skipped throughout. Its figures are given in the README.
 
 7 Block-end job
 ===============

@@ -100,3 +100,10 @@ max = 1024
 [[goal]]
 figure = "workload_ns"
 max = 86950
+
+# Outline, fixed at RTL freeze: die 3240 x 2592 um (1.25:1, 53% utilization)
+
+[[goal]]
+figure = "die_area_um2"
+min = 8398000
+max = 8398160
