@@ -15,6 +15,7 @@
     "rtl/cov.sv",
     "rtl/rot_seq.sv",
     "rtl/rot_cordic.sv",
+    "rtl/rot_gram.sv",
     "rtl/rot_plan.sv",
     "rtl/rot_job.sv",
     "rtl/rot_lane.sv",

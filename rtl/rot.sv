@@ -58,8 +58,19 @@ module rot #(
   logic              angle_busy;
   logic              angle_done;
   logic              angle_skip;
-  logic [15:0]       angle_cos;
-  logic [15:0]       angle_sin;
+  logic [3:0][16:0]  angle_coef;
+  logic              cordic_busy;
+  logic              cordic_done;
+  logic              cordic_skip;
+  logic [15:0]       cordic_cos;
+  logic [15:0]       cordic_sin;
+  logic              gram_busy;
+  logic              gram_write;
+  logic [1:0]        gram_read;
+  logic [1:0][8:0]   gram_addr;
+  logic [3:0]        gram_field;
+  logic [1:0]        gram_free;
+  logic [1:0]        gram_band;
   logic [1:0]        fetch_band;
   logic              angle_read;
   logic [8:0]        angle_addr;
@@ -69,8 +80,7 @@ module rot #(
   logic [4:0]        plan_p;
   logic [4:0]        plan_q;
   logic [1:0]        plan_start_act;
-  logic [1:0][15:0]  plan_cos;
-  logic [1:0][15:0]  plan_sin;
+  logic [1:0][3:0][16:0] plan_coef;
   logic              plan_busy;
   logic              plan_done;
   logic              plan_half;
@@ -94,15 +104,13 @@ module rot #(
     .angle_busy    (angle_busy),
     .angle_done    (angle_done),
     .angle_skip    (angle_skip),
-    .angle_cos     (angle_cos),
-    .angle_sin     (angle_sin),
+    .angle_coef    (angle_coef),
     .plan_start    (plan_start),
     .plan_half     (plan_start_half),
     .plan_p        (plan_p),
     .plan_q        (plan_q),
     .plan_act      (plan_start_act),
-    .plan_cos      (plan_cos),
-    .plan_sin      (plan_sin),
+    .plan_coef     (plan_coef),
     .plan_busy     (plan_busy),
     .plan_done     (plan_done),
     .plan_half_now (plan_half),
@@ -112,6 +120,7 @@ module rot #(
   );
 
   logic [1:0][63:0] band_rdata;
+  logic [1:0][63:0] vec_rdata;
 
   rot_cordic u_cordic (
     .clk      (clk),
@@ -125,12 +134,41 @@ module rot #(
     .rd_addr  (angle_addr),
     .rdata0   (band_rdata[0]),
     .rdata1   (band_rdata[1]),
-    .busy     (angle_busy),
-    .done     (angle_done),
-    .skip     (angle_skip),
-    .cos_out  (angle_cos),
-    .sin_out  (angle_sin)
+    .busy     (cordic_busy),
+    .done     (cordic_done),
+    .skip     (cordic_skip),
+    .cos_out  (cordic_cos),
+    .sin_out  (cordic_sin)
   );
+
+  rot_gram u_gram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (angle_start),
+    .abort      (angle_abort),
+    .band       (angle_band),
+    .p          (angle_p),
+    .q          (angle_q),
+    .rd_valid   (gram_read),
+    .rd_addr    (gram_addr),
+    .rd_field   (gram_field),
+    .rd_free    (gram_free),
+    .rdata      (vec_rdata),
+    .angle_done (cordic_done),
+    .angle_skip (cordic_skip),
+    .angle_cos  (cordic_cos),
+    .angle_sin  (cordic_sin),
+    .busy       (gram_busy),
+    .done       (angle_done),
+    .write      (gram_write),
+    .coef       (angle_coef),
+    .at_band    (gram_band)
+  );
+
+  // A step is known once both its angle and its Gram block are
+  assign angle_busy = cordic_busy || gram_busy;
+  assign angle_skip = !gram_write;
 
   always_ff @(posedge clk) begin
     if (angle_start) begin
@@ -234,7 +272,6 @@ module rot #(
   logic [3:0]             job_word;
   logic                   job_hold_h;
   logic                   job_write_pair;
-  logic [1:0][63:0]       vec_rdata;
   logic [3:0][63:0]       group_rdata;
 
   rot_job #(
@@ -334,17 +371,9 @@ module rot #(
   assign yi_even     = 17'($signed(yi[{job_word, 1'b0}]));
   assign yi_odd      = 17'($signed(yi[{job_word, 1'b1}]));
 
-  // Angle operands of the launched pair
+  // Coefficient of M for band beta of the launched pair, 17 bits as it is
   function automatic logic [16:0] angle_operand(input logic beta, input logic [1:0] code);
-    logic signed [16:0] c;
-    logic signed [16:0] s;
-    c = 17'($signed(plan_cos[beta]));
-    s = 17'($signed(plan_sin[beta]));
-    case (code)
-      2'd0:    return c;
-      2'd1:    return s;
-      default: return -s;
-    endcase
+    return plan_coef[beta][code];
   endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -555,12 +584,22 @@ module rot #(
 
     assign req_data = {2{result16[vec_lanes[2 * m + 1]], result16[vec_lanes[2 * m]]}};
 
+    // The Gram block reads in cycles that the plan and the job leave free
+    assign gram_free[m] = !(plan_busy && (plan_vec_read[m] || plan_vec_write[m])) && !job_vec_read;
+
     always_comb begin
       req_read  = plan_busy && plan_vec_read[m];
       req_write = plan_busy && plan_vec_write[m];
       req_addr  = plan_vec_addr[m];
       req_mask  = plan_vec_mask[m];
       req_back  = plan_vec_read[m] ? plan_vec_mask[m] : 4'b0000;
+      if (gram_read[m] && gram_free[m]) begin
+        req_read  = 1'b1;
+        req_write = 1'b0;
+        req_addr  = gram_addr[m];
+        req_mask  = gram_field;
+        req_back  = 4'b0000;
+      end
       if (job_vec_read) begin
         req_read  = 1'b1;
         req_write = 1'b0;
@@ -589,6 +628,74 @@ module rot #(
       .req_back    (req_back),
       .rdata       (vec_rdata[m])
     );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // The Gram block reads a band's columns only while no writing step of that
+  // band is in flight, and never while the job owns the macros.
+  for (genvar m = 0; m < 2; m++) begin : g_gram_check
+    assert property (@(posedge clk)
+      (gram_read[m] && gram_free[m])
+      |-> !(plan_busy && (plan_half == gram_band[1]) && plan_act[gram_band[0]]))
+      else $error("%m: Gram read of band %0d with a writing step in flight", gram_band);
+
+    assert property (@(posedge clk)
+      gram_read[m] |-> !job_active)
+      else $error("%m: Gram read during a job");
+  end
+
+  // Gram block of every launched step complete before its first class
+  // matrix read. A band's mark is set when its step result is known and
+  // cleared when its next angle starts or its step launches.
+  logic [3:0] gram_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gram_known <= 4'b0000;
+    end else if (angle_abort) begin
+      gram_known <= 4'b0000;
+    end else begin
+      if (angle_start) begin
+        gram_known[angle_band] <= 1'b0;
+      end
+      if (angle_done) begin
+        gram_known[gram_band] <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (plan_start && plan_start_act[b]) begin
+          gram_known[{plan_start_half, 1'(b)}] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_launch_check
+    assert property (@(posedge clk)
+      (plan_start && plan_start_act[b]) |-> gram_known[{plan_start_half, 1'(b)}])
+      else $error("%m: step of band %0d launched before its Gram block was complete", {plan_start_half, 1'(b)});
+  end
+
+  // Coefficients reach the lane multipliers unclipped, 32768 and above
+  // included. Passes of a band that does not write in the pair carry no
+  // coefficients and are left out.
+  for (genvar l = 0; l < LANES; l++) begin : g_operand_check
+    logic plan_pass;
+
+    assign plan_pass = plan_setup[l] && plan_act[plan_beta[l]] && !job_setup[l] && !job_forget_y[l] && !stress;
+
+    assert property (@(posedge clk)
+      plan_pass |-> (g_lane[l].setup_ya == plan_coef[plan_beta[l]][plan_ya[l]]))
+      else $error("%m: lane %0d Y operand differs from its coefficient", l);
+
+    assert property (@(posedge clk)
+      (plan_pass && plan_dual[l]) |-> (g_lane[l].setup_yb == plan_coef[plan_beta[l]][plan_yb[l]]))
+      else $error("%m: lane %0d second Y operand differs from its coefficient", l);
+
+    cover property (@(posedge clk)
+      plan_pass && ($signed(g_lane[l].setup_ya) >= 17'sd32768));
   end
 
 endmodule

@@ -75,10 +75,11 @@ module rot_plan #(
   // tables give every lane, operand register and macro port at most one use
   // a cycle for each legal lane count. The macro ports alone need G >= 9.
 
-  // Y operand codes and write data sources
-  localparam logic [1:0] Y_C      = 2'd0;
-  localparam logic [1:0] Y_S      = 2'd1;
-  localparam logic [1:0] Y_NEG_S  = 2'd2;
+  // Y operand codes (coefficients of M) and write data sources
+  localparam logic [1:0] Y_MPP    = 2'd0;
+  localparam logic [1:0] Y_MQP    = 2'd1;
+  localparam logic [1:0] Y_MPQ    = 2'd2;
+  localparam logic [1:0] Y_MQQ    = 2'd3;
 
   localparam logic [2:0] D_LANES  = 3'd0;
   localparam logic [2:0] D_HOLD23 = 3'd2;
@@ -339,14 +340,14 @@ module rot_plan #(
         if (word_hit(first)) begin
           setup[ln]      = 1'b1;
           setup_beta[ln] = 1'(g / 2);
-          setup_ya[ln]   = (role < 2) ? Y_C : Y_S;
+          setup_ya[ln]   = (role < 2) ? Y_MPP : Y_MPQ;
         end
         if (word_hit(first + 1)) begin
           setup[ln]      = 1'b1;
           setup_beta[ln] = 1'(g / 2);
           setup_xb[ln]   = 1'b1;
           setup_acc[ln]  = 1'b1;
-          setup_ya[ln]   = (role < 2) ? Y_NEG_S : Y_C;
+          setup_ya[ln]   = (role < 2) ? Y_MQP : Y_MQQ;
         end
       end
 
@@ -431,7 +432,7 @@ module rot_plan #(
           load_sel[ln][2 * g + (ln % 2)] = 1'b1;
           setup[ln]           = 1'b1;
           setup_beta[ln]      = 1'(g / 2);
-          setup_ya[ln]        = (ln == 0) ? Y_C : Y_S;
+          setup_ya[ln]        = (ln == 0) ? Y_MPP : Y_MPQ;
         end
         if (block_hit(first + 1)) begin
           load_b[ln]                     = 1'b1;
@@ -440,7 +441,7 @@ module rot_plan #(
           setup_beta[ln]      = 1'(g / 2);
           setup_xb[ln]        = 1'b1;
           setup_acc[ln]       = 1'b1;
-          setup_ya[ln]        = (ln == 0) ? Y_NEG_S : Y_C;
+          setup_ya[ln]        = (ln == 0) ? Y_MQP : Y_MQQ;
         end
       end
       if (block_hit(r + 7)) begin
@@ -487,15 +488,15 @@ module rot_plan #(
         setup[ln]           = 1'b1;
         setup_dual[ln]      = 1'b1;
         setup_beta[ln]      = 1'(b);
-        setup_ya[ln]        = Y_C;
-        setup_yb[ln]        = Y_NEG_S;
+        setup_ya[ln]        = Y_MPP;
+        setup_yb[ln]        = Y_MQP;
       end
       if (word_hit(v + 5)) begin
         setup[ln]           = 1'b1;
         setup_dual[ln]      = 1'b1;
         setup_beta[ln]      = 1'(b);
-        setup_ya[ln]        = Y_S;
-        setup_yb[ln]        = Y_C;
+        setup_ya[ln]        = Y_MPQ;
+        setup_yb[ln]        = Y_MQQ;
       end
       if (own != 4'b0000 && word_hit(v + 7)) begin
         vec_write[m] = 1'b1;
@@ -514,19 +515,19 @@ module rot_plan #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // Every rotation ends within 1024 / LANES cycles of its first read. No
-  // band is read before its first planned read, and every write of the band
-  // lands inside the bound counted from there.
+  // Every writing step ends within 1024 / LANES cycles of its first class
+  // matrix read. No band is read before its first planned read, and every
+  // write of the band lands inside the bound counted from there.
   for (genvar b = 0; b < 2; b++) begin : g_bound
     assert property (@(posedge clk)
       (busy && (group_read[2 * b] || group_read[2 * b + 1]))
       |-> (int'(period) * G + int'(slot) >= read_cycle(2 * b)))
-      else $error("%m: band %0d read before its rotation started", b);
+      else $error("%m: band %0d read before its step started", b);
 
     assert property (@(posedge clk)
       (busy && (group_write[2 * b] || group_write[2 * b + 1]))
       |-> (int'(period) * G + int'(slot) - read_cycle(2 * b) <= BOUND - 1))
-      else $error("%m: band %0d rotation longer than %0d cycles", b, BOUND);
+      else $error("%m: band %0d step longer than %0d cycles", b, BOUND);
   end
 
 endmodule

@@ -28,8 +28,7 @@ module rot_seq (
   input  logic              angle_busy,
   input  logic              angle_done,
   input  logic              angle_skip,
-  input  logic [15:0]       angle_cos,
-  input  logic [15:0]       angle_sin,
+  input  logic [3:0][16:0]  angle_coef,
 
   // Rotation plan
   output logic              plan_start,
@@ -37,8 +36,7 @@ module rot_seq (
   output logic [4:0]        plan_p,
   output logic [4:0]        plan_q,
   output logic [1:0]        plan_act,
-  output logic [1:0][15:0]  plan_cos,
-  output logic [1:0][15:0]  plan_sin,
+  output logic [1:0][3:0][16:0] plan_coef,
   input  logic              plan_busy,
   input  logic              plan_done,
   input  logic              plan_half_now,
@@ -86,12 +84,12 @@ module rot_seq (
   position_t angle_at;
   position_t pending_at;
 
-  // Results waiting for launch, in step order
-  logic [1:0]       entry_valid;
-  logic [1:0]       entry_skip;
-  logic [1:0][15:0] entry_cos;
-  logic [1:0][15:0] entry_sin;
-  position_t [1:0]  entry_at;
+  // Results waiting for launch, in step order. A skipped entry is a step
+  // that writes nothing.
+  logic [1:0]            entry_valid;
+  logic [1:0]            entry_skip;
+  logic [1:0][3:0][16:0] entry_coef;
+  position_t [1:0]       entry_at;
 
   logic [1:0]  run_steps;
   logic [1:0]  run_rotations;
@@ -181,11 +179,9 @@ module rot_seq (
 
   always_ff @(posedge clk) begin
     if (launch_pair) begin
-      plan_cos <= {entry_cos[1], entry_cos[0]};
-      plan_sin <= {entry_sin[1], entry_sin[0]};
+      plan_coef <= {entry_coef[1], entry_coef[0]};
     end else if (launch_single) begin
-      plan_cos[1] <= entry_cos[0];
-      plan_sin[1] <= entry_sin[0];
+      plan_coef[1] <= entry_coef[0];
     end
   end
 
@@ -228,7 +224,8 @@ module rot_seq (
   // Angles ahead
   // ---------------------------------------------------------------------------
 
-  // A band whose rotation is in flight is read only after its last write.
+  // A band with a writing step in flight is read only after its last
+  // write, by the angle unit and the Gram block alike.
   assign band_busy = plan_busy && (angle_at.band[1] == plan_half_now) && plan_act_now[angle_at.band[0]];
 
   assign angle_start = !init_busy && !stress && !pause_req && !paused && !stress_pending
@@ -284,20 +281,17 @@ module rot_seq (
   always_ff @(posedge clk) begin
     if (shift_out == 2'd1) begin
       entry_skip[0] <= entry_skip[1];
-      entry_cos[0]  <= entry_cos[1];
-      entry_sin[0]  <= entry_sin[1];
+      entry_coef[0] <= entry_coef[1];
       entry_at[0]   <= entry_at[1];
     end
     if (angle_done && !discard) begin
       if (write_first) begin
         entry_skip[0] <= angle_skip;
-        entry_cos[0]  <= angle_cos;
-        entry_sin[0]  <= angle_sin;
+        entry_coef[0] <= angle_coef;
         entry_at[0]   <= pending_at;
       end else begin
         entry_skip[1] <= angle_skip;
-        entry_cos[1]  <= angle_cos;
-        entry_sin[1]  <= angle_sin;
+        entry_coef[1] <= angle_coef;
         entry_at[1]   <= pending_at;
       end
     end
