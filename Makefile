@@ -123,15 +123,30 @@ check-floorplan-case:
 # Reference model
 # ----------------------------------------------------------------------------
 
-MODEL_DIR := $(BUILD)/model
+MODEL_DIR  := $(BUILD)/model
+MODEL_RUNS := main label small idle
+
+# The four drift runs go side by side, one core each. The main run takes
+# about half an hour.
+MODEL_CPUS := 0 1 2 3
 
 model:
 	mkdir -p $(MODEL_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(MODEL_DIR)/obj \
 	  --top-module drift_tb model/jackdaw_model.sv model/drift_tb.sv > $(MODEL_DIR)/build.log 2>&1 \
 	  || { tail -20 $(MODEL_DIR)/build.log; exit 1; }
-	$(MODEL_DIR)/obj/Vdrift_tb > $(MODEL_DIR)/drift.log
-	grep '^drift:' $(MODEL_DIR)/drift.log
+	cpus=($(MODEL_CPUS)); runs=($(MODEL_RUNS)); pids=(); status=0; \
+	for index in $${!runs[@]}; do \
+	  taskset -c $${cpus[index]} $(MODEL_DIR)/obj/Vdrift_tb +run=$${runs[index]} \
+	    > $(MODEL_DIR)/$${runs[index]}.log 2>&1 & pids+=($$!); \
+	done; \
+	for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	for run in $(MODEL_RUNS); do \
+	  grep '^drift:' $(MODEL_DIR)/$$run.log; \
+	  grep -q "^drift: $$run steps" $(MODEL_DIR)/$$run.log || { echo "drift run $$run did not finish"; status=1; }; \
+	  grep '%Error' $(MODEL_DIR)/$$run.log && status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Function and synthesis

@@ -1,5 +1,5 @@
 // ============================================================================
-// drift_tb.sv   eigenvector orthogonality drift of the reference model
+// drift_tb.sv   orthogonality and congruence drift of the reference model
 // ============================================================================
 
 module drift_tb;
@@ -8,12 +8,18 @@ module drift_tb;
 
   localparam real PI          = 3.14159265358979323846;
   localparam real UNIT        = 1073741824.0;
+  localparam real Q15         = 32768.0;
   localparam int  SOURCES     = 2;
   localparam int  BIN [BANDS] = '{1, 2, 4, 8};
+  localparam int  IDLE        = CHANNELS - 1;
+  localparam int  SETTLED     = 100;
 
   // ==========================================================================
   // Synthetic data
   // ==========================================================================
+
+  // Outer loops carry Verilator's unroll_disable, as in the model, to keep
+  // the build short
 
   longint unsigned seed = 64'd1;
 
@@ -27,26 +33,39 @@ module drift_tb;
     return real'(next_random()) / 4294967296.0;
   endfunction
 
+  function automatic shortint to_sample(real value);
+    int sample;
+    sample = $rtoi($floor(value + 0.5));
+    if (sample > 32767)
+      sample = 32767;
+    if (sample < -32768)
+      sample = -32768;
+    return shortint'(sample);
+  endfunction
+
   // Spatial gain of each source, fixed per class
   real gain [2][BANDS][SOURCES][CHANNELS];
 
   function automatic void make_gains();
+    /* verilator unroll_disable */
     foreach (gain[cls, b, src, ch])
       gain[cls][b][src][ch] = 2.0 * next_uniform() - 1.0;
   endfunction
 
-  function automatic void feed_block(jackdaw_model model, int cls);
+  // Two sources a band with random amplitude and phase, and noise on every
+  // channel. A quiet channel gets no input at all.
+  function automatic void feed_block(jackdaw_model model, int cls, int quiet);
     real amplitude [BANDS][SOURCES];
     real phase [BANDS][SOURCES];
     real wave [BANDS][SOURCES];
     real value;
-    int  sample;
 
     foreach (amplitude[b, src]) begin
       amplitude[b][src] = 500.0 + 3000.0 * next_uniform();
       phase[b][src] = 2.0 * PI * next_uniform();
     end
 
+    /* verilator unroll_disable */
     for (int n = 0; n < BLOCK; n++) begin
       foreach (wave[b, src])
         wave[b][src] = amplitude[b][src] * $sin(2.0 * PI * BIN[b] * n / BLOCK + phase[b][src]);
@@ -54,45 +73,239 @@ module drift_tb;
         value = 1000.0 * next_uniform() - 500.0;
         foreach (wave[b, src])
           value += gain[cls][b][src][ch] * wave[b][src];
-        sample = $rtoi($floor(value + 0.5));
-        if (sample > 32767)
-          sample = 32767;
-        if (sample < -32768)
-          sample = -32768;
-        void'(model.push_sample(ch, shortint'(sample)));
+        if (ch == quiet)
+          value = 0.0;
+        void'(model.push_sample(ch, to_sample(value)));
+      end
+    end
+  endfunction
+
+  // Small-angle stimulus. Band b owns channels 8b to 8b + 7, and in block k
+  // drives channel 8b + (k mod 8) alone, with an amplitude that rises by
+  // 2.5^(1/7) from one channel of the group to the next. A fraction of that
+  // tone leaks into the next channel of the group. With a forgetting rate of
+  // 1/64 the diagonal entries of a band stay at least 16 % apart over the
+  // cycle of eight blocks, so the small off-diagonal entries that the leak
+  // makes only ever need small angles. The leak follows a slow sine over the
+  // run and stays off while the matrices fill, because the diagonal entries
+  // cross then.
+  localparam real LEAK        = 0.002;
+  localparam real LEAK_PERIOD = 250.0;
+  localparam int  GROUP       = CHANNELS / BANDS;
+
+  function automatic void feed_cycle(jackdaw_model model, int block, int count);
+    real level [GROUP];
+    real tone [BANDS];
+    real leak;
+    int  active;
+    int  member;
+    real value;
+
+    leak = (count > 0) ? LEAK * $sin(2.0 * PI * count / LEAK_PERIOD) : 0.0;
+    for (int j = 0; j < GROUP; j++)
+      level[j] = 12000.0 * $pow(2.5, real'(j) / real'(GROUP - 1));
+    active = block % GROUP;
+
+    for (int n = 0; n < BLOCK; n++) begin
+      for (int b = 0; b < BANDS; b++)
+        tone[b] = level[active] * $cos(2.0 * PI * BIN[b] * n / BLOCK);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        member = ch % GROUP;
+        value = 0.0;
+        if (member == active)
+          value = tone[ch / GROUP];
+        if (member == (active + 1) % GROUP)
+          value = leak * tone[ch / GROUP];
+        void'(model.push_sample(ch, to_sample(value)));
       end
     end
   endfunction
 
   // ==========================================================================
-  // Orthogonality error of one band
+  // Class covariance in channel terms
   // ==========================================================================
 
-  function automatic void measure(jackdaw_model model, int b, output longint largest, output real frobenius);
-    longint column [CHANNELS][CHANNELS];
+  // C follows the update of A with the job's own xi and forgetting factor,
+  // scaled by 1/4 as the projection scales y against V^T x
+  real reference [BANDS][2][CHANNELS][CHANNELS];
+
+  function automatic void clear_reference();
+    /* verilator unroll_disable */
+    foreach (reference[b, cls, i, j])
+      reference[b][cls][i][j] = 0.0;
+  endfunction
+
+  function automatic void update_reference(jackdaw_model model, int label, int forget);
+    real rate;
+    real x [CHANNELS];
+    if (label != 0 && label != 1)
+      return;
+    rate = real'(forget) / 65536.0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANDS; b++) begin
+      for (int ch = 0; ch < CHANNELS; ch++)
+        x[ch] = real'(model.last_input(b, ch)) / 4.0;
+      for (int i = 0; i < CHANNELS; i++)
+        for (int j = 0; j < CHANNELS; j++)
+          reference[b][label][i][j] += rate * (x[i] * x[j] - reference[b][label][i][j]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Measures
+  // ==========================================================================
+
+  // Largest element of |V^T V - I| over the bands
+  function automatic real orthogonality(jackdaw_model model);
+    longint largest;
     longint error;
-    real    squares;
-
-    foreach (column[i, j])
-      column[j][i] = longint'(model.get_v(b, i, j));
-
     largest = 0;
-    squares = 0.0;
+    for (int b = 0; b < BANDS; b++) begin
+      error = model.orthogonality_error(b);
+      if (error > largest)
+        largest = error;
+    end
+    return real'(largest) / UNIT;
+  endfunction
+
+  // V^T C V of one band and class, with the model's V scaled to real
+  function automatic void congruence(jackdaw_model model, int b, int cls, output real result [CHANNELS][CHANNELS]);
+    real vec [CHANNELS][CHANNELS];
+    real half [CHANNELS][CHANNELS];
+    real sum;
+
+    /* verilator unroll_disable */
+    foreach (vec[i, j])
+      vec[i][j] = real'(model.get_v(b, i, j)) / Q15;
+    /* verilator unroll_disable */
     for (int i = 0; i < CHANNELS; i++) begin
-      for (int j = i; j < CHANNELS; j++) begin
-        error = 0;
+      for (int j = 0; j < CHANNELS; j++) begin
+        sum = 0.0;
         for (int k = 0; k < CHANNELS; k++)
-          error += column[i][k] * column[j][k];
-        if (i == j)
-          error -= 64'sd1073741824;
-        if (error < 0)
-          error = -error;
-        if (error > largest)
-          largest = error;
-        squares += ((i == j) ? 1.0 : 2.0) * real'(error) * real'(error);
+          sum += reference[b][cls][i][k] * vec[k][j];
+        half[i][j] = sum;
       end
     end
-    frobenius = $sqrt(squares) / UNIT;
+    /* verilator unroll_disable */
+    for (int i = 0; i < CHANNELS; i++) begin
+      for (int j = i; j < CHANNELS; j++) begin
+        sum = 0.0;
+        for (int k = 0; k < CHANNELS; k++)
+          sum += vec[k][i] * half[k][j];
+        result[i][j] = sum;
+        result[j][i] = sum;
+      end
+    end
+  endfunction
+
+  // Deviation of A from V^T C V of each class, worst band: the largest
+  // |A - V^T C V| element over the largest diagonal element of V^T C V.
+  // The diagonal ratio A(i,i) / (V^T C V)(i,i) of the class given is also
+  // returned, lowest and highest over bands and over the filters whose
+  // diagonal element is at least 1 % of the largest. Below that the
+  // rounding of A, a few units, dominates the ratio.
+  function automatic void a_deviation(jackdaw_model model, int ratio_class, output real deviation [2],
+                                      output real ratio_low, output real ratio_high);
+    real target [CHANNELS][CHANNELS];
+    real largest;
+    real scale;
+    real error;
+    real ratio;
+
+    deviation[0] = 0.0;
+    deviation[1] = 0.0;
+    ratio_low = 1.0e30;
+    ratio_high = -1.0e30;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANDS; b++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        congruence(model, b, cls, target);
+        largest = 0.0;
+        scale = 0.0;
+        for (int i = 0; i < CHANNELS; i++) begin
+          if (target[i][i] > scale)
+            scale = target[i][i];
+          for (int j = 0; j < CHANNELS; j++) begin
+            error = real'(model.get_a(b, cls, i, j)) - target[i][j];
+            if (error < 0.0)
+              error = -error;
+            if (error > largest)
+              largest = error;
+          end
+        end
+        for (int i = 0; i < CHANNELS; i++) begin
+          if (cls == ratio_class && target[i][i] >= 0.01 * scale && scale > 0.0) begin
+            ratio = real'(model.get_a(b, cls, i, i)) / target[i][i];
+            if (ratio < ratio_low)
+              ratio_low = ratio;
+            if (ratio > ratio_high)
+              ratio_high = ratio;
+          end
+        end
+        if (scale > 0.0 && largest / scale > deviation[cls])
+          deviation[cls] = largest / scale;
+      end
+    end
+  endfunction
+
+  // Largest deviation over the pairs that hold the idle filter
+  function automatic int idle_deviation(jackdaw_model model);
+    int largest;
+    int deviation;
+    largest = 0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANDS; b++) begin
+      for (int p = 0; p < IDLE; p++) begin
+        deviation = model.pair_deviation(b, p, IDLE);
+        if (deviation > largest)
+          largest = deviation;
+      end
+    end
+    return largest;
+  endfunction
+
+  // Column of the idle filter still exactly the unit vector in every band
+  function automatic bit idle_column_intact(jackdaw_model model);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANDS; b++)
+      for (int i = 0; i < CHANNELS; i++)
+        if (model.get_v(b, i, IDLE) != ((i == IDLE) ? 16'sd32767 : 16'sd0))
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int largest_deviation(jackdaw_model model);
+    int largest;
+    largest = 0;
+    for (int b = 0; b < BANDS; b++)
+      if (model.largest_deviation(b) > largest)
+        largest = model.largest_deviation(b);
+    return largest;
+  endfunction
+
+  function automatic int largest_angle(jackdaw_model model);
+    int largest;
+    largest = 0;
+    for (int b = 0; b < BANDS; b++)
+      if (model.largest_angle(b) > largest)
+        largest = model.largest_angle(b);
+    return largest;
+  endfunction
+
+  // Bounds of |V^T V - I|: the threshold 2^-11 plus the rounding of 60
+  // steps, worst case and for independent roundings
+  localparam real STEP_ROUNDING = 2.0 * (32.0 * $pow(2.0, -16.0) / $sqrt(2.0) + 2.0 * $pow(2.0, -16.0));
+  localparam real WORST_BOUND   = $pow(2.0, -11.0) + 60.0 * STEP_ROUNDING;
+  localparam real TYPICAL_BOUND = 7.0e-4;
+
+  function automatic string ratio_text(real low, real high);
+    if (low > high)
+      return "none";
+    return $sformatf("%.6f to %.6f", low, high);
+  endfunction
+
+  function automatic bit checkpoint(int block);
+    return block == 10 || block == 100 || block == 1000 || block == 10000 || block == 100000;
   endfunction
 
   // ==========================================================================
@@ -102,28 +315,50 @@ module drift_tb;
   initial begin : run
     jackdaw_model model;
     jackdaw_cfg_t cfg;
+    string        name;
+    string        verdict;
     int           blocks;
+    int           warm;
     int           steps_per_block;
     int           every;
-    int           cls;
-    longint       largest [BANDS];
-    real          frobenius [BANDS];
-    longint       peak;
-    real          peak_frobenius;
-    string        line;
+    int           label;
+    int           block;
+    real          ortho;
+    real          ortho_peak;
+    int           ortho_peak_block;
+    real          deviation [2];
+    real          deviation_peak [2];
+    real          deviation_settled [2];
+    real          ratio_low;
+    real          ratio_high;
+    real          ratio_low_peak;
+    real          ratio_high_peak;
+    int           idle;
+    int           idle_peak;
+    int           pair_dev;
+    bit           intact;
 
-    if (!$value$plusargs("blocks=%d", blocks))
-      blocks = 200;
+    if (!$value$plusargs("run=%s", name))
+      name = "main";
     if (!$value$plusargs("steps=%d", steps_per_block))
       steps_per_block = 500;
     if (!$value$plusargs("every=%d", every))
       every = 1;
+    if (!$value$plusargs("blocks=%d", blocks))
+      blocks = (name == "main" || name == "idle") ? 100000 : (name == "small") ? 20000 : 10000;
+    if (!$value$plusargs("warm=%d", warm))
+      warm = (name == "label" || name == "small") ? 1000 : 0;
+    if (name != "main" && name != "label" && name != "small" && name != "idle") begin
+      $error("drift: unknown run %s", name);
+      $finish;
+    end
 
     model = new();
     make_gains();
+    clear_reference();
 
     // Configuration
-    cfg.forget = 32'h800;
+    cfg.forget = (name == "small") ? 32'h400 : 32'h800;
     cfg.kb = 8;
     cfg.ks = 4;
     cfg.adapt = 1'b1;
@@ -131,42 +366,109 @@ module drift_tb;
     foreach (cfg.weight[k])
       cfg.weight[k] = byte'(int'(next_random() % 64) - 32);
 
-    $display("drift: %0d blocks, %0d steps a block, max in units of 2^-30, Frobenius of V^T V - I", blocks, steps_per_block);
-    $display("%7s %10s %9s  %10s %10s %10s %10s  %9s %9s %9s %9s", "block", "steps", "rotations",
-             "max0", "max1", "max2", "max3", "frob0", "frob1", "frob2", "frob3");
+    $display("drift: run %s, %0d blocks after %0d warm-up blocks, %0d steps a block, forget 0x%0h, A against V^T C V every %0d blocks",
+             name, blocks, warm, steps_per_block, cfg.forget, every);
+    $display("%7s %10s %10s %9s  %10s %10s %10s  %6s %6s %6s", "block", "steps", "writes", "corrected",
+             "V^T V - I", "A0 dev", "A1 dev", "dev", "idle", "angle");
 
-    for (int block = 1; block <= blocks; block++) begin
+    ortho_peak = 0.0;
+    ortho_peak_block = 0;
+    deviation_peak = '{0.0, 0.0};
+    deviation_settled = '{0.0, 0.0};
+    ratio_low_peak = 1.0e30;
+    ratio_high_peak = -1.0e30;
+    idle = 0;
+    idle_peak = 0;
+    intact = 1'b1;
 
-      // Labels alternate in runs of four blocks
-      cls = (block / 4) % 2;
-      feed_block(model, cls);
-      cfg.label = cls;
+    for (int count = 1 - warm; count <= blocks; count++) begin
+
+      // The angle peak covers the measured blocks alone
+      if (count == 1 && warm > 0) begin
+        $display("drift: %s warm-up of %0d blocks: largest double angle %0d, correction-only steps %0d",
+                 name, warm, largest_angle(model), model.corrections());
+        model.clear_largest_angle();
+      end
+
+      // Labels alternate in runs of four blocks. The label run then holds 0,
+      // and the small-angle run holds 0 throughout.
+      block = count + warm;
+      label = (block / 4) % 2;
+      if ((name == "label" && count > 0) || name == "small")
+        label = 0;
+      if (name == "small")
+        feed_cycle(model, block, count);
+      else
+        feed_block(model, label, (name == "idle") ? IDLE : -1);
+      cfg.label = label;
       void'(model.run_job(model.steps() + steps_per_block, cfg));
+      update_reference(model, label, int'(cfg.forget));
+      if (count <= 0)
+        continue;
 
-      if (block % every == 0 || block == blocks) begin
-        line = $sformatf("%7d %10d %9d ", block, model.steps(), model.rotations());
-        for (int b = 0; b < BANDS; b++) begin
-          measure(model, b, largest[b], frobenius[b]);
-          line = {line, $sformatf(" %10d", largest[b])};
+      // Peaks over the run
+      ortho = orthogonality(model);
+      if (ortho > ortho_peak) begin
+        ortho_peak = ortho;
+        ortho_peak_block = count;
+      end
+      if (name == "idle") begin
+        idle = idle_deviation(model);
+        if (idle > idle_peak)
+          idle_peak = idle;
+        if (!idle_column_intact(model))
+          intact = 1'b0;
+      end
+      if (count % every == 0 || checkpoint(count) || count == blocks) begin
+        a_deviation(model, 1, deviation, ratio_low, ratio_high);
+        for (int cls = 0; cls < 2; cls++) begin
+          if (deviation[cls] > deviation_peak[cls])
+            deviation_peak[cls] = deviation[cls];
+          if (count >= SETTLED && deviation[cls] > deviation_settled[cls])
+            deviation_settled[cls] = deviation[cls];
         end
-        line = {line, " "};
-        for (int b = 0; b < BANDS; b++)
-          line = {line, $sformatf(" %9.3e", frobenius[b])};
-        $display("%s", line);
+        if (ratio_low < ratio_low_peak)
+          ratio_low_peak = ratio_low;
+        if (ratio_high > ratio_high_peak)
+          ratio_high_peak = ratio_high;
+      end
+
+      if (checkpoint(count) || count == blocks) begin
+        pair_dev = largest_deviation(model);
+        $display("%7d %10d %10d %9d  %10.3e %10.3e %10.3e  %6d %6d %6d", count, model.steps(),
+                 model.rotations(), model.corrections(), ortho, deviation[0], deviation[1], pair_dev, idle,
+                 largest_angle(model));
+        $display("drift: %s block %0d: V^T V - I max %.3e, pair dev max %0d, A - V^T C V over max diagonal class 0 %.3e class 1 %.3e, class 1 diagonal ratio %s",
+                 name, count, ortho, pair_dev, deviation[0], deviation[1], ratio_text(ratio_low, ratio_high));
+        if (name == "idle")
+          $display("drift: %s block %0d: idle filter pairs dev %0d (peak %0d), correction-only steps %0d, idle column unrotated %0d",
+                   name, count, idle, idle_peak, model.corrections(), intact);
+        $fflush();
       end
     end
 
-    // Summary over the bands
-    peak = 0;
-    peak_frobenius = 0.0;
-    for (int b = 0; b < BANDS; b++) begin
-      if (largest[b] > peak)
-        peak = largest[b];
-      if (frobenius[b] > peak_frobenius)
-        peak_frobenius = frobenius[b];
-    end
-    $display("drift: blocks %0d steps %0d rotations %0d max %0d (%.3e) frobenius %.3e",
-             blocks, model.steps(), model.rotations(), peak, real'(peak) / UNIT, peak_frobenius);
+    // Summary
+    $display("drift: %s largest over %0d blocks: V^T V - I %.3e (%.0f units of 2^-30, block %0d), A - V^T C V class 0 %.3e class 1 %.3e",
+             name, blocks, ortho_peak, ortho_peak * UNIT, ortho_peak_block, deviation_peak[0], deviation_peak[1]);
+    $display("drift: %s largest from block %0d on: A - V^T C V class 0 %.3e class 1 %.3e",
+             name, SETTLED, deviation_settled[0], deviation_settled[1]);
+    $display("drift: %s class 1 diagonal ratio A / V^T C V over the run %s", name, ratio_text(ratio_low_peak, ratio_high_peak));
+    $display("drift: %s steps %0d, writing steps %0d, correction-only %0d (bands %0d %0d %0d %0d), largest double angle %0d (%.2e rad rotation)",
+             name, model.steps(), model.rotations(), model.corrections(), model.band_corrections(0),
+             model.band_corrections(1), model.band_corrections(2), model.band_corrections(3),
+             largest_angle(model), real'(largest_angle(model)) / 131072.0);
+    if (name == "idle")
+      $display("drift: %s idle filter %0d: largest pair dev %0d, column unrotated throughout %0d", name, IDLE, idle_peak, intact);
+
+    // Bounds
+    verdict = (ortho_peak <= TYPICAL_BOUND) ? "within" : "EXCEEDED";
+    $display("drift: %s V^T V - I %.3e against the bound %.3e for independent roundings: %s", name, ortho_peak,
+             TYPICAL_BOUND, verdict);
+    verdict = (ortho_peak <= WORST_BOUND) ? "within" : "EXCEEDED";
+    $display("drift: %s V^T V - I %.3e against the worst-case bound %.3e: %s", name, ortho_peak,
+             WORST_BOUND, verdict);
+    if (ortho_peak > WORST_BOUND)
+      $error("drift: %s V^T V - I exceeds the worst-case bound", name);
     $finish;
   end
 

@@ -37,6 +37,8 @@ package jackdaw_model_pkg;
   localparam int CORDIC_START  = 19898;
   localparam int ANGLE_MINIMUM = 64;
   localparam int UNITY_Q15     = 32767;
+  localparam int ONE_Q15       = 32768;
+  localparam int DEVIATION_MIN = 8;
 
   // ==========================================================================
   // Arithmetic helpers
@@ -47,6 +49,14 @@ package jackdaw_model_pkg;
       return 127;
     if (value < -128)
       return -128;
+    return value;
+  endfunction
+
+  function automatic longint sat12(longint value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2048)
+      return -2048;
     return value;
   endfunction
 
@@ -117,6 +127,9 @@ package jackdaw_model_pkg;
     protected longint unsigned step_count;
     protected int unsigned     rotation_count;
     protected int unsigned     band_rotation_count [BANDS];
+    protected int unsigned     correction_count;
+    protected int unsigned     band_correction_count [BANDS];
+    protected int              angle_peak [BANDS];
     protected int unsigned     alone_band;
     protected int unsigned     alone_count;
     protected int unsigned     alone_longest [BANDS];
@@ -191,10 +204,13 @@ package jackdaw_model_pkg;
 
       step_count = 0;
       rotation_count = 0;
+      correction_count = 0;
       alone_band = 0;
       alone_count = 0;
       for (int b = 0; b < BANDS; b++) begin
         band_rotation_count[b] = 0;
+        band_correction_count[b] = 0;
+        angle_peak[b] = 0;
         alone_longest[b] = 0;
         alone_follows[b] = 0;
       end
@@ -314,7 +330,7 @@ package jackdaw_model_pkg;
     // Rotation engine
     // ------------------------------------------------------------------------
 
-    protected function bit angle(int b, int p, int q, output int c, output int s);
+    protected function bit angle(int b, int p, int q, output int c, output int s, output int double_angle);
       longint big_x;
       longint big_y;
       longint magnitude;
@@ -326,6 +342,7 @@ package jackdaw_model_pkg;
 
       c = 0;
       s = 0;
+      double_angle = 0;
       big_x = (longint'(cov[b][0][q][q]) + longint'(cov[b][1][q][q]))
             - (longint'(cov[b][0][p][p]) + longint'(cov[b][1][p][p]));
       big_y = 2 * (longint'(cov[b][0][p][q]) + longint'(cov[b][1][p][q]));
@@ -363,6 +380,7 @@ package jackdaw_model_pkg;
         end
         x = next_x;
       end
+      double_angle = z;
       if (z < ANGLE_MINIMUM && z > -ANGLE_MINIMUM)
         return 1'b0;
 
@@ -387,9 +405,43 @@ package jackdaw_model_pkg;
       return 1'b1;
     endfunction
 
-    protected function void rotate(int b, int p, int q, int c, int s);
+    // Gram block of columns p and q as the entries of N - I in units of 2^-15
+    protected function int gram(int b, int p, int q, output int e_pp, output int e_qq, output int e_pq);
+      longint sum_pp;
+      longint sum_qq;
+      longint sum_pq;
+      int     deviation;
+
+      sum_pp = 0;
+      sum_qq = 0;
+      sum_pq = 0;
+      for (int i = 0; i < CHANNELS; i++) begin
+        sum_pp += longint'(vec[b][i][p]) * longint'(vec[b][i][p]);
+        sum_qq += longint'(vec[b][i][q]) * longint'(vec[b][i][q]);
+        sum_pq += longint'(vec[b][i][p]) * longint'(vec[b][i][q]);
+      end
+      e_pp = int'(sat12((64'sd1073741824 - sum_pp + 32768) >>> 16));
+      e_qq = int'(sat12((64'sd1073741824 - sum_qq + 32768) >>> 16));
+      e_pq = int'(sat12((32768 - sum_pq) >>> 16));
+
+      deviation = (e_pp < 0) ? -e_pp : e_pp;
+      if (e_qq > deviation || -e_qq > deviation)
+        deviation = (e_qq < 0) ? -e_qq : e_qq;
+      if (e_pq > deviation || -e_pq > deviation)
+        deviation = (e_pq < 0) ? -e_pq : e_pq;
+      return deviation;
+    endfunction
+
+    // Applies M = N R as V M and M^T A M. The coefficients are 17 bits and
+    // are never clamped, because a diagonal one of 32768 or more is what
+    // restores a shrunken column.
+    protected function void rotate(int b, int p, int q, int c, int s, int e_pp, int e_qq, int e_pq);
       longint cosine;
       longint sine;
+      longint m_pp;
+      longint m_qp;
+      longint m_pq;
+      longint m_qq;
       longint a_p;
       longint a_q;
       longint rotated_p;
@@ -401,6 +453,10 @@ package jackdaw_model_pkg;
 
       cosine = longint'(c);
       sine = longint'(s);
+      m_pp = cosine + ((longint'(e_pp) * cosine - longint'(e_pq) * sine + 16384) >>> 15);
+      m_qp = -sine + ((longint'(e_pq) * cosine - longint'(e_qq) * sine + 16384) >>> 15);
+      m_pq = sine + ((longint'(e_pp) * sine + longint'(e_pq) * cosine + 16384) >>> 15);
+      m_qq = cosine + ((longint'(e_pq) * sine + longint'(e_qq) * cosine + 16384) >>> 15);
 
       // Both class matrices
       /* verilator unroll_disable */
@@ -409,8 +465,8 @@ package jackdaw_model_pkg;
           if (j != p && j != q) begin
             a_p = longint'(cov[b][k][p][j]);
             a_q = longint'(cov[b][k][q][j]);
-            rotated_p = sat32((cosine * a_p - sine * a_q + 16384) >>> 15);
-            rotated_q = sat32((sine * a_p + cosine * a_q + 16384) >>> 15);
+            rotated_p = sat32((m_pp * a_p + m_qp * a_q + 16384) >>> 15);
+            rotated_q = sat32((m_pq * a_p + m_qq * a_q + 16384) >>> 15);
             cov[b][k][p][j] = int'(rotated_p);
             cov[b][k][j][p] = int'(rotated_p);
             cov[b][k][q][j] = int'(rotated_q);
@@ -419,47 +475,75 @@ package jackdaw_model_pkg;
         end
 
         // 2x2 block
-        r_pp = sat32((cosine * cov[b][k][p][p] - sine * cov[b][k][q][p] + 16384) >>> 15);
-        r_pq = sat32((cosine * cov[b][k][p][q] - sine * cov[b][k][q][q] + 16384) >>> 15);
-        r_qp = sat32((sine * cov[b][k][p][p] + cosine * cov[b][k][q][p] + 16384) >>> 15);
-        r_qq = sat32((sine * cov[b][k][p][q] + cosine * cov[b][k][q][q] + 16384) >>> 15);
-        cov[b][k][p][p] = int'(sat32((cosine * r_pp - sine * r_pq + 16384) >>> 15));
-        cov[b][k][p][q] = int'(sat32((sine * r_pp + cosine * r_pq + 16384) >>> 15));
+        r_pp = sat32((m_pp * cov[b][k][p][p] + m_qp * cov[b][k][q][p] + 16384) >>> 15);
+        r_pq = sat32((m_pp * cov[b][k][p][q] + m_qp * cov[b][k][q][q] + 16384) >>> 15);
+        r_qp = sat32((m_pq * cov[b][k][p][p] + m_qq * cov[b][k][q][p] + 16384) >>> 15);
+        r_qq = sat32((m_pq * cov[b][k][p][q] + m_qq * cov[b][k][q][q] + 16384) >>> 15);
+        cov[b][k][p][p] = int'(sat32((m_pp * r_pp + m_qp * r_pq + 16384) >>> 15));
+        cov[b][k][p][q] = int'(sat32((m_pq * r_pp + m_qq * r_pq + 16384) >>> 15));
         cov[b][k][q][p] = cov[b][k][p][q];
-        cov[b][k][q][q] = int'(sat32((sine * r_qp + cosine * r_qq + 16384) >>> 15));
+        cov[b][k][q][q] = int'(sat32((m_pq * r_qp + m_qq * r_qq + 16384) >>> 15));
       end
 
       // Eigenvector columns p and q
       for (int i = 0; i < CHANNELS; i++) begin
         a_p = longint'(vec[b][i][p]);
         a_q = longint'(vec[b][i][q]);
-        vec[b][i][p] = shortint'(sat16((cosine * a_p - sine * a_q + 16384) >>> 15));
-        vec[b][i][q] = shortint'(sat16((sine * a_p + cosine * a_q + 16384) >>> 15));
+        vec[b][i][p] = shortint'(sat16((m_pp * a_p + m_qp * a_q + 16384) >>> 15));
+        vec[b][i][q] = shortint'(sat16((m_pq * a_p + m_qq * a_q + 16384) >>> 15));
       end
     endfunction
 
     protected function void step();
       int b;
+      int p;
+      int q;
       int pair;
       int c;
       int s;
-      bit applied;
+      int double_angle;
+      int e_pp;
+      int e_qq;
+      int e_pq;
+      int deviation;
+      bit rotation;
+      bit wrote;
+
       b = int'(step_count % 64'(BANDS));
       pair = int'((step_count / 64'(BANDS)) % 64'(PAIRS));
-      applied = angle(b, pair_p[pair], pair_q[pair], c, s);
-      if (applied) begin
-        rotate(b, pair_p[pair], pair_q[pair], c, s);
+      p = pair_p[pair];
+      q = pair_q[pair];
+      rotation = angle(b, p, q, c, s, double_angle);
+      deviation = gram(b, p, q, e_pp, e_qq, e_pq);
+
+      // Rotation with its correction, correction alone, or skip
+      wrote = 1'b1;
+      if (rotation) begin
+        if (double_angle > angle_peak[b])
+          angle_peak[b] = double_angle;
+        if (-double_angle > angle_peak[b])
+          angle_peak[b] = -double_angle;
+      end else if (deviation >= DEVIATION_MIN) begin
+        c = ONE_Q15;
+        s = 0;
+        correction_count++;
+        band_correction_count[b]++;
+      end else begin
+        wrote = 1'b0;
+      end
+      if (wrote) begin
+        rotate(b, p, q, c, s, e_pp, e_qq, e_pq);
         rotation_count++;
         band_rotation_count[b]++;
       end
       step_count++;
 
-      // Rotations of one band in successive steps of that band, with every
-      // step of the other bands between them skipped
-      if (applied && b == int'(alone_band) && alone_count > 0) begin
+      // Writing steps of one band in successive steps of that band, with
+      // every step of the other bands between them skipped
+      if (wrote && b == int'(alone_band) && alone_count > 0) begin
         alone_count++;
         alone_follows[b]++;
-      end else if (applied) begin
+      end else if (wrote) begin
         alone_band = b;
         alone_count = 1;
       end else if (b == int'(alone_band)) begin
@@ -594,6 +678,7 @@ package jackdaw_model_pkg;
       return step_count[31:0];
     endfunction
 
+    // Writing steps, corrections alone included
     function int unsigned rotations();
       return rotation_count;
     endfunction
@@ -602,16 +687,87 @@ package jackdaw_model_pkg;
       return band_rotation_count[band];
     endfunction
 
-    // Longest run of rotations of the band while the other bands skipped
+    // Longest run of writing steps of the band while the other bands skipped
     function int unsigned longest_alone(int band);
       return alone_longest[band];
     endfunction
 
-    // Rotations of the band that follow its previous step's rotation, with
+    // Writing steps of the band that follow its previous step's write, with
     // the other bands skipping in between
     function int unsigned follows_alone(int band);
       return alone_follows[band];
     endfunction
+
+    // Correction-only steps
+    function int unsigned corrections();
+      return correction_count;
+    endfunction
+
+    function int unsigned band_corrections(int band);
+      return band_correction_count[band];
+    endfunction
+
+    // Largest double angle |Z| of a rotation since the init pass or the
+    // last clear, in units of 2^-16 rad
+    function int largest_angle(int band);
+      return angle_peak[band];
+    endfunction
+
+    function void clear_largest_angle();
+      for (int b = 0; b < BANDS; b++)
+        angle_peak[b] = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Orthogonality of V
+    // ------------------------------------------------------------------------
+
+    function int pair_deviation(int band, int p, int q);
+      int e_pp;
+      int e_qq;
+      int e_pq;
+      return gram(band, p, q, e_pp, e_qq, e_pq);
+    endfunction
+
+    // Largest deviation over the 496 pairs of the band
+    function int largest_deviation(int band);
+      int deviation;
+      int largest;
+      largest = 0;
+      /* verilator unroll_disable */
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        deviation = pair_deviation(band, pair_p[pair], pair_q[pair]);
+        if (deviation > largest)
+          largest = deviation;
+      end
+      return largest;
+    endfunction
+
+    // Largest element of |V^T V - I| of the band, in units of 2^-30
+    function longint orthogonality_error(int band);
+      longint sum;
+      longint largest;
+      largest = 0;
+      /* verilator unroll_disable */
+      for (int p = 0; p < CHANNELS; p++) begin
+        for (int q = p; q < CHANNELS; q++) begin
+          sum = 0;
+          for (int i = 0; i < CHANNELS; i++)
+            sum += longint'(vec[band][i][p]) * longint'(vec[band][i][q]);
+          if (p == q)
+            sum -= 64'sd1073741824;
+          if (sum < 0)
+            sum = -sum;
+          if (sum > largest)
+            largest = sum;
+        end
+      end
+      return largest;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Matrices and job values
+    // ------------------------------------------------------------------------
 
     function int get_a(int band, int cls, int i, int j);
       return cov[band][cls][i][j];
@@ -619,6 +775,11 @@ package jackdaw_model_pkg;
 
     function shortint get_v(int band, int i, int j);
       return vec[band][i][j];
+    endfunction
+
+    // In-phase input xi of the last job
+    function shortint last_input(int band, int ch);
+      return x_i[band][ch];
     endfunction
 
     function int unsigned last_features(int k);
