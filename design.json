@@ -92,6 +92,7 @@
       "+test=handshake +smp_phase_ns=17.4",
       "+test=overflow",
       "+test=stress +smp_phase_ns=33.3",
+      "+test=correction",
       "+test=skips"
     ],
     "timescale": "1ns/1ps"

@@ -268,6 +268,7 @@ class Tracer:
             if not found:
                 continue
             flops = []
+            parities = []
             latches = 0
             step = found
             while True:
@@ -286,11 +287,12 @@ class Tracer:
                     raise Failure(f"chain {chain} runs into {name}, already flop {used[target][1] + 1} of chain {used[target][0]}")
                 used[target] = (chain, len(flops))
                 flops.append(target)
+                parities.append(inverted)
                 step = self.reach([(net, inverted ^ inverts, 0) for net, inverts in self.flop_outputs(target)])
             scan_out = SCAN_OUT.format(chain)
             if target != scan_out:
                 raise Failure(f"chain {chain} from {scan_in} leaves on {target}, not {scan_out}")
-            chains[chain] = {"flops": flops, "inverted": inverted, "latches": latches}
+            chains[chain] = {"flops": flops, "parities": parities, "inverted": inverted, "latches": latches}
         if not chains:
             raise Failure("no scan input reaches a scan flop")
         loose = sorted(self.netlist.instances[i][1] for i in self.scan_flops if i not in used)
@@ -300,16 +302,54 @@ class Tracer:
 
 
 # ============================================================================
+# Capture targets
+# ============================================================================
+
+# Flops whose value after one capture edge in shift mode is known, with
+# rst_n high. The port end of the decision handshake takes the test-mode
+# reset of the handshake as its D input, which is rst_n itself, and a shift
+# alone never shows that path.
+CAPTURE_FLOPS = [
+    (re.compile(r"u_core[./]u_dec_tx[./]unit_ready(?![A-Za-z0-9])"), 1),
+]
+
+
+# Chain, position, scan input bit that loads the complement of the known
+# value, and the scan output bit expected after the capture
+def capture_targets(netlist, chains):
+    targets = []
+    for pattern, value in CAPTURE_FLOPS:
+        found = [(chain, index) for chain, data in sorted(chains.items())
+                 for index, flop in enumerate(data["flops"]) if pattern.search(netlist.instances[flop][1])]
+        if len(found) != 1:
+            raise Failure(f"{len(found)} scan flops match the capture target {pattern.pattern}, expected one")
+        chain, index = found[0]
+        parity = chains[chain]["parities"][index]
+        targets.append({
+            "name": netlist.instances[chains[chain]["flops"][index]][1],
+            "chain": chain,
+            "index": index,
+            "load": int((1 - value) ^ parity),
+            "expect": int(value ^ parity ^ chains[chain]["inverted"]),
+        })
+    return targets
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
 RESULT = re.compile(r"SCAN chain (\d+) length (\d+): (\d+) bits compared, (\d+) wrong, (\d+) unknown$")
+CAPTURE = re.compile(r"SCAN capture (\d+) chain (\d+) flop (\d+): read (\S+), expected (\d)$")
 
 
-def simulate(command, log_path, chains, timeout):
+def simulate(command, log_path, chains, targets, timeout):
     arguments = list(command)
     for chain, data in sorted(chains.items()):
         arguments += [f"+length{chain}={len(data['flops'])}", f"+inverted{chain}={int(data['inverted'])}"]
+    arguments.append(f"+captures={len(targets)}")
+    for number, target in enumerate(targets):
+        arguments += [f"+capture{number}_{key}={target[key]}" for key in ("chain", "index", "load", "expect")]
 
     # A session of its own lets a time-out or an interrupt end the whole run
     with open(log_path, "w") as log:
@@ -328,6 +368,7 @@ def simulate(command, log_path, chains, timeout):
             raise
 
     results = {}
+    captured = {}
     verdict = None
     with open(log_path) as log:
         for line in log:
@@ -336,6 +377,10 @@ def simulate(command, log_path, chains, timeout):
             if match:
                 chain, length, compared, wrong, unknown = map(int, match.groups())
                 results[chain] = (length, compared, wrong, unknown)
+                continue
+            match = CAPTURE.search(line)
+            if match:
+                captured[int(match.group(1))] = match.groups()[1:]
             elif line.startswith("SCAN PASS"):
                 verdict = "PASS"
             elif line.startswith("SCAN FAIL"):
@@ -352,6 +397,15 @@ def simulate(command, log_path, chains, timeout):
             raise Failure(f"chain {chain} compared only {compared} bits")
     if set(results) - set(chains):
         raise Failure("the simulation reports chains that the trace did not find")
+    for number, target in enumerate(targets):
+        if number not in captured:
+            raise Failure(f"the simulation log holds no capture result of {target['name']}")
+        chain, index, read, expected = captured[number]
+        if (int(chain), int(index), int(expected)) != (target["chain"], target["index"], target["expect"]):
+            raise Failure(f"the simulation took the capture of {target['name']} as chain {chain} flop {index}")
+        if read != expected:
+            raise Failure(f"{target['name']} (chain {chain}, flop {int(index) + 1}) captured {read} in shift mode, "
+                          f"expected {expected} at the scan output")
     if verdict != "PASS" or status != 0:
         raise Failure(f"the simulation ended with status {status} and {verdict or 'no'} verdict, see {log_path}")
     return min(r[1] for r in results.values())
@@ -367,7 +421,7 @@ def main():
     parser.add_argument("--report", required=True, help="chain list written here")
     parser.add_argument("--log", help="simulation log")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command, chain lengths appended")
+    parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command, chain lengths and captures appended")
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
 
@@ -380,6 +434,7 @@ def main():
             raise Failure(f"cannot read {options.netlist}: {error.strerror}")
         tracer = Tracer(netlist)
         chains = tracer.trace()
+        targets = capture_targets(netlist, chains)
 
         with open(options.report, "w") as report:
             report.write(f"{'chain':>5}  {'flops':>5}  {'latches':>7}  {'inverted':>8}  first flop, last flop\n")
@@ -388,7 +443,7 @@ def main():
                 last = netlist.instances[data["flops"][-1]][1]
                 report.write(f"{chain:>5}  {len(data['flops']):>5}  {data['latches']:>7}  {int(data['inverted']):>8}  {first}, {last}\n")
 
-        compared = simulate(command, options.log, chains, options.timeout)
+        compared = simulate(command, options.log, chains, targets, options.timeout)
     except Failure as failure:
         print(f"scan_shift: {failure}: FAIL")
         return 1
@@ -397,7 +452,7 @@ def main():
     latches = sum(data["latches"] for data in chains.values())
     print(f"scan_shift: {len(chains)} chains of {', '.join(map(str, lengths))} flops ({sum(lengths)} in all, "
           f"{latches} lockup latches, {tracer.plain_flops} flops without scan), "
-          f"at least {compared} bits out of each in order: PASS")
+          f"at least {compared} bits out of each in order, {len(targets)} known captures: PASS")
     return 0
 
 

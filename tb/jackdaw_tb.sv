@@ -1375,12 +1375,14 @@ module jackdaw_tb;
     check(counters_judged > 0, "no job lasted long enough to judge STEPS and ROTATIONS during it");
     note($sformatf("STEPS and ROTATIONS judged during %0d of 4 jobs", counters_judged));
 
+    // ROTATIONS counts every writing step, a correction alone included, and
+    // each of them reads its Gram block and writes both class matrices and V
     applied = rotations_end - rotations_start;
     cycles = stamp_end - stamp_start;
     check(applied > 0, "no rotation applied over the measurement window");
     if (applied > 0) begin
-      note($sformatf("%0d rotations and %0d steps in %0d core cycles, %0.2f cycles per rotation",
-                     applied, steps_end - steps_start, cycles, real'(cycles) / real'(applied)));
+      note($sformatf("%0d writing steps and %0d steps in %0d core cycles, %0.2f cycles per writing step, %0d corrections alone in the model by the last job",
+                     applied, steps_end - steps_start, cycles, real'(cycles) / real'(applied), model.corrections()));
       $display("FIGURE rotation_cycles %0d", (cycles + applied - 1) / applied);
     end
     $display("FIGURE lanes %0d", lanes);
@@ -1471,8 +1473,8 @@ module jackdaw_tb;
     ring_read(REG_CAPABILITY, capability);
     check(capability[7:0] >= 3 && capability[7:0] <= 6,
           $sformatf("CAPABILITY lanes %0d outside 3 to 6", capability[7:0]));
-    check(capability[31:8] === 24'h01_04_20,
-          $sformatf("CAPABILITY %08h, expected version 1, 4 bands, 32 channels", capability));
+    check(capability[31:8] === {CAPABILITY_VERSION, 16'h04_20},
+          $sformatf("CAPABILITY %08h, expected version %0d, 4 bands, 32 channels", capability, CAPABILITY_VERSION));
 
     // Reset values after the init pass
     wait_time(15.0e3);
@@ -2157,7 +2159,7 @@ module jackdaw_tb;
   // keeps band 0 rotating, while bands 1 to 3 see no energy and skip every
   // step. Band 0 rotations then follow each other with only skipped steps
   // between them, so each band 0 angle waits on the rotation before it.
-  localparam int SKIP_BLOCKS         = 5;
+  localparam int SKIP_BLOCKS         = 7;
   localparam int SKIP_RUN_MINIMUM    = 24;
   localparam int SKIP_FOLLOW_MINIMUM = 400;
 
@@ -2170,7 +2172,7 @@ module jackdaw_tb;
     int unsigned steps_moved;
     int unsigned rotations_moved;
     int          counters_judged;
-    run_start(4.4e6, 1'b1);
+    run_start(5.8e6, 1'b1);
     stim_set[0] = quiet_stimulus(seed);
     stim_set[0].phase_per_block = 1'b1;
 
@@ -2231,6 +2233,94 @@ module jackdaw_tb;
                     model.follows_alone(0), SKIP_FOLLOW_MINIMUM));
     note($sformatf("band 0 alone: longest run %0d rotations, %0d rotations right after the previous band 0 rotation, %0d rotations in all",
                    model.longest_alone(0), model.follows_alone(0), model.band_rotations(0)));
+  endtask
+
+  // ==========================================================================
+  // Steps that apply the orthogonality correction alone
+  // ==========================================================================
+
+  // Band b carries one tone on channels 4b and 4b + 1, in opposite phase and
+  // 0.19% stronger on the second, and every other channel is silent. The
+  // first rotation of each pair then has a double angle near -102,840 units
+  // of 2^-16 rad, where the CORDIC's c and s leave both columns 8 units or
+  // more below unit norm. The next visit of each column with a silent partner, a pair that
+  // never rotates, applies the correction alone, two in each band. The
+  // amplitudes were found with the reference model and hold over first jobs
+  // from 300 to 6,800 steps.
+  localparam int CORRECTION_BLOCKS   = 7;
+  localparam int CORRECTION_FROM_JOB = 3;
+  localparam int CORRECTION_MINIMUM  = 8;
+  localparam int CORRECTION_TONE     = 20000;
+  localparam int CORRECTION_PARTNER  = 20038;
+
+  task automatic test_correction();
+    bit [47:0]   frames [$];
+    bit [31:0]   in_job [$];
+    longint      stamps [$];
+    int unsigned steps_before;
+    int unsigned writes_before;
+    int unsigned corrections_before;
+    int          counters_judged;
+    run_start(5.4e6, 1'b1);
+    stim_set[0] = quiet_stimulus(seed);
+    for (int b = 0; b < 4; b++) begin
+      stim_set[0].tone_amp[4 * b][b] = CORRECTION_TONE;
+      stim_set[0].tone_amp[4 * b + 1][b] = -CORRECTION_PARTNER;
+    end
+    stream_on = 1'b1;
+    configure(91, 0);
+    counters_judged = 0;
+    steps_before = 0;
+    writes_before = 0;
+    corrections_before = 0;
+
+    for (int k = 0; k < CORRECTION_BLOCKS; k++) begin
+      wait_blocks(k + 1);
+
+      // Counts during the job, when the sequencer stands still
+      wait_time(last_block_end + 10.0e3);
+      frames = '{ring_word(4'd0, 1'b0, REG_STATUS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_STEPS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_ROTATIONS, 32'h0),
+                 ring_word(4'd0, 1'b0, REG_STATUS, 32'h0)};
+      ring_sequence(frames, in_job, stamps);
+      wait_decisions(300.0e3);
+      if (k + 1 >= CORRECTION_FROM_JOB)
+        check(model.corrections() > 0,
+              $sformatf("bench: the model applied no correction alone by job %0d, the run needs some from job %0d on",
+                        k + 1, CORRECTION_FROM_JOB));
+      if (!in_job[0][STATUS_JOB_BUSY] || !in_job[3][STATUS_JOB_BUSY])
+        continue;
+      counters_judged++;
+      check(in_job[1] == job_steps_last,
+            $sformatf("STEPS read %0d during a job that latched JOB_STEPS %0d", in_job[1], job_steps_last));
+      check(in_job[2] == model.rotations(),
+            $sformatf("ROTATIONS read %0d during job %0d, the model wrote in %0d steps by its start, %0d of them with the correction alone",
+                      in_job[2], k + 1, model.rotations(), model.corrections()));
+
+      // Counts since the previous job
+      note($sformatf("block %0d: %0d steps and %0d writing steps on the chip, %0d with the correction alone in the model, by band %0d %0d %0d %0d",
+                     k + 1, in_job[1] - steps_before, in_job[2] - writes_before,
+                     model.corrections() - corrections_before, model.band_corrections(0),
+                     model.band_corrections(1), model.band_corrections(2), model.band_corrections(3)));
+      steps_before = in_job[1];
+      writes_before = in_job[2];
+      corrections_before = model.corrections();
+    end
+
+    check(decisions_checked == CORRECTION_BLOCKS,
+          $sformatf("%0d of %0d decisions compared", decisions_checked, CORRECTION_BLOCKS));
+    check(counters_judged == CORRECTION_BLOCKS,
+          $sformatf("STEPS and ROTATIONS judged during %0d of %0d jobs", counters_judged, CORRECTION_BLOCKS));
+    check(model.corrections() >= CORRECTION_MINIMUM,
+          $sformatf("bench: %0d steps with the correction alone in the model, below %0d",
+                    model.corrections(), CORRECTION_MINIMUM));
+    for (int b = 0; b < 4; b++)
+      check(model.band_corrections(b) > 0,
+            $sformatf("bench: no step of band %0d applied the correction alone", b));
+    note($sformatf("%0d steps with the correction alone among %0d writing steps, largest pair deviation by band %0d %0d %0d %0d",
+                   model.corrections(), model.rotations(), model.largest_deviation(0),
+                   model.largest_deviation(1), model.largest_deviation(2), model.largest_deviation(3)));
   endtask
 
   // One process a run, so that each test body stays a function of its own
@@ -2324,11 +2414,19 @@ module jackdaw_tb;
     end
   end
 
+  initial begin : run_correction
+    #0.002;
+    if (test_name == "correction") begin
+      test_correction();
+      finish_run();
+    end
+  end
+
   initial begin : run_unknown
     #0.002;
     case (test_name)
       "sustained", "virus", "registers", "tones", "config", "resets", "together",
-      "handshake", "overflow", "stress", "skips" : ;
+      "handshake", "overflow", "stress", "skips", "correction" : ;
       default : begin
         run_start(1000.0, 1'b0);
         fail($sformatf("unknown test %s", test_name));

@@ -44,6 +44,9 @@ package jackdaw_tb_pkg;
   localparam bit [31:0] RESET_FORGET  = 32'h0000_0800;
   localparam bit [31:0] RESET_SCORE   = 32'h0000_0804;
 
+  // CAPABILITY bits 31:24
+  localparam bit [7:0]  CAPABILITY_VERSION = 8'h02;
+
   // TAP
   localparam bit [3:0]  IR_IDCODE     = 4'b0001;
   localparam bit [3:0]  IR_TEST_CTRL  = 4'b1000;

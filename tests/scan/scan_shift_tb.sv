@@ -84,6 +84,32 @@ module scan_shift_tb;
   int unknown  [CHAINS];
   int chain_count;
 
+  // ==========================================================================
+  // Capture targets
+  // ==========================================================================
+
+  // Flops with a known value after one edge with the scan enable low: the
+  // scan input bit that loads its complement, and the bit expected out
+  localparam int TARGETS = 4;
+
+  int   captures;
+  int   capture_chain  [TARGETS];
+  int   capture_index  [TARGETS];
+  bit   capture_load   [TARGETS];
+  bit   capture_expect [TARGETS];
+  logic capture_read   [TARGETS];
+  bit   capture_seen   [TARGETS];
+
+  // Reads every target that has reached its scan output after shifted edges
+  task automatic read_captures(input int shifted);
+    for (int n = 0; n < captures; n++) begin
+      if (length[capture_chain[n]] - 1 - capture_index[n] == shifted) begin
+        capture_read[n] = dec_score[capture_chain[n]];
+        capture_seen[n] = 1'b1;
+      end
+    end
+  endtask
+
   initial begin
     chain_count = 0;
     longest = 0;
@@ -99,6 +125,33 @@ module scan_shift_tb;
       compared[chain] = 0;
       wrong[chain] = 0;
       unknown[chain] = 0;
+    end
+    if (!$value$plusargs("captures=%d", captures))
+      captures = 0;
+    if (captures > TARGETS) begin
+      $display("SCAN FAIL: %0d capture targets, at most %0d", captures, TARGETS);
+      $error("too many capture targets");
+      $finish;
+    end
+    for (int n = 0; n < captures; n++) begin
+      int value;
+      if (!$value$plusargs($sformatf("capture%0d_chain=%%d", n), capture_chain[n]))
+        capture_chain[n] = -1;
+      if (!$value$plusargs($sformatf("capture%0d_index=%%d", n), capture_index[n]))
+        capture_index[n] = -1;
+      if (!$value$plusargs($sformatf("capture%0d_load=%%d", n), value))
+        value = 0;
+      capture_load[n] = value[0];
+      if (!$value$plusargs($sformatf("capture%0d_expect=%%d", n), value))
+        value = 0;
+      capture_expect[n] = value[0];
+      capture_seen[n] = 1'b0;
+      if (capture_chain[n] < 0 || capture_chain[n] >= CHAINS || capture_index[n] < 0
+          || capture_index[n] >= length[capture_chain[n]]) begin
+        $display("SCAN FAIL: capture target %0d lies outside the chains", n);
+        $error("capture target %0d lies outside the chains", n);
+        $finish;
+      end
     end
     if (chain_count == 0) begin
       $display("SCAN FAIL: no chain lengths given");
@@ -155,6 +208,49 @@ module scan_shift_tb;
     end
 
     // ========================================================================
+    // Load, capture and unload
+    // ========================================================================
+
+    // The bit shifted in at edge e of the load ends in flop longest - e, so
+    // each target first holds the complement of its known value
+    if (captures > 0) begin
+      for (int edge_index = 1; edge_index <= longest; edge_index++) begin
+        for (int chain = 0; chain < CHAINS; chain++)
+          smp_data[chain] = length[chain] > 0 ? pattern[chain][edge_index - 1] : 1'b0;
+        for (int n = 0; n < captures; n++) begin
+          if (edge_index == longest - capture_index[n])
+            smp_data[capture_chain[n]] = capture_load[n];
+        end
+        #(SHIFT_PERIOD / 4.0);
+        clk = 1'b1;
+        #(SHIFT_PERIOD / 2.0);
+        clk = 1'b0;
+        #(SHIFT_PERIOD / 4.0);
+      end
+
+      // One functional edge, then the last flop of each chain is at its
+      // output before the next shift edge
+      smp_frame = 1'b0;
+      #(SHIFT_PERIOD / 4.0);
+      clk = 1'b1;
+      #(SHIFT_PERIOD / 4.0);
+      read_captures(0);
+      #(SHIFT_PERIOD / 4.0);
+      clk = 1'b0;
+      #(SHIFT_PERIOD / 4.0);
+      smp_frame = 1'b1;
+      for (int shifted = 1; shifted < longest; shifted++) begin
+        #(SHIFT_PERIOD / 4.0);
+        clk = 1'b1;
+        #(SHIFT_PERIOD / 4.0);
+        read_captures(shifted);
+        #(SHIFT_PERIOD / 4.0);
+        clk = 1'b0;
+        #(SHIFT_PERIOD / 4.0);
+      end
+    end
+
+    // ========================================================================
     // Result
     // ========================================================================
 
@@ -169,12 +265,18 @@ module scan_shift_tb;
             failed++;
         end
       end
+      for (int n = 0; n < captures; n++) begin
+        $display("SCAN capture %0d chain %0d flop %0d: read %b, expected %b", n, capture_chain[n],
+                 capture_index[n], capture_read[n], capture_expect[n]);
+        if (!capture_seen[n] || capture_read[n] !== capture_expect[n])
+          failed++;
+      end
       $display("FIGURE scan_shift_cycles %0d", cycles);
       if (failed == 0) begin
         $display("SCAN PASS");
       end else begin
-        $display("SCAN FAIL: %0d chains", failed);
-        $error("%0d chains failed the shift", failed);
+        $display("SCAN FAIL: %0d chains or captures", failed);
+        $error("%0d chains or captures failed", failed);
       end
     end
     $finish;
