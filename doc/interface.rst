@@ -173,7 +173,7 @@ The notes in the table below add to the register map.
 ===================  ============================================================
 Register             Note
 ===================  ============================================================
-CAPABILITY           reads ``0x01042003``, since bits 7:0 hold the lane count
+CAPABILITY           reads ``0x02042003``, since bits 7:0 hold the lane count
                      and the chip is built with ``LANES`` = 3
 CONTROL              each soft reset bit holds its domain in reset while it is 1
 LABEL                labels 2 and 3 update neither class matrix, and the word is

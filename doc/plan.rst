@@ -297,6 +297,14 @@ eigenvector columns only after the band's previous writing step has written
 its last entry, and the Gram block of a step is complete before the step's
 first class matrix read.
 
+The Gram block is formed on one 16 x 16 multiplier, three products a row and
+one eigenvector read a cycle in the cycles that the running step leaves
+free, followed by the eight products of the coefficients. A step's Gram
+block therefore takes at least 113 core cycles, so steps without a rotation
+complete at most once every 113 cycles. In the sustained run at
+``LANES`` = 3 it took 122 cycles on average, during the other half's step.
+Version 2 in the capability register marks a chip with the correction.
+
 6.7 Counters
 ------------
 
@@ -345,26 +353,50 @@ Each lies between -36,864 and 36,864, inside the 17-bit range, so none is
 clamped. ``V = I`` after the init pass has ``Spp = 32767^2`` and so
 ``epp = 1``, which leaves every pair below the threshold.
 
-The bounds that follow are derived from what one step adds. A step rounds
-each of the 64 entries that it writes by at most 2^-16, and each
-coefficient of ``M`` by at most 2^-16, which moves an element of ``V^T V``
-in rows ``p`` or ``q`` by at most ``delta = 2 (32 x 2^-16 x 2^-0.5 +
-2 x 2^-16) ~ 7e-4`` in the worst case and by about 3e-5 as a standard
-deviation when the roundings are independent. The correction removes the
-deviation of its pair to second order, ``3/8 (G - I)^2``, and leaves the
-pair within one step's rounding of orthonormal. Between two visits of a pair
-in the cyclic order, each of its columns takes part in 60 other steps of the
-band, and a pair that is skipped is corrected once its deviation reaches 8
-units (``|G - I| >= 2^-11``). The largest element of ``|V^T V - I|`` is
-therefore bounded by ``2^-11 + 60 delta`` in the worst case and, for
-independent roundings, by about ``2^-11 + 8 x 3e-5 ~ 7e-4``. The class
-matrices carry the same congruence, so ``A`` differs from ``V^T C V`` only
-by the rounding of its own updates and rotations, at most 1.5 units of its
-last bit per step, which the forgetting factor bounds.
+The bound on ``V`` is derived from what one step adds. A step rounds each
+of the 64 entries that it writes by at most 2^-16, and each coefficient of
+``M`` by at most 2^-16, which moves an element of ``V^T V`` in rows ``p`` or
+``q`` by at most ``delta = 2 (32 x 2^-16 x 2^-0.5 + 2 x 2^-16) ~ 7e-4`` in
+the worst case, and by about 3e-5 as a standard deviation when the roundings
+are independent. The correction removes the deviation of its pair to second
+order, ``3/8 (G - I)^2``, and leaves the pair within one step's rounding of
+orthonormal. Between two visits of a pair in the cyclic order each of its
+columns takes part in 60 other steps of the band, and a pair with no rotation
+is corrected once its deviation reaches 8 units (``|G - I| >= 2^-11``). The
+largest element of ``|V^T V - I|`` is therefore at most
+``2^-11 + 60 delta ~ 4.6e-2`` in the worst case, and about
+``2^-11 + 8 x 3e-5 ~ 7e-4`` for independent roundings. A pair can read a
+deviation above 8 at its visit, since it drifts between visits.
 
-The reference model's drift program runs 100,000 blocks of 500 steps, and
-the runs that hold one label for 10,000 blocks and keep one filter converged
-and skipped throughout. Its figures are given in the README.
+The class matrices take the same congruence as ``V``, so the correction adds
+no error of its own to ``A``. ``V`` is stored in 16 bits, however, and its
+rounding in every step is a small change of basis that ``A`` does not
+follow. The labelled class forgets that error at the rate ``f`` of its
+updates, so its distance from ``V^T C V`` stays bounded. A class that is not
+updated keeps it, and its distance grows with time.
+
+The reference model's drift program measured the figures in the table
+below, with 500 steps a block (``make model``, four runs side by side, about
+26 minutes). The distance of ``A`` is the largest element of
+``|A - V^T C V|`` over the largest diagonal element of ``V^T C V``, worst
+band, from block 100 on.
+
+=================================  ==========  =============  ==================
+Run                                Blocks      ``|V^T V-I|``  ``A`` distance
+=================================  ==========  =============  ==================
+alternating labels                 100,000     6.9e-4         1.6e-3
+label held at 0 after 1,000        10,000      6.1e-4         1.3e-3 labelled,
+                                                              1.0e-2 other
+small angles only                  20,000      4.6e-4         6.9e-4
+one channel idle, pairs skipped    100,000     6.6e-4         1.5e-3
+=================================  ==========  =============  ==================
+
+Over the alternating run 24,522 of 50 million steps wrote the correction
+alone. With the label held, the class that is not updated moved from 1.3e-3
+of the largest diagonal after 1,000 blocks to 5.8e-3 after 10,000, and its
+diagonal entries stayed within 0.95 to 1.31 of those of ``V^T C V`` for
+every filter above 1% of the largest. Without the correction the largest
+element of ``|V^T V - I|`` was 0.165 after 1,000 blocks.
 
 7 Block-end job
 ===============
@@ -463,7 +495,7 @@ domain and keep their values through core and sample resets.
 Address  Name          Type  Reset        Fields
 =======  ============  ====  ===========  ==========================================
 0x00     CAPABILITY    RO    see fields   7:0 LANES, 15:8 channels (32), 23:16
-                                          bands (4), 31:24 version (1)
+                                          bands (4), 31:24 version (2)
 0x01     CONTROL       RW    0x0000000C   0 core soft reset, 1 sample soft reset,
                                           2 bias adaptation enable, 3 interrupt
                                           enable
