@@ -155,12 +155,12 @@ The cases of the second read are listed in the table below.
      - Every rotation rounds ``V``, and nothing restores its orthogonality,
        so ``V^T V`` drifts from ``I`` without limit over a long run.
      - medium
-     - Open. The drift is worse than a random walk: the Q1.15 cosine and
-       sine shrink the columns by about ``exp(-2.1e-6)`` per rotation. The
-       specification, section 6.8, states the measured drift, and the case
-       stays an open item.
-     - The model's drift program: largest element of ``V^T V - I`` 0.165
-       after 1,000 blocks and 0.79 after 9,000.
+     - Fixed. Every step applies ``M = N R`` with the symmetric
+       orthonormalization ``N = I - (G - I) / 2`` of its Gram block
+       (specification, section 6.8). The cases of that change are O1 to O4.
+     - The model's drift program: largest element of ``V^T V - I`` 6.9e-4
+       over 100,000 blocks, where it was 0.165 after 1,000 blocks without
+       the correction. The ``correction`` bench run at the top level.
    * - S2
      - A core-only reset during a decision transfer could clear the word or
        the request while the sample side captures it. The stimulator
@@ -307,3 +307,69 @@ table below.
        specification, section 13.5.
      - Sign-off setup of run 03: the lanes are not among the worst paths,
        and the worst setup slack is +1.237 ns on a macro read.
+
+3 Orthogonality correction
+==========================
+
+The correction of section 6.8 changes the rotation engine, so it was
+reviewed against the requirements before its RTL was written, in the same
+way. Its cases are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Rotating ``A`` by ``R`` alone while ``V`` is renormalized shrinks
+       ``A`` against ``V^T C V`` by ``c^2 + s^2`` each rotation. With the
+       label held at 0 for 1,000 blocks, the other class's diagonal fell to
+       0.85 of its true value, enough to flip the sign of ``d`` between
+       class powers of 1.00e8 and 1.10e8.
+     - high
+     - Both class matrices take ``M^T A M``, and the Gram block is complete
+       before the step's first class matrix read. The rounding of ``V`` in
+       16 bits remains a change of basis that ``A`` does not follow: a class
+       that is not updated drifts from ``V^T C V`` by 5.8e-3 of the largest
+       diagonal after 10,000 blocks, and this is listed as a weakness.
+     - Drift program, label held for 10,000 blocks: labelled class within
+       1.3e-3 of ``V^T C V``, the other within 1.0e-2, diagonals within
+       0.95 to 1.31. Bench assertion that the Gram block is complete before
+       launch.
+   * - O2
+     - The diagonal of ``M`` must exceed 1.0 (32767.98 at 1.0e-3 rad), but
+       ``c`` and ``s`` saturate at 32767, so a correction through the 16-bit
+       clamp is lost for every small rotation.
+     - medium
+     - The coefficients are 17-bit values in units of 2^-15, specified with
+       their rounding in section 6.8, and reach the lanes' 17-bit operands
+       unclamped.
+     - Drift program, small angles only: ``|V^T V - I|`` 4.6e-4 over 20,000
+       blocks. Bench assertion that every operand equals its coefficient,
+       and a cover of values of 32768 and more (2,335 in one run).
+   * - O3
+     - Read serially, the Gram block adds about 40 cycles, and at
+       ``LANES`` = 6 a rotation would end about 200 cycles after its first
+       read against the bound of 170.
+     - medium
+     - The Gram block is read during the angle computation, in the cycles
+       that the running step leaves free, with the angle's interlock. The
+       bound counts from the step's first class matrix read.
+     - The bound assertion in bench builds at 3, 4, 5 and 6 lanes, with no
+       failure. ``FIGURE rotation_cycles`` 185 at 3 lanes, and 187, 203 and
+       169 at 4, 5 and 6 lanes (products 748, 1,015 and 1,014, under 1,024).
+   * - O4
+     - A pair that stays skipped is never corrected, and the rounding of the
+       rotations of its columns with others grows its cross product as the
+       square root of time.
+     - medium
+     - A step with no rotation reads its Gram block too and writes the
+       correction alone when its deviation reaches 8 units.
+     - Drift program, one idle channel for 100,000 blocks: deviation of its
+       pairs at most 11 units, ``|V^T V - I|`` 6.6e-4. The ``correction``
+       bench run, with 8 correction-only steps matched to the model.
+
