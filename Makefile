@@ -45,7 +45,7 @@ include tools/handoff.mk
 # GDS, layout pictures and the floorplan check
 # ----------------------------------------------------------------------------
 
-.PHONY: gds images final-images density-map check-floorplan-case
+.PHONY: gds images final-images density-map check-floorplan-case step-timing
 
 PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
@@ -101,6 +101,14 @@ DENSITY_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 density-map: $(PNR_DIR)/5_repair.def
 	python3 scripts/density_map.py --def $< $(addprefix --lef ,$(DENSITY_LEFS)) \
 	  --core $(CORE_AREA) --output runs/images/placement_density.png
+
+# Timing at each layout step, from the stage summaries and the report of a
+# sign-off run on the same final layout
+STEP_SIGNOFF ?= $(BUILD)/signoff/jackdaw/report.json
+
+step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
+	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
+	  --output runs/step_timing.rst
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl

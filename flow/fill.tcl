@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-read_db $result_dir/8_drt.odb
+read_db $result_dir/9_eco.odb
 
 filler_placement $filler_cells
 check_placement

@@ -26,7 +26,9 @@ set_extraction_rules_file $rc_rules_file
 # Routed layouts are extracted, others estimated from placement
 if {[[ord::get_db_block] designIsRouted]} {
   extract_parasitics -ext_model_file $rc_rules_file -for_timing
+  set wire_model extracted
 } else {
   estimate_parasitics -placement
+  set wire_model placement
 }
 report_stage_timing $stage $result_dir/${stage}_corners.rpt

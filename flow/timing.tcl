@@ -65,14 +65,46 @@ proc slack_figures {scene delay} {
   list $worst $total [llength $ends]
 }
 
+# Area of every cell, macros included, in um2
+proc cell_area {} {
+  expr {[rsz::design_area] * 1e12}
+}
+
+# Wires that the stage times on, as its own script estimates or extracts
+# them: a script may name them in wire_model, else they follow from what
+# the layout holds
+proc wire_model {} {
+  if {[info exists ::wire_model]} {
+    return $::wire_model
+  }
+  set block [ord::get_db_block]
+  if {[$block designIsRouted]} {
+    return extracted
+  }
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      return "global route"
+    }
+  }
+  return placement
+}
+
 # Writes the timing summary of a stage in every mode at every corner to a
-# file and the log, with the worst paths of each scene in the file
+# file and the log, with the worst paths of each scene in the file. The
+# same figures go to a CSV file beside it, which the table of timing at
+# each step reads.
 proc report_stage_timing {stage file} {
+  set clocks [expr {[info exists ::clock_tree_built] ? "propagated" : "ideal"}]
+  set wires [wire_model]
+  set area [format %.0f [cell_area]]
+
   set stream [open $file w]
+  set summary [open [file rootname $file].csv w]
   set header [format "%-6s %-6s %-6s %9s %11s %6s" mode corner check wns tns ends]
-  puts $stream "timing of $stage in ns"
+  puts $stream "timing of $stage in ns, $wires wires, $clocks clocks"
   puts $stream $header
   puts $header
+  puts $summary "stage,wires,clocks,mode,corner,check,wns_ns,tns_ns,failing_ends,cell_area_um2"
   foreach mode $::modes {
     foreach corner $::corners {
       foreach {check delay} {setup max hold min} {
@@ -80,10 +112,16 @@ proc report_stage_timing {stage file} {
         set line [format "%-6s %-6s %-6s %9.3f %11.3f %6d" $mode $corner $check $worst $total $count]
         puts $stream $line
         puts $line
+        puts $summary [join [list $stage $wires $clocks $mode $corner $check \
+          [format %.3f $worst] [format %.3f $total] $count $area] ,]
       }
     }
   }
+  puts $stream "cell area $area um2"
+  close $summary
   close $stream
+  puts "stage timing: $stage, $wires wires, $clocks clocks, cell area $area um2,\
+written to [file rootname $file].csv"
 
   foreach mode $::modes {
     foreach corner $::corners {
