@@ -15,7 +15,7 @@ EQ_NETLIST := $(PNR_DIR)/4_stitch.v
 PNR_ENV  = NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR)
 PNR_RUN  = $(PNR_ENV) $(PNR) -exit -no_splash -threads 6
 
-.PHONY: floorplan pdn place stitch repair cts grt drt fill report-timing check-clock check-clock-case
+.PHONY: floorplan pdn place stitch repair cts grt drt eco fill report-timing check-clock check-clock-case
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
@@ -25,6 +25,7 @@ repair:    $(PNR_DIR)/5_repair.odb
 cts:       $(PNR_DIR)/6_cts.odb
 grt:       $(PNR_DIR)/7_grt.odb
 drt:       $(PNR_DIR)/8_drt.odb
+eco:       $(PNR_DIR)/9_eco.odb
 fill:      $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(NETLIST) $(SDC) \
@@ -60,9 +61,21 @@ $(PNR_DIR)/8_drt.odb $(PNR_DIR)/8_drt.def &: $(PNR_DIR)/7_grt.odb $(SDC) $(SHIFT
     flow/drt.tcl flow/timing.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/8_drt.log flow/drt.tcl
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/8_drt.odb \
+# The router's own options of the ECO's repairs: no repair moves a cell, and
+# hold repair keeps to the ends under the margin. Without -hold_missed_only
+# it also padded ends that met the margin, and put 2,060 buffers into the
+# first routed layout to mend 15 ends.
+ECO_SETUP_OPTIONS := -skip_cell_moves
+ECO_HOLD_OPTIONS  := -hold_missed_only -skip_cell_moves
+
+$(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def &: $(PNR_DIR)/8_drt.odb $(SDC) $(SHIFT_SDC) \
+    flow/eco.tcl flow/timing.tcl flow/settings.tcl
+	ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
+	  $(PNR_RUN) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/9_eco.odb \
     flow/fill.tcl flow/settings.tcl
-	$(PNR_RUN) -log $(PNR_DIR)/9_fill.log flow/fill.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/10_fill.log flow/fill.tcl
 
 # Setup and hold at every corner of a saved stage, on estimated or extracted
 # wires
@@ -70,6 +83,12 @@ TIMING_STAGE ?= final
 
 report-timing: $(PNR_DIR)/$(TIMING_STAGE).odb
 	STAGE=$(TIMING_STAGE) $(PNR_RUN) -log $(PNR_DIR)/$(TIMING_STAGE)_corners.log flow/report_timing.tcl
+
+# The placement stage writes no timing summary of its own, so the table of
+# timing at each step takes it from a session on the saved placement
+$(PNR_DIR)/5_repair_corners.csv: $(PNR_DIR)/5_repair.odb $(SDC) $(SHIFT_SDC) \
+    flow/report_timing.tcl flow/timing.tcl flow/settings.tcl
+	STAGE=5_repair $(PNR_RUN) -log $(PNR_DIR)/5_repair_corners.log flow/report_timing.tcl
 
 # Insertion delay and skew of the core clock at both corners, on the layout
 # of CLOCK_STAGE; every corner runs even after a failure
