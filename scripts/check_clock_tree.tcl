@@ -110,6 +110,71 @@ foreach clock [all_clocks] {
 }
 
 # ============================================================================
+# Pieces of the latest path
+# ============================================================================
+
+# Walks from the latest clock pin back to the clock port, one driver at a
+# time, and lists each cell and wire from the port down
+set block [ord::get_db_block]
+set pieces {}
+set pin [get_pins $latest_pin]
+while {1} {
+  set net [get_nets -of_objects $pin]
+  set driver ""
+  foreach net_pin [get_pins -of_objects $net] {
+    if {[get_property $net_pin direction] eq "output"} {
+      set driver $net_pin
+    }
+  }
+  set load_arrival [get_property $pin arrival_max_rise]
+  if {$driver eq ""} {
+    set port [get_ports -quiet -of_objects $net]
+    if {$port eq ""} {
+      puts "FAIL: the path to $latest_pin stops at [get_full_name $pin], short of the clock port"
+      exit 1
+    }
+    lappend pieces [list "port [get_full_name $port] to [get_full_name $pin]" "" $load_arrival $load_arrival]
+    break
+  }
+  set driver_arrival [get_property $driver arrival_max_rise]
+  set db_net [$block findNet [get_full_name $net]]
+  set detail "[expr {[llength [get_pins -of_objects $net]] - 1}] loads"
+  if {[$db_net getWire] ne "NULL"} {
+    append detail [format ", %.0f um" [expr {[[$db_net getWire] getLength] / 1000.0}]]
+  }
+  set rule [$db_net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    append detail ", [$rule getName]"
+  }
+  lappend pieces [list "wire [get_full_name $net]" $detail $load_arrival [expr {$load_arrival - $driver_arrival}]]
+
+  set instance [get_property $driver instance]
+  set input ""
+  foreach instance_pin [get_pins -of_objects $instance] {
+    if {[get_property $instance_pin direction] eq "input"
+        && [llength [get_property $instance_pin clocks]] > 0} {
+      set input $instance_pin
+    }
+  }
+  if {$input eq ""} {
+    puts "FAIL: no clock input found on [get_full_name $instance] on the path to $latest_pin"
+    exit 1
+  }
+  lassign [[$block findInst [get_full_name $instance]] getLocation] x y
+  lappend pieces [list "cell [get_full_name $instance]" \
+    [format "%s at %.0f, %.0f um" [get_property $instance ref_name] [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    $driver_arrival [expr {$driver_arrival - [get_property $input arrival_max_rise]}]]
+  set pin $input
+}
+
+puts "  pieces of the latest path, late rising edge in ns"
+puts [format "    %-52s %-40s %8s %8s" piece "" arrival delay]
+foreach piece [lreverse $pieces] {
+  lassign $piece name detail arrival delay
+  puts [format "    %-52s %-40s %8.3f %8.3f" $name $detail $arrival $delay]
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

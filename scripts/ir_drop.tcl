@@ -222,6 +222,7 @@ while {[gets $stream line] >= 0} {
   }
   lappend sources($rail) $x $y
   lappend source_layers($rail) $layer_name
+  lappend source_pads($rail) $pad
 }
 close $stream
 
@@ -355,8 +356,14 @@ foreach scale [list 1.0 $power_scale] {
       set voltage_file $ir_dir/${tag}_voltage_1x.csv
     }
     file delete $voltage_file
+    set current_options {}
+    if {$scale == $power_scale} {
+      set current_file $ir_dir/${tag}_currents.csv
+      file delete $current_file
+      set current_options [list -enable_em -em_outfile $current_file]
+    }
     if {[catch {analyze_power_grid -net $rail -vsrc $ir_dir/${tag}.vsrc \
-                  -voltage_file $voltage_file} message]} {
+                  -voltage_file $voltage_file {*}$current_options} message]} {
       fail "the grid of $rail could not be solved ($message)"
     }
     if {![file exists $voltage_file]} {
@@ -390,6 +397,62 @@ puts $summary [format "annotated %.2f" $annotated_pct]
 close $summary
 
 # ============================================================================
+# Supply current of each pad
+# ============================================================================
+
+# A pad's current is the sum of the currents in the wire pieces and vias
+# that leave its source square on the top layer. The pads together must
+# carry the current of the whole core. The solver does not list every
+# source connection in each case (a grid fed at one pad read 111 of
+# 157 mA), and a sum that falls short fails the check.
+proc pad_currents {file layer_name points size} {
+  set stream [open $file r]
+  gets $stream header
+  if {$header ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
+    close $stream
+    fail "unparsed header '$header' in $file"
+  }
+  set half [expr {$size / 2.0 + 1e-6}]
+  set currents [lrepeat [expr {[llength $points] / 2}] 0.0]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    lassign $fields layer_0 x_0 y_0 layer_1 x_1 y_1 current
+    if {[llength $fields] != 7 || ![string is double -strict $current]} {
+      close $stream
+      fail "unparsed line '$line' in $file"
+    }
+    set index 0
+    foreach {x y} $points {
+      set inside_0 [expr {$layer_0 eq $layer_name && abs($x_0 - $x) <= $half && abs($y_0 - $y) <= $half}]
+      set inside_1 [expr {$layer_1 eq $layer_name && abs($x_1 - $x) <= $half && abs($y_1 - $y) <= $half}]
+      if {$inside_0 != $inside_1} {
+        lset currents $index [expr {[lindex $currents $index] + abs($current)}]
+      }
+      incr index
+    }
+  }
+  close $stream
+  return $currents
+}
+
+set core_current_ma [expr {$core_power * $power_scale / $supply_voltage * 1e3}]
+foreach rail $rails {
+  set tag ${workload}_[string tolower $rail]
+  set top_name [[top_layer [$block findNet $rail]] getName]
+  set currents [pad_currents $ir_dir/${tag}_currents.csv $top_name $sources($rail) $source_size]
+  set rail_total 0.0
+  foreach pad $source_pads($rail) current $currents {
+    set pad_current_ma($rail,$pad) [expr {$current * 1e3}]
+    set rail_total [expr {$rail_total + $current * 1e3}]
+    puts [format "ir_pad: %s %s %.1f mA" $rail $pad [expr {$current * 1e3}]]
+  }
+  puts [format "ir_pad: %s pads %.1f mA, core %.1f mA at %.2f x power" $rail $rail_total $core_current_ma $power_scale]
+  if {abs($rail_total - $core_current_ma) > 0.01 * $core_current_ma} {
+    fail [format "the %s pads carry %.1f mA, not the core's %.1f mA" $rail $rail_total $core_current_ma]
+  }
+}
+
+# ============================================================================
 # Frame of the drop map
 # ============================================================================
 
@@ -407,8 +470,8 @@ foreach inst [$block getInsts] {
   }
 }
 foreach rail $rails {
-  foreach {x y} $sources($rail) {
-    puts $stream "source $rail $x $y"
+  foreach {x y} $sources($rail) pad $source_pads($rail) {
+    puts $stream [format "source %s %s %s %s %.1f" $rail $x $y $pad $pad_current_ma($rail,$pad)]
   }
 }
 close $stream

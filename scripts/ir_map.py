@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Runs in KLayout with -rd voltage=CSV -rd frame=FILE -rd rail=NET
-# -rd supply=VOLTS -rd limit=MV -rd title=TEXT -rd output=PNG
+# -rd supply=VOLTS -rd title=TEXT -rd output=PNG
 
 import csv
 import sys
@@ -13,6 +13,7 @@ import klayout.lay as lay
 import numpy
 
 TILE_UM = 15.0
+SCALE_MV = 24.0
 WIDTH_PX = 1100
 HEIGHT_PX = 860
 EMPTY_RGB = (40, 40, 40)
@@ -42,12 +43,11 @@ def colour(fraction):
 # ============================================================================
 
 options = {}
-for name in ("voltage", "frame", "rail", "supply", "limit", "title", "output"):
+for name in ("voltage", "frame", "rail", "supply", "title", "output"):
     if name not in globals():
         fail(f"-rd {name}= is not given")
     options[name] = globals()[name]
 supply = float(options["supply"]) if options["rail"] == "VDD" else 0.0
-limit_mv = float(options["limit"])
 
 frame = {"macro": [], "source": []}
 try:
@@ -60,9 +60,10 @@ try:
                 frame[fields[0]] = [float(value) for value in fields[1:]]
             elif fields[0] == "macro" and len(fields) == 6:
                 frame["macro"].append([float(value) for value in fields[1:5]])
-            elif fields[0] == "source" and len(fields) == 4:
+            elif fields[0] == "source" and len(fields) == 6:
                 if fields[1] == options["rail"]:
-                    frame["source"].append((float(fields[2]), float(fields[3])))
+                    frame["source"].append((float(fields[2]), float(fields[3]),
+                                            fields[4], float(fields[5])))
             else:
                 fail(f"unparsed line '{line.strip()}' in {options['frame']}")
 except OSError as error:
@@ -128,8 +129,8 @@ while True:
     mean = numpy.where(known, neighbours, 0.0).sum(axis=0) / numpy.maximum(counts, 1)
     drop[grow] = mean[grow]
 
-# The scale runs from zero to the limit, so that every map reads against it
-pixels = colour(drop / limit_mv)
+# Every map shares one fixed scale, the drop limit of the specification
+pixels = colour(drop / SCALE_MV)
 pixels[numpy.isnan(drop)] = EMPTY_RGB
 
 # ============================================================================
@@ -144,14 +145,15 @@ macro_layer = layout.layer(2, 0)
 source_layer = layout.layer(3, 0)
 text_layer = layout.layer(4, 0)
 worst_layer = layout.layer(5, 0)
+feed_text_layer = layout.layer(6, 0)
 
 
 def box(layer, x0, y0, x1, y1):
     top.shapes(layer).insert(db.DBox(x0, y0, x1, y1))
 
 
-def label(text, x, y, size):
-    top.shapes(text_layer).insert(db.DText(text, db.DTrans(db.DVector(x, y)), size, 0))
+def label(text, x, y, size, layer=text_layer):
+    top.shapes(layer).insert(db.DText(text, db.DTrans(db.DVector(x, y)), size, 0))
 
 
 box(outline_layer, *frame["die"])
@@ -159,24 +161,35 @@ box(outline_layer, *frame["core"])
 box(outline_layer, *frame["keepout"])
 for macro in frame["macro"]:
     box(macro_layer, *macro)
-for x, y in frame["source"]:
+
+# Feed points, each named by its pad with the current it carries, labelled
+# between the pad and the nearest die edge
+for x, y, pad, current_ma in frame["source"]:
     box(source_layer, x - 25, y - 25, x + 25, y + 25)
+    edges = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
+    edge = min(edges, key=edges.get)
+    text_x, text_y = {"west": (die_x0 + 15, y + 40), "east": (x - 140, y - 150),
+                      "south": (x - 140, die_y0 + 110), "north": (x - 140, die_y1 - 150)}[edge]
+    label(pad.removeprefix("u_pad_"), text_x, text_y + 50, 40, feed_text_layer)
+    label(f"{current_ma:.1f} mA", text_x, text_y, 40, feed_text_layer)
 
 worst = points[numpy.argmax(points[:, 2])]
 box(worst_layer, worst[0] - 30, worst[1] - 30, worst[0] + 30, worst[1] + 30)
 
-# Scale bar right of the die, with a label every eighth of the limit
+# Scale bar right of the die, with a label every eighth of the scale
 steps = 96
 bar_pixel = (die_y1 - die_y0) / steps
 bar_x0 = die_x1 + 120
 bar_x1 = bar_x0 + 4 * bar_pixel
 bar = numpy.repeat(colour((numpy.arange(steps) + 0.5) / steps)[:, None, :], 4, axis=1)
 for index in range(9):
-    value = limit_mv * index / 8
+    value = SCALE_MV * index / 8
     y = die_y0 + (die_y1 - die_y0) * index / 8
     label(f"{value:.0f} mV" if index in (0, 8) else f"{value:.0f}", bar_x1 + 40, y - 30, 60)
 label(f"{options['title']}: worst {worst[2]:.1f} mV at {worst[0]:.0f}, {worst[1]:.0f} um",
-      die_x0, die_y1 + 60, 70)
+      die_x0, die_y1 + 150, 70)
+label("white squares mark the core supply pads' feed points and their current, magenta the worst drop",
+      die_x0, die_y1 + 60, 45)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -224,8 +237,9 @@ layer_style("2/0", 0xffffff, width=2)
 layer_style("3/0", 0x000000, fill_colour=0xffffff, width=2)
 layer_style("4/0", 0x000000, text_colour=0x000000)
 layer_style("5/0", 0xff00ff, width=3)
+layer_style("6/0", 0xffffff, text_colour=0xffffff)
 
 view.max_hier()
-view.zoom_box(db.DBox(die_x0 - 40, die_y0 - 40, bar_x1 + 420, die_y1 + 200))
+view.zoom_box(db.DBox(die_x0 - 40, die_y0 - 40, bar_x1 + 420, die_y1 + 260))
 view.save_image(options["output"], WIDTH_PX, HEIGHT_PX)
 print(f"ir_map: {options['output']}")
