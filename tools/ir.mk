@@ -65,12 +65,12 @@ $(addprefix ir-drop-,$(IR_WORKLOADS)): ir-drop-%: $(IR_DIR)/%.vcd $(IR_SOURCES)
 	  ACTIVITY_FROM_NS=$${window[0]} ACTIVITY_TO_NS=$${window[1]} \
 	  $(IR_RUN) scripts/ir_drop.tcl > $(IR_DIR)/$*.log 2>&1; \
 	status=$$?; \
-	grep '^ir_drop: ' $(IR_DIR)/$*.log || tail -n 20 $(IR_DIR)/$*.log; \
+	grep -E '^(ir_drop|ir_pad): ' $(IR_DIR)/$*.log || tail -n 20 $(IR_DIR)/$*.log; \
 	mkdir -p $(IR_IMAGES); \
 	for rail in vdd vss; do \
 	  test -f $(IR_DIR)/$*_$${rail}_voltage.csv || continue; \
 	  $(KLAYOUT_RUN) -r scripts/ir_map.py -rd voltage=$(IR_DIR)/$*_$${rail}_voltage.csv \
-	    -rd frame=$(IR_DIR)/$*_frame.txt -rd rail=$${rail^^} -rd supply=1.2 -rd limit=24 \
+	    -rd frame=$(IR_DIR)/$*_frame.txt -rd rail=$${rail^^} -rd supply=1.2 \
 	    -rd "title=$* workload, $${rail^^}, 1.25 x power" -rd output=$(IR_IMAGES)/ir_$*_$${rail}.png \
 	    || status=1; \
 	done; \
