@@ -9,6 +9,10 @@ SLOW_LIBS := \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
+# The router's own commands, which the layout scripts reach by the names that
+# this file defines
+export ROUTER_HOOKS := $(CURDIR)/tools/router.tcl
+
 # ----------------------------------------------------------------------------
 # Tools on the machine
 # ----------------------------------------------------------------------------
