@@ -9,7 +9,7 @@ set_thread_count $thread_count
 read_timing_libraries
 read_db $result_dir/5_repair.odb
 read_mode func
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -13,7 +13,7 @@ foreach mode $modes {
   read_mode $mode
 }
 propagate_clocks
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 set_dont_use $dont_use_cells
 
 # ============================================================================
@@ -26,10 +26,10 @@ detailed_route -output_drc $result_dir/8_drt_violations.rpt \
   -droute_end_iter $detailed_route_iterations -verbose 1
 
 # Mends markers left behind and opens rings of wire
-finish_route
+finish_detailed_route
 
 set antenna_count [check_antennas -report_file $result_dir/8_drt_antennas.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 
 # ============================================================================
 # Save
@@ -43,7 +43,7 @@ write_def $result_dir/8_drt.def
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $rc_rules_file -for_timing
+extract_routed_wires $rc_rules_file
 report_stage_timing 8_drt $result_dir/8_drt_timing.rpt
 report_design_area
 puts "detailed route: $antenna_count antenna violations, $wiring_faults wiring faults"

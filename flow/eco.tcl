@@ -15,7 +15,7 @@ foreach mode $modes {
   read_mode $mode
 }
 propagate_clocks
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $global_route_adjustments {

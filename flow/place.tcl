@@ -10,7 +10,7 @@ foreach lib $slow_libs {
 }
 read_db $result_dir/2_pdn.odb
 read_sdc $sdc_file
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

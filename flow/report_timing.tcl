@@ -21,11 +21,11 @@ foreach mode $modes {
 if {$tree_built} {
   propagate_clocks
 }
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 
 # Routed layouts are extracted, others estimated from placement
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -ext_model_file $rc_rules_file -for_timing
+  extract_routed_wires $rc_rules_file
   set wire_model extracted
 } else {
   estimate_parasitics -placement

@@ -15,6 +15,12 @@ foreach {variable default} {NETLIST build/synth/jackdaw.v SDC constraints/func.s
     set ::env($variable) [file join $project_dir $default]
   }
 }
+# Commands of the router's own, behind names of the flow
+if {![info exists ::env(ROUTER_HOOKS)]} {
+  error "ROUTER_HOOKS names no file of the router's commands"
+}
+source $::env(ROUTER_HOOKS)
+
 set netlist_file $::env(NETLIST)
 set sdc_file     $::env(SDC)
 set result_dir   $::env(PNR_DIR)

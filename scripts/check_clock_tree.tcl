@@ -30,11 +30,11 @@ foreach lib $corner_libs($corner) {
 read_db $database
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $rc_rules_file
+use_extraction_rules $rc_rules_file
 
 # Routed layouts are extracted, placed ones estimated
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -ext_model_file $rc_rules_file -for_timing
+  extract_routed_wires $rc_rules_file
   set wires extracted
 } else {
   estimate_parasitics -placement

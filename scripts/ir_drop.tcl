@@ -55,7 +55,7 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 if {![$block designIsRouted]} {
   fail "$layout is not routed"
 }
-extract_parasitics -for_timing -ext_model_file $rc_rules_file
+extract_routed_wires $rc_rules_file
 
 # ============================================================================
 # Activity
