@@ -18,23 +18,22 @@ the test control register through the TAP. The pins, their timing and the
 registers are given in *Jackdaw LFD decoder: interface*, and the arithmetic
 in *Jackdaw LFD decoder: specification*.
 
-2 Supplies and pads
-===================
+The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
+figures of sections 2 to 4 and 9 were measured on the final layout of run 03
+(*Run 03: first full pass to a sealed GDS*), and the release run replaces
+them.
 
-The die has 52 pads. The two supplies are given in the table below, with the
-ranges of the kit's slow and fast corners.
+2 Pads
+======
 
-======  =============================================================  =======  ==============
-Supply  Pads                                                           Nominal  Range
-======  =============================================================  =======  ==============
-core    six pairs of ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``       1.2 V    1.08 to 1.32 V
-I/O     four pairs of ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``  3.3 V    3.0 to 3.6 V
-======  =============================================================  =======  ==============
+2.1 Placement
+-------------
 
-Every core supply pad must be bonded. The six pairs are the only feed points
-of the core grid, and the IR-drop budget of the specification, section 13.4,
-counts on all of them. Signal pins switch at the I/O supply level. The pads
-on each edge are counted in the table below.
+The sample port faces the front end on the west edge and the decision port
+faces the stimulator controller on the east edge. The ring, the TAP and
+``test_mode`` are on the north edge, and ``clk`` and ``rst_n`` on the south
+edge. The north-east corner of the core is kept free for the wafer-level
+process monitor. The pads on each edge are counted in the table below.
 
 =====  ===========  ===============  ================  =====
 Edge   Signal pads  I/O supply pads  Core supply pads  Total
@@ -46,14 +45,130 @@ east   11           2                2                 15
 all    32           8                12                52
 =====  ===========  ===============  ================  =====
 
-The sample port faces the front end on the west edge and the decision port
-faces the stimulator controller on the east edge. The ring, the TAP and
-``test_mode`` are on the north edge, and ``clk`` and ``rst_n`` on the south
-edge. The north-east corner of the core is kept free for the wafer-level
-process monitor.
+2.2 Pad list
+------------
 
-3 Clocks
+Every pad cell is 80 um wide and stands 180 um deep in the pad ring. Its
+70 x 70 um bond pad lies on the same line, centred 125 um nearer the die edge
+than the cell, and carries the pin. The pads
+are listed in the table below, read from the final DEF. The order runs from
+west to east on the north and south edges and from south to north on the
+east and west edges. The coordinates are the centres of the bond pads, in um
+from the lower left corner of the die.
+
+=====  =====  ======================  =======================  ================  ======  ======
+Edge   Order  Pad instance            Cell                     Pin               x (um)  y (um)
+=====  =====  ======================  =======================  ================  ======  ======
+north  1      ``u_pad_ring_clk``      ``sg13g2_IOPadIn``       ``ring_clk``      407     2487
+north  2      ``u_pad_ring_din``      ``sg13g2_IOPadIn``       ``ring_din``      580     2487
+north  3      ``u_pad_ring_dout``     ``sg13g2_IOPadOut16mA``  ``ring_dout``     753     2487
+north  4      ``u_pad_north_iovdd0``  ``sg13g2_IOPadIOVdd``    ``IOVDD``         927     2487
+north  5      ``u_pad_north_iovss0``  ``sg13g2_IOPadIOVss``    ``IOVSS``         1100    2487
+north  6      ``u_pad_tck``           ``sg13g2_IOPadIn``       ``tck``           1273    2487
+north  7      ``u_pad_tms``           ``sg13g2_IOPadIn``       ``tms``           1447    2487
+north  8      ``u_pad_tdi``           ``sg13g2_IOPadIn``       ``tdi``           1620    2487
+north  9      ``u_pad_tdo``           ``sg13g2_IOPadOut16mA``  ``tdo``           1793    2487
+north  10     ``u_pad_trst_n``        ``sg13g2_IOPadIn``       ``trst_n``        1967    2487
+north  11     ``u_pad_test_mode``     ``sg13g2_IOPadIn``       ``test_mode``     2140    2487
+north  12     ``u_pad_north_vdd0``    ``sg13g2_IOPadVdd``      ``VDD``           2313    2487
+north  13     ``u_pad_north_vss0``    ``sg13g2_IOPadVss``      ``VSS``           2487    2487
+north  14     ``u_pad_north_vdd1``    ``sg13g2_IOPadVdd``      ``VDD``           2660    2487
+north  15     ``u_pad_north_vss1``    ``sg13g2_IOPadVss``      ``VSS``           2833    2487
+east   1      ``u_pad_dec_score[0]``  ``sg13g2_IOPadOut16mA``  ``dec_score[0]``  3135    385
+east   2      ``u_pad_dec_score[1]``  ``sg13g2_IOPadOut16mA``  ``dec_score[1]``  3135    515
+east   3      ``u_pad_dec_score[2]``  ``sg13g2_IOPadOut16mA``  ``dec_score[2]``  3135    645
+east   4      ``u_pad_dec_score[3]``  ``sg13g2_IOPadOut16mA``  ``dec_score[3]``  3135    775
+east   5      ``u_pad_dec_score[4]``  ``sg13g2_IOPadOut16mA``  ``dec_score[4]``  3135    906
+east   6      ``u_pad_dec_score[5]``  ``sg13g2_IOPadOut16mA``  ``dec_score[5]``  3135    1036
+east   7      ``u_pad_dec_score[6]``  ``sg13g2_IOPadOut16mA``  ``dec_score[6]``  3135    1166
+east   8      ``u_pad_dec_score[7]``  ``sg13g2_IOPadOut16mA``  ``dec_score[7]``  3135    1296
+east   9      ``u_pad_dec_decision``  ``sg13g2_IOPadOut16mA``  ``dec_decision``  3135    1426
+east   10     ``u_pad_dec_valid``     ``sg13g2_IOPadOut16mA``  ``dec_valid``     3135    1556
+east   11     ``u_pad_dec_irq``       ``sg13g2_IOPadOut16mA``  ``dec_irq``       3135    1686
+east   12     ``u_pad_east_iovdd0``   ``sg13g2_IOPadIOVdd``    ``IOVDD``         3135    1817
+east   13     ``u_pad_east_iovss0``   ``sg13g2_IOPadIOVss``    ``IOVSS``         3135    1947
+east   14     ``u_pad_east_vdd0``     ``sg13g2_IOPadVdd``      ``VDD``           3135    2077
+east   15     ``u_pad_east_vss0``     ``sg13g2_IOPadVss``      ``VSS``           3135    2207
+south  1      ``u_pad_south_vdd0``    ``sg13g2_IOPadVdd``      ``VDD``           483     105
+south  2      ``u_pad_south_vss0``    ``sg13g2_IOPadVss``      ``VSS``           808     105
+south  3      ``u_pad_south_iovdd0``  ``sg13g2_IOPadIOVdd``    ``IOVDD``         1133    105
+south  4      ``u_pad_south_iovss0``  ``sg13g2_IOPadIOVss``    ``IOVSS``         1458    105
+south  5      ``u_pad_clk``           ``sg13g2_IOPadIn``       ``clk``           1783    105
+south  6      ``u_pad_rst_n``         ``sg13g2_IOPadIn``       ``rst_n``         2108    105
+south  7      ``u_pad_south_vdd1``    ``sg13g2_IOPadVdd``      ``VDD``           2433    105
+south  8      ``u_pad_south_vss1``    ``sg13g2_IOPadVss``      ``VSS``           2758    105
+west   1      ``u_pad_west_vdd0``     ``sg13g2_IOPadVdd``      ``VDD``           105     390
+west   2      ``u_pad_west_vss0``     ``sg13g2_IOPadVss``      ``VSS``           105     529
+west   3      ``u_pad_west_iovdd0``   ``sg13g2_IOPadIOVdd``    ``IOVDD``         105     669
+west   4      ``u_pad_west_iovss0``   ``sg13g2_IOPadIOVss``    ``IOVSS``         105     808
+west   5      ``u_pad_smp_data[0]``   ``sg13g2_IOPadIn``       ``smp_data[0]``   105     947
+west   6      ``u_pad_smp_data[1]``   ``sg13g2_IOPadIn``       ``smp_data[1]``   105     1087
+west   7      ``u_pad_smp_data[2]``   ``sg13g2_IOPadIn``       ``smp_data[2]``   105     1226
+west   8      ``u_pad_smp_data[3]``   ``sg13g2_IOPadIn``       ``smp_data[3]``   105     1366
+west   9      ``u_pad_smp_clk``       ``sg13g2_IOPadIn``       ``smp_clk``       105     1505
+west   10     ``u_pad_smp_frame``     ``sg13g2_IOPadIn``       ``smp_frame``     105     1645
+west   11     ``u_pad_smp_data[4]``   ``sg13g2_IOPadIn``       ``smp_data[4]``   105     1784
+west   12     ``u_pad_smp_data[5]``   ``sg13g2_IOPadIn``       ``smp_data[5]``   105     1923
+west   13     ``u_pad_smp_data[6]``   ``sg13g2_IOPadIn``       ``smp_data[6]``   105     2063
+west   14     ``u_pad_smp_data[7]``   ``sg13g2_IOPadIn``       ``smp_data[7]``   105     2202
+=====  =====  ======================  =======================  ================  ======  ======
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. No pad is
+bidirectional or analog.
+
+3 Supplies
+==========
+
+3.1 Supply rails
+----------------
+
+The two supplies are given in the table below, with the ranges of the kit's
+slow and fast corners.
+
+======  =============================================================  =======  ==============
+Supply  Pads                                                           Nominal  Range
+======  =============================================================  =======  ==============
+core    six pairs of ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``       1.2 V    1.08 to 1.32 V
+I/O     four pairs of ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``  3.3 V    3.0 to 3.6 V
+======  =============================================================  =======  ==============
+
+Every core supply pad must be bonded. The six pairs are the only feed points
+of the core grid, and the IR-drop budget of the specification, section 13.4,
+counts on all of them. Signal pins switch at the I/O supply level.
+
+3.2 Supply current
+------------------
+
+Run 03 measured 151.13 mW over the power-virus window and 188.91 mW at 1.25
+times that power, on the kit's typical SRAM Liberty, so both figures are
+estimates. The current of each core supply pad at 1.25 times the virus power
+is to be set against the kit's rating of the pad in the table below.
+
+=====================  =====  ============================  ================
+Pad                    Edge   Current at 1.25 x virus (mA)  Kit rating (mA)
+=====================  =====  ============================  ================
+``u_pad_north_vdd0``   north
+``u_pad_north_vss0``   north
+``u_pad_north_vdd1``   north
+``u_pad_north_vss1``   north
+``u_pad_east_vdd0``    east
+``u_pad_east_vss0``    east
+``u_pad_south_vdd0``   south
+``u_pad_south_vss0``   south
+``u_pad_south_vdd1``   south
+``u_pad_south_vss1``   south
+``u_pad_west_vdd0``    west
+``u_pad_west_vss0``    west
+=====================  =====  ============================  ================
+
+**Open item.** The currents and the rating are to be measured by the release
+run. The kit's Liberty and LEF of the supply pads give no current rating.
+
+4 Clocks
 ========
+
+4.1 Sources
+-----------
 
 The four clocks are mutually asynchronous, so no phase relation between them
 is needed. Their periods are given in the specification, section 3, and
@@ -62,10 +177,10 @@ their sources in the table below.
 ============  ========  ========================================  ==========================
 Clock         Pad edge  Source                                    Must run
 ============  ========  ========================================  ==========================
-``clk``       south     board oscillator                          always
+``clk``       south     board oscillator, 115 MHz at most         always
 ``smp_clk``   west      forwarded by the front end with its data  always
-``ring_clk``  north     host                                      always
-``tck``       north     tester or host                            only while the TAP is used
+``ring_clk``  north     host, 10 MHz at most                      always
+``tck``       north     tester or host, 10 MHz at most            only while the TAP is used
 ============  ========  ========================================  ==========================
 
 ``smp_clk`` also times the decision port. The stimulator controller must
@@ -74,8 +189,55 @@ the board between the two copies of ``smp_clk`` comes out of the decision
 port's budget. ``ring_clk`` must keep running, because configuration and
 status cross between the ring and the core on its edges.
 
-4 Reset and start-up
+4.2 Core clock tree
+-------------------
+
+A single south pad drives ``clk`` into the 11 macros and every flip-flop.
+The project's clock check measures the tree from the ``clk`` pin through the
+pad to every flip-flop and macro clock pin, on extracted wires. Its results
+on run 03 (*Run 03: first full pass to a sealed GDS*, section 4) are given in
+the table below.
+
+=============================  ============  ============  =====
+Figure                         Slow corner   Fast corner   Limit
+=============================  ============  ============  =====
+insertion delay from the pin   3.296 ns      1.564 ns      3.5 ns
+skew                           0.460 ns      0.282 ns      0.6 ns
+macro clock ahead of the mean  0.205 ns      0.081 ns
+=============================  ============  ============  =====
+
+5 Reset and start-up
 ====================
+
+5.1 Resets
+----------
+
+Every domain has its own reset synchronizer, asserted asynchronously and
+released at the second rising edge of its own clock. The resets and their
+minimum lengths, from the specification, section 12, are given in the table
+below.
+
+=================  ==================  =========================================  ====================================
+Reset              Source              Resets                                     Minimum length
+=================  ==================  =========================================  ====================================
+``rst_n``          pad, active low     every domain, the ring registers, the TAP  300 ns
+core soft reset    CONTROL bit 0       core, sample receiver, FIFO and decision   one ring frame (48 ``ring_clk``
+                                       handshake, then an init pass               cycles, 4.8 us at 10 MHz)
+sample soft reset  CONTROL bit 1       sample receiver, FIFO and decision         one ring frame
+                                       handshake
+``trst_n``         pad, active low     the TAP alone                              100 ns
+=================  ==================  =========================================  ====================================
+
+A domain whose clock is stopped stays in reset until its clock runs, so the
+clocks must run when ``rst_n`` is released. No port accepts a transfer while
+the logic behind it is in reset. The first transfer that a port accepts is on
+the third rising edge of its clock after the release, or the fourth where the
+release falls within the setup time of a synchronizer (the interface
+document, section 8). What each reset does to a transfer in flight is given
+in the interface document, section 10.
+
+5.2 Start-up
+------------
 
 The chip starts with the steps given in the table below.
 
@@ -94,15 +256,14 @@ The chip starts with the steps given in the table below.
        on edges of its own clock.
      -
    * - 3
-     - Release ``rst_n`` after at least its minimum length (the
-       specification, section 12). Keep ``ring_din`` low until the ring has
-       left reset.
+     - Release ``rst_n`` after at least 300 ns. Keep ``ring_din`` low until
+       the ring has left reset.
      -
    * - 4
      - Wait for the init pass and the first configuration snapshot.
      - STATUS bit 0 low and bit 3 high
    * - 5
-     - Configure the chip over the ring (section 5).
+     - Configure the chip over the ring (section 6).
      -
    * - 6
      - Start the sample frames. The first decision word follows the first
@@ -110,6 +271,9 @@ The chip starts with the steps given in the table below.
      - ``dec_valid`` high
 
 ``trst_n`` resets the TAP alone and may be tied to ``rst_n`` on the board.
+
+5.3 Soft resets
+---------------
 
 The host can also reset a part of the chip with the soft reset bits of
 CONTROL. Each bit holds its domain in reset from the end of the frame that
@@ -128,8 +292,44 @@ After a core reset, the core repeats the init pass, fetches the configuration
 from the ring again, and starts a new block at the next frame start. The
 adaptive bias and the previous decision return to zero.
 
-5 Configuration
+6 Register ring
 ===============
+
+6.1 Protocol
+------------
+
+Up to 16 chips share one ring. Each chip's ``ring_dout`` drives the
+``ring_din`` of the next, and the last one returns to the host. Bits are
+sampled on the rising edge of ``ring_clk``, and the line idles low. A frame
+is 48 bits, most significant first, with the fields given in the table below
+(the specification, section 9.1).
+
+=======  =====  ==============================================
+Bits     Field  Meaning
+=======  =====  ==============================================
+47       start  always 1
+46:43    hop    the chip with ``hop = 0`` takes the frame
+42       write  1 for a write, 0 for a read
+41:40    -      zero
+39:32    addr   register address
+31:0     data   write data, or read data on the way out
+=======  =====  ==============================================
+
+Every chip repeats ``ring_din`` on ``ring_dout`` 16 cycles later with the hop
+field decremented by one, so a frame through a ring of ``N`` chips returns to
+the host after ``16 N`` cycles. The host addresses the chip at position
+``k`` (0 for the chip that it drives) with ``hop = k``. The chip that takes a
+read replaces the data field with the register value, so every read and
+write comes back to the host. Frames may follow each other without a gap. The
+register map is given in the specification, section 9.2, and the timing of
+reads and writes in the interface document, section 6.
+
+``ring_din`` must settle within 45 ns of the rising edge of ``ring_clk``, and
+``ring_dout`` is valid 50 ns before the next rising edge (the interface
+document, section 3). The ring registers are reset by ``rst_n`` alone.
+
+6.2 Configuration
+-----------------
 
 The host configures the chip with the steps below, which may be repeated at
 any time.
@@ -151,7 +351,7 @@ state. Each block multiplies the old matrix by ``1 - f / 65536``, so the
 matrices average over about ``65536 / f`` blocks (32 blocks, or about 2 s at
 the nominal sample rate, for the reset value).
 
-6 Decisions
+7 Decisions
 ===========
 
 Each decision word is shown on the decision port with one ``dec_valid``
@@ -165,56 +365,108 @@ A lost block shows as an increment of the overrun count in STATUS, and a lost
 sample as an increment of the FIFO overflow count. Both stay at zero in
 normal operation, so a host should read them from time to time.
 
-7 Test mode and scan
-====================
-
-Shift mode is selected with ``test_mode`` high, held for the whole test. Every
-flop except the TAP's then runs on the ``clk`` pad, at the shift rate of the
-specification, section 3. The pins of the chains are given in the table
-below, for a chain ``i`` from 0 to 7.
-
-========================  ===========================================
-Pin                       Use in shift mode
-========================  ===========================================
-``clk``                   scan clock
-``rst_n``                 reset of every domain, without synchronizers
-``smp_frame``             scan enable, high to shift
-``smp_data[i]``           input of chain ``i``
-``dec_score[i]``          output of chain ``i``
-``tck`` and the TAP pins  TAP, still live
-========================  ===========================================
-
-The scan enable also forces every clock gate open. The eight chains are
-balanced and ordered by placement, so their exact order is read from the
-hand-off netlist. Where a chain passes from one clock tree to another it
-crosses a lockup latch. The SRAM macros are not part of any chain, and their
-BIST ports are tied off, so the memories are tested only through the function
-of the chip. The budgets of the chain pins are given in the interface
-document, section 3.
-
-Stress mode serves power measurement. The tester loads the TEST_CTRL
-instruction, shifts a 1 into bit 0 and updates the register. Every covariance
-and eigenvector macro then writes in every core cycle, and no decisions are
-made. The mode ends only with a core reset, which also restores the memories.
-After a core reset the mode cannot start again until bit 0 has been cleared
-and set again.
-
 8 TAP
 =====
 
-The TAP is an IEEE 1149.1 controller with the instructions of the
-specification, section 10. It holds no boundary scan register, so the board
-cannot test the chip's pins through it. ``tdo`` is driven low outside the
-shift states rather than released, so it must not share a board line with
-the ``tdo`` of another device. In a chain of devices it drives the ``tdi`` of
-the next one.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. It is
+the only TAP of the chip and holds no boundary scan register, so the board
+cannot test the chip's pins through it. Its instructions, from the
+specification, section 10, are given in the table below.
 
-9 Hand-off views
-================
+===========  ======  ===============================================
+Instruction  Code    Data register
+===========  ======  ===============================================
+IDCODE       0001    32 bits, ``0x14A4C001``, selected after a reset
+TEST_CTRL    1000    8 bits, bit 0 requests the stress mode
+BYPASS       1111    1 bit, also selected by every other code
+===========  ======  ===============================================
+
+``tck`` runs at 10 MHz at most. ``tms`` and ``tdi`` are sampled on its rising
+edge and ``tdo`` changes on its falling edge. ``tdo`` is driven low outside
+the shift states rather than released, so it must not share a board line
+with the ``tdo`` of another device. In a chain of devices it drives the
+``tdi`` of the next one. Both ``rst_n`` and ``trst_n`` reset the TAP, which
+selects IDCODE and clears TEST_CTRL.
+
+The stress mode serves power measurement. The tester loads TEST_CTRL, shifts
+a 1 into bit 0 and updates the register. Every covariance and eigenvector
+macro then writes in every core cycle, and no decisions are made. The mode
+ends only with a core reset, which also restores the memories. After a core
+reset the mode cannot start again until bit 0 has been cleared and set again.
+
+9 Test mode and scan
+====================
+
+9.1 Control
+-----------
+
+Shift mode is selected by the ``test_mode`` pin, held high for the whole test.
+The TAP plays no part in it, because TEST_CTRL holds only the stress request,
+and the TAP keeps running on ``tck`` in both modes. In shift mode every flop
+except the TAP's runs on the ``clk`` pad through the clock multiplexers, the
+domain resets come straight from ``rst_n`` without their synchronizers, and
+the scan enable is ``smp_frame`` gated by ``test_mode``. The scan enable also
+forces every clock gate open. Shift runs at 25 MHz (40 ns), the rate of the
+specification, section 3. The pins in shift mode are given in the table below,
+for a chain ``i`` from 0 to 7.
+
+=====================================  ============================================
+Pin                                    Use in shift mode
+=====================================  ============================================
+``test_mode``                          high for the whole test
+``clk``                                scan clock, 25 MHz
+``rst_n``                              reset of every domain, without synchronizers
+``smp_frame``                          scan enable, high to shift
+``smp_data[i]``                        input of chain ``i``
+``dec_score[i]``                       output of chain ``i``
+``dec_decision``, ``dec_valid``,       functional values
+``dec_irq``
+``tck`` and the TAP pins               TAP, still live
+=====================================  ============================================
+
+Every scan input and the scan enable must settle within 40% of the ``clk``
+period after its rising edge, and every scan output is valid 40% of the
+period before the next rising edge (the interface document, section 3). At
+25 MHz that is 16 ns on both sides, measured at the pins.
+
+9.2 Chains
+----------
+
+The final netlist of run 03 holds the eight chains given in the table below,
+traced by the project's scan check, which then shifted a pattern through
+every chain in simulation at 25 MHz and read every bit out in order. The
+chains are balanced and ordered by placement, so the order of the flops is
+read from the hand-off netlist. Where a chain passes from one clock tree to
+another it crosses a lockup latch, and no chain output is inverted.
+
+=====  ===============  ================  =====  ==============
+Chain  Scan in          Scan out          Flops  Lockup latches
+=====  ===============  ================  =====  ==============
+0      ``smp_data[0]``  ``dec_score[0]``  1,025  0
+1      ``smp_data[1]``  ``dec_score[1]``  1,025  0
+2      ``smp_data[2]``  ``dec_score[2]``  1,025  0
+3      ``smp_data[3]``  ``dec_score[3]``  1,025  0
+4      ``smp_data[4]``  ``dec_score[4]``  1,025  0
+5      ``smp_data[5]``  ``dec_score[5]``  1,025  3
+6      ``smp_data[6]``  ``dec_score[6]``  1,025  6
+7      ``smp_data[7]``  ``dec_score[7]``  1,025  4
+all                                       8,200  13
+=====  ===============  ================  =====  ==============
+
+One load of every chain takes 1,025 shift cycles, or 41 us at 25 MHz. The 55
+flip-flops of the TAP and its reset synchronizer stay off the chains. The
+SRAM macros are not part of any chain, and their BIST ports are tied off, so
+the memories are tested only through the function of the chip.
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
 
 ``make handoff`` builds the views given in the table below from the final
-routed database into ``build/handoff/``. None of them is kept in the
-repository.
+routed database into ``build/handoff/`` and reads each one back. None of them
+is kept in the repository.
 
 =====================  ======================================================================
 File                   Content
@@ -238,12 +490,132 @@ The kit's reference extraction rules are nominal only, so the three SPEF
 files hold the same parasitics and differ only in rounding. The netlist
 contains the 52 ``bondpad_70x70`` cells, because the extracted port nets end
 on them. The kit has no Liberty or Verilog model of this cell, so a
-simulation of the netlist needs an empty module for it. The constraints name
-no library and serve every corner. Their clocks must be propagated when they
-are used with the netlist and the SPEF files.
+simulation of the netlist needs an empty module for it, and a timing tool
+links it as a black box. The constraints name no library and serve every
+corner. Their clocks must be propagated when they are used with the netlist
+and the SPEF files. Each timing model maps every supply, ``IOVDD``
+included, to the core voltage of its corner, and leaves out the path
+exceptions with ``-through`` or ``-to``, so it may be tighter than the flat
+timing.
 
-Each view is read back in a fresh session before the target completes. The
-LEF and the three Liberty files must hold the same signal pins, no two
-Liberty files may share their delay tables, and the netlist must link with
-every pad and bond pad, take both modes' constraints without warnings and
-have every driver annotated by each SPEF file.
+10.2 Read-back
+--------------
+
+Each view is read back by a program other than the one that wrote it. A
+read-back fails the target on an error, on a warning that names a lost or
+unknown object, or when a view or its result is missing. The checks are
+given in the table below, and their logs are kept in
+``build/handoff/readback/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - View
+     - Written by
+     - Read back by
+     - Check
+   * - GDS
+     - KLayout
+     - Magic
+     - Top cell ``jackdaw`` with the outline of the abstract, 52 pads on as
+       many bond pads, 10 + 1 macros and the seal ring. Each of the 36 pins
+       of the abstract carries a label of its name on one of its shapes.
+       Any other error or warning line of the reader fails the check.
+   * - LEF
+     - the router
+     - OpenROAD
+     - Outline of the die, obstructions present, the 4 supply pins, and the
+       same 32 signal pins with their directions as each timing model.
+   * - Liberty
+     - the router
+     - OpenSTA, OpenROAD, Yosys
+     - Each model is read without a message and timed as one instance with
+       the functional clocks. Each of the 14 data inputs must show a setup
+       or recovery arc and each of the 13 outputs a clock to output arc,
+       and four arcs are reported. No two corners share their tables, and
+       the 18 ports and their directions equal the netlist's.
+   * - Netlist
+     - the router
+     - Yosys, OpenROAD, OpenSTA
+     - Links on the kit's cells with every module and port found and no
+       multiple or missing driver. It holds 52 pads, each with its bond pad,
+       11 macros, no pad corner or pad filler, 8,200 scan flops and 13
+       lockup latches. Only the bond pad may be a black box.
+   * - SPEF
+     - the router
+     - OpenSTA
+     - Each corner read without a message on the netlist, with every net it
+       names found and every driver annotated.
+   * - SDC
+     - copied from the constraints
+     - OpenSTA
+     - Each mode at each corner read without a message, so an object that
+       the design lacks fails. No register without a clock, no output
+       without a delay and no loop, and setup and hold paths are reported.
+
+The results of the read-back of run 03's final layout are given in the table
+below. The slacks come from plain static timing on the hand-off views, with
+the derates of the constraints. At the slow and fast corners they agree within
+1 ps with the flow's own timing after detailed routing. They are not sign-off
+figures.
+
+=========================  ==============================================================
+Read-back                  Result
+=========================  ==============================================================
+GDS                        3240 x 2592 um, 52 pads, 10 + 1 macros, 36 pins labelled
+LEF and models             32 signal and 4 supply pins, 7 obstructions, pins equal
+netlist                    55,470 instances, 52 pads, 8,200 scan flops, 55 flops off the
+                           chains, 13 lockup latches
+SPEF, each corner          56,084 nets annotated, no unannotated driver
+``func``, slow             setup +1.079 ns, hold +0.162 ns
+``func``, typical          setup +3.739 ns, hold +0.134 ns
+``func``, fast             setup +4.094 ns, hold +0.087 ns
+``shift``, slow            setup +1.301 ns, hold +0.162 ns
+``shift``, typical         setup +4.507 ns, hold +0.134 ns
+``shift``, fast            setup +6.123 ns, hold +0.087 ns
+=========================  ==============================================================
+
+``make handoff-case`` makes a bad copy of each view and requires its
+read-backs to fail. Each view is cut to half its size, and in a further case
+the functional constraints name a port that the design lacks. The first
+message of each failing read-back is given in the table below.
+
+=====================  =======================  ==============================================
+Bad view               Read-back                First message
+=====================  =======================  ==============================================
+GDS cut                Magic                    Error while reading cell "jackdaw": Unexpected
+                                                EOF
+LEF cut                OpenROAD                 Lef parser has encountered an error ... on
+                                                token PORT
+slow Liberty cut       OpenSTA, OpenROAD,       syntax error at line 999
+                       Yosys
+netlist cut            OpenROAD, Yosys,         syntax error
+                       OpenSTA
+slow SPEF cut          OpenSTA                  syntax error at line 1785435
+``func`` SDC cut       OpenSTA                  set_false_path -from missing value
+``func`` SDC, port     OpenSTA                  port 'tdo_pad' not found
+=====================  =======================  ==============================================
+
+10.3 Not checked
+----------------
+
+The read-back shows that each view is whole and agrees with the others. It
+does not show that the design is right, which the sign-off checks on the
+routed layout. The following was not checked.
+
+* The GDS read-back counts instances and finds the top-level pin labels. It
+  runs no DRC or LVS, and it checks neither the fill nor the seal ring's
+  shapes.
+* The arcs of the timing models are found, but their values are not compared
+  with the flat timing of the netlist, nor are their supply voltages.
+* A constraint file cut at a line boundary after its last port delay loses
+  exceptions without any message, and its read-back would still pass.
+* In shift mode OpenSTA's unconstrained endpoint check counts one register
+  (``u_core.u_dec_tx.unit_ready``) whose only path comes from ``rst_n`` under
+  the maximum delay of the constraints. That check, the input delay check
+  (``rst_n`` and ``trst_n`` carry a maximum delay instead) and the multiple
+  clock check (942 register pins behind the clock multiplexers in ``func``)
+  are left out of the read-back.
+* The typical corner is timed by the read-back alone, not by the flow.
+* ``make handoff-case`` is not part of ``make ci``.

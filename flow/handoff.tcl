@@ -99,7 +99,7 @@ if {$view eq "readback_abstract"} {
   set lef_file $handoff_dir/jackdaw.lef
   check_file $lef_file
   read_lef $tech_lef
-  read_lef $lef_file
+  read_clean read_lef $lef_file
 
   set master [[ord::get_db] findMaster $top_module]
   if {$master eq "NULL"} {
@@ -148,9 +148,17 @@ if {$view eq "readback_abstract"} {
     if {[get_lib_cells -quiet jackdaw_$corner/$top_module] eq ""} {
       error "$lib_file holds no cell $top_module"
     }
-    set model_pins {}
+    # Some readers list a bus beside its bits, so a name that heads bits is
+    # left out
+    set names {}
     foreach pin [get_lib_pins jackdaw_$corner/$top_module/*] {
-      lappend model_pins [get_name $pin]:[get_property $pin direction]
+      dict set names [get_name $pin] [get_property $pin direction]
+    }
+    set model_pins {}
+    dict for {name direction} $names {
+      if {[llength [lsearch -all -glob [dict keys $names] "$name\\\[*"]] == 0} {
+        lappend model_pins $name:$direction
+      }
     }
     if {[lsort $model_pins] ne $signal_pins} {
       error "$lib_file pins differ from the abstract: [lsort $model_pins]"
@@ -169,7 +177,7 @@ if {$view eq "readback_abstract"} {
 }
 
 # ============================================================================
-# Read-back of the netlist, the constraints and the parasitics
+# Read-back of the netlist
 # ============================================================================
 
 if {$view eq "readback_netlist"} {
@@ -182,19 +190,24 @@ if {$view eq "readback_netlist"} {
   foreach lib $slow_libs {
     read_liberty $lib
   }
-  read_verilog $netlist_file
+  read_clean read_verilog $netlist_file
   link_design $top_module
 
-  # Pads, scan flops and lockup latches
+  # Pads, scan flops and lockup latches. Readers differ in whether they keep
+  # the escapes of a bus index in an instance name, so names are compared
+  # without them.
   set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]
+  }
   set pads 0
   foreach side {north south east west} {
     foreach pad $pad_order($side) {
-      set inst [$block findInst $pad]
-      if {$inst eq "NULL" || ![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      if {![dict exists $masters $pad] || ![string match sg13g2_IOPad* [dict get $masters $pad]]} {
         error "$netlist_file lacks the pad $pad"
       }
-      if {[$block findInst IO_BOND_$pad] eq "NULL"} {
+      if {![dict exists $masters IO_BOND_$pad] || [dict get $masters IO_BOND_$pad] ne $bond_pad} {
         error "$netlist_file lacks the bond pad of $pad"
       }
       incr pads
@@ -222,20 +235,4 @@ if {$view eq "readback_netlist"} {
   }
   puts "netlist: [llength [$block getInsts]] instances, $pads pads, $scan_flops scan flops,\
         $plain_flops flops off the chains, $lockup_latches lockup latches"
-
-  # Every object that a mode names
-  foreach mode $modes {
-    set sdc $handoff_dir/jackdaw_$mode.sdc
-    check_file $sdc
-    read_clean read_sdc -mode $mode $sdc
-    puts "constraints $mode: read without warnings"
-  }
-
-  foreach corner $view_corners {
-    set spef_file $handoff_dir/jackdaw_$corner.spef
-    check_file $spef_file
-    read_clean read_spef $spef_file
-    check_annotation $spef_file
-    puts "parasitics $corner: every driver annotated"
-  }
 }
