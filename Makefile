@@ -184,13 +184,18 @@ FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
 PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop
 
+# The floorplan check judges the plan's utilization on the stitched layout,
+# whose cells are the scan netlist's, and the other targets on both layouts
+STITCHED_DEF := $(PNR_DIR)/4_stitch.def
+
 signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
-	    SCAN_NETLIST=$(FINAL_NETLIST) PLACED_DEF=$(FINAL_DEF) || status=1; \
+	    SCAN_NETLIST=$(FINAL_NETLIST) PLACED_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no || status=1; \
 	done; \
+	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -90,7 +90,14 @@ puts [format "utilization: %.1f %% of the core less the keep-out (target %s %%, 
   $utilization $utilization_target $utilization_tolerance $whole_core]
 puts [format "areas: cells %.0f um2, macros %.0f um2, core %.0f um2, keep-out %.0f um2" \
   $cell_area $macro_area $core_um2 $keepout_um2]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+# The plan's utilization counts the scan netlist and the macros, so on a
+# layout with its clock trees and repair buffers the figure is only printed.
+set judge_utilization 1
+if {[info exists ::env(UTILIZATION_JUDGED)] && $::env(UTILIZATION_JUDGED) eq "no"} {
+  set judge_utilization 0
+  puts "utilization: printed only, since this layout holds cells that the scan netlist has not"
+}
+if {$judge_utilization && abs($utilization - $utilization_target) > $utilization_tolerance} {
   fault [format "utilization %.1f %% is off the %s %% target by more than %s" \
     $utilization $utilization_target $utilization_tolerance]
 }
