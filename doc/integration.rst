@@ -19,9 +19,9 @@ registers are given in *Jackdaw LFD decoder: interface*, and the arithmetic
 in *Jackdaw LFD decoder: specification*.
 
 The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
-figures of sections 2 to 4 and 9 were measured on the final layout of run 03
-(*Run 03: first full pass to a sealed GDS*), and the release run replaces
-them.
+figures of sections 2 to 4 and 9 were measured on the final layout of the
+release run, run 04 (*Run 04: closure with the orthogonality correction of
+V*), whose pads stand where run 03 placed them.
 
 2 Pads
 ======
@@ -139,30 +139,35 @@ counts on all of them. Signal pins switch at the I/O supply level.
 3.2 Supply current
 ------------------
 
-Run 03 measured 151.13 mW over the power-virus window and 188.91 mW at 1.25
-times that power, on the kit's typical SRAM Liberty, so both figures are
-estimates. The current of each core supply pad at 1.25 times the virus power
-is to be set against the kit's rating of the pad in the table below.
+Run 04's drop check measured 152.93 mW of core power over the power-virus
+window and 191.17 mW at 1.25 times that power, on the kit's typical SRAM
+Liberty, so both figures are estimates. The current of each core supply pad
+at 1.25 times the virus power is given in the table below. It is taken from
+the grid solution as the current leaving each pad's feed point, and the six
+pads of each rail add up to the core's 159.3 mA.
 
 =====================  =====  ============================  ================
 Pad                    Edge   Current at 1.25 x virus (mA)  Kit rating (mA)
 =====================  =====  ============================  ================
-``u_pad_north_vdd0``   north
-``u_pad_north_vss0``   north
-``u_pad_north_vdd1``   north
-``u_pad_north_vss1``   north
-``u_pad_east_vdd0``    east
-``u_pad_east_vss0``    east
-``u_pad_south_vdd0``   south
-``u_pad_south_vss0``   south
-``u_pad_south_vdd1``   south
-``u_pad_south_vss1``   south
-``u_pad_west_vdd0``    west
-``u_pad_west_vss0``    west
+``u_pad_north_vdd0``   north  32.1                          none given
+``u_pad_north_vss0``   north  24.8                          none given
+``u_pad_north_vdd1``   north  8.8                           none given
+``u_pad_north_vss1``   north  5.4                           none given
+``u_pad_east_vdd0``    east   18.0                          none given
+``u_pad_east_vss0``    east   17.7                          none given
+``u_pad_south_vdd0``   south  29.4                          none given
+``u_pad_south_vss0``   south  34.6                          none given
+``u_pad_south_vdd1``   south  55.3                          none given
+``u_pad_south_vss1``   south  43.8                          none given
+``u_pad_west_vdd0``    west   15.6                          none given
+``u_pad_west_vss0``    west   32.9                          none given
 =====================  =====  ============================  ================
 
-**Open item.** The currents and the rating are to be measured by the release
-run. The kit's Liberty and LEF of the supply pads give no current rating.
+The kit gives no current rating for ``sg13g2_IOPadVdd`` or
+``sg13g2_IOPadVss``: their Liberty holds the supply pins and no leakage, and
+their LEF only geometry, so the currents cannot be set against a rating. The
+busiest pad, ``u_pad_south_vdd1``, carries 55.3 mA. The figures are
+estimates, as they rest on the typical SRAM Liberty.
 
 4 Clocks
 ========
@@ -195,15 +200,15 @@ status cross between the ring and the core on its edges.
 A single south pad drives ``clk`` into the 11 macros and every flip-flop.
 The project's clock check measures the tree from the ``clk`` pin through the
 pad to every flip-flop and macro clock pin, on extracted wires. Its results
-on run 03 (*Run 03: first full pass to a sealed GDS*, section 4) are given in
-the table below.
+on run 04 (*Run 04: closure with the orthogonality correction of V*, section
+6) are given in the table below.
 
 =============================  ============  ============  =====
 Figure                         Slow corner   Fast corner   Limit
 =============================  ============  ============  =====
-insertion delay from the pin   3.296 ns      1.564 ns      3.5 ns
-skew                           0.460 ns      0.282 ns      0.6 ns
-macro clock ahead of the mean  0.205 ns      0.081 ns
+insertion delay from the pin   3.384 ns      1.607 ns      3.5 ns
+skew                           0.539 ns      0.297 ns      0.6 ns
+macro clock ahead of the mean  0.213 ns      0.090 ns
 =============================  ============  ============  =====
 
 5 Reset and start-up
@@ -432,7 +437,7 @@ period before the next rising edge (the interface document, section 3). At
 9.2 Chains
 ----------
 
-The final netlist of run 03 holds the eight chains given in the table below,
+The final netlist of run 04 holds the eight chains given in the table below,
 traced by the project's scan check, which then shifted a pattern through
 every chain in simulation at 25 MHz and read every bit out in order. The
 chains are balanced and ordered by placement, so the order of the flops is
@@ -442,18 +447,18 @@ another it crosses a lockup latch, and no chain output is inverted.
 =====  ===============  ================  =====  ==============
 Chain  Scan in          Scan out          Flops  Lockup latches
 =====  ===============  ================  =====  ==============
-0      ``smp_data[0]``  ``dec_score[0]``  1,025  0
-1      ``smp_data[1]``  ``dec_score[1]``  1,025  0
-2      ``smp_data[2]``  ``dec_score[2]``  1,025  0
-3      ``smp_data[3]``  ``dec_score[3]``  1,025  0
-4      ``smp_data[4]``  ``dec_score[4]``  1,025  0
-5      ``smp_data[5]``  ``dec_score[5]``  1,025  3
-6      ``smp_data[6]``  ``dec_score[6]``  1,025  6
-7      ``smp_data[7]``  ``dec_score[7]``  1,025  4
-all                                       8,200  13
+0      ``smp_data[0]``  ``dec_score[0]``  1,089  0
+1      ``smp_data[1]``  ``dec_score[1]``  1,089  0
+2      ``smp_data[2]``  ``dec_score[2]``  1,089  0
+3      ``smp_data[3]``  ``dec_score[3]``  1,089  0
+4      ``smp_data[4]``  ``dec_score[4]``  1,089  3
+5      ``smp_data[5]``  ``dec_score[5]``  1,089  2
+6      ``smp_data[6]``  ``dec_score[6]``  1,089  3
+7      ``smp_data[7]``  ``dec_score[7]``  1,088  3
+all                                       8,711  11
 =====  ===============  ================  =====  ==============
 
-One load of every chain takes 1,025 shift cycles, or 41 us at 25 MHz. The 55
+One load of every chain takes 1,089 shift cycles, or 44 us at 25 MHz. The 55
 flip-flops of the TAP and its reset synchronizer stay off the chains. The
 SRAM macros are not part of any chain, and their BIST ports are tied off, so
 the memories are tested only through the function of the chip.
@@ -540,7 +545,7 @@ given in the table below, and their logs are kept in
      - Yosys, OpenROAD, OpenSTA
      - Links on the kit's cells with every module and port found and no
        multiple or missing driver. It holds 52 pads, each with its bond pad,
-       11 macros, no pad corner or pad filler, 8,200 scan flops and 13
+       11 macros, no pad corner or pad filler, 8,711 scan flops and 11
        lockup latches. Only the bond pad may be a black box.
    * - SPEF
      - the router
@@ -554,10 +559,11 @@ given in the table below, and their logs are kept in
        the design lacks fails. No register without a clock, no output
        without a delay and no loop, and setup and hold paths are reported.
 
-The results of the read-back of run 03's final layout are given in the table
-below. The slacks come from plain static timing on the hand-off views, with
-the derates of the constraints. At the slow and fast corners they agree within
-1 ps with the flow's own timing after detailed routing. They are not sign-off
+The results of the read-back of run 04's final layout (``make handoff`` in
+a clean checkout of commit e43fdf4) are given in the table below. The
+slacks come from plain static timing on the hand-off views, with the
+derates of the constraints. At the slow and fast corners they agree within
+1 ps with the flow's own timing after the ECO stage. They are not sign-off
 figures.
 
 =========================  ==============================================================
@@ -565,15 +571,15 @@ Read-back                  Result
 =========================  ==============================================================
 GDS                        3240 x 2592 um, 52 pads, 10 + 1 macros, 36 pins labelled
 LEF and models             32 signal and 4 supply pins, 7 obstructions, pins equal
-netlist                    55,470 instances, 52 pads, 8,200 scan flops, 55 flops off the
-                           chains, 13 lockup latches
-SPEF, each corner          56,084 nets annotated, no unannotated driver
-``func``, slow             setup +1.079 ns, hold +0.162 ns
-``func``, typical          setup +3.739 ns, hold +0.134 ns
-``func``, fast             setup +4.094 ns, hold +0.087 ns
-``shift``, slow            setup +1.301 ns, hold +0.162 ns
-``shift``, typical         setup +4.507 ns, hold +0.134 ns
-``shift``, fast            setup +6.123 ns, hold +0.087 ns
+netlist                    59,486 instances, 52 pads, 8,711 scan flops, 55 flops off the
+                           chains, 11 lockup latches
+SPEF, each corner          60,105 nets annotated, no unannotated driver
+``func``, slow             setup +1.056 ns, hold +0.195 ns
+``func``, typical          setup +3.752 ns, hold +0.139 ns
+``func``, fast             setup +4.136 ns, hold +0.101 ns
+``shift``, slow            setup +1.417 ns, hold +0.195 ns
+``shift``, typical         setup +4.588 ns, hold +0.139 ns
+``shift``, fast            setup +6.182 ns, hold +0.100 ns
 =========================  ==============================================================
 
 ``make handoff-case`` makes a bad copy of each view and requires its

@@ -628,6 +628,13 @@ routing of run 03, the router reported 2,545,592 um\ :sup:`2` of cells and
 macros, 54% of the whole core. These stages added 97,602 um\ :sup:`2` (11%) to
 the cells.
 
+The outline stayed fixed when the orthogonality correction of section 6.8
+was added (run 04). Its stitched netlist holds 936,294 um\ :sup:`2` of cells,
+8 chains of 1,088 to 1,089 flip-flops and 11 lockup latches, so the
+utilization as built is (936,294 + 1,571,874) / 4,615,646 = 54.3%. The final
+layout of run 04, with its clock trees and repair and ECO buffers, holds
+1,039,651 um\ :sup:`2` of cells, 56.6% by the same definition.
+
 With the 140 um margin and a corner cell of 180 um at each end of an edge,
 2,600 um of pad row remain on the north and south edges and 1,952 um on the
 east and west edges. The fullest edges, north and east, need 1,200 um for
@@ -759,6 +766,14 @@ The 0.7 ns left covers the spread of the built tree. The macro clock pins may
 be up to 0.3 ns early, which helps their input hold and the read path of
 section 13.5. The flip-flops then share the other 0.3 ns of the skew limit.
 
+As built in run 04, the tree reaches 8,788 clock pins. Its latest path at
+the slow corner takes 3.384 ns from the clock port, and the skew is
+0.539 ns, with the macros 0.213 ns ahead of the mean flip-flop. The estimate
+above left out the clock port's net, on which the board driver of the
+constraints spends 1.112 ns, because the bond pad's abstract gives that net
+1.23 pF. From the pad cell's input the insertion delay is 2.272 ns, within
+the estimate. The margin to the limit from the port is therefore 0.116 ns.
+
 The sample clock has two branches from its west pad. A short one reaches the
 input registers beside the west pads, and a long one crosses the die to the
 decision port registers at the east pads. The registers of each port share
@@ -844,6 +859,15 @@ total                                                                           
 The estimate leaves about half of the 19.2 mV for the uneven current of the
 macro columns. IR maps of the virus and sustained workloads, from the first
 full pass and from the final database, replace it.
+
+As built, at 1.25 times the virus power, the drop of run 04 is 16.08 mV
+(1.34%) on VDD and 14.96 mV (1.25%) on VSS, and sign-off reads 11.7 mV
+(0.97%) at the virus power itself, against 12.87 mV from the project's
+check at the same power. The busiest pad, ``u_pad_south_vdd1``, carries
+55.3 mA rather than the 30 mA assumed above, which raises the feed
+spreading term to about 8.7 mV. Both rails peak about 650 um up the core,
+where the drop from the south-west corner's feeds meets that from
+``south_vdd1``, so the margin to 24 mV is 7.9 mV.
 
 13.5 Critical paths
 -------------------
