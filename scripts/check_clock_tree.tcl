@@ -50,6 +50,9 @@ set flop_arrivals  {}
 set macro_arrivals {}
 set latest_pin ""
 set latest 0.0
+set earliest_pin ""
+set earliest_flop_pin ""
+set latest_flop_pin ""
 foreach pin [clock_pins $core_clock] {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -59,11 +62,23 @@ foreach pin [clock_pins $core_clock] {
   if {[get_property [get_property $pin instance] ref_name] in [list $large_macro $small_macro]} {
     lappend macro_arrivals $arrival
   } else {
+    if {$earliest_flop_pin eq "" || $arrival < $earliest_flop} {
+      set earliest_flop $arrival
+      set earliest_flop_pin [get_full_name $pin]
+    }
+    if {$latest_flop_pin eq "" || $arrival > $latest_flop} {
+      set latest_flop $arrival
+      set latest_flop_pin [get_full_name $pin]
+    }
     lappend flop_arrivals $arrival
   }
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
+  }
+  if {$earliest_pin eq "" || $arrival < $earliest_any} {
+    set earliest_any $arrival
+    set earliest_pin [get_full_name $pin]
   }
 }
 if {[llength $flop_arrivals] == 0 || [llength $macro_arrivals] == 0} {
@@ -84,12 +99,45 @@ set macro_low  [tcl::mathfunc::min {*}$macro_arrivals]
 set macro_high [tcl::mathfunc::max {*}$macro_arrivals]
 set macro_lead [expr {[mean $flop_arrivals] - [mean $macro_arrivals]}]
 
+# The specification counts the insertion delay from the pad's outer pin.
+# The constraints' board driver reaches that pin through the bond pad's
+# load, which integration replaces with its own driver.
+set pad_pin [get_pins -quiet $core_clock_pad/pad]
+if {$pad_pin eq ""} {
+  puts "FAIL: no outer pin $core_clock_pad/pad on the clock pad"
+  exit 1
+}
+set pad_arrival [get_property $pad_pin arrival_max_rise]
+if {![string is double -strict $pad_arrival]} {
+  puts "FAIL: $core_clock_pad/pad has no arrival"
+  exit 1
+}
+set from_pad [expr {$latest - $pad_arrival}]
+
+# The plan lets the macro clocks lead by up to half the skew limit, and the
+# flip-flops share the other half
+set flop_spread  [expr {$flop_high - $flop_low}]
+set macro_offset [expr {$flop_low - $macro_low}]
+set share        [expr {$clock_skew_limit / 2.0}]
+
 puts "clock tree of $core_clock at $corner, $stage, $wires wires"
 puts [format "  %-34s %8s %8s %8s" "" low high spread]
-puts [format "  %-34s %8.3f %8.3f %8.3f" "flip-flops ([llength $flop_arrivals])" $flop_low $flop_high [expr {$flop_high - $flop_low}]]
+puts [format "  %-34s %8.3f %8.3f %8.3f" "flip-flops ([llength $flop_arrivals])" $flop_low $flop_high $flop_spread]
 puts [format "  %-34s %8.3f %8.3f %8.3f" "macro clock pins ([llength $macro_arrivals])" $macro_low $macro_high [expr {$macro_high - $macro_low}]]
 puts [format "  %-34s %8.3f" "macros ahead of the mean flip-flop" $macro_lead]
-puts [format "  insertion delay %.3f ns at %s (limit %.1f ns)" $latest $latest_pin $clock_latency_limit]
+puts [format "  flip-flop spread %.3f ns, margin %.3f ns to the plan's share of %.2f ns" $flop_spread \
+  [expr {$share - $flop_spread}] $share]
+puts [format "  earliest macro ahead of the earliest flip-flop %.3f ns, margin %.3f ns to the plan's lead of %.2f ns" \
+  $macro_offset [expr {$share - $macro_offset}] $share]
+puts [format "  earliest sink %s at %.3f ns, earliest flip-flop %s at %.3f ns" $earliest_pin $earliest_any \
+  $earliest_flop_pin $earliest_flop]
+puts [format "  latest sink %s at %.3f ns, latest flip-flop %s at %.3f ns" $latest_pin $latest \
+  $latest_flop_pin $latest_flop]
+puts [format "  board driver to the pad's outer pin %s: %.3f ns" [get_full_name $pad_pin] $pad_arrival]
+puts [format "  insertion delay from the pad's outer pin %.3f ns (limit %.1f ns, margin %.3f ns)" $from_pad \
+  $clock_latency_limit [expr {$clock_latency_limit - $from_pad}]]
+puts [format "  insertion delay from the clock port %.3f ns at %s (margin %.3f ns)" $latest $latest_pin \
+  [expr {$clock_latency_limit - $latest}]]
 puts [format "  skew %.3f ns over flip-flops and macros (limit %.1f ns)" $skew $clock_skew_limit]
 
 # Registers of the other clocks that take the rising edge, for their port
@@ -113,74 +161,86 @@ foreach clock [all_clocks] {
 # Pieces of the latest path
 # ============================================================================
 
-# Walks from the latest clock pin back to the clock port, one driver at a
-# time, and lists each cell and wire from the port down
-set block [ord::get_db_block]
-set pieces {}
-set pin [get_pins $latest_pin]
-while {1} {
-  set net [get_nets -of_objects $pin]
-  set driver ""
-  foreach net_pin [get_pins -of_objects $net] {
-    if {[get_property $net_pin direction] eq "output"} {
-      set driver $net_pin
+# Walks from a clock pin back to the clock port, one driver at a time, and
+# lists each cell and wire from the port down
+proc path_pieces {sink} {
+  set block [ord::get_db_block]
+  set pieces {}
+  set pin [get_pins $sink]
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach net_pin [get_pins -of_objects $net] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set driver $net_pin
+      }
     }
-  }
-  set load_arrival [get_property $pin arrival_max_rise]
-  if {$driver eq ""} {
-    set port [get_ports -quiet -of_objects $net]
-    if {$port eq ""} {
-      puts "FAIL: the path to $latest_pin stops at [get_full_name $pin], short of the clock port"
+    set load_arrival [get_property $pin arrival_max_rise]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      if {$port eq ""} {
+        puts "FAIL: the path to $sink stops at [get_full_name $pin], short of the clock port"
+        exit 1
+      }
+      lappend pieces [list "port [get_full_name $port] to [get_full_name $pin]" "" $load_arrival $load_arrival]
+      break
+    }
+    set driver_arrival [get_property $driver arrival_max_rise]
+    set db_net [$block findNet [get_full_name $net]]
+    set detail "[expr {[llength [get_pins -of_objects $net]] - 1}] loads"
+    if {[$db_net getWire] ne "NULL"} {
+      append detail [format ", %.0f um" [expr {[[$db_net getWire] getLength] / 1000.0}]]
+    }
+    set rule [$db_net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      append detail ", [$rule getName]"
+    }
+    lappend pieces [list "wire [get_full_name $net]" $detail $load_arrival [expr {$load_arrival - $driver_arrival}]]
+
+    set instance [get_property $driver instance]
+    set input ""
+    foreach instance_pin [get_pins -of_objects $instance] {
+      if {[get_property $instance_pin direction] eq "input"
+          && [llength [get_property $instance_pin clocks]] > 0} {
+        set input $instance_pin
+      }
+    }
+    if {$input eq ""} {
+      puts "FAIL: no clock input found on [get_full_name $instance] on the path to $sink"
       exit 1
     }
-    lappend pieces [list "port [get_full_name $port] to [get_full_name $pin]" "" $load_arrival $load_arrival]
-    break
+    lassign [[$block findInst [get_full_name $instance]] getLocation] x y
+    lappend pieces [list "cell [get_full_name $instance]" \
+      [format "%s at %.0f, %.0f um" [get_property $instance ref_name] [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      $driver_arrival [expr {$driver_arrival - [get_property $input arrival_max_rise]}]]
+    set pin $input
   }
-  set driver_arrival [get_property $driver arrival_max_rise]
-  set db_net [$block findNet [get_full_name $net]]
-  set detail "[expr {[llength [get_pins -of_objects $net]] - 1}] loads"
-  if {[$db_net getWire] ne "NULL"} {
-    append detail [format ", %.0f um" [expr {[[$db_net getWire] getLength] / 1000.0}]]
-  }
-  set rule [$db_net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    append detail ", [$rule getName]"
-  }
-  lappend pieces [list "wire [get_full_name $net]" $detail $load_arrival [expr {$load_arrival - $driver_arrival}]]
-
-  set instance [get_property $driver instance]
-  set input ""
-  foreach instance_pin [get_pins -of_objects $instance] {
-    if {[get_property $instance_pin direction] eq "input"
-        && [llength [get_property $instance_pin clocks]] > 0} {
-      set input $instance_pin
-    }
-  }
-  if {$input eq ""} {
-    puts "FAIL: no clock input found on [get_full_name $instance] on the path to $latest_pin"
-    exit 1
-  }
-  lassign [[$block findInst [get_full_name $instance]] getLocation] x y
-  lappend pieces [list "cell [get_full_name $instance]" \
-    [format "%s at %.0f, %.0f um" [get_property $instance ref_name] [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    $driver_arrival [expr {$driver_arrival - [get_property $input arrival_max_rise]}]]
-  set pin $input
+  return [lreverse $pieces]
 }
 
-puts "  pieces of the latest path, late rising edge in ns"
-puts [format "    %-52s %-40s %8s %8s" piece "" arrival delay]
-foreach piece [lreverse $pieces] {
-  lassign $piece name detail arrival delay
-  puts [format "    %-52s %-40s %8.3f %8.3f" $name $detail $arrival $delay]
+foreach {title sink} [list "latest sink" $latest_pin "latest flip-flop" $latest_flop_pin \
+    "earliest flip-flop" $earliest_flop_pin "earliest sink" $earliest_pin] {
+  puts "  pieces of the path to the $title, late rising edge in ns"
+  puts [format "    %-52s %-40s %8s %8s" piece "" arrival delay]
+  foreach piece [path_pieces $sink] {
+    lassign $piece name detail arrival delay
+    puts [format "    %-52s %-40s %8.3f %8.3f" $name $detail $arrival $delay]
+  }
 }
 
 # ============================================================================
 # Verdict
 # ============================================================================
 
+# The port figure is held to the same limit, so that the constraints' board
+# driver keeps its margin too
 set status 0
+if {$from_pad > $clock_latency_limit} {
+  puts "FAIL: insertion delay [format %.3f $from_pad] ns from the pad's outer pin is over $clock_latency_limit ns"
+  set status 1
+}
 if {$latest > $clock_latency_limit} {
-  puts "FAIL: insertion delay [format %.3f $latest] ns is over $clock_latency_limit ns"
+  puts "FAIL: insertion delay [format %.3f $latest] ns from the clock port is over $clock_latency_limit ns"
   set status 1
 }
 if {$skew > $clock_skew_limit} {
