@@ -182,7 +182,7 @@ early: $(PLACED_DEF)
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
-PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop
+PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop current-density
 
 # The floorplan check judges the plan's utilization on the stitched layout,
 # whose cells are the scan netlist's, and the other targets on both layouts
@@ -199,12 +199,70 @@ signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Current density of the supply grid and the core clock trunk
+# ----------------------------------------------------------------------------
+
+.PHONY: current-density current-density-case
+
+SIGNOFF_DIR    := $(BUILD)/signoff/jackdaw
+DENSITY_DIR    := $(BUILD)/current_density
+DENSITY_CASE   := tests/cases/current_density
+TECH_LEF       := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TYPICAL_LIBS   := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+CORE_CLOCK_PAD := $(shell sed -n 's/^set core_clock_pad *//p' flow/settings.tcl)
+
+# Sign-off's drop solution at the virus power, judged at 1.25 times, and the
+# clock trunk from its typical extraction
+current-density: $(FINAL_DEF)
+	mkdir -p $(DENSITY_DIR)
+	status=0; \
+	python3 scripts/current_density.py --def $(FINAL_DEF) $(addprefix --lef ,$(DENSITY_LEFS)) \
+	  --ir $(SIGNOFF_DIR)/ir --power $(SIGNOFF_DIR)/power/instances.tsv --config $(SIGNOFF) \
+	  > $(DENSITY_DIR)/grid.txt || status=1; \
+	python3 scripts/clock_current.py --def $(FINAL_DEF) --spef $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef \
+	  --tech-lef $(TECH_LEF) $(addprefix --liberty ,$(TYPICAL_LIBS)) --pad $(CORE_CLOCK_PAD) \
+	  --period-ns $(CORE_PERIOD) > $(DENSITY_DIR)/clock.txt || status=1; \
+	cat $(DENSITY_DIR)/grid.txt $(DENSITY_DIR)/clock.txt; \
+	exit $$status
+
+# The check must pass the small grid of its case and reject it with its via
+# array cut to one cut, with a row cut short, and with twice the power that
+# its feed carries. The clock check must reject a root net of 10 pF.
+DENSITY_CASE_DIR := $(DENSITY_DIR)/case
+DENSITY_CASE_RUN := python3 scripts/current_density.py --nets VDD --config $(DENSITY_CASE)/sources.toml
+
+current-density-case:
+	mkdir -p $(DENSITY_CASE_DIR)
+	sed 's/ROWCOL 2 2/ROWCOL 1 1/' $(DENSITY_CASE)/grid.def > $(DENSITY_CASE_DIR)/one_cut.def
+	sed 's/0.0024$$/0.0048/' $(DENSITY_CASE)/power.tsv > $(DENSITY_CASE_DIR)/double_power.tsv
+	$(DENSITY_CASE_RUN) --def $(DENSITY_CASE)/grid.def --ir $(DENSITY_CASE) --power $(DENSITY_CASE)/power.tsv \
+	  > $(DENSITY_CASE_DIR)/good.txt
+	$(DENSITY_CASE_RUN) --def $(DENSITY_CASE_DIR)/one_cut.def --ir $(DENSITY_CASE) --power $(DENSITY_CASE)/power.tsv \
+	  > $(DENSITY_CASE_DIR)/one_cut.txt; test $$? -eq 1
+	$(DENSITY_CASE_RUN) --def $(DENSITY_CASE)/grid.def --ir $(DENSITY_CASE)/broken --power $(DENSITY_CASE)/power.tsv \
+	  > $(DENSITY_CASE_DIR)/broken.txt; test $$? -eq 1
+	$(DENSITY_CASE_RUN) --def $(DENSITY_CASE)/grid.def --ir $(DENSITY_CASE) --power $(DENSITY_CASE_DIR)/double_power.tsv \
+	  > $(DENSITY_CASE_DIR)/double_power.txt; test $$? -eq 1
+	python3 scripts/clock_current.py --def $(DENSITY_CASE)/clock.def --spef $(DENSITY_CASE)/clock.spef \
+	  --tech-lef $(TECH_LEF) $(addprefix --liberty ,$(TYPICAL_LIBS)) --pad u_pad_clk --period-ns $(CORE_PERIOD) \
+	  > $(DENSITY_CASE_DIR)/clock.txt; test $$? -eq 1
+	cat $(DENSITY_CASE_DIR)/one_cut.txt $(DENSITY_CASE_DIR)/broken.txt $(DENSITY_CASE_DIR)/double_power.txt \
+	  $(DENSITY_CASE_DIR)/clock.txt | grep -E 'FAIL|PASS'
+	grep -q "^current_density: PASS$$" $(DENSITY_CASE_DIR)/good.txt
+	grep -q "TopVia1 array of 1 cuts at (10.0, 50.0) carries 2.500 mA over its limit of 1.40 mA: FAIL" \
+	  $(DENSITY_CASE_DIR)/one_cut.txt
+	grep -q "VDD.current.csv line 3 cannot be read" $(DENSITY_CASE_DIR)/broken.txt
+	grep -q "feeds give 2.00 mA, not the core current of 4.00 mA: FAIL" $(DENSITY_CASE_DIR)/double_power.txt
+	grep -q "clock_root carries 1.382 mA over its limit of 0.60 mA: FAIL" $(DENSITY_CASE_DIR)/clock.txt
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
