@@ -304,8 +304,12 @@ module drift_tb;
     return $sformatf("%.6f to %.6f", low, high);
   endfunction
 
+  // Rows at 1, 2 and 5 times each power of ten from 10 blocks on
   function automatic bit checkpoint(int block);
-    return block == 10 || block == 100 || block == 1000 || block == 10000 || block == 100000;
+    for (int decade = 10; decade <= 100000000; decade *= 10)
+      if (block == decade || block == 2 * decade || block == 5 * decade)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // ==========================================================================
