@@ -175,15 +175,25 @@ puts [format "ir_drop: %s core power %.2f mW, %.2f mW at %.2f x, pads %.3f mW le
 # Supply sources
 # ============================================================================
 
-# A line of the sources file holds net, layer, x and y in um, and the pad.
-# Each point must lie on a wire of its net on that layer.
+# A line of the sources file holds net, layer, x, y, width and height of
+# the feed area in um, and the pad. Each centre must lie on a wire of its net on that layer, or on the
+# enclosure of one of its vias there.
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
 proc on_net_wire {net layer_name x y} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        continue
-      }
-      if {[[$box getTechLayer] getName] ne $layer_name} {
+        if {$layer_name ni [via_layers $box]} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ne $layer_name} {
         continue
       }
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
@@ -204,8 +214,14 @@ while {[gets $stream line] >= 0} {
     continue
   }
   set fields [split [string map {" " ""} $line] ,]
-  lassign $fields rail layer_name x y pad
-  if {[llength $fields] != 5 || ![string is double -strict $x] || ![string is double -strict $y]} {
+  lassign $fields rail layer_name x y width height pad
+  set parsed [expr {[llength $fields] == 7}]
+  foreach number [list $x $y $width $height] {
+    if {![string is double -strict $number]} {
+      set parsed 0
+    }
+  }
+  if {!$parsed || $width <= 0 || $height <= 0} {
     close $stream
     fail "unparsed line '$line' in $::env(SOURCES)"
   }
@@ -221,82 +237,39 @@ while {[gets $stream line] >= 0} {
     fail "the source at $x $y um lies on no $rail wire of $layer_name"
   }
   lappend sources($rail) $x $y
+  lappend source_sizes($rail) $width $height
   lappend source_layers($rail) $layer_name
   lappend source_pads($rail) $pad
 }
 close $stream
 
-# The solver places sources on the net's top layer only, and one on a
-# lower layer fed the grid from elsewhere, 1.9 mV better on VSS. Each such
-# source gets a via of its own net up to the top layer at its point, in
-# memory only, so that the strap is fed where it lies.
-proc top_layer {net} {
-  set top NULL
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && ($top eq "NULL" || [[$box getTechLayer] getRoutingLevel] > [$top getRoutingLevel])} {
-        set top [$box getTechLayer]
-      }
-    }
-  }
-  return $top
-}
-
-proc feed_via {net bottom top width} {
-  set best NULL
-  set best_area 0
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
-        continue
-      }
-      if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne [$top getName]} {
-        continue
-      }
-      set outline [$via getBBox]
-      set area [expr {[$outline getDX] * [$outline getDY]}]
-      if {[$outline getDX] <= $width && [$outline getDY] <= $width && $area > $best_area} {
-        set best $via
-        set best_area $area
-      }
-    }
-  }
-  return $best
-}
-
-foreach rail $rails {
-  if {![info exists source_layers($rail)]} {
-    continue
-  }
-  set net [$block findNet $rail]
-  set top [top_layer $net]
-  foreach layer_name $source_layers($rail) {x y} $sources($rail) {
-    if {$layer_name eq [$top getName]} {
-      continue
-    }
-    set via [feed_via $net $layer_name $top [expr {round($pad_strap_width * $units)}]]
-    if {$via eq "NULL"} {
-      fail "$rail has no via from $layer_name to [$top getName] for its source at $x $y um"
-    }
-    odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $via \
-      [expr {round($x * $units)}] [expr {round($y * $units)}] STRIPE
-    puts "ir_drop: $rail source on $layer_name at $x $y um joins [$top getName] through [$via getName]"
-  }
-}
-
-# Each source is a point, in a square of the pad strap's width
-set source_size $pad_strap_width
+# Each source is a pin of its net that covers the feed area on the layer
+# of the pad's shape. Sources given as points (-vsrc) are placed on the
+# net's top layer only, which fed the TopMetal1 pad straps of VSS through a
+# via that the layout does not have.
+set tech [ord::get_db_tech]
 foreach rail $rails {
   if {[llength $sources($rail)] == 0} {
     fail "$rail has no source"
   }
-  set rail_voltage [expr {$rail eq $power_net ? $supply_voltage : 0.0}]
-  set stream [open $ir_dir/${workload}_[string tolower $rail].vsrc w]
-  foreach {x y} $sources($rail) {
-    puts $stream "$x, $y, $source_size, $rail_voltage"
+  set net [$block findNet $rail]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
-  close $stream
-  puts "ir_drop: $rail sources: [expr {[llength $sources($rail)] / 2}]"
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net ${rail}_feed]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach layer_name $source_layers($rail) {x y} $sources($rail) {width height} $source_sizes($rail) {
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] \
+      [expr {round(($x - $width / 2.0) * $units)}] [expr {round(($y - $height / 2.0) * $units)}] \
+      [expr {round(($x + $width / 2.0) * $units)}] [expr {round(($y + $height / 2.0) * $units)}]
+  }
+  $bpin setPlacementStatus FIRM
+  puts "ir_drop: $rail sources: [expr {[llength $sources($rail)] / 2}] on [lsort -unique $source_layers($rail)]"
 }
 
 # ============================================================================
@@ -362,8 +335,7 @@ foreach scale [list 1.0 $power_scale] {
       file delete $current_file
       set current_options [list -enable_em -em_outfile $current_file]
     }
-    if {[catch {analyze_power_grid -net $rail -vsrc $ir_dir/${tag}.vsrc \
-                  -voltage_file $voltage_file {*}$current_options} message]} {
+    if {[catch {analyze_power_grid -net $rail -voltage_file $voltage_file {*}$current_options} message]} {
       fail "the grid of $rail could not be solved ($message)"
     }
     if {![file exists $voltage_file]} {
@@ -401,18 +373,17 @@ close $summary
 # ============================================================================
 
 # A pad's current is the sum of the currents in the wire pieces and vias
-# that leave its source square on the top layer. The pads together must
+# that leave its feed area on the source's layer. The pads together must
 # carry the current of the whole core. The solver does not list every
 # source connection in each case (a grid fed at one pad read 111 of
 # 157 mA), and a sum that falls short fails the check.
-proc pad_currents {file layer_name points size} {
+proc pad_currents {file layer_names points sizes} {
   set stream [open $file r]
   gets $stream header
   if {$header ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
     close $stream
     fail "unparsed header '$header' in $file"
   }
-  set half [expr {$size / 2.0 + 1e-6}]
   set currents [lrepeat [expr {[llength $points] / 2}] 0.0]
   while {[gets $stream line] >= 0} {
     set fields [split $line ,]
@@ -422,9 +393,11 @@ proc pad_currents {file layer_name points size} {
       fail "unparsed line '$line' in $file"
     }
     set index 0
-    foreach {x y} $points {
-      set inside_0 [expr {$layer_0 eq $layer_name && abs($x_0 - $x) <= $half && abs($y_0 - $y) <= $half}]
-      set inside_1 [expr {$layer_1 eq $layer_name && abs($x_1 - $x) <= $half && abs($y_1 - $y) <= $half}]
+    foreach layer_name $layer_names {x y} $points {width height} $sizes {
+      set half_x [expr {$width / 2.0 + 1e-6}]
+      set half_y [expr {$height / 2.0 + 1e-6}]
+      set inside_0 [expr {$layer_0 eq $layer_name && abs($x_0 - $x) <= $half_x && abs($y_0 - $y) <= $half_y}]
+      set inside_1 [expr {$layer_1 eq $layer_name && abs($x_1 - $x) <= $half_x && abs($y_1 - $y) <= $half_y}]
       if {$inside_0 != $inside_1} {
         lset currents $index [expr {[lindex $currents $index] + abs($current)}]
       }
@@ -438,8 +411,7 @@ proc pad_currents {file layer_name points size} {
 set core_current_ma [expr {$core_power * $power_scale / $supply_voltage * 1e3}]
 foreach rail $rails {
   set tag ${workload}_[string tolower $rail]
-  set top_name [[top_layer [$block findNet $rail]] getName]
-  set currents [pad_currents $ir_dir/${tag}_currents.csv $top_name $sources($rail) $source_size]
+  set currents [pad_currents $ir_dir/${tag}_currents.csv $source_layers($rail) $sources($rail) $source_sizes($rail)]
   set rail_total 0.0
   foreach pad $source_pads($rail) current $currents {
     set pad_current_ma($rail,$pad) [expr {$current * 1e3}]
