@@ -157,7 +157,7 @@ The cases of the second read are listed in the table below.
      - medium
      - Fixed. Every step applies ``M = N R`` with the symmetric
        orthonormalization ``N = I - (G - I) / 2`` of its Gram block
-       (specification, section 6.8). The cases of that change are O1 to O4.
+       (specification, section 6.8). The cases of that change are O1 to O5.
      - The model's drift program: largest element of ``V^T V - I`` 6.9e-4
        over 100,000 blocks, where it was 0.165 after 1,000 blocks without
        the correction. The ``correction`` bench run at the top level.
@@ -333,9 +333,8 @@ way. Its cases are listed in the table below.
      - high
      - Both class matrices take ``M^T A M``, and the Gram block is complete
        before the step's first class matrix read. The rounding of ``V`` in
-       16 bits remains a change of basis that ``A`` does not follow: a class
-       that is not updated drifts from ``V^T C V`` by 5.8e-3 of the largest
-       diagonal after 10,000 blocks, and this is listed as a weakness.
+       16 bits remains a change of basis that ``A`` does not follow, so a
+       class that is not updated drifts from ``V^T C V`` (case O5).
      - Drift program, label held for 10,000 blocks: labelled class within
        1.3e-3 of ``V^T C V``, the other within 1.0e-2, diagonals within
        0.95 to 1.31. Bench assertion that the Gram block is complete before
@@ -372,4 +371,20 @@ way. Its cases are listed in the table below.
      - Drift program, one idle channel for 100,000 blocks: deviation of its
        pairs at most 11 units, ``|V^T V - I|`` 6.6e-4. The ``correction``
        bench run, with 8 correction-only steps matched to the model.
+   * - O5
+     - A class that is not updated keeps the rounding of every step of
+       ``V`` as a change of basis that its matrix does not follow. With the
+       label held, its distance from ``V^T C V`` grows in proportion to the
+       block count or faster (5.8e-3 of the largest diagonal at 10,000
+       blocks, 5.5e-2 at 100,000, 0.56 at 1,000,000 and 2.6 at 2,000,000),
+       not with its square root. It
+       reaches the 9.1% at which case O1 flips ``d`` at about 220,000 blocks
+       (3.9 hours), and the diagonal of a weaker filter leaves 0.909 to 1.1
+       between 10,000 and 20,000 blocks (11 to 21 minutes).
+     - high
+     - None in this release. A class must be updated at least every 10,000
+       blocks for its decisions to hold at that margin (specification,
+       section 6.8). A fix is left to a later change.
+     - Drift program, label held for 2,000,000 blocks, with a row at 1, 2
+       and 5 times each power of ten.
 

@@ -139,35 +139,79 @@ counts on all of them. Signal pins switch at the I/O supply level.
 3.2 Supply current
 ------------------
 
-Run 04's drop check measured 152.93 mW of core power over the power-virus
+Run 05's drop check measured 152.93 mW of core power over the power-virus
 window and 191.17 mW at 1.25 times that power, on the kit's typical SRAM
 Liberty, so both figures are estimates. The current of each core supply pad
 at 1.25 times the virus power is given in the table below. It is taken from
-the grid solution as the current leaving each pad's feed point, and the six
-pads of each rail add up to the core's 159.3 mA.
+the grid solution as the current leaving each pad's feed area, where the
+pad's strap meets its supply shape, and the six pads of each rail add up to
+the core's 159.3 mA. Section 3.3 gives the current density of the grid
+behind the pads.
 
 =====================  =====  ============================  ================
 Pad                    Edge   Current at 1.25 x virus (mA)  Kit rating (mA)
 =====================  =====  ============================  ================
-``u_pad_north_vdd0``   north  32.1                          none given
-``u_pad_north_vss0``   north  24.8                          none given
-``u_pad_north_vdd1``   north  8.8                           none given
-``u_pad_north_vss1``   north  5.4                           none given
-``u_pad_east_vdd0``    east   18.0                          none given
-``u_pad_east_vss0``    east   17.7                          none given
-``u_pad_south_vdd0``   south  29.4                          none given
-``u_pad_south_vss0``   south  34.6                          none given
-``u_pad_south_vdd1``   south  55.3                          none given
-``u_pad_south_vss1``   south  43.8                          none given
-``u_pad_west_vdd0``    west   15.6                          none given
-``u_pad_west_vss0``    west   32.9                          none given
+``u_pad_north_vdd0``   north  31.8                          none given
+``u_pad_north_vss0``   north  27.9                          none given
+``u_pad_north_vdd1``   north  9.5                           none given
+``u_pad_north_vss1``   north  5.5                           none given
+``u_pad_east_vdd0``    east   18.2                          none given
+``u_pad_east_vss0``    east   13.6                          none given
+``u_pad_south_vdd0``   south  29.2                          none given
+``u_pad_south_vss0``   south  38.7                          none given
+``u_pad_south_vdd1``   south  54.4                          none given
+``u_pad_south_vss1``   south  46.2                          none given
+``u_pad_west_vdd0``    west   16.2                          none given
+``u_pad_west_vss0``    west   27.3                          none given
 =====================  =====  ============================  ================
 
-The kit gives no current rating for ``sg13g2_IOPadVdd`` or
+The kit gives no current rating for the pad cells ``sg13g2_IOPadVdd`` and
 ``sg13g2_IOPadVss``: their Liberty holds the supply pins and no leakage, and
-their LEF only geometry, so the currents cannot be set against a rating. The
-busiest pad, ``u_pad_south_vdd1``, carries 55.3 mA. The figures are
-estimates, as they rest on the typical SRAM Liberty.
+their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
+54.4 mA. The figures are estimates, as they rest on the typical SRAM
+Liberty.
+
+3.3 Current density
+-------------------
+
+The project's current density check holds every wire section and via array
+of both core rails to the average-current limits of the *SG13G2 Process
+Specification*, section 2.15 (11 years at 105 C), at 1.25 times the
+power-virus power. It reads the current of every supply segment from
+sign-off's drop solution, and the widths and cut counts from the final
+layout. Everything from each pad's core pin is checked: the pad straps, the
+ring, the meshes, the macro straps and their via arrays, the rail stacks,
+the Metal1 rails and the macros' Metal4 supply pins. The pad cells and their
+bond pads are not checked, because the kit gives no rating for them. The
+worst item of each layer on run 05 is given in the table below.
+
+===============================================  ====  ============  ==============  ============  =====
+Item                                             Rail  Place (um)    1 x virus (mA)  Limit (mA)    Ratio
+                                                                                     at 1.25 x
+===============================================  ====  ============  ==============  ============  =====
+Metal1 rail, 0.44 um                             VDD   2241, 646     0.225           0.44          0.640
+Metal4 macro supply pin, 2.81 um                 VDD   2475, 456     1.035           5.62          0.230
+Metal5 macro strap, 3 um                         VDD   2453, 381     1.118           6.00          0.233
+TopMetal1 strap of ``u_pad_south_vss1``, 28 um   VSS   2736, 351     50.54           420           0.150
+TopMetal2 ring beside ``u_pad_south_vdd1``       VDD   2452, 337     26.83           160           0.210
+Via1 to Via4, rail stack of 6 cuts               VDD   1360, 654     0.211           2.40          0.110
+Via4, macro strap into Metal4 pin, 6 x 6 cuts    VSS   813, 465      0.561           14.40         0.049
+TopVia1, macro strap to mesh, 3 x 11 cuts        VSS   810, 369      2.223           46.20         0.060
+TopVia2, mesh crossing, 5 x 5 cuts               VSS   2710, 352     15.67           250           0.078
+TopVia2, pad strap to ring, 5 x 14 cuts          VSS   2736, 352     35.33           700           0.063
+===============================================  ====  ============  ==============  ============  =====
+
+The ratio is the current at 1.25 times over the limit. The worst item is a
+Metal1 rail at 0.640 of its limit. A wide strap's current is the sum of the
+current magnitudes across one section, which is an upper bound. The check
+counts sign-off's solution, whose core current is 135.25 mA at 1 times,
+against the project's drop check's 127.4 mA (section 3.2).
+
+The core clock's root and trunk nets carry an average current of at most
+0.032 mA, C V f from the typical extraction at 115 MHz, against 0.60 mA at
+their narrowest wire (0.2 um on Metal5). Only average currents were
+checked, since the kit gives average limits only. RMS and peak currents
+were not checked.
 
 4 Clocks
 ========
@@ -198,18 +242,41 @@ status cross between the ring and the core on its edges.
 -------------------
 
 A single south pad drives ``clk`` into the 11 macros and every flip-flop.
-The project's clock check measures the tree from the ``clk`` pin through the
-pad to every flip-flop and macro clock pin, on extracted wires. Its results
-on run 04 (*Run 04: closure with the orthogonality correction of V*, section
-6) are given in the table below.
+The project's clock check measures the tree on extracted wires to every
+flip-flop and macro clock pin, from the pad's outer pin, which is the
+specification's reference point (section 13.3), and from the ``clk`` port
+through the board driver of the constraints. Its results on run 05 (*Run
+05: release 1.1*, section 3) are given in the table below.
 
-=============================  ============  ============  =====
-Figure                         Slow corner   Fast corner   Limit
-=============================  ============  ============  =====
-insertion delay from the pin   3.384 ns      1.607 ns      3.5 ns
-skew                           0.539 ns      0.297 ns      0.6 ns
-macro clock ahead of the mean  0.213 ns      0.090 ns
-=============================  ============  ============  =====
+==============================================  ===========  ===========  ===============
+Figure                                          Slow corner  Fast corner  Limit or budget
+==============================================  ===========  ===========  ===============
+insertion delay from the pad's outer pin        2.272 ns     1.133 ns     3.5 ns
+board driver of the constraints, port to pad    1.112 ns     0.475 ns
+insertion delay from the ``clk`` port           3.384 ns     1.607 ns
+skew over flip-flops and macros                 0.539 ns     0.297 ns     0.6 ns
+spread of the flip-flops                        0.364 ns     0.255 ns     0.3 ns
+earliest macro ahead of the earliest flip-flop  0.175 ns     0.042 ns     0.3 ns
+macros ahead of the mean flip-flop              0.213 ns     0.090 ns
+==============================================  ===========  ===========  ===============
+
+The board driver's part is the constraints' driving cell into the 1.23 pF
+that the bond pad's abstract puts on the port's net. A board with its own
+driver adds its own delay to the pad's outer pin in place of it. The port
+figure is the one that the constraints' port budgets use, and the project
+holds it to 3.5 ns as well, with a margin of 0.116 ns at the slow corner.
+
+The skew splits into the flip-flops' own spread and the lead of the earliest
+macro over the earliest flip-flop. The plan gives each half the skew limit.
+The macros keep 0.125 ns of their half, and the flip-flops exceed theirs by
+0.064 ns at the slow corner, so the skew keeps 0.061 ns to its limit. The
+latest sink is ``u_core.u_rot.u_cov[4].u_mem.addr_q[6]``, behind the
+covariance macro's address clock gate, whose own subtree of two buffers
+adds 0.589 ns after the gate's input. The earliest flip-flop,
+``u_core.u_ring.u_core.status_bundle[124]``, is ungated and sits at the
+end of nine trunk and leaf buffers. The earliest sink is the clock pin of
+the covariance macro ``u_cov[6]``, whose leaf buffer the flow moves up the
+tree for the macros' lead.
 
 5 Reset and start-up
 ====================

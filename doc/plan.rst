@@ -392,11 +392,49 @@ one channel idle, pairs skipped    100,000     6.6e-4         1.5e-3
 =================================  ==========  =============  ==================
 
 Over the alternating run 24,522 of 50 million steps wrote the correction
-alone. With the label held, the class that is not updated moved from 1.3e-3
-of the largest diagonal after 1,000 blocks to 5.8e-3 after 10,000, and its
-diagonal entries stayed within 0.95 to 1.31 of those of ``V^T C V`` for
-every filter above 1% of the largest. Without the correction the largest
-element of ``|V^T V - I|`` was 0.165 after 1,000 blocks.
+alone. Without the correction the largest element of ``|V^T V - I|`` was
+0.165 after 1,000 blocks.
+
+A long run with the label held at 0 (``+run=label +blocks=2000000
++every=1000``, one core, about two hours) gives the distance of the class
+that is not updated in the table below. At every row ``|V^T V - I|`` stays
+within 4.7e-4 and the labelled class within 1.0e-3. The diagonal ratio
+is the range of that class's diagonal entries over those of ``V^T C V``,
+for every filter above 1% of the largest.
+
+===========  ===========  ================  ==================
+Blocks       Operation    ``A`` distance    Diagonal ratio
+===========  ===========  ================  ==================
+1,000        64 s         1.3e-3            0.998 to 1.002
+10,000       11 min       5.8e-3            0.979 to 1.044
+20,000       21 min       1.6e-2            0.962 to 1.106
+100,000      1.8 h        5.5e-2            0.857 to 1.742
+200,000      3.6 h        7.7e-2            0.649 to 2.154
+500,000      8.9 h        0.34              0.363 to 6.449
+1,000,000    17.8 h       0.56              -1.906 to 14.504
+2,000,000    35.6 h       2.6               -24.41 to 46.90
+===========  ===========  ================  ==================
+
+The distance grows in proportion to the number of blocks, about ten times
+a decade from 10,000 to 1,000,000 blocks, which is faster than the square
+root of the block count that independent roundings would give, and faster
+still beyond, once diagonal entries of the class have turned negative. The
+rounding of ``V`` is therefore not averaged out in a class that is not
+updated. Review case O1 flips the sign of ``d`` between class powers of
+1.00e8 and 1.10e8, when a diagonal entry is off by 9.1%. The distance
+reaches that level between 200,000 and 500,000 blocks, about 220,000
+blocks or 3.9 hours by interpolation. A filter weaker than the largest
+reaches it sooner, and the diagonal ratio of some filter first leaves 0.909
+to 1.1 between 10,000 and 20,000 blocks (11 to 21 minutes). A class must
+therefore be updated at least every 10,000 blocks (about 10 minutes) for its
+decisions to hold at that margin. This is listed as a weakness of the
+design.
+
+The same run is the longest test of the bound on ``V``. Its largest
+element of ``|V^T V - I|`` over the 2,000,000 blocks was 8.6e-4, at block
+991,343, above the estimate of about 7e-4 for independent roundings and
+far within the worst-case bound of 4.6e-2. The steps that write rose from
+198 a block over the first million blocks to 437 a block over the second.
 
 7 Block-end job
 ===============
@@ -766,13 +804,15 @@ The 0.7 ns left covers the spread of the built tree. The macro clock pins may
 be up to 0.3 ns early, which helps their input hold and the read path of
 section 13.5. The flip-flops then share the other 0.3 ns of the skew limit.
 
-As built in run 04, the tree reaches 8,788 clock pins. Its latest path at
-the slow corner takes 3.384 ns from the clock port, and the skew is
-0.539 ns, with the macros 0.213 ns ahead of the mean flip-flop. The estimate
-above left out the clock port's net, on which the board driver of the
-constraints spends 1.112 ns, because the bond pad's abstract gives that net
-1.23 pF. From the pad cell's input the insertion delay is 2.272 ns, within
-the estimate. The margin to the limit from the port is therefore 0.116 ns.
+As built in run 05, the tree reaches 8,788 clock pins. At the slow corner
+its latest path takes 2.272 ns from the pad's outer pin, within the
+estimate, with 1.228 ns of margin to the limit. The constraints' board
+driver adds 1.112 ns ahead of that pin, because the bond pad's abstract
+gives the port's net 1.23 pF, so the port sees 3.384 ns. The skew is
+0.539 ns. The flip-flops spread over 0.364 ns, 0.064 ns beyond their share,
+and the earliest macro leads the earliest flip-flop by 0.175 ns, within its
+share. The latest flip-flops sit behind clock gates, whose subtrees the tree
+builder balances against the free branches only coarsely.
 
 The sample clock has two branches from its west pad. A short one reaches the
 input registers beside the west pads, and a long one crosses the die to the
