@@ -39,6 +39,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/pnr.mk
 include tools/ir.mk
+include tools/power.mk
 include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
