@@ -1005,3 +1005,66 @@ status fields            rot/cov, ring  init_busy, stress, job_busy, job_steps, 
                                         steps, blocks (32 bits each where counts)
 scan_en                  crg, units     scan enable, forces clock gates open
 =======================  =============  ==================================================
+
+14.2 Clock gating
+-----------------
+
+Every clock gate is the kit's latch-based gate with a test enable, placed
+behind the ``clock_gate`` wrapper, and ``scan_en`` forces it open in shift
+mode. A gate stands only in front of registers that keep their value in
+every cycle in which it is closed, so each register behind it takes the
+same next state as a register with a load enable would. Synthesis infers no
+further gates on the kept registers, apart from 12 gates on 68 bits.
+
+Release 1.2 adds the gates of the table below to the 63 of release 1.1, on
+registers that moved only a few times a block but took the clock in every
+cycle. The bits are those of the synthesized netlist, and the open share is
+the share of core cycles in which the gate is open over the two block periods
+of the sustained workload, from the RTL.
+
+=======  ===================  ==========================================  =====  ======
+Unit     Gate                 Registers, opened by                        Bits   Open
+=======  ===================  ==========================================  =====  ======
+ring     ``u_gate_snapshot``  core snapshot, by a new request toggle      158    0.00%
+ring     ``u_gate_status``    status bundle, by its acknowledge           160    2.17%
+rot      ``u_gate_coef``      coefficients of the plan, by a launch       136    0.25%
+rot      ``u_gate_entry``     waiting step results, by an angle result    162    0.83%
+                              or a queue shift
+rot      ``u_gate_count``     step and rotation counts, by a launch or    80     0.66%
+                              a completion
+rot      ``u_gate_queue``     angle positions and queue valid bits, by    26     1.49%
+                              an angle start or result, a queue shift or
+                              a discard
+rot      ``u_gate_init``      init pass address, during the init pass     10     0.00%
+rot      ``u_gate_out``       V and diagonal stream outputs, by read      110    2.88%
+                              data of the job
+rot      ``u_gate_h``         row factor of the update, by its cycle      32     0.17%
+cls      ``u_gate_track``     extreme filter trackers and chosen          174    0.17%
+                              filters, by the diagonal stream
+cls      ``u_gate_feature``   feature and raw score, by a power result,   30     0.04%
+                              a feature or ``decide``
+cls      ``u_gate_score``     score, bias error, mean and decision word,  109    0.02%
+                              by ``decide`` and the shift that follows
+gtz      ``u_gate_sample``    sample channel and value, by a FIFO pop     18     5.43%
+gtz      ``u_gate_product``   held state, low product, sum base and x     122    22.08%
+                              results, by the first multiplier cycle of
+                              a read and the x sums
+prj      ``u_gate_sum``       column sums, by a valid partial sum         74     2.71%
+cov      ``u_gate_blocks``    job count, by the release of a job          32     0.00%
+=======  ===================  ==========================================  =====  ======
+
+The 16 gates take 1,433 flip-flops off the free-running core clock, which
+leaves 786 there. Over the sustained workload the clock reaches 1,628
+flip-flops a cycle on average, against 3,021 in release 1.1, counting the 68
+bits behind inferred gates as always clocked.
+
+The gates in front of registers with an asynchronous reset are also open
+while ``rst_n`` of their unit is low. A simulator whose reset is low from
+the start sees no falling edge and applies such a reset only at a clock
+edge, which a closed gate would never give. These registers keep their own
+load conditions, so the open gate changes nothing in the reset or after it.
+Every gated register therefore takes the next state of release 1.1 in every
+cycle, and the equivalence proof of the RTL against release 1.1 pairs the
+registers one to one and takes each gate for a load enable. No register is
+held while its release 1.1 value would change, so no bench assertion is
+needed for the gating.

@@ -5,6 +5,7 @@
 module cls (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              d_valid,
   input  logic [4:0]        d_index,
   input  logic [31:0]       d_a0,
@@ -75,7 +76,25 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of registers with an asynchronous reset are also open
+  // during the reset, because a simulator whose reset is low from the start
+  // sees no falling edge and takes the reset only at a clock edge. The
+  // registers keep their own load conditions for every other cycle.
+
+  // Trackers and chosen filters
+  logic track_en;
+  logic gclk_track;
+
+  assign track_en = !rst_n || stream_end || d_valid_in;
+
+  clock_gate u_gate_track (
+    .clk     (clk),
+    .en      (track_en),
+    .test_en (scan_en),
+    .gclk    (gclk_track)
+  );
+
+  always_ff @(posedge gclk_track or negedge rst_n) begin
     if (!rst_n) begin
       first_value <= LOWEST;
       second_value <= LOWEST;
@@ -102,7 +121,7 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_track) begin
     if (d_valid_in) begin
       if (difference > first_value) begin
         first_index <= d_index_in;
@@ -138,7 +157,7 @@ module cls (
   logic        power_ready;
   logic [1:0]  power_filter;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_track) begin
     if (stream_end) begin
       chosen[0] <= first_index;
       chosen[1] <= second_index;
@@ -221,7 +240,20 @@ module cls (
   assign power_extended = {power, 3'b000};
   assign power_mantissa = 3'(power_extended >> (power_length - 6'd1));
 
-  always_ff @(posedge clk) begin
+  // Feature and raw score
+  logic feature_en;
+  logic gclk_feature;
+
+  assign feature_en = !rst_n || power_ready || feature_ready || decide;
+
+  clock_gate u_gate_feature (
+    .clk     (clk),
+    .en      (feature_en),
+    .test_en (scan_en),
+    .gclk    (gclk_feature)
+  );
+
+  always_ff @(posedge gclk_feature) begin
     if (power_ready) begin
       if (power_length == 6'd0) begin
         feature <= 8'd0;
@@ -252,15 +284,19 @@ module cls (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw <= 22'sd0;
       feat_done <= 1'b0;
     end else begin
       feat_done <= feature_ready && feature_filter == 2'd3;
-      if (decide) begin
-        raw <= 22'sd0;
-      end else if (feature_ready) begin
-        raw <= raw + 22'(weighted);
-      end
+    end
+  end
+
+  always_ff @(posedge gclk_feature or negedge rst_n) begin
+    if (!rst_n) begin
+      raw <= 22'sd0;
+    end else if (decide) begin
+      raw <= 22'sd0;
+    end else if (feature_ready) begin
+      raw <= raw + 22'(weighted);
     end
   end
 
@@ -277,8 +313,19 @@ module cls (
   logic               shifting;
   logic [3:0]         shift_count;
   logic               word_step;
+  logic               score_en;
+  logic               gclk_score;
 
-  always_ff @(posedge clk) begin
+  assign score_en = !rst_n || decide || shifting || word_step;
+
+  clock_gate u_gate_score (
+    .clk     (clk),
+    .en      (score_en),
+    .test_en (scan_en),
+    .gclk    (gclk_score)
+  );
+
+  always_ff @(posedge gclk_score) begin
     if (decide) begin
       score <= 26'(raw) - 26'(mean >>> 8);
       mean_error <= (34'(raw) <<< 8) - 34'(mean);
@@ -305,15 +352,21 @@ module cls (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shifting <= 1'b0;
-      shift_count <= 4'd0;
       word_step <= 1'b0;
       word_valid <= 1'b0;
-      mean <= 32'sd0;
-      previous_decision <= 1'b0;
     end else begin
       word_step <= shifting && shift_count == 4'd15;
       word_valid <= word_step;
+    end
+  end
+
+  always_ff @(posedge gclk_score or negedge rst_n) begin
+    if (!rst_n) begin
+      shifting <= 1'b0;
+      shift_count <= 4'd0;
+      mean <= 32'sd0;
+      previous_decision <= 1'b0;
+    end else begin
       if (decide) begin
         shifting <= 1'b1;
         shift_count <= 4'd0;
@@ -332,7 +385,7 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_score) begin
     if (word_step) begin
       word <= {job_irq_en && decision != previous_decision, decision, score_byte};
     end

@@ -97,7 +97,6 @@ module cov (
       x_seen    <= 1'b0;
       y_seen    <= 1'b0;
       feat_seen <= 1'b0;
-      blocks    <= 32'd0;
     end else begin
       x_start   <= 1'b0;
       cmd_valid <= 1'b0;
@@ -184,12 +183,29 @@ module cov (
           state     <= IDLE;
           job_busy  <= 1'b0;
           pause_req <= 1'b0;
-          blocks    <= blocks + 32'd1;
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Job count
+  logic gclk_blocks;
+
+  clock_gate u_gate_blocks (
+    .clk     (clk),
+    .en      (!rst_n || state == RELEASE),
+    .test_en (scan_en),
+    .gclk    (gclk_blocks)
+  );
+
+  always_ff @(posedge gclk_blocks or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks <= 32'd0;
+    end else if (state == RELEASE) begin
+      blocks <= blocks + 32'd1;
     end
   end
 

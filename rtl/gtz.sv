@@ -5,6 +5,7 @@
 module gtz (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [20:0] fifo_data,
   output logic        fifo_ready,
@@ -91,11 +92,18 @@ module gtz (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_sample) begin
-      sample_chan <= fifo_data[20:16];
-      sample_data <= fifo_data[15:0];
-    end
+  logic gclk_sample;
+
+  clock_gate u_gate_sample (
+    .clk     (clk),
+    .en      (start_sample),
+    .test_en (scan_en),
+    .gclk    (gclk_sample)
+  );
+
+  always_ff @(posedge gclk_sample) begin
+    sample_chan <= fifo_data[20:16];
+    sample_data <= fifo_data[15:0];
   end
 
   // Block index and buffer swap
@@ -296,6 +304,19 @@ module gtz (
   // product starts in the multiplier.
   assign x_first_sum = tag_sum_valid && tag_sum_x;
 
+  // Held state, low product, sum base and x results
+  logic product_en;
+  logic gclk_product;
+
+  assign product_en = tag_low_valid || x_first_sum || tag_sine_sum;
+
+  clock_gate u_gate_product (
+    .clk     (clk),
+    .en      (product_en),
+    .test_en (scan_en),
+    .gclk    (gclk_product)
+  );
+
   always_ff @(posedge clk) begin
     if (tag_low_valid) begin
       factor <= constant_byte(tag_low_band, 1'b0, 1'b1);
@@ -333,14 +354,15 @@ module gtz (
   assign partial = operand * $signed({1'b0, factor});
 
   always_ff @(posedge clk) begin
-    if (tag_low_valid || x_first_sum) begin
-      product_low <= partial;
-    end else begin
+    if (!(tag_low_valid || x_first_sum)) begin
       product_high <= partial;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_product) begin
+    if (tag_low_valid || x_first_sum) begin
+      product_low <= partial;
+    end
     if (tag_low_valid) begin
       held_state <= operand;
     end
@@ -392,7 +414,7 @@ module gtz (
 
   logic [4:0] x_out_chan;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_product) begin
     if (x_first_sum) begin
       x_i_hold <= x_result;
     end

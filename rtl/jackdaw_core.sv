@@ -145,6 +145,7 @@ module jackdaw_core #(
   gtz u_gtz (
     .clk        (clk),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .fifo_valid (fifo_valid),
     .fifo_data  (fifo_data),
     .fifo_ready (fifo_ready),
@@ -279,6 +280,7 @@ module jackdaw_core #(
   cls u_cls (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .d_valid     (d_valid),
     .d_index     (d_index),
     .d_a0        (d_a0),
@@ -330,6 +332,7 @@ module jackdaw_core #(
     .sample_soft_reset (sample_soft_reset),
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .cfg_label         (cfg_label),
     .cfg_forget        (cfg_forget),
     .cfg_kb            (cfg_kb),

@@ -180,11 +180,18 @@ module prj (
   assign yi_base = partial_first ? 37'sd65536 : yi_sum;
   assign yq_base = partial_first ? 37'sd65536 : yq_sum;
 
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      yi_sum <= yi_base + (37'(yi_byte1) <<< 8) + 37'(yi_byte0);
-      yq_sum <= yq_base + (37'(yq_byte1) <<< 8) + 37'(yq_byte0);
-    end
+  logic clk_sum;
+
+  clock_gate u_gate_sum (
+    .clk     (clk),
+    .en      (partial_valid),
+    .test_en (scan_en),
+    .gclk    (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
+    yi_sum <= yi_base + (37'(yi_byte1) <<< 8) + 37'(yi_byte0);
+    yq_sum <= yq_base + (37'(yq_byte1) <<< 8) + 37'(yq_byte0);
   end
 
   // y banks

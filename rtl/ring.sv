@@ -16,6 +16,7 @@ module ring #(
   // Core domain
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   output logic [1:0]        cfg_label,
   output logic [15:0]       cfg_forget,
   output logic [3:0]        cfg_kb,
@@ -85,6 +86,7 @@ module ring #(
   ring_core u_core (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .config_bundle      (config_bundle),
     .config_request     (config_request),
     .config_acknowledge (config_acknowledge),

@@ -5,6 +5,7 @@
 module ring_core (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Configuration from the ring
   input  logic [155:0]      config_bundle,
@@ -48,6 +49,10 @@ module ring_core (
   logic [9:0]   decision;
   logic         started;
   logic [157:0] status_live;
+  logic         snapshot_en;
+  logic         status_en;
+  logic         gclk_snapshot;
+  logic         gclk_status;
 
   // ==========================================================================
   // Configuration snapshot
@@ -60,7 +65,20 @@ module ring_core (
     .q     (request_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of registers with an asynchronous reset are also open
+  // during the reset, because a simulator whose reset is low from the start
+  // sees no falling edge and takes the reset only at a clock edge. The
+  // registers keep their own load conditions for every other cycle.
+  assign snapshot_en = !rst_n || request_sync != config_acknowledge;
+
+  clock_gate u_gate_snapshot (
+    .clk     (clk),
+    .en      (snapshot_en),
+    .test_en (scan_en),
+    .gclk    (gclk_snapshot)
+  );
+
+  always_ff @(posedge gclk_snapshot or negedge rst_n) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
       snapshot_taken <= 1'b0;
@@ -131,7 +149,16 @@ module ring_core (
   // later than its acknowledge synchronizer settles. The ring takes nothing
   // before that, so it may find the toggles apart and take the first bundle
   // at once, which therefore already holds live values.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign status_en = !rst_n || (started ? acknowledge_sync == status_request : snapshot_taken);
+
+  clock_gate u_gate_status (
+    .clk     (clk),
+    .en      (status_en),
+    .test_en (scan_en),
+    .gclk    (gclk_status)
+  );
+
+  always_ff @(posedge gclk_status or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       status_request <= 1'b0;

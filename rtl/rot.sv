@@ -89,6 +89,7 @@ module rot #(
   rot_seq u_seq (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pause_req     (pause_req),
     .paused        (paused),
     .stress_req    (stress_req),
@@ -279,6 +280,7 @@ module rot #(
   ) u_job (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid && paused),
     .cmd_kind          (cmd_kind),
     .cmd_band          (cmd_band),
@@ -459,10 +461,17 @@ module rot #(
   end
 
   // Row factor h = yi(row) f of the update
-  always_ff @(posedge clk) begin
-    if (job_hold_h) begin
-      h_value <= raw[0];
-    end
+  logic gclk_h;
+
+  clock_gate u_gate_h (
+    .clk     (clk),
+    .en      (job_hold_h),
+    .test_en (scan_en),
+    .gclk    (gclk_h)
+  );
+
+  always_ff @(posedge gclk_h) begin
+    h_value <= raw[0];
   end
 
   // ---------------------------------------------------------------------------

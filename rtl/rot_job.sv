@@ -7,6 +7,7 @@ module rot_job #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Commands from the job controller
   input  logic                   cmd_valid,
@@ -177,14 +178,23 @@ module rot_job #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid[2] && kind == KIND_V) begin
+  logic gclk_out;
+
+  clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (out_valid[2]),
+    .test_en (scan_en),
+    .gclk    (gclk_out)
+  );
+
+  always_ff @(posedge gclk_out) begin
+    if (kind == KIND_V) begin
       v_col <= out_count[8:4];
       v_row <= out_count[3:0];
       v_lo  <= vec_rdata[0][16 * band +: 16];
       v_hi  <= vec_rdata[1][16 * band +: 16];
     end
-    if (out_valid[2] && kind == KIND_DIAG) begin
+    if (kind == KIND_DIAG) begin
       d_index <= out_count[4:0];
       d_a0    <= out_count[0] ? group_rdata[{band[0], 1'b0}][63:32] : group_rdata[{band[0], 1'b0}][31:0];
       d_a1    <= out_count[0] ? group_rdata[{band[0], 1'b1}][63:32] : group_rdata[{band[0], 1'b1}][31:0];

@@ -5,6 +5,7 @@
 module rot_seq (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Job control
   input  logic              pause_req,
@@ -108,7 +109,20 @@ module rot_seq (
   logic stress_pending;
   logic enter_stress;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of registers with an asynchronous reset are also open
+  // during the reset, because a simulator whose reset is low from the start
+  // sees no falling edge and takes the reset only at a clock edge. The
+  // registers keep their own load conditions for every other cycle.
+  logic gclk_init;
+
+  clock_gate u_gate_init (
+    .clk     (clk),
+    .en      (!rst_n || init_busy),
+    .test_en (scan_en),
+    .gclk    (gclk_init)
+  );
+
+  always_ff @(posedge gclk_init or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
       init_addr <= 9'd0;
@@ -177,10 +191,19 @@ module rot_seq (
   assign plan_p     = entry_at[0].p;
   assign plan_q     = entry_at[0].q;
 
-  always_ff @(posedge clk) begin
+  logic gclk_coef;
+
+  clock_gate u_gate_coef (
+    .clk     (clk),
+    .en      (plan_start),
+    .test_en (scan_en),
+    .gclk    (gclk_coef)
+  );
+
+  always_ff @(posedge gclk_coef) begin
     if (launch_pair) begin
       plan_coef <= {entry_coef[1], entry_coef[0]};
-    end else if (launch_single) begin
+    end else begin
       plan_coef[1] <= entry_coef[0];
     end
   end
@@ -194,7 +217,20 @@ module rot_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Step and rotation counts
+  logic count_en;
+  logic gclk_count;
+
+  assign count_en = !rst_n || plan_done || complete_skip || plan_start;
+
+  clock_gate u_gate_count (
+    .clk     (clk),
+    .en      (count_en),
+    .test_en (scan_en),
+    .gclk    (gclk_count)
+  );
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       steps         <= 32'd0;
       rotations     <= 32'd0;
@@ -239,7 +275,19 @@ module rot_seq (
 
   assign shift_out = launch_pair ? 2'd2 : ((launch_single || complete_skip) ? 2'd1 : 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_en;
+  logic gclk_queue;
+
+  assign queue_en = !rst_n || discard || angle_start || angle_done || (shift_out != 2'd0);
+
+  clock_gate u_gate_queue (
+    .clk     (clk),
+    .en      (queue_en),
+    .test_en (scan_en),
+    .gclk    (gclk_queue)
+  );
+
+  always_ff @(posedge gclk_queue or negedge rst_n) begin
     if (!rst_n) begin
       angle_at    <= FIRST;
       pending_at  <= FIRST;
@@ -278,7 +326,19 @@ module rot_seq (
   assign write_first = (shift_out == 2'd2) || (shift_out == 2'd1 && !entry_valid[1])
                     || (shift_out == 2'd0 && !entry_valid[0]);
 
-  always_ff @(posedge clk) begin
+  logic entry_en;
+  logic gclk_entry;
+
+  assign entry_en = (shift_out == 2'd1) || (angle_done && !discard);
+
+  clock_gate u_gate_entry (
+    .clk     (clk),
+    .en      (entry_en),
+    .test_en (scan_en),
+    .gclk    (gclk_entry)
+  );
+
+  always_ff @(posedge gclk_entry) begin
     if (shift_out == 2'd1) begin
       entry_skip[0] <= entry_skip[1];
       entry_coef[0] <= entry_coef[1];
