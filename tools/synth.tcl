@@ -2,8 +2,8 @@
 # synth.tcl   gatesyn synthesis of the chip at the slow corner
 # ============================================================================
 
-# Words: purpose (netlist or count), output folder, SDC file, then the RTL
-# files in dependency order
+# Words: purpose (netlist, count or plain), output folder, SDC file, then
+# the RTL files in dependency order
 set purpose   [lindex $argv 0]
 set out_dir   [lindex $argv 1]
 set sdc_file  [lindex $argv 2]
@@ -39,6 +39,12 @@ set_dont_use {sg13g2_IOPad*}
 # freed so that inferred gates can be forced open by the scan enable.
 unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
+
+# The plain netlist of the RTL proof keeps the gates of the RTL alone, so
+# that every register pairs with the same register of the other release.
+if {$purpose eq "plain"} {
+  set_clock_gating -off
+}
 
 # Registers keep their names, polarity and count, so that the netlist pairs
 # with the RTL in equivalence and sign-off checks.
@@ -82,6 +88,12 @@ if {$purpose eq "netlist"} {
   report_estimate > $out_dir/estimate.txt
   report_checks -path_count 20 > $out_dir/checks.txt
   report_cell_usage -flat > $out_dir/cell_usage.txt
+  exit 0
+}
+
+if {$purpose eq "plain"} {
+  synthesize
+  write_netlist -flat $out_dir/jackdaw.v
   exit 0
 }
 

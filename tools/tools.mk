@@ -101,3 +101,78 @@ equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/jackdaw.v
 	} > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the RTL with an earlier release (gatesyn, eqcheck)
+# ----------------------------------------------------------------------------
+
+.PHONY: equivalence-rtl equivalence-rtl-case equivalence-rtl-reference
+
+# Both releases are synthesized with the clock gates of their RTL alone and
+# compared register by register, with every clock gate taken as the load
+# enable of its registers. Each netlist rests on the self-check of its own
+# synthesis (PROOF-001). RTL_REFERENCE names the commit of the earlier
+# release, whose RTL is taken from git.
+RTL_REFERENCE ?= e0bf21a
+EQ_RTL_DIR    := $(BUILD)/equivalence_rtl
+
+# Words: job folder, candidate netlist
+define eq_rtl_job
+	mkdir -p $(1)/in
+	cp $(EQ_RTL_DIR)/reference/jackdaw.v $(1)/in/golden.v
+	cp $(2) $(1)/in/jackdaw.v
+	sed -e '/pad_cell/d' -e '/is_pad/d' \
+	  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib > $(1)/in/pads.lib
+	{ echo "input_paths: ['in/golden.v', 'in/jackdaw.v']"; \
+	  echo "verilog_design1_top: 'jackdaw'"; \
+	  echo "verilog_design2_top: 'jackdaw'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "registers: paired"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "golden_x: free"; \
+	  echo "clock: ['clk', 'smp_clk', 'ring_clk', 'tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {test_mode: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1200"; \
+	} > $(1)/job.yaml
+endef
+
+equivalence-rtl-reference:
+	rm -rf $(EQ_RTL_DIR)/reference
+	mkdir -p $(EQ_RTL_DIR)/reference/source
+	git archive $(RTL_REFERENCE) rtl design.json | tar -x -C $(EQ_RTL_DIR)/reference/source
+	cd $(EQ_RTL_DIR)/reference/source && \
+	  files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
+	  gatesyn $(CURDIR)/tools/synth.tcl plain $(abspath $(EQ_RTL_DIR)/reference) \
+	  $(CURDIR)/constraints/func.sdc $$files > ../synth.log 2>&1 || { tail -30 ../synth.log; exit 1; }
+	grep 'PROOF-001' $(EQ_RTL_DIR)/reference/synth.log
+
+equivalence-rtl: equivalence-rtl-reference
+	rm -rf $(EQ_RTL_DIR)/release $(EQ_RTL_DIR)/synth
+	mkdir -p $(EQ_RTL_DIR)/synth
+	gatesyn tools/synth.tcl plain $(EQ_RTL_DIR)/synth constraints/func.sdc $(RTL) \
+	  > $(EQ_RTL_DIR)/synth/synth.log 2>&1 || { tail -30 $(EQ_RTL_DIR)/synth/synth.log; exit 1; }
+	grep 'PROOF-001' $(EQ_RTL_DIR)/synth/synth.log
+	$(call eq_rtl_job,$(EQ_RTL_DIR)/release,$(EQ_RTL_DIR)/synth/jackdaw.v)
+	cd $$(realpath $(EQ_RTL_DIR)/release) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
+
+# The proof must reject RTL whose filter trackers miss the end of the
+# diagonal stream behind their gate. Any exit but 0 is a failure, and the
+# log must name the registers and the gate.
+EQ_RTL_CASE := $(EQ_RTL_DIR)/case
+
+equivalence-rtl-case: equivalence-rtl-reference
+	rm -rf $(EQ_RTL_CASE)
+	mkdir -p $(EQ_RTL_CASE)/source $(EQ_RTL_CASE)/synth
+	cp --parents $(RTL) $(EQ_RTL_CASE)/source
+	patch -s -d $(EQ_RTL_CASE)/source -p1 < tests/cases/equivalence_rtl/tracker_gate.patch
+	cd $(EQ_RTL_CASE)/source && gatesyn $(CURDIR)/tools/synth.tcl plain $(abspath $(EQ_RTL_CASE)/synth) \
+	  $(CURDIR)/constraints/func.sdc $(RTL) > ../synth/synth.log 2>&1 || { tail -30 ../synth/synth.log; exit 1; }
+	$(call eq_rtl_job,$(EQ_RTL_CASE)/job,$(EQ_RTL_CASE)/synth/jackdaw.v)
+	cd $$(realpath $(EQ_RTL_CASE)/job) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' eqcheck.log; test $$status -ne 0
+	grep -q 'points that differ.* u_core.u_cls.chosen' $(EQ_RTL_CASE)/job/eqcheck.log
+	grep -q 'suspect: u_core.u_cls.u_gate_track' $(EQ_RTL_CASE)/job/eqcheck.log
