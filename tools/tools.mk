@@ -113,7 +113,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/jackdaw.v
 # enable of its registers. Each netlist rests on the self-check of its own
 # synthesis (PROOF-001). RTL_REFERENCE names the commit of the earlier
 # release, whose RTL is taken from git.
-RTL_REFERENCE ?= e0bf21a
+RTL_REFERENCE ?= 33cfcf0
 EQ_RTL_DIR    := $(BUILD)/equivalence_rtl
 
 # Words: job folder, candidate netlist
