@@ -228,7 +228,23 @@ set before_area [cell_area]
 
 set setup_count [end_count $before_ends setup]
 set hold_count  [end_count $before_ends hold]
-set repair_needed [expr {[llength $before_ends] + [llength $before_rules] + $before_antennas > 0}]
+# The scan enable is held constant in both modes, so the flow's timing
+# gives the enable tree no slew, and the repairs of earlier stages size its
+# buffers down unseen. Sign-off judges their slew, so the upper levels of
+# the tree, whose nets span the widest, get back the buffer that the tree
+# was built with.
+set scan_master [[ord::get_db] findMaster $scan_enable_buffer]
+set scan_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_buffer_(\d+)_\d+$} [$inst getName] -> level]
+      && $level >= $scan_enable_restore_level && [$inst getMaster] ne $scan_master} {
+    lappend scan_buffers $inst
+  }
+}
+puts "eco: [llength $scan_buffers] scan enable buffers from level $scan_enable_restore_level up to restore"
+
+set repair_needed [expr {[llength $before_ends] + [llength $before_rules] + $before_antennas \
+  + [llength $scan_buffers] > 0}]
 
 # ============================================================================
 # Repair
@@ -262,6 +278,9 @@ design rule pins and $before_antennas antenna nets to repair"
     }
   }
   global_route -start_incremental
+  foreach inst $scan_buffers {
+    $inst swapMaster $scan_master
+  }
   repair_design
   repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal {*}$::env(ECO_SETUP_OPTIONS)

@@ -61,6 +61,19 @@ repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# The incremental pass reroutes only the repaired nets, and at a channel
+# mouth it can leave a gcell edge a track over its adjusted capacity. A
+# full route of every net, with its rip-up passes, clears that. The first
+# pass's markers are dropped, or the full route's report repeats them.
+if {[file exists $congestion_report]} {
+  file delete $congestion_report
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_report_file $congestion_report
+}
 check_placement
 global_connect
 

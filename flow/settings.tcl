@@ -298,6 +298,10 @@ set scan_lockup_latch sg13g2_dllrq_1
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 
+# Levels of the enable tree, counted from its leaves, whose buffers the ECO
+# stage restores to the buffer above
+set scan_enable_restore_level 2
+
 # Chain ends, the test mode pad, and what stays off the chains
 set scan_in_pads {
   u_pad_smp_data[0] u_pad_smp_data[1] u_pad_smp_data[2] u_pad_smp_data[3]
