@@ -3,17 +3,17 @@ jackdaw,bench_lanes,3
 jackdaw,bench_rotation_cycles,185
 jackdaw,bench_stress_from_ns,16364
 jackdaw,bench_stress_to_ns,69563
-jackdaw,cell_area_um2,1.03965e+06
+jackdaw,cell_area_um2,1.03731e+06
 jackdaw,core_area_um2,4.70565e+06
 jackdaw,die_area_um2,8.39808e+06
-jackdaw,excepted_endpoints,4380
+jackdaw,excepted_endpoints,4402
 jackdaw,exceptions,40
-jackdaw,hold_slack_ns,0.098344
+jackdaw,hold_slack_ns,0.095664
 jackdaw,max_delays_ns,24.695
 jackdaw,period_ns,8.695
-jackdaw,power_mw,162.357
+jackdaw,power_mw,152.949
 jackdaw,rotation_cycles_x_lanes,555
-jackdaw,setup_slack_ns,1.25738
-jackdaw,synth_cells,49269
-jackdaw,timed_endpoints,33042
-jackdaw,wire_length_um,3.91947e+06
+jackdaw,setup_slack_ns,0.438501
+jackdaw,synth_cells,48795
+jackdaw,timed_endpoints,33072
+jackdaw,wire_length_um,4.24053e+06
