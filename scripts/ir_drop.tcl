@@ -32,6 +32,9 @@ set power_scale         1.25
 set drop_limit_mv       24.0
 set least_annotated_pct 95.0
 
+# A negative instance power down to this, in W, counts as none
+set least_power_w 1e-9
+
 set typical_libs $corner_libs(typ)
 
 # ============================================================================
@@ -154,8 +157,18 @@ foreach inst [$block getInsts] {
     fail "instance $name is not in the timing netlist"
   }
   set power [lindex [sta::instance_power $sta_inst $scene] 3]
-  if {![string is double -strict $power] || $power < 0.0} {
+  if {![string is double -strict $power]} {
     fail "instance $name has no power figure"
+  }
+
+  # The antenna diode's Liberty gives its rising input a negative internal
+  # power, so a diode can sum to a few pW below zero. Such a figure counts as
+  # no power, and anything further below zero fails.
+  if {$power < 0.0} {
+    if {$power < -$least_power_w} {
+      fail [format "instance %s draws %.3g W, below zero" $name $power]
+    }
+    set power 0.0
   }
   if {[string match PAD* [[$inst getMaster] getType]]} {
     set pad_power [expr {$pad_power + $power}]
