@@ -900,14 +900,17 @@ The estimate leaves about half of the 19.2 mV for the uneven current of the
 macro columns. IR maps of the virus and sustained workloads, from the first
 full pass and from the final database, replace it.
 
-As built, at 1.25 times the virus power, the drop of run 04 is 16.08 mV
-(1.34%) on VDD and 14.96 mV (1.25%) on VSS, and sign-off reads 11.7 mV
-(0.97%) at the virus power itself, against 12.87 mV from the project's
-check at the same power. The busiest pad, ``u_pad_south_vdd1``, carries
-55.3 mA rather than the 30 mA assumed above, which raises the feed
-spreading term to about 8.7 mV. Both rails peak about 650 um up the core,
-where the drop from the south-west corner's feeds meets that from
-``south_vdd1``, so the margin to 24 mV is 7.9 mV.
+As built, at 1.25 times the virus power, the drop of run 05 is 16.47 mV
+(1.37%) on VDD and 14.62 mV (1.22%) on VSS, and sign-off reads 11.7 mV
+(0.97%) at the virus power itself, against 13.17 mV from the project's
+check at the same power. The two solutions mesh the wires differently, and
+run 05's record, section 5, gives the cause. The busiest pad,
+``u_pad_south_vdd1``, carries 54.4 mA rather than the 30 mA assumed above,
+which raises the feed spreading term to about 8.7 mV. Both rails peak about
+650 um up the core, where the drop from the south-west corner's feeds meets
+that from ``south_vdd1``, so the margin to 24 mV is 7.5 mV. The worst item
+of the grid against the current density limits is a Metal1 rail at 0.640
+of its limit (integration notes, section 3.3).
 
 13.5 Critical paths
 -------------------
