@@ -34,6 +34,12 @@ project check passed::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS jackdaw: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``signoff run signoff/jackdaw.toml --release`` then passed on the same
+layout, in the same checkout, in 75 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS jackdaw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The sign-off figures are those of run 04 C: setup +1.257, +3.883 and
 +3.943 ns (slow, typical, fast), hold +0.220, +0.150 and +0.098 ns, shift
 setup +3.260 ns, 162.4 mW of virus power, 0 DRC markers, LVS clean.
