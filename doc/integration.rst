@@ -171,6 +171,14 @@ their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
 54.4 mA. The figures are estimates, as they rest on the typical SRAM
 Liberty.
 
+In ordinary operation release 1.2 draws 23.48 mW over the sustained
+workload at the typical corner (run 07), 1.50 mJ a block of 64 ms, against
+29.44 mW and 1.88 mJ in release 1.1. The clock gates that make the
+difference are listed in the specification, section 14.2. Its virus window
+draws 146.4 mW against 152.5 mW, so the pad currents above and the current
+density of section 3.3, both of run 05, bound those of release 1.2, whose
+worst current density ratio is 0.555.
+
 3.3 Current density
 -------------------
 

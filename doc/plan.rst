@@ -912,6 +912,12 @@ that from ``south_vdd1``, so the margin to 24 mV is 7.5 mV. The worst item
 of the grid against the current density limits is a Metal1 rail at 0.640
 of its limit (integration notes, section 3.3).
 
+Release 1.2 draws 23.48 mW in the sustained workload at the typical corner
+(run 07, on sign-off's extraction), against 29.44 mW in release 1.1. A block
+of 128 samples lasts 64 ms, so it costs 1.50 mJ, against 1.88 mJ. The
+virus window draws 146.4 mW by the same measurement. Both figures rest on
+the kit's typical SRAM Liberty and are estimates.
+
 13.5 Critical paths
 -------------------
 
