@@ -32,7 +32,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(CHECK_MODELS) $(RTL) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	python3 scripts/xcheck.py --name rtl --log $(XCHECK_DIR)/rtl.log -- $(XCHECK_RUN) -f $(XCHECK_DIR)/rtl.f
 
 xcheck-netlist: $(XCHECK_NETLIST)
@@ -94,7 +94,7 @@ BENCH_INC   := $(call design_field," ".join("+incdir+" + path for path in d["ben
 
 virus-length:
 	mkdir -p $(VIRUS_DIR)
-	printf '%s\n' $(CHECK_MODELS) $(RTL) $(BENCH) > $(VIRUS_DIR)/files.f
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) $(CHECK_BENCH) > $(VIRUS_DIR)/files.f
 	python3 scripts/virus_length.py --log $(VIRUS_DIR)/test=virus.log --period-ns $(CORE_PERIOD) \
 	  -- $(CHECK_SIM) -f $(VIRUS_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) +test=virus +period_ns=$(CORE_PERIOD)
 

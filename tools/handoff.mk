@@ -8,7 +8,11 @@ HANDOFF_MODES   := func shift
 
 HANDOFF_THREADS ?= 4
 
-HANDOFF_RUN = $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS)
+# The layout folder whose final database the views come from
+HANDOFF_LAYOUT ?= $(PNR_DIR)
+
+HANDOFF_RUN = NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(HANDOFF_LAYOUT) \
+  HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS)
 
 HANDOFF_VIEWS := \
   $(HANDOFF_DIR)/jackdaw.gds \
@@ -38,7 +42,7 @@ handoff: $(HANDOFF_VIEWS) $(READBACKS)
 # Layout and constraints, as the flow holds them
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/jackdaw.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/jackdaw.gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -55,14 +59,14 @@ $(HANDOFF_DIR)/jackdaw_%.sdc: constraints/%.sdc
 
 # The netlist keeps the bond pads that the final stage's own netlist leaves
 # out, so that it matches the parasitics
-$(HANDOFF_DIR)/jackdaw.lef $(HANDOFF_DIR)/jackdaw.v &: $(PNR_DIR)/final.odb \
+$(HANDOFF_DIR)/jackdaw.lef $(HANDOFF_DIR)/jackdaw.v &: $(HANDOFF_LAYOUT)/final.odb \
     flow/handoff.tcl flow/settings.tcl
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=abstract $(HANDOFF_RUN) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl \
 	  || { rm -f $(HANDOFF_DIR)/jackdaw.lef $(HANDOFF_DIR)/jackdaw.v; exit 1; }
 
 # One session for each corner, with that corner's libraries alone
-$(HANDOFF_DIR)/jackdaw_%.lib $(HANDOFF_DIR)/jackdaw_%.spef: $(PNR_DIR)/final.odb $(SDC) \
+$(HANDOFF_DIR)/jackdaw_%.lib $(HANDOFF_DIR)/jackdaw_%.spef: $(HANDOFF_LAYOUT)/final.odb $(SDC) \
     flow/handoff.tcl flow/settings.tcl
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=corner CORNER=$* $(HANDOFF_RUN) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl \

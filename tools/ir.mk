@@ -38,15 +38,15 @@ $(IR_SOURCES): $(IR_LAYOUT) scripts/ir_sources.tcl flow/settings.tcl
 
 # The RTL run finds the window, and the gate-level run of the final netlist
 # must repeat it to the cycle while it dumps the nets over that window.
-$(IR_DIR)/%.window: $(RTL) $(BENCH) scripts/ir_window.py
+$(IR_DIR)/%.window: $(CHECK_RTL) $(CHECK_BENCH) scripts/ir_window.py
 	mkdir -p $(IR_DIR)
-	printf '%s\n' $(CHECK_MODELS) $(RTL) $(BENCH) > $(IR_DIR)/rtl.f
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) $(CHECK_BENCH) > $(IR_DIR)/rtl.f
 	$(CHECK_SIM) -f $(IR_DIR)/rtl.f $(BENCH_INC) --top $(BENCH_TOP) +test=$* +period_ns=$(CORE_PERIOD) \
 	  > $(IR_DIR)/$*_rtl.log 2>&1 || { tail -n 20 $(IR_DIR)/$*_rtl.log; exit 1; }
 	python3 scripts/ir_window.py --workload $* --log $(IR_DIR)/$*_rtl.log --output $@
 
-$(IR_DIR)/%.vcd: $(IR_DIR)/%.window $(IR_NETLIST) $(BENCH) scripts/ir_activity.sv scripts/ir_window.py
-	printf '%s\n' $(CHECK_MODELS) $(IR_NETLIST) $(BENCH) scripts/ir_activity.sv > $(IR_DIR)/netlist.f
+$(IR_DIR)/%.vcd: $(IR_DIR)/%.window $(IR_NETLIST) $(CHECK_BENCH) scripts/ir_activity.sv scripts/ir_window.py
+	printf '%s\n' $(CHECK_MODELS) $(IR_NETLIST) $(CHECK_BENCH) scripts/ir_activity.sv > $(IR_DIR)/netlist.f
 	window=($$(cat $<)); \
 	$(CHECK_SIM) -f $(IR_DIR)/netlist.f $(BENCH_INC) --top $(BENCH_TOP) --top ir_activity \
 	  +test=$* +period_ns=$(CORE_PERIOD) +activity_from_ns=$${window[0]} +activity_to_ns=$${window[1]} \

@@ -2,10 +2,10 @@
 # pnr.mk   layout stages, checks and the final layout, on the router
 # ============================================================================
 
-NETLIST   ?= build/synth/jackdaw.v
+NETLIST   ?= $(SYNTH_DIR)/jackdaw.v
 SDC       ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-PNR_DIR   ?= build/pnr
+PNR_DIR   ?= $(BUILD)/pnr
 PNR       ?= laypnr
 
 # The stitched layout is the last one that continuous integration builds
@@ -91,13 +91,15 @@ $(PNR_DIR)/5_repair_corners.csv: $(PNR_DIR)/5_repair.odb $(SDC) $(SHIFT_SDC) \
 	STAGE=5_repair $(PNR_RUN) -log $(PNR_DIR)/5_repair_corners.log flow/report_timing.tcl
 
 # Insertion delay and skew of the core clock at both corners, on the layout
-# of CLOCK_STAGE; every corner runs even after a failure
+# of CLOCK_STAGE in CLOCK_DIR; every corner runs even after a failure
 CLOCK_STAGE ?= final
+CLOCK_DIR   ?= $(PNR_DIR)
 
-check-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
+check-clock: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
 	status=0; \
 	for corner in slow fast; do \
-	  STAGE=$(CLOCK_STAGE) CORNER=$$corner $(PNR_RUN) scripts/check_clock_tree.tcl || status=1; \
+	  STAGE=$(CLOCK_STAGE) CORNER=$$corner NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(CLOCK_DIR) \
+	    $(PNR) -exit -no_splash -threads 6 scripts/check_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
 

@@ -116,10 +116,11 @@ equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/jackdaw.v
 RTL_REFERENCE ?= 33cfcf0
 EQ_RTL_DIR    := $(BUILD)/equivalence_rtl
 
-# Words: job folder, candidate netlist
+# Words: job folder, candidate netlist, and the golden netlist when it is
+# not that of the earlier release
 define eq_rtl_job
 	mkdir -p $(1)/in
-	cp $(EQ_RTL_DIR)/reference/jackdaw.v $(1)/in/golden.v
+	cp $(or $(3),$(EQ_RTL_DIR)/reference/jackdaw.v) $(1)/in/golden.v
 	cp $(2) $(1)/in/jackdaw.v
 	sed -e '/pad_cell/d' -e '/is_pad/d' \
 	  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib > $(1)/in/pads.lib
