@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-BUILD   := build
+BUILD   ?= build
 SIGNOFF := signoff/jackdaw.toml
 
 # The sign-off command runs its tools on this many cores
@@ -14,8 +14,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: sim bench model synth cells floorplan pdn place stitch repair \
-        equivalence early check-floorplan signoff ci function
+.PHONY: sim bench model eco-model eco-threshold drift-variant synth cells floorplan pdn place stitch repair \
+        equivalence early check-floorplan signoff signoff-release signoff-eco ci function eco-patch
 
 # ----------------------------------------------------------------------------
 # Sources, from design.json
@@ -27,6 +27,16 @@ RTL        := $(call design_field," ".join(d["files"]))
 BENCH      := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_TOP  := $(call design_field,d["bench"]["top"])
 BENCH_RUNS := $(call design_field," ".join(p.replace(" "$(comma) "$(comma)") for p in d["bench"]["plusargs"]))
+
+# The project checks simulate the sources of CHECK_DESIGN, which the ECO's
+# checks set to the design file of the patched copy. The layout and its
+# synthesis keep to design.json.
+CHECK_DESIGN ?= design.json
+
+check_field = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print($(1))')
+
+CHECK_RTL   := $(call check_field," ".join(d["files"]))
+CHECK_BENCH := $(call check_field," ".join(d["bench"]["files"]))
 
 KIT_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_SIM := $(KIT_LIB)/sg13g2_sram/verilog
@@ -40,6 +50,11 @@ include tools/checks.mk
 include tools/pnr.mk
 include tools/ir.mk
 include tools/power.mk
+include tools/eco.mk
+include tools/eco_checks.mk
+
+# The hand-off views are built from the ECO's final layout
+HANDOFF_LAYOUT := $(ECO_PNR)
 include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -111,8 +126,11 @@ step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
 	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
 	  --output runs/step_timing.rst
 
-check-floorplan: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
+# The layout that the floorplan check judges, the stitched one by default
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_DEF)
+	DEF=$(FLOORPLAN_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
 
 # The check must reject the bad layout of its own case, naming its faults
 CHECK_CASE_LOG := $(PNR_DIR)/check_floorplan_case.log
@@ -132,8 +150,9 @@ check-floorplan-case:
 # Reference model
 # ----------------------------------------------------------------------------
 
-MODEL_DIR  := $(BUILD)/model
-MODEL_RUNS := main label small idle
+MODEL_DIR    := $(BUILD)/model
+MODEL_RUNS   := main label small idle
+MODEL_SOURCE ?= model
 
 # The four drift runs go side by side, one core each. The main run takes
 # about half an hour.
@@ -142,7 +161,7 @@ MODEL_CPUS := 0 1 2 3
 model:
 	mkdir -p $(MODEL_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(MODEL_DIR)/obj \
-	  --top-module drift_tb model/jackdaw_model.sv model/drift_tb.sv > $(MODEL_DIR)/build.log 2>&1 \
+	  --top-module drift_tb $(MODEL_SOURCE)/jackdaw_model.sv $(MODEL_SOURCE)/drift_tb.sv > $(MODEL_DIR)/build.log 2>&1 \
 	  || { tail -20 $(MODEL_DIR)/build.log; exit 1; }
 	cpus=($(MODEL_CPUS)); runs=($(MODEL_RUNS)); pids=(); status=0; \
 	for index in $${!runs[@]}; do \
@@ -156,6 +175,44 @@ model:
 	  grep '%Error' $(MODEL_DIR)/$$run.log && status=1; \
 	done; \
 	exit $$status
+
+# The four runs on the ECO's patched model, in a folder of their own
+eco-model: eco-src
+	$(MAKE) --no-print-directory model MODEL_SOURCE=$(ECO_SRC)/model MODEL_DIR=$(ECO_DIR)/model
+
+# The filter choice of review case D1 on the patched model: a pair that
+# lags the class matrices' basis on either side of the angle threshold
+THRESHOLD_DIR := $(ECO_DIR)/threshold
+
+eco-threshold: eco-src
+	mkdir -p $(THRESHOLD_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(THRESHOLD_DIR)/obj --top-module threshold_tb \
+	  $(ECO_SRC)/model/jackdaw_model.sv $(ECO_SRC)/model/threshold_tb.sv > $(THRESHOLD_DIR)/build.log 2>&1 \
+	  || { tail -20 $(THRESHOLD_DIR)/build.log; exit 1; }
+	$(THRESHOLD_DIR)/obj/Vthreshold_tb > $(THRESHOLD_DIR)/run.log 2>&1; status=$$?; \
+	  grep '^threshold:' $(THRESHOLD_DIR)/run.log; test $$status -eq 0
+	grep -q '^threshold: PASS' $(THRESHOLD_DIR)/run.log
+
+# Experiments on the drift of a class that is not updated: the release
+# model with the variants of model/drift_variants.patch, run once with
+# DRIFT_ARGS (for example +run=label +blocks=200000 +every=5000
+# +variant=exact_v). DRIFT_NAME names the run's log.
+VARIANT_DIR := $(BUILD)/model_variants
+DRIFT_ARGS  ?= +run=label +blocks=200000 +every=5000
+DRIFT_NAME  ?= label
+
+drift-variant:
+	rm -rf $(VARIANT_DIR)/source
+	mkdir -p $(VARIANT_DIR)/source
+	cp -r model $(VARIANT_DIR)/source/
+	patch -d $(VARIANT_DIR)/source -p1 --quiet < model/drift_variants.patch
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(VARIANT_DIR)/obj \
+	  --top-module drift_tb $(VARIANT_DIR)/source/model/jackdaw_model.sv \
+	  $(VARIANT_DIR)/source/model/drift_tb.sv > $(VARIANT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(VARIANT_DIR)/build.log; exit 1; }
+	$(VARIANT_DIR)/obj/Vdrift_tb $(DRIFT_ARGS) > $(VARIANT_DIR)/$(DRIFT_NAME).log 2>&1
+	grep '^drift:' $(VARIANT_DIR)/$(DRIFT_NAME).log | tail -n 8
+	! grep '%Error' $(VARIANT_DIR)/$(DRIFT_NAME).log
 
 # ----------------------------------------------------------------------------
 # Function and synthesis
@@ -189,15 +246,70 @@ PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-
 # whose cells are the scan netlist's, and the other targets on both layouts
 STITCHED_DEF := $(PNR_DIR)/4_stitch.def
 
+# The ECO is built on the release's final layout and signed off with its
+# own configuration. Its checks take the patched RTL and bench and the ECO's
+# netlist and layout, and write into the ECO's build folder, so that the
+# release's results and drop maps stay as they are.
+ECO_SIGNOFF     := signoff/jackdaw_eco.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/jackdaw_eco
+ECO_STEPS       := eco-src eco-synth eco-layout eco-gds
+
+ECO_SIGNOFF_RUN = $(SIGNOFF_RUN) $(ECO_SIGNOFF) -D eco=$(ECO_DIR) -D release=$(PNR_DIR)
+
+ECO_CHECK_VARS = CHECK_DESIGN=$(ECO_DESIGN) CHECK_DIR=$(ECO_DIR)/checks \
+  XCHECK_NETLIST=$(ECO_PNR)/final.v SCAN_NETLIST=$(ECO_PNR)/final.v \
+  FLOORPLAN_DEF=$(ECO_PNR)/final.def UTILIZATION_JUDGED=no CLOCK_DIR=$(ECO_PNR) \
+  IR_LAYOUT=$(ECO_PNR)/final.odb IR_NETLIST=$(ECO_PNR)/final.v IR_DIR=$(ECO_DIR)/ir IR_IMAGES=$(ECO_DIR)/images \
+  FINAL_DEF=$(ECO_PNR)/final.def SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+  DENSITY_DIR=$(ECO_DIR)/current_density
+
+# A failed ECO step stops the ECO's build, since each later step would only
+# repeat it, and its sign-off and checks then count as failed
+# The release's sign-off and the ECO run side by side, since the ECO needs
+# only the release's final database. The release part's output follows the
+# ECO's, from its own log.
 signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	{ $(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_release.status; } & \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait; \
+	cat $(BUILD)/signoff_release.log; \
+	test "$$(cat $(BUILD)/signoff_release.status)" = 0 || status=1; \
+	exit $$status
+
+signoff-release: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
-	    SCAN_NETLIST=$(FINAL_NETLIST) PLACED_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no || status=1; \
+	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no || status=1; \
 	done; \
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+signoff-eco: $(FINAL_DEF)
+	status=0; \
+	built=yes; \
+	for step in $(ECO_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { built=no; status=1; echo "FAIL: ECO step $$step"; break; }; \
+	done; \
+	if [ $$built = yes ]; then \
+	  $(ECO_SIGNOFF_RUN) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	  $(MAKE) --no-print-directory eco-equivalence || status=1; \
+	  $(MAKE) --no-print-directory eco-threshold || status=1; \
+	  for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
+	  done; \
+	else \
+	  echo "FAIL: the ECO's sign-off, eco-equivalence, eco-threshold and checks did not run: $(PROJECT_CHECKS)"; \
+	fi; \
+	exit $$status
+
+# The patch must apply to a copy of the release sources, and the patched
+# design must elaborate and pass the sign-off design check
+eco-patch: eco-elaborate
+	$(ECO_SIGNOFF_RUN) --only design --out $(ECO_DIR)/signoff_design
 
 # ----------------------------------------------------------------------------
 # Current density of the supply grid and the core clock trunk
@@ -263,7 +375,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function eco-patch xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
