@@ -173,8 +173,9 @@ The notes in the table below add to the register map.
 ===================  ============================================================
 Register             Note
 ===================  ============================================================
-CAPABILITY           reads ``0x02042003``, since bits 7:0 hold the lane count
-                     and the chip is built with ``LANES`` = 3
+CAPABILITY           reads ``0x03042003``, since bits 7:0 hold the lane count
+                     and the chip is built with ``LANES`` = 3 (a release 1.2
+                     chip reads ``0x02042003``)
 CONTROL              each soft reset bit holds its domain in reset while it is 1
 LABEL                labels 2 and 3 update neither class matrix, and the word is
                      still sent

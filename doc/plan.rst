@@ -243,8 +243,9 @@ rad). In vectoring mode it starts with ``z = 0`` and for ``i = 0..15``:
 * else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
 
 with ``x`` and ``y`` updated from their old values together. ``Z = z`` is the
-double angle. If ``|Z| < 64`` the step has no rotation. Otherwise the rotation mode
-starts with ``x = 19898``, ``y = 0``, ``z = Z >>> 1`` and for ``i = 0..15``:
+double angle. If ``|Z| < 512`` the step has no rotation (a version 2 chip
+used 64, section 6.8). Otherwise the rotation mode starts with
+``x = 19898``, ``y = 0``, ``z = Z >>> 1`` and for ``i = 0..15``:
 
 * if ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
 * else: ``x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]``
@@ -303,7 +304,8 @@ free, followed by the eight products of the coefficients. A step's Gram
 block therefore takes at least 113 core cycles, so steps without a rotation
 complete at most once every 113 cycles. In the sustained run at
 ``LANES`` = 3 it took 122 cycles on average, during the other half's step.
-Version 2 in the capability register marks a chip with the correction.
+Version 2 in the capability register marks a chip with the correction, and
+version 3 a chip with the angle threshold of 512 (release 1.3).
 
 6.7 Counters
 ------------
@@ -533,7 +535,7 @@ domain and keep their values through core and sample resets.
 Address  Name          Type  Reset        Fields
 =======  ============  ====  ===========  ==========================================
 0x00     CAPABILITY    RO    see fields   7:0 LANES, 15:8 channels (32), 23:16
-                                          bands (4), 31:24 version (2)
+                                          bands (4), 31:24 version (3)
 0x01     CONTROL       RW    0x0000000C   0 core soft reset, 1 sample soft reset,
                                           2 bias adaptation enable, 3 interrupt
                                           enable

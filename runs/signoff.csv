@@ -3,7 +3,7 @@ jackdaw,bench_lanes,3
 jackdaw,bench_rotation_cycles,185
 jackdaw,bench_stress_from_ns,16364
 jackdaw,bench_stress_to_ns,69563
-jackdaw,cell_area_um2,1.03731e+06
+jackdaw,cell_area_um2,1.03746e+06
 jackdaw,core_area_um2,4.70565e+06
 jackdaw,die_area_um2,8.39808e+06
 jackdaw,excepted_endpoints,4402
@@ -13,7 +13,7 @@ jackdaw,max_delays_ns,24.695
 jackdaw,period_ns,8.695
 jackdaw,power_mw,152.949
 jackdaw,rotation_cycles_x_lanes,555
-jackdaw,setup_slack_ns,0.438501
+jackdaw,setup_slack_ns,0.440004
 jackdaw,synth_cells,48795
 jackdaw,timed_endpoints,33072
-jackdaw,wire_length_um,4.24053e+06
+jackdaw,wire_length_um,4.24049e+06
