@@ -14,7 +14,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: sim bench model eco-model eco-threshold drift-variant synth cells floorplan pdn place stitch repair \
+.PHONY: sim bench model eco-model eco-threshold eco-threshold-case drift-variant synth cells floorplan pdn place stitch repair \
         equivalence early check-floorplan signoff signoff-release signoff-eco ci function eco-patch
 
 # ----------------------------------------------------------------------------
@@ -118,13 +118,18 @@ density-map: $(PNR_DIR)/5_repair.def
 	python3 scripts/density_map.py --def $< $(addprefix --lef ,$(DENSITY_LEFS)) \
 	  --core $(CORE_AREA) --output runs/images/placement_density.png
 
-# Timing at each layout step, from the stage summaries and the report of a
-# sign-off run on the same final layout
-STEP_SIGNOFF ?= $(BUILD)/signoff/jackdaw/report.json
+# Timing at each layout step of the release and of its functional ECO, from
+# the stage summaries and the reports of sign-off runs on the same final
+# layouts
+STEP_SIGNOFF     ?= $(BUILD)/signoff/jackdaw/report.json
+STEP_ECO_LAYOUT  ?= $(ECO_PNR)
+STEP_ECO_SIGNOFF ?= $(BUILD)/signoff/jackdaw_eco/report.json
+STEP_TIMING      ?= runs/step_timing.rst
 
-step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
+step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def $(STEP_ECO_LAYOUT)/final.def
 	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
-	  --output runs/step_timing.rst
+	  --eco-layout $(STEP_ECO_LAYOUT) --eco-signoff $(STEP_ECO_SIGNOFF) \
+	  --output $(STEP_TIMING)
 
 # The layout that the floorplan check judges, the stitched one by default
 FLOORPLAN_DEF ?= $(PLACED_DEF)
@@ -192,6 +197,21 @@ eco-threshold: eco-src
 	$(THRESHOLD_DIR)/obj/Vthreshold_tb > $(THRESHOLD_DIR)/run.log 2>&1; status=$$?; \
 	  grep '^threshold:' $(THRESHOLD_DIR)/run.log; test $$status -eq 0
 	grep -q '^threshold: PASS' $(THRESHOLD_DIR)/run.log
+
+# The case must fail on a model with the threshold of 2048 that the review
+# first had
+eco-threshold-case: eco-src
+	rm -rf $(THRESHOLD_DIR)/case
+	mkdir -p $(THRESHOLD_DIR)/case
+	sed 's/localparam int ANGLE_MINIMUM = 512;/localparam int ANGLE_MINIMUM = 2048;/' \
+	  $(ECO_SRC)/model/jackdaw_model.sv > $(THRESHOLD_DIR)/case/jackdaw_model.sv
+	! cmp -s $(ECO_SRC)/model/jackdaw_model.sv $(THRESHOLD_DIR)/case/jackdaw_model.sv
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(THRESHOLD_DIR)/case/obj --top-module threshold_tb \
+	  $(THRESHOLD_DIR)/case/jackdaw_model.sv $(ECO_SRC)/model/threshold_tb.sv > $(THRESHOLD_DIR)/case/build.log 2>&1 \
+	  || { tail -20 $(THRESHOLD_DIR)/case/build.log; exit 1; }
+	! $(THRESHOLD_DIR)/case/obj/Vthreshold_tb > $(THRESHOLD_DIR)/case/run.log 2>&1
+	grep '^threshold:' $(THRESHOLD_DIR)/case/run.log
+	grep -q 'turns the sign of d(0) or the choice of filter 0' $(THRESHOLD_DIR)/case/run.log
 
 # Experiments on the drift of a class that is not updated: the release
 # model with the variants of model/drift_variants.patch, run once with
@@ -288,12 +308,20 @@ signoff-release: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+# The ECO starts from release 1.2's final layout, so the rebuilt DEF must
+# carry that release's checksum
+RELEASE_DEF_SHA256 := 2e20b4daafb67255fd0fffdd4ff4a2cc02beaa274ab36ef1f0f94b10db742932
+
 signoff-eco: $(FINAL_DEF)
 	status=0; \
 	built=yes; \
-	for step in $(ECO_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { built=no; status=1; echo "FAIL: ECO step $$step"; break; }; \
-	done; \
+	echo "$(RELEASE_DEF_SHA256)  $(FINAL_DEF)" | sha256sum -c || { built=no; status=1; \
+	  echo "FAIL: $(FINAL_DEF) is not release 1.2's final layout"; }; \
+	if [ $$built = yes ]; then \
+	  for step in $(ECO_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { built=no; status=1; echo "FAIL: ECO step $$step"; break; }; \
+	  done; \
+	fi; \
 	if [ $$built = yes ]; then \
 	  $(ECO_SIGNOFF_RUN) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	  $(MAKE) --no-print-directory eco-equivalence || status=1; \

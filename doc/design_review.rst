@@ -372,19 +372,102 @@ way. Its cases are listed in the table below.
        pairs at most 11 units, ``|V^T V - I|`` 6.6e-4. The ``correction``
        bench run, with 8 correction-only steps matched to the model.
    * - O5
-     - A class that is not updated keeps the rounding of every step of
-       ``V`` as a change of basis that its matrix does not follow. With the
-       label held, its distance from ``V^T C V`` grows in proportion to the
-       block count or faster (5.8e-3 of the largest diagonal at 10,000
-       blocks, 5.5e-2 at 100,000, 0.56 at 1,000,000 and 2.6 at 2,000,000),
-       not with its square root. It
-       reaches the 9.1% at which case O1 flips ``d`` at about 220,000 blocks
-       (3.9 hours), and the diagonal of a weaker filter leaves 0.909 to 1.1
-       between 10,000 and 20,000 blocks (11 to 21 minutes).
+     - A class that is not updated drifts from ``V^T C V``. In release 1.2
+       its distance grows in proportion to the block count or faster
+       (5.8e-3 of the largest diagonal at 10,000 blocks, 5.5e-2 at
+       100,000, 0.56 at 1,000,000 and 2.6 at 2,000,000), and the diagonal
+       of a weaker filter leaves 0.909 to 1.1 between 10,000 and 20,000
+       blocks. The cause is the rounding of the class matrices' entries
+       under small rotations (run 08).
      - high
-     - None in this release. A class must be updated at least every 10,000
-       blocks for its decisions to hold at that margin (specification,
-       section 6.8). A fix is left to a later change.
-     - Drift program, label held for 2,000,000 blocks, with a row at 1, 2
-       and 5 times each power of ten.
+     - Release 1.3 raises the angle threshold to 512 (section 4 of this
+       document), which cuts the distance to 8.6e-2 at 2,000,000 blocks
+       (0.116 at its peak) and keeps every diagonal within 0.909 to 1.1 up
+       to 200,000 blocks. The aims of 9.1e-2 through 2,000,000 blocks and
+       of the diagonal through 1,350,000 blocks are not met, so the case
+       stays open: a class must be updated at least every 200,000 blocks
+       (3.6 hours) for its decisions to hold at that margin
+       (specification, section 6.8).
+     - Drift program, label held for 2,000,000 blocks, release 1.2 and
+       release 1.3 (runs 08 and 09).
 
+4 Angle threshold
+=================
+
+Release 1.3 raises the angle threshold of section 6.4 from 64 to 512
+(capability version 3) against case O5. The change and the specification
+were reviewed against the requirements in the same way, first at a
+threshold of 2048, and its cases are listed in the table below. The figures
+of the review column come from the review's own runs of the reference
+model and bench, at the threshold named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - A pair below the threshold keeps its columns up to half the
+       threshold angle off the class matrices' common eigenvectors. At
+       2048, with case O1's class powers of 1.00e8 and 1.10e8 and cross
+       terms of +2e8 and -2e8, a pair 0.0156 rad off is never rotated, so
+       ``d(0)`` stays at +2.45e6 instead of -1.0e7 and filters 0 and 1
+       trade their feature slots.
+     - high
+     - The threshold is 512, where the lag is at most 3.9e-3 rad and moves
+       ``d`` by at most 3% of the class cross terms' difference.
+     - ``make eco-threshold``: four lags from 0.0155 to 0.0037 rad keep
+       filter 0 last and ``d(0)`` negative (-7.07e6 at the smallest lag,
+       below the threshold). The same case fails at 2048 (run 09).
+   * - D2
+     - The drift program runs 500 steps a block, while the chip completes
+       about 52,000 in a block of 64 ms, so its figures understate the
+       drift per block. At 52,000 steps a block and the label held,
+       release 1.2's class 1 distance is 1.74e-2 at 10,000 blocks and its
+       diagonal ratio leaves 0.909 to 1.1 by 5,000 blocks. At 2048 the
+       alternating run wrote 2,264 steps a block against 382.
+     - medium
+     - The specification gives both rates (section 6.8). At 512 the
+       alternating run writes 349 steps a block at the chip's rate, and the
+       held label's distance is 1.25e-2 at 10,000 blocks with the ratio
+       within 0.917 to 1.007.
+     - Drift program with ``+steps=52000``, both releases (run 09).
+   * - D3
+     - ``FIGURE rotation_cycles`` counts cycles per writing step, so fewer
+       writing steps raise it. At 2048 the products with the lane count
+       were 726, 952, 1,145 and 1,236 at 3 to 6 lanes, over the goal of
+       1,024 at 5 and 6 lanes.
+     - medium
+     - The chip is built with 3 lanes. At 512 the sustained run gives 227
+       cycles, 681 with 3 lanes. Builds of 5 and 6 lanes were not run at
+       512, so the specification's claim for them rests on release 1.2.
+     - The ``sustained`` bench run of the ECO's sign-off.
+   * - D4
+     - The small-angle drift run applied no rotation at 2048 (largest
+       angle 0), so it tested nothing and still passed.
+     - medium
+     - The run's leak is 0.4% so that its angles lie between the threshold
+       and about three times it, and the run fails when it applies no
+       rotation after its warm-up.
+     - ``make eco-model``: 26,785 writing steps, largest angle 1,509. The
+       run fails with ``+leak=0``.
+   * - D5
+     - Figures of section 6.8, review cases L4, O2 and O5 and the README
+       describe a threshold of 64 without saying so.
+     - low
+     - The specification names both versions' figures, and the documents
+       state which release a figure belongs to.
+     - Reading of the documents.
+   * - D6
+     - The integration notes' start-up step says to check the version but
+       not which versions to accept. A host built for version 2 refuses a
+       version 3 chip, and one that accepts any cannot tell that decisions
+       differ.
+     - low
+     - The integration notes name the versions and say that weights and
+       host models must match the version read.
+     - Reading of the integration notes.

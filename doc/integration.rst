@@ -414,7 +414,13 @@ document, section 3). The ring registers are reset by ``rst_n`` alone.
 The host configures the chip with the steps below, which may be repeated at
 any time.
 
-1. Read CAPABILITY, and check the version and the number of lanes.
+1. Read CAPABILITY, and check the version and the number of lanes. Version
+   3 is release 1.3 and version 2 is releases 1.1 and 1.2. Both take the
+   same registers and writes, but their decisions differ, since version 3
+   skips rotations below a larger angle (the specification, section 6.4).
+   Weights and host-side models of the decision must therefore be those
+   made for the version read, and a host should refuse a version it was
+   not made for.
 2. Write FORGET, SCORE and WEIGHT0 to WEIGHT3.
 3. Write CONTROL with bits 3:2 set as needed and bits 1:0 clear.
 4. While training, write LABEL with the class of each block. Write 2 or 3 to
@@ -545,8 +551,11 @@ the memories are tested only through the function of the chip.
 ----------
 
 ``make handoff`` builds the views given in the table below from the final
-routed database into ``build/handoff/`` and reads each one back. None of them
-is kept in the repository.
+routed database of release 1.3 into ``build/handoff/`` and reads each one
+back. That database is the functional ECO on release 1.2, which applies the
+patch in ``eco/`` to release 1.2's final routed database (commit fa07e1d)
+and is signed off with its own configuration, ``signoff/jackdaw_eco.toml``.
+None of the views is kept in the repository.
 
 =====================  ======================================================================
 File                   Content

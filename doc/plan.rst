@@ -371,72 +371,113 @@ largest element of ``|V^T V - I|`` is therefore at most
 deviation above 8 at its visit, since it drifts between visits.
 
 The class matrices take the same congruence as ``V``, so the correction adds
-no error of its own to ``A``. ``V`` is stored in 16 bits, however, and its
-rounding in every step is a small change of basis that ``A`` does not
-follow. The labelled class forgets that error at the rate ``f`` of its
-updates, so its distance from ``V^T C V`` stays bounded. A class that is not
-updated keeps it, and its distance grows with time.
+no error of its own to ``A``. Both are rounded in every step that writes,
+however: ``V`` to 16 bits and each class matrix entry to an integer. The
+labelled class forgets these errors at the rate ``f`` of its updates, so its
+distance from ``V^T C V`` stays bounded. A class that is not updated keeps
+them, and its distance grows with time.
 
 The reference model's drift program measured the figures in the table
-below, with 500 steps a block (``make model``, four runs side by side, about
-26 minutes). The distance of ``A`` is the largest element of
-``|A - V^T C V|`` over the largest diagonal element of ``V^T C V``, worst
-band, from block 100 on.
+below, with 500 steps a block (``make model`` for version 2 and ``make
+eco-model`` for version 3, four runs side by side each). The distance of
+``A`` is the largest element of ``|A - V^T C V|`` over the largest diagonal
+element of ``V^T C V``, worst band, from block 100 on.
 
-=================================  ==========  =============  ==================
-Run                                Blocks      ``|V^T V-I|``  ``A`` distance
-=================================  ==========  =============  ==================
-alternating labels                 100,000     6.9e-4         1.6e-3
-label held at 0 after 1,000        10,000      6.1e-4         1.3e-3 labelled,
-                                                              1.0e-2 other
-small angles only                  20,000      4.6e-4         6.9e-4
-one channel idle, pairs skipped    100,000     6.6e-4         1.5e-3
-=================================  ==========  =============  ==================
+=================================  ========  =============  =============  ==================  ==================
+Run                                Blocks    ``|V^T V-I|``  ``|V^T V-I|``  ``A`` distance      ``A`` distance
+                                             version 2      version 3      version 2           version 3
+=================================  ========  =============  =============  ==================  ==================
+alternating labels                 100,000   6.9e-4         8.5e-4         1.6e-3              1.3e-3
+label held at 0 after 1,000        10,000    6.1e-4         6.9e-4         1.3e-3 labelled,    1.2e-3 labelled,
+                                                                           1.0e-2 other        5.8e-3 other
+small angles only                  20,000    4.6e-4         4.7e-4         6.9e-4              5.8e-4
+one channel idle, pairs skipped    100,000   6.6e-4         8.1e-4         1.5e-3              1.5e-3
+=================================  ========  =============  =============  ==================  ==================
 
-Over the alternating run 24,522 of 50 million steps wrote the correction
-alone. Without the correction the largest element of ``|V^T V - I|`` was
-0.165 after 1,000 blocks.
+The small-angle run of version 3 has a leak four times 0.1% so that its
+double angles lie between the threshold and about three times it (1,509 at
+most), and it fails if it applies no rotation after its warm-up. Over the
+alternating run 24,522 of 50 million steps wrote the correction alone in
+version 2 and 100,646 in version 3. Without the correction the largest
+element of ``|V^T V - I|`` was 0.165 after 1,000 blocks.
 
-A long run with the label held at 0 (``+run=label +blocks=2000000
-+every=1000``, one core, about two hours) gives the distance of the class
-that is not updated in the table below. At every row ``|V^T V - I|`` stays
-within 4.7e-4 and the labelled class within 1.0e-3. The diagonal ratio
-is the range of that class's diagonal entries over those of ``V^T C V``,
-for every filter above 1% of the largest.
+In version 2 (release 1.2, angle threshold 64) the distance of the class
+that is not updated grows in proportion to the number of blocks (table
+below, ``+run=label +blocks=2000000 +every=1000``). Its cause is the
+rounding of the class matrices' own entries, not that of ``V``. At the
+drift program's signal levels an entry is an integer of a few thousand or
+less, and a rotation by a double angle of 64 units of 2^-16 rad changes an
+entry of 1,000 by half a unit, which the rounding throws away in the same
+way at every visit. With ``V`` kept exact in the model the drift was
+unchanged (5.7e-2 at 100,000 blocks against 5.5e-2), and with both ``V``
+and ``A`` kept exact it stayed at 4.0e-4. The two causes suspected first, the correction taken
+by ``A`` for a rounding of ``V`` and a correction only partly expressed in
+``V``, do not explain it.
 
-===========  ===========  ================  ==================
-Blocks       Operation    ``A`` distance    Diagonal ratio
-===========  ===========  ================  ==================
-1,000        64 s         1.3e-3            0.998 to 1.002
-10,000       11 min       5.8e-3            0.979 to 1.044
-20,000       21 min       1.6e-2            0.962 to 1.106
-100,000      1.8 h        5.5e-2            0.857 to 1.742
-200,000      3.6 h        7.7e-2            0.649 to 2.154
-500,000      8.9 h        0.34              0.363 to 6.449
-1,000,000    17.8 h       0.56              -1.906 to 14.504
-2,000,000    35.6 h       2.6               -24.41 to 46.90
-===========  ===========  ================  ==================
+Version 3 therefore raises the angle threshold of section 6.4 to a double
+angle of 512 units (a rotation of 3.9e-3 rad), at which a rotation moves an
+entry of 1,000 by about four units. A pair below the threshold keeps its
+columns off the class matrices' common eigenvectors by up to half the
+threshold angle, and the threshold is not higher because of that lag. At 2048 a pair 0.0155 rad off moved
+``d`` of review case D1 by 1.24e7 and turned its sign, and at 512 a pair
+0.0037 rad off moves it by 2.9e6 of the case's margin of 1.0e7 (``make
+eco-threshold``).
 
-The distance grows in proportion to the number of blocks, about ten times
-a decade from 10,000 to 1,000,000 blocks, which is faster than the square
-root of the block count that independent roundings would give, and faster
-still beyond, once diagonal entries of the class have turned negative. The
-rounding of ``V`` is therefore not averaged out in a class that is not
-updated. Review case O1 flips the sign of ``d`` between class powers of
-1.00e8 and 1.10e8, when a diagonal entry is off by 9.1%. The distance
-reaches that level between 200,000 and 500,000 blocks, about 220,000
-blocks or 3.9 hours by interpolation. A filter weaker than the largest
-reaches it sooner, and the diagonal ratio of some filter first leaves 0.909
-to 1.1 between 10,000 and 20,000 blocks (11 to 21 minutes). A class must
-therefore be updated at least every 10,000 blocks (about 10 minutes) for its
-decisions to hold at that margin. This is listed as a weakness of the
-design.
+The table below gives the long run of both versions. The diagonal ratio is
+the range of the class's diagonal entries over those of ``V^T C V``, for
+every filter above 1% of the largest. The operation time counts 64 ms a
+block.
 
-The same run is the longest test of the bound on ``V``. Its largest
-element of ``|V^T V - I|`` over the 2,000,000 blocks was 8.6e-4, at block
-991,343, above the estimate of about 7e-4 for independent roundings and
-far within the worst-case bound of 4.6e-2. The steps that write rose from
-198 a block over the first million blocks to 437 a block over the second.
+===========  ===========  ==============  =================  ==============  ==================
+Blocks       Operation    Distance,       Diagonal ratio,    Distance,       Diagonal ratio,
+                          version 2       version 2          version 3       version 3
+===========  ===========  ==============  =================  ==============  ==================
+1,000        64 s         1.3e-3          0.998 to 1.002     1.5e-3          0.999 to 1.003
+10,000       11 min       5.8e-3          0.979 to 1.044     3.9e-3          0.996 to 1.009
+20,000       21 min       1.6e-2          0.962 to 1.106     5.9e-3          0.991 to 1.055
+100,000      1.8 h        5.5e-2          0.857 to 1.742     7.8e-3          0.943 to 1.007
+200,000      3.6 h        7.7e-2          0.649 to 2.154     1.4e-2          0.941 to 1.020
+500,000      8.9 h        0.34            0.363 to 6.449     2.1e-2          0.834 to 1.138
+1,000,000    17.8 h       0.56            -1.906 to 14.504   4.1e-2          0.923 to 1.049
+2,000,000    35.6 h       2.6             -24.41 to 46.90    8.6e-2          0.893 to 1.220
+===========  ===========  ==============  =================  ==============  ==================
+
+In version 3 the distance grows about five times a decade from 100,000 to
+1,000,000 blocks and doubles again to 2,000,000, so it still grows in
+proportion to the block count, at a tenth to a thirtieth of version 2's
+level. It is 8.6e-2 at 2,000,000 blocks (35.6 hours), but it peaked at
+0.116 between 1,000,000 and 2,000,000 blocks, above the 9.1% at which case
+O1 flips ``d``. The diagonal ratio of the weakest filters moves faster. It
+first leaves 0.909 to 1.1 between 200,000 and 500,000 blocks (3.6 to 8.9
+hours), against 10,000 to 20,000 blocks in version 2, and over the whole
+run it spans -0.22 to 2.26 for a filter near 1% of the largest. The aims
+of 9.1e-2 through 2,000,000 blocks and of the ratio through 1,350,000
+blocks (24 hours) are therefore not met. What limits the result is the
+rounding that remains, of ``V`` in every writing step and of the class
+matrices in the rotations above the threshold: with both kept exact in the
+model nothing drifts (run 08). A class must be updated at least every
+200,000 blocks (3.6 hours) for every filter above 1% of the largest to hold
+its diagonal within 10%. This remains listed as a weakness of the design
+(review case O5).
+
+The drift program runs 500 steps a block, while the chip completes about
+52,000 steps in a block of 64 ms at about 141 core cycles a step, so the
+tables understate the drift per block. With ``+steps=52000`` and the label
+held for 10,000 blocks, the class that is not updated reached 1.25e-2 in
+version 3 (ratio 0.917 to 1.007) and 1.74e-2 in version 2, whose ratio left
+0.909 to 1.1 by 5,000 blocks (1.224). The writing steps at that rate were
+175 a block in version 3 against 226, and 349 against 382 with alternating
+labels. The update interval of 200,000 blocks above therefore holds at the
+drift program's rate only. The runs at the chip's rate were 10,000 blocks
+long, so no interval at that rate is established.
+
+The same runs are the longest tests of the bound on ``V``. The largest
+element of ``|V^T V - I|`` over the 2,000,000 blocks was 8.6e-4 in version
+2, at block 991,343, above the estimate of about 7e-4 for independent
+roundings, and 7.0e-4 in version 3, at block 818,893, both far within the
+worst-case bound of 4.6e-2. The steps that write rose from 198 a block
+over the first million blocks to 437 a block over the second in version 2,
+and were 28 a block over the whole run in version 3.
 
 7 Block-end job
 ===============

@@ -88,19 +88,19 @@ writing steps: 60 a block from block 10,000 to 50,000.
 Three kinds of fix were run in the model. The table below gives the label
 run of each at 100,000 and 200,000 blocks, beside release 1.2.
 
-=============================  ============  ==============  ============  ==============  ==============
-Fix                            Distance 100k  Ratio 100k      Distance 200k  Ratio 200k      Writes a block
-=============================  ============  ==============  ============  ==============  ==============
-release 1.2 (threshold 64)     5.5e-2        0.857 to 1.742  7.7e-2        0.649 to 2.154  60
-``A`` follows ``V``'s change   1.6e-2        0.986 to 1.338  2.9e-2        0.905 to 1.152  n/a
-``A`` with 12 fraction bits    2.5e-2        0.991 to 1.034  3.5e-2        0.982 to 1.089  404
-threshold 512                  7.8e-3        0.943 to 1.007  1.4e-2        0.941 to 1.020  37
-threshold 1024                 1.2e-2        0.990 to 1.118  1.2e-2        0.988 to 1.122  29
-threshold 2048                 9.6e-3        0.985 to 1.029  1.0e-2        0.947 to 1.007  19
-threshold 4096                 1.2e-2        0.994 to 1.027  1.5e-2        0.968 to 1.096  11
-=============================  ============  ==============  ============  ==============  ==============
+==============================  ==============  ==============  ==============  ==============  ======
+Fix                             Distance 100k   Ratio 100k      Distance 200k   Ratio 200k      Writes
+==============================  ==============  ==============  ==============  ==============  ======
+release 1.2 (threshold 64)      5.5e-2          0.857 to 1.742  7.7e-2          0.649 to 2.154  60
+``A`` follows ``V``'s change    1.6e-2          0.986 to 1.338  2.9e-2          0.905 to 1.152  n/a
+``A`` with 12 fraction bits     2.5e-2          0.991 to 1.034  3.5e-2          0.982 to 1.089  404
+threshold 512                   7.8e-3          0.943 to 1.007  1.4e-2          0.941 to 1.020  37
+threshold 1024                  1.2e-2          0.990 to 1.118  1.2e-2          0.988 to 1.122  29
+threshold 2048                  9.6e-3          0.985 to 1.029  1.0e-2          0.947 to 1.007  19
+threshold 4096                  1.2e-2          0.994 to 1.027  1.5e-2          0.968 to 1.096  11
+==============================  ==============  ==============  ==============  ==============  ======
 
-Writes a block count from block 10,000 to 50,000. Two more variants made
+The writes are the writing steps a block from block 10,000 to 50,000. Two more variants made
 the rounding random instead of biased, with a pseudo-random offset in
 place of the half: on ``V`` (``dither_v``) it gave 7.8e-3 at 10,000 blocks
 and on ``A`` (``dither_a``) 1.5e-2, both worse than release 1.2's 5.8e-3,
@@ -113,14 +113,46 @@ would cost its range: the class matrices hold up to 2^30 in 32 bits at a
 full-scale input, so 12 fraction bits would saturate them at 1/4096 of full
 scale. Neither fits an ECO or the specification's range. A larger angle
 threshold removes the rotations whose changes the rounding loses, and it
-is one constant of the angle unit. At 2048 a rotation moves an entry of
-1,000 by about 16 units, so its rounding loses at most 3% of the change.
-Release 1.3 takes the threshold of 2048, which gave the lowest distance at
-200,000 blocks.
+is one constant of the angle unit. The threshold of 2048 gave the lowest
+distance at 200,000 blocks and was the first choice. The review of the
+change then showed that a pair below 2048 can stay 0.0156 rad off the
+class matrices' common eigenvectors and turn the sign of ``d`` (design
+review, case D1), so release 1.3 takes 512, where the same case keeps its
+sign and a rotation at the threshold moves an entry of 1,000 by about four
+units.
 
-5 Not run
+5 The chosen fix over 2,000,000 blocks
+======================================
+
+The variant run ``make drift-variant DRIFT_ARGS='+run=label
++blocks=2000000 +every=1000 +angle_minimum=512'`` gives the same rows as
+the patched model of release 1.3, whose drift program differs only in the
+small-angle run; the two gave the same rows at 10,000 blocks. It ran for
+about two hours on one core. Its rows are given
+beside release 1.2's in the specification, section 6.8::
+
+    drift: label block 2000000: V^T V - I max 4.428e-04, pair dev max 7, A - V^T C V over max diagonal class 0 4.221e-04 class 1 8.631e-02, class 1 diagonal ratio 0.892742 to 1.219935
+    drift: label largest from block 100 on: A - V^T C V class 0 1.063e-03 class 1 1.163e-01
+    drift: label class 1 diagonal ratio A / V^T C V over the run -0.224553 to 2.264826
+
+The aims were a distance below 9.1e-2 through 2,000,000 blocks and every
+diagonal ratio within 0.909 to 1.1 for 1,350,000 blocks. The threshold of
+512 keeps the distance at a tenth to a thirtieth of release 1.2's (4.1e-2
+at 1,000,000 blocks against 0.56, 8.6e-2 at 2,000,000 against 2.6), but it
+peaked at 0.116 between 1,000,000 and 2,000,000 blocks, and the ratio
+first left 0.909 to 1.1 between 200,000 and 500,000 blocks. Both aims are
+missed. Three kinds of fix were tried: ``A`` following the change of
+``V``, more fraction bits for ``A``, and a larger threshold. The best that
+fits the chip is the threshold of 512, and what limits it is the rounding
+that remains, of ``V`` in every writing step and of ``A`` in the rotations
+above the threshold.
+
+6 Not run
 =========
 
-Only the chosen threshold is run for 2,000,000 blocks (run 09). The other
-fixes were stopped at 50,000 to 200,000 blocks, each after it had shown
-its trend, so their figures beyond that are not known.
+Only the chosen threshold was run for 2,000,000 blocks. The other fixes
+were stopped at 50,000 to 200,000 blocks, each after it had shown its
+trend, so their figures beyond that are not known. The drift program's
+first crossing of the aims is known only to the rows it prints (1, 2 and 5
+times each power of ten). The fixes were compared at the drift program's
+rate of 500 steps a block, not at the chip's rate of about 52,000.
