@@ -89,8 +89,11 @@ module drift_tb;
   // makes only ever need small angles. The leak follows a slow sine over the
   // run and stays off while the matrices fill, because the diagonal entries
   // cross then.
-  localparam real LEAK        = 0.002;
   localparam real LEAK_PERIOD = 250.0;
+
+  // The leak puts the double angles of the small-angle run between the
+  // angle threshold and about three times it (+leak overrides it)
+  real leak_share = 0.004;
   localparam int  GROUP       = CHANNELS / BANDS;
 
   function automatic void feed_cycle(jackdaw_model model, int block, int count);
@@ -101,7 +104,7 @@ module drift_tb;
     int  member;
     real value;
 
-    leak = (count > 0) ? LEAK * $sin(2.0 * PI * count / LEAK_PERIOD) : 0.0;
+    leak = (count > 0) ? leak_share * $sin(2.0 * PI * count / LEAK_PERIOD) : 0.0;
     for (int j = 0; j < GROUP; j++)
       level[j] = 12000.0 * $pow(2.5, real'(j) / real'(GROUP - 1));
     active = block % GROUP;
@@ -341,7 +344,10 @@ module drift_tb;
     int           idle_peak;
     int           pair_dev;
     bit           intact;
+    int unsigned  warm_rotations = 0;
 
+    if (!$value$plusargs("leak=%f", leak_share))
+      leak_share = 0.004;
     if (!$value$plusargs("run=%s", name))
       name = "main";
     if (!$value$plusargs("steps=%d", steps_per_block))
@@ -392,6 +398,7 @@ module drift_tb;
         $display("drift: %s warm-up of %0d blocks: largest double angle %0d, correction-only steps %0d",
                  name, warm, largest_angle(model), model.corrections());
         model.clear_largest_angle();
+        warm_rotations = model.rotations() - model.corrections();
       end
 
       // Labels alternate in runs of four blocks. The label run then holds 0,
@@ -471,6 +478,9 @@ module drift_tb;
     verdict = (ortho_peak <= WORST_BOUND) ? "within" : "EXCEEDED";
     $display("drift: %s V^T V - I %.3e against the worst-case bound %.3e: %s", name, ortho_peak,
              WORST_BOUND, verdict);
+    if (name == "small" && model.rotations() - model.corrections() <= warm_rotations) begin
+      $error("drift: small applied no rotation after the warm-up, so it tests no small angle");
+    end
     if (ortho_peak > WORST_BOUND)
       $error("drift: %s V^T V - I exceeds the worst-case bound", name);
     $finish;

@@ -35,7 +35,8 @@ package jackdaw_model_pkg;
                                         16,     8,     4,    2};
 
   localparam int CORDIC_START  = 19898;
-  localparam int ANGLE_MINIMUM = 64;
+  localparam int ANGLE_MINIMUM = 512;
+  localparam int ANGLE_MINIMUM_V2 = 64;
   localparam int UNITY_Q15     = 32767;
   localparam int ONE_Q15       = 32768;
   localparam int DEVIATION_MIN = 8;
@@ -128,6 +129,7 @@ package jackdaw_model_pkg;
     protected int unsigned     rotation_count;
     protected int unsigned     band_rotation_count [BANDS];
     protected int unsigned     correction_count;
+    protected int unsigned     threshold_skip_count;
     protected int unsigned     band_correction_count [BANDS];
     protected int              angle_peak [BANDS];
     protected int unsigned     alone_band;
@@ -205,6 +207,7 @@ package jackdaw_model_pkg;
       step_count = 0;
       rotation_count = 0;
       correction_count = 0;
+      threshold_skip_count = 0;
       alone_band = 0;
       alone_count = 0;
       for (int b = 0; b < BANDS; b++) begin
@@ -381,8 +384,11 @@ package jackdaw_model_pkg;
         x = next_x;
       end
       double_angle = z;
-      if (z < ANGLE_MINIMUM && z > -ANGLE_MINIMUM)
+      if (z < ANGLE_MINIMUM && z > -ANGLE_MINIMUM) begin
+        if (z >= ANGLE_MINIMUM_V2 || z <= -ANGLE_MINIMUM_V2)
+          threshold_skip_count++;
         return 1'b0;
+      end
 
       // Rotation to cosine and sine of the half angle
       x = CORDIC_START;
@@ -701,6 +707,11 @@ package jackdaw_model_pkg;
     // Correction-only steps
     function int unsigned corrections();
       return correction_count;
+    endfunction
+
+    // Steps without a rotation whose angle a version 2 chip would have applied
+    function int unsigned threshold_skips();
+      return threshold_skip_count;
     endfunction
 
     function int unsigned band_corrections(int band);

@@ -47,7 +47,7 @@ module ring_regs #(
   localparam logic [7:0] ADDR_BLOCKS     = 8'h14;
   localparam logic [7:0] ADDR_DECISION   = 8'h15;
 
-  localparam logic [31:0] CAPABILITY = {8'd2, 8'd4, 8'd32, 8'(LANES)};
+  localparam logic [31:0] CAPABILITY = {8'd3, 8'd4, 8'd32, 8'(LANES)};
 
   logic [3:0]       control;
   logic [1:0]       label;

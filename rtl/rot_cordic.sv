@@ -34,6 +34,10 @@ module rot_cordic (
     FINISH
   } state_t;
 
+  // A double angle below this skips the step. Smaller rotations move the
+  // small entries of a class matrix by less than their rounding.
+  localparam logic signed [19:0] ANGLE_MINIMUM = 20'sd512;
+
   state_t      state;
   logic        zero_pair;
   logic        mode_rotate;
@@ -291,7 +295,7 @@ module rot_cordic (
     end
   end
 
-  assign small_angle = (z > -20'sd64) && (z < 20'sd64);
+  assign small_angle = (z > -ANGLE_MINIMUM) && (z < ANGLE_MINIMUM);
 
   assign iter_en = (state == PREPARE && count == 4'd2) || (state == VECTOR) || (state == ROTATE)
                  || (state == FINISH && !mode_rotate && !small_angle);

@@ -2318,6 +2318,13 @@ module jackdaw_tb;
     for (int b = 0; b < 4; b++)
       check(model.band_corrections(b) > 0,
             $sformatf("bench: no step of band %0d applied the correction alone", b));
+
+    // A version 2 chip rotates at a double angle of 64 and more, so the
+    // ROTATIONS checks above fail on it once the model skips such a step
+    check(model.threshold_skips() > 0,
+          "bench: no step of the run had a double angle between 64 and the angle threshold");
+    note($sformatf("%0d steps skipped with a double angle between 64 and the angle threshold",
+                   model.threshold_skips()));
     note($sformatf("%0d steps with the correction alone among %0d writing steps, largest pair deviation by band %0d %0d %0d %0d",
                    model.corrections(), model.rotations(), model.largest_deviation(0),
                    model.largest_deviation(1), model.largest_deviation(2), model.largest_deviation(3)));

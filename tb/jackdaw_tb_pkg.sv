@@ -45,7 +45,7 @@ package jackdaw_tb_pkg;
   localparam bit [31:0] RESET_SCORE   = 32'h0000_0804;
 
   // CAPABILITY bits 31:24
-  localparam bit [7:0]  CAPABILITY_VERSION = 8'h02;
+  localparam bit [7:0]  CAPABILITY_VERSION = 8'h03;
 
   // TAP
   localparam bit [3:0]  IR_IDCODE     = 4'b0001;
