@@ -14,8 +14,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: sim bench model eco-model eco-threshold eco-threshold-case drift-variant synth cells floorplan pdn place stitch repair \
-        equivalence early check-floorplan signoff signoff-release signoff-eco ci function eco-patch
+.PHONY: sim bench model threshold threshold-case drift-variant synth cells floorplan pdn place stitch repair \
+        equivalence early check-floorplan signoff ci function
 
 # ----------------------------------------------------------------------------
 # Sources, from design.json
@@ -28,9 +28,7 @@ BENCH      := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_TOP  := $(call design_field,d["bench"]["top"])
 BENCH_RUNS := $(call design_field," ".join(p.replace(" "$(comma) "$(comma)") for p in d["bench"]["plusargs"]))
 
-# The project checks simulate the sources of CHECK_DESIGN, which the ECO's
-# checks set to the design file of the patched copy. The layout and its
-# synthesis keep to design.json.
+# The project checks simulate the sources of CHECK_DESIGN
 CHECK_DESIGN ?= design.json
 
 check_field = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print($(1))')
@@ -50,11 +48,7 @@ include tools/checks.mk
 include tools/pnr.mk
 include tools/ir.mk
 include tools/power.mk
-include tools/eco.mk
-include tools/eco_checks.mk
-
-# The hand-off views are built from the ECO's final layout
-HANDOFF_LAYOUT := $(ECO_PNR)
+# equivalence include goes here
 include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -118,17 +112,13 @@ density-map: $(PNR_DIR)/5_repair.def
 	python3 scripts/density_map.py --def $< $(addprefix --lef ,$(DENSITY_LEFS)) \
 	  --core $(CORE_AREA) --output runs/images/placement_density.png
 
-# Timing at each layout step of the release and of its functional ECO, from
-# the stage summaries and the reports of sign-off runs on the same final
-# layouts
-STEP_SIGNOFF     ?= $(BUILD)/signoff/jackdaw/report.json
-STEP_ECO_LAYOUT  ?= $(ECO_PNR)
-STEP_ECO_SIGNOFF ?= $(BUILD)/signoff/jackdaw_eco/report.json
-STEP_TIMING      ?= runs/step_timing.rst
+# Timing at each layout step, from the stage summaries and the report of a
+# sign-off run on the same final layout
+STEP_SIGNOFF ?= $(BUILD)/signoff/jackdaw/report.json
+STEP_TIMING  ?= runs/step_timing.rst
 
-step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def $(STEP_ECO_LAYOUT)/final.def
+step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
 	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
-	  --eco-layout $(STEP_ECO_LAYOUT) --eco-signoff $(STEP_ECO_SIGNOFF) \
 	  --output $(STEP_TIMING)
 
 # The layout that the floorplan check judges, the stitched one by default
@@ -181,18 +171,14 @@ model:
 	done; \
 	exit $$status
 
-# The four runs on the ECO's patched model, in a folder of their own
-eco-model: eco-src
-	$(MAKE) --no-print-directory model MODEL_SOURCE=$(ECO_SRC)/model MODEL_DIR=$(ECO_DIR)/model
+# The filter choice of review case D1: a pair that lags the class
+# matrices' basis on either side of the angle threshold
+THRESHOLD_DIR := $(BUILD)/threshold
 
-# The filter choice of review case D1 on the patched model: a pair that
-# lags the class matrices' basis on either side of the angle threshold
-THRESHOLD_DIR := $(ECO_DIR)/threshold
-
-eco-threshold: eco-src
+threshold:
 	mkdir -p $(THRESHOLD_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(THRESHOLD_DIR)/obj --top-module threshold_tb \
-	  $(ECO_SRC)/model/jackdaw_model.sv $(ECO_SRC)/model/threshold_tb.sv > $(THRESHOLD_DIR)/build.log 2>&1 \
+	  model/jackdaw_model.sv model/threshold_tb.sv > $(THRESHOLD_DIR)/build.log 2>&1 \
 	  || { tail -20 $(THRESHOLD_DIR)/build.log; exit 1; }
 	$(THRESHOLD_DIR)/obj/Vthreshold_tb > $(THRESHOLD_DIR)/run.log 2>&1; status=$$?; \
 	  grep '^threshold:' $(THRESHOLD_DIR)/run.log; test $$status -eq 0
@@ -200,14 +186,14 @@ eco-threshold: eco-src
 
 # The case must fail on a model with the threshold of 2048 that the review
 # first had
-eco-threshold-case: eco-src
+threshold-case:
 	rm -rf $(THRESHOLD_DIR)/case
 	mkdir -p $(THRESHOLD_DIR)/case
 	sed 's/localparam int ANGLE_MINIMUM = 512;/localparam int ANGLE_MINIMUM = 2048;/' \
-	  $(ECO_SRC)/model/jackdaw_model.sv > $(THRESHOLD_DIR)/case/jackdaw_model.sv
-	! cmp -s $(ECO_SRC)/model/jackdaw_model.sv $(THRESHOLD_DIR)/case/jackdaw_model.sv
+	  model/jackdaw_model.sv > $(THRESHOLD_DIR)/case/jackdaw_model.sv
+	! cmp -s model/jackdaw_model.sv $(THRESHOLD_DIR)/case/jackdaw_model.sv
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(THRESHOLD_DIR)/case/obj --top-module threshold_tb \
-	  $(THRESHOLD_DIR)/case/jackdaw_model.sv $(ECO_SRC)/model/threshold_tb.sv > $(THRESHOLD_DIR)/case/build.log 2>&1 \
+	  $(THRESHOLD_DIR)/case/jackdaw_model.sv model/threshold_tb.sv > $(THRESHOLD_DIR)/case/build.log 2>&1 \
 	  || { tail -20 $(THRESHOLD_DIR)/case/build.log; exit 1; }
 	! $(THRESHOLD_DIR)/case/obj/Vthreshold_tb > $(THRESHOLD_DIR)/case/run.log 2>&1
 	grep '^threshold:' $(THRESHOLD_DIR)/case/run.log
@@ -260,45 +246,13 @@ early: $(PLACED_DEF)
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
-PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop current-density
+PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop current-density threshold
 
 # The floorplan check judges the plan's utilization on the stitched layout,
 # whose cells are the scan netlist's, and the other targets on both layouts
 STITCHED_DEF := $(PNR_DIR)/4_stitch.def
 
-# The ECO is built on the release's final layout and signed off with its
-# own configuration. Its checks take the patched RTL and bench and the ECO's
-# netlist and layout, and write into the ECO's build folder, so that the
-# release's results and drop maps stay as they are.
-ECO_SIGNOFF     := signoff/jackdaw_eco.toml
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/jackdaw_eco
-ECO_STEPS       := eco-src eco-synth eco-layout eco-gds
-
-ECO_SIGNOFF_RUN = $(SIGNOFF_RUN) $(ECO_SIGNOFF) -D eco=$(ECO_DIR) -D release=$(PNR_DIR)
-
-ECO_CHECK_VARS = CHECK_DESIGN=$(ECO_DESIGN) CHECK_DIR=$(ECO_DIR)/checks \
-  XCHECK_NETLIST=$(ECO_PNR)/final.v SCAN_NETLIST=$(ECO_PNR)/final.v \
-  FLOORPLAN_DEF=$(ECO_PNR)/final.def UTILIZATION_JUDGED=no CLOCK_DIR=$(ECO_PNR) \
-  IR_LAYOUT=$(ECO_PNR)/final.odb IR_NETLIST=$(ECO_PNR)/final.v IR_DIR=$(ECO_DIR)/ir IR_IMAGES=$(ECO_DIR)/images \
-  FINAL_DEF=$(ECO_PNR)/final.def SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-  DENSITY_DIR=$(ECO_DIR)/current_density
-
-# A failed ECO step stops the ECO's build, since each later step would only
-# repeat it, and its sign-off and checks then count as failed
-# The release's sign-off and the ECO run side by side, since the ECO needs
-# only the release's final database. The release part's output follows the
-# ECO's, from its own log.
 signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
-	status=0; \
-	{ $(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_release.status; } & \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait; \
-	cat $(BUILD)/signoff_release.log; \
-	test "$$(cat $(BUILD)/signoff_release.status)" = 0 || status=1; \
-	exit $$status
-
-signoff-release: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
@@ -307,37 +261,6 @@ signoff-release: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
 	done; \
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
-
-# The ECO starts from release 1.2's final layout, so the rebuilt DEF must
-# carry that release's checksum
-RELEASE_DEF_SHA256 := 2e20b4daafb67255fd0fffdd4ff4a2cc02beaa274ab36ef1f0f94b10db742932
-
-signoff-eco: $(FINAL_DEF)
-	status=0; \
-	built=yes; \
-	echo "$(RELEASE_DEF_SHA256)  $(FINAL_DEF)" | sha256sum -c || { built=no; status=1; \
-	  echo "FAIL: $(FINAL_DEF) is not release 1.2's final layout"; }; \
-	if [ $$built = yes ]; then \
-	  for step in $(ECO_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { built=no; status=1; echo "FAIL: ECO step $$step"; break; }; \
-	  done; \
-	fi; \
-	if [ $$built = yes ]; then \
-	  $(ECO_SIGNOFF_RUN) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	  $(MAKE) --no-print-directory eco-equivalence || status=1; \
-	  $(MAKE) --no-print-directory eco-threshold || status=1; \
-	  for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
-	  done; \
-	else \
-	  echo "FAIL: the ECO's sign-off, eco-equivalence, eco-threshold and checks did not run: $(PROJECT_CHECKS)"; \
-	fi; \
-	exit $$status
-
-# The patch must apply to a copy of the release sources, and the patched
-# design must elaborate and pass the sign-off design check
-eco-patch: eco-elaborate
-	$(ECO_SIGNOFF_RUN) --only design --out $(ECO_DIR)/signoff_design
 
 # ----------------------------------------------------------------------------
 # Current density of the supply grid and the core clock trunk
@@ -403,7 +326,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function eco-patch xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
