@@ -57,8 +57,17 @@ global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# The router's own options of the two repairs come from its make include,
+# which keeps every cell where it stands. Moves off the sagging rails at
+# this stage took the Goertzel multiplier's cells up to 69 um apart.
+foreach variable {GRT_SETUP_OPTIONS GRT_HOLD_OPTIONS} {
+  if {![info exists ::env($variable)]} {
+    set ::env($variable) ""
+  }
+}
+repair_timing -setup -setup_margin $route_setup_margin {*}$::env(GRT_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin {*}$::env(GRT_HOLD_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 

@@ -354,6 +354,13 @@ set hold_margin 0.1
 # Global route
 # ============================================================================
 
+# Setup slack that the repair on global routes keeps in hand, a tenth of
+# the core clock's period. With none, the repair took every path's slack
+# above zero as free, sized the cells of met paths down for area and moved
+# the Goertzel multiplier's cells off the sagging rails, which left its
+# product paths 0.44 ns at the slow corner.
+set route_setup_margin 0.87
+
 # Share of each layer's tracks kept back from the global router. Metal2
 # keeps about half for pin access, Metal3 less, since the channel buses run
 # on it in long straight wires, and Metal4 and Metal5 hold no cell pins.
