@@ -53,9 +53,15 @@ $(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_repair.odb $(SDC) $(SH
     flow/cts.tcl flow/timing.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/6_cts.log flow/cts.tcl
 
+# The router's own option of the repairs on global routes: no repair moves a
+# cell. Its moves off the sagging rails spread the Goertzel multiplier.
+GRT_SETUP_OPTIONS := -skip_cell_moves
+GRT_HOLD_OPTIONS  := -skip_cell_moves
+
 $(PNR_DIR)/7_grt.odb $(PNR_DIR)/7_grt.def &: $(PNR_DIR)/6_cts.odb $(SDC) $(SHIFT_SDC) \
     flow/grt.tcl flow/timing.tcl flow/settings.tcl
-	$(PNR_RUN) -log $(PNR_DIR)/7_grt.log flow/grt.tcl
+	GRT_SETUP_OPTIONS="$(GRT_SETUP_OPTIONS)" GRT_HOLD_OPTIONS="$(GRT_HOLD_OPTIONS)" \
+	  $(PNR_RUN) -log $(PNR_DIR)/7_grt.log flow/grt.tcl
 
 $(PNR_DIR)/8_drt.odb $(PNR_DIR)/8_drt.def &: $(PNR_DIR)/7_grt.odb $(SDC) $(SHIFT_SDC) \
     flow/drt.tcl flow/timing.tcl flow/settings.tcl
