@@ -318,7 +318,7 @@ $rerouted_count nets to route again"
   set congestion_report $result_dir/9_eco_congestion.rpt
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report
-  if {[file exists $congestion_report]} {
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     error "the incremental global route left overflow, see $congestion_report"
   }
 
