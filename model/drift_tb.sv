@@ -13,6 +13,9 @@ module drift_tb;
   localparam int  BIN [BANDS] = '{1, 2, 4, 8};
   localparam int  IDLE        = CHANNELS - 1;
   localparam int  SETTLED     = 100;
+  localparam real RATIO_LOW   = 0.909;
+  localparam real RATIO_HIGH  = 1.1;
+  localparam real BLOCK_TIME  = 0.064;
 
   // ==========================================================================
   // Synthetic data
@@ -251,6 +254,36 @@ module drift_tb;
     end
   endfunction
 
+  // Largest off-diagonal element of A0 + A1 over the largest diagonal
+  // element, worst band. The angle unit leaves a pair whose double angle is
+  // below the threshold, which keeps this at a few 1e-3 once V has caught up.
+  function automatic real off_diagonal(jackdaw_model model);
+    longint sum;
+    longint largest;
+    longint scale;
+    real    worst;
+    worst = 0.0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANDS; b++) begin
+      largest = 0;
+      scale = 0;
+      for (int i = 0; i < CHANNELS; i++) begin
+        for (int j = i; j < CHANNELS; j++) begin
+          sum = longint'(model.get_a(b, 0, i, j)) + longint'(model.get_a(b, 1, i, j));
+          if (sum < 0)
+            sum = -sum;
+          if (i == j && sum > scale)
+            scale = sum;
+          if (i != j && sum > largest)
+            largest = sum;
+        end
+      end
+      if (scale > 0 && real'(largest) / real'(scale) > worst)
+        worst = real'(largest) / real'(scale);
+    end
+    return worst;
+  endfunction
+
   // Largest deviation over the pairs that hold the idle filter
   function automatic int idle_deviation(jackdaw_model model);
     int largest;
@@ -344,6 +377,18 @@ module drift_tb;
     int           idle_peak;
     int           pair_dev;
     bit           intact;
+    bit           until_leave;
+    int           first_leave;
+    int           budget;
+    real          settle;
+    real          off;
+    real          off_peak;
+    int           off_last_high;
+    int           off_high_count;
+    int           trace;
+    real          off_late_sum;
+    real          off_late_peak;
+    int           off_late_count;
     int unsigned  warm_rotations = 0;
 
     if (!$value$plusargs("leak=%f", leak_share))
@@ -351,19 +396,26 @@ module drift_tb;
     if (!$value$plusargs("run=%s", name))
       name = "main";
     if (!$value$plusargs("steps=%d", steps_per_block))
-      steps_per_block = 500;
+      steps_per_block = 52000;
+    if (!$value$plusargs("budget=%d", budget))
+      budget = BUDGET_DEFAULT;
+    if (!$value$plusargs("settle=%f", settle))
+      settle = 1.0e-2;
+    if (!$value$plusargs("trace=%d", trace))
+      trace = 0;
     if (!$value$plusargs("every=%d", every))
       every = 1;
     if (!$value$plusargs("blocks=%d", blocks))
       blocks = (name == "main" || name == "idle") ? 100000 : (name == "small") ? 20000 : 10000;
+    until_leave = $test$plusargs("until_leave");
     if (!$value$plusargs("warm=%d", warm))
-      warm = (name == "label" || name == "small") ? 1000 : 0;
-    if (name != "main" && name != "label" && name != "small" && name != "idle") begin
+      warm = (name == "label" || name == "small" || name == "change") ? 1000 : 0;
+    if (name != "main" && name != "label" && name != "small" && name != "idle" && name != "change") begin
       $error("drift: unknown run %s", name);
       $finish;
     end
 
-    model = new();
+    model = new(budget);
     make_gains();
     clear_reference();
 
@@ -373,13 +425,14 @@ module drift_tb;
     cfg.ks = 4;
     cfg.adapt = 1'b1;
     cfg.irq_en = 1'b1;
+    cfg.budget = budget;
     foreach (cfg.weight[k])
       cfg.weight[k] = byte'(int'(next_random() % 64) - 32);
 
-    $display("drift: run %s, %0d blocks after %0d warm-up blocks, %0d steps a block, forget 0x%0h, A against V^T C V every %0d blocks",
-             name, blocks, warm, steps_per_block, cfg.forget, every);
-    $display("%7s %10s %10s %9s  %10s %10s %10s  %6s %6s %6s", "block", "steps", "writes", "corrected",
-             "V^T V - I", "A0 dev", "A1 dev", "dev", "idle", "angle");
+    $display("drift: run %s, %0d blocks after %0d warm-up blocks, %0d steps a block, budget %0d sweeps, forget 0x%0h, A against V^T C V every %0d blocks",
+             name, blocks, warm, steps_per_block, budget, cfg.forget, every);
+    $display("%7s %10s %10s %9s  %10s %10s %10s  %6s %6s %6s  %9s", "block", "steps", "writes", "corrected",
+             "V^T V - I", "A0 dev", "A1 dev", "dev", "idle", "angle", "off");
 
     ortho_peak = 0.0;
     ortho_peak_block = 0;
@@ -390,6 +443,14 @@ module drift_tb;
     idle = 0;
     idle_peak = 0;
     intact = 1'b1;
+    first_leave = 0;
+    off = 0.0;
+    off_peak = 0.0;
+    off_last_high = 0;
+    off_high_count = 0;
+    off_late_sum = 0.0;
+    off_late_peak = 0.0;
+    off_late_count = 0;
 
     for (int count = 1 - warm; count <= blocks; count++) begin
 
@@ -402,17 +463,41 @@ module drift_tb;
       end
 
       // Labels alternate in runs of four blocks. The label run then holds 0,
-      // and the small-angle run holds 0 throughout.
+      // and the small-angle run holds 0 throughout. The change run holds 0
+      // from the init pass and 1 after its warm-up.
       block = count + warm;
       label = (block / 4) % 2;
       if ((name == "label" && count > 0) || name == "small")
         label = 0;
+      if (name == "change")
+        label = (count > 0) ? 1 : 0;
       if (name == "small")
         feed_cycle(model, block, count);
       else
         feed_block(model, label, (name == "idle") ? IDLE : -1);
       cfg.label = label;
-      void'(model.run_job(model.steps() + steps_per_block, cfg));
+
+      // Steps until the allowance is spent or the block ends, then the job
+      void'(model.run_steps(steps_per_block));
+      if (count > 0 || count + warm <= trace)
+        off = off_diagonal(model);
+      if (count + warm <= trace || (count > 0 && count <= trace))
+        $display("drift: %s off block %0d: %.3e, writing steps %0d", name, count, off, model.rotations());
+      if (count > 0) begin
+        if (off > off_peak)
+          off_peak = off;
+        if (off > settle) begin
+          off_last_high = count;
+          off_high_count++;
+        end
+        if (count > blocks / 2) begin
+          off_late_sum += off;
+          off_late_count++;
+          if (off > off_late_peak)
+            off_late_peak = off;
+        end
+      end
+      void'(model.run_job(model.steps(), cfg));
       update_reference(model, label, int'(cfg.forget));
       if (count <= 0)
         continue;
@@ -442,19 +527,31 @@ module drift_tb;
           ratio_low_peak = ratio_low;
         if (ratio_high > ratio_high_peak)
           ratio_high_peak = ratio_high;
+        if (name == "label" && first_leave == 0 && ratio_low <= ratio_high
+            && (ratio_low < RATIO_LOW || ratio_high > RATIO_HIGH))
+          first_leave = count;
       end
 
-      if (checkpoint(count) || count == blocks) begin
+      if (checkpoint(count) || count == blocks || count == first_leave) begin
         pair_dev = largest_deviation(model);
-        $display("%7d %10d %10d %9d  %10.3e %10.3e %10.3e  %6d %6d %6d", count, model.steps(),
+        $display("%7d %10d %10d %9d  %10.3e %10.3e %10.3e  %6d %6d %6d  %9.3e", count, model.steps(),
                  model.rotations(), model.corrections(), ortho, deviation[0], deviation[1], pair_dev, idle,
-                 largest_angle(model));
+                 largest_angle(model), off);
         $display("drift: %s block %0d: V^T V - I max %.3e, pair dev max %0d, A - V^T C V over max diagonal class 0 %.3e class 1 %.3e, class 1 diagonal ratio %s",
                  name, count, ortho, pair_dev, deviation[0], deviation[1], ratio_text(ratio_low, ratio_high));
         if (name == "idle")
           $display("drift: %s block %0d: idle filter pairs dev %0d (peak %0d), correction-only steps %0d, idle column unrotated %0d",
                    name, count, idle, idle_peak, model.corrections(), intact);
+        if (count == first_leave)
+          $display("drift: %s class 1 diagonal ratio first leaves %.3f to %.3f at block %0d: %s", name,
+                   RATIO_LOW, RATIO_HIGH, count, ratio_text(ratio_low, ratio_high));
         $fflush();
+      end
+
+      // With +until_leave the run ends at the first block outside the range
+      if (until_leave && count == first_leave) begin
+        blocks = count;
+        break;
       end
     end
 
@@ -464,12 +561,19 @@ module drift_tb;
     $display("drift: %s largest from block %0d on: A - V^T C V class 0 %.3e class 1 %.3e",
              name, SETTLED, deviation_settled[0], deviation_settled[1]);
     $display("drift: %s class 1 diagonal ratio A / V^T C V over the run %s", name, ratio_text(ratio_low_peak, ratio_high_peak));
+    if (first_leave > 0)
+      $display("drift: %s class 1 diagonal ratio left %.3f to %.3f first at block %0d", name, RATIO_LOW, RATIO_HIGH, first_leave);
+    else if (name == "label")
+      $display("drift: %s class 1 diagonal ratio within %.3f to %.3f through block %0d", name, RATIO_LOW, RATIO_HIGH, blocks);
     $display("drift: %s steps %0d, writing steps %0d, correction-only %0d (bands %0d %0d %0d %0d), largest double angle %0d (%.2e rad rotation)",
              name, model.steps(), model.rotations(), model.corrections(), model.band_corrections(0),
              model.band_corrections(1), model.band_corrections(2), model.band_corrections(3),
              largest_angle(model), real'(largest_angle(model)) / 131072.0);
     if (name == "idle")
       $display("drift: %s idle filter %0d: largest pair dev %0d, column unrotated throughout %0d", name, IDLE, idle_peak, intact);
+    $display("drift: %s off-diagonal of A0 + A1 before the job: peak %.3e, second half mean %.3e peak %.3e, above %.1e in %0d blocks, last at block %0d (%.1f s)",
+             name, off_peak, (off_late_count > 0) ? off_late_sum / off_late_count : 0.0, off_late_peak, settle,
+             off_high_count, off_last_high, off_last_high * BLOCK_TIME);
 
     // Bounds
     verdict = (ortho_peak <= TYPICAL_BOUND) ? "within" : "EXCEEDED";

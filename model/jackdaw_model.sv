@@ -12,6 +12,7 @@ package jackdaw_model_pkg;
     bit          adapt;
     bit          irq_en;
     byte signed  weight[16];
+    int unsigned budget;
   } jackdaw_cfg_t;
 
   // ==========================================================================
@@ -24,6 +25,10 @@ package jackdaw_model_pkg;
   localparam int FEATURES = 16;
   localparam int BLOCK    = 128;
   localparam int PAIRS    = 496;
+  localparam int SWEEP    = BANDS * PAIRS;
+
+  // Reset value of BUDGET in sweeps a block
+  localparam int BUDGET_DEFAULT = 2;
 
   // Goertzel coefficients, C in Q2.14 and S in Q1.15
   localparam int GOERTZEL_C [BANDS] = '{32729, 32610, 32138, 30274};
@@ -137,6 +142,11 @@ package jackdaw_model_pkg;
     protected int unsigned     alone_longest [BANDS];
     protected int unsigned     alone_follows [BANDS];
 
+    // step budget
+    protected int unsigned     budget_loaded;
+    protected int unsigned     allowance;
+    protected int unsigned     spent_count;
+
     // job
     protected shortint         x_i [BANDS][CHANNELS];
     protected shortint         x_q [BANDS][CHANNELS];
@@ -164,7 +174,7 @@ package jackdaw_model_pkg;
     protected shortint         finished_i [$];
     protected shortint         finished_q [$];
 
-    function new();
+    function new(int unsigned budget = BUDGET_DEFAULT);
       int pair;
       pair = 0;
       for (int p = 0; p < CHANNELS - 1; p++) begin
@@ -174,14 +184,16 @@ package jackdaw_model_pkg;
           pair++;
         end
       end
-      core_reset();
+      core_reset(budget);
     endfunction
 
     // ------------------------------------------------------------------------
     // Reset and init pass
     // ------------------------------------------------------------------------
 
-    function void core_reset();
+    // The budget is the ring's BUDGET that the snapshot holds at the end of
+    // the init pass
+    function void core_reset(int unsigned budget = BUDGET_DEFAULT);
       /* verilator unroll_disable */
       for (int b = 0; b < BANDS; b++) begin
         /* verilator unroll_disable */
@@ -228,6 +240,13 @@ package jackdaw_model_pkg;
       sample_log.delete();
       finished_i.delete();
       finished_q.delete();
+      spent_count = 0;
+      load_allowance(budget);
+    endfunction
+
+    protected function void load_allowance(int unsigned budget);
+      budget_loaded = budget & 32'hff;
+      allowance = budget_loaded * SWEEP;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -560,6 +579,47 @@ package jackdaw_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Step budget
+    // ------------------------------------------------------------------------
+
+    // Steps while the allowance lasts, at most the limit given
+    function int unsigned run_steps(int unsigned limit);
+      int unsigned count;
+      count = 0;
+      while (count < limit && !resting()) begin
+        step();
+        if (budget_loaded != 0) begin
+          allowance--;
+          if (allowance == 0)
+            spent_count++;
+        end
+        count++;
+      end
+      return count;
+    endfunction
+
+    function bit resting();
+      return budget_loaded != 0 && allowance == 0;
+    endfunction
+
+    // Steps that the allowance still permits, all ones with a budget of 0
+    function int unsigned steps_left();
+      if (budget_loaded == 0)
+        return 32'hffffffff;
+      return allowance;
+    endfunction
+
+    function int unsigned loaded_budget();
+      return budget_loaded;
+    endfunction
+
+    // Allowances spent since the core reset. The chip's count of rests can be
+    // lower, by the jobs that arrive while the last steps are in flight.
+    function int unsigned allowances_spent();
+      return spent_count;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Block-end job
     // ------------------------------------------------------------------------
 
@@ -628,9 +688,9 @@ package jackdaw_model_pkg;
       distance = job_steps - step_count[31:0];
       if (distance[31])
         $error("jackdaw_model: job at step %0d, model already at %0d", job_steps, step_count[31:0]);
-      else
-        repeat (distance)
-          step();
+      else if (run_steps(distance) != distance)
+        $error("jackdaw_model: job at step %0d, beyond the allowance that ends at step %0d", job_steps,
+               step_count[31:0]);
 
       // Oldest finished block
       if (finished_i.size() == 0) begin
@@ -673,6 +733,8 @@ package jackdaw_model_pkg;
       decision = (score > 0);
       irq = cfg.irq_en && (decision != last_decision);
       last_decision = decision;
+
+      load_allowance(cfg.budget);
       return {irq, decision, score_byte};
     endfunction
 
