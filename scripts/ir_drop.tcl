@@ -102,7 +102,13 @@ if {$first_step > $begin_step || $last_step < $end_step} {
   fail "the dump covers steps $first_step to $last_step, not the window $begin_step to $end_step"
 }
 
-read_vcd -nets -scope jackdaw_tb/dut -begin_time $begin_step -end_time $end_step $vcd_file
+# The bench's runs dump the design as jackdaw_tb/dut, other workloads name
+# their own scope
+set vcd_scope jackdaw_tb/dut
+if {[info exists ::env(VCD_SCOPE)] && $::env(VCD_SCOPE) ne ""} {
+  set vcd_scope $::env(VCD_SCOPE)
+}
+read_vcd -nets -scope $vcd_scope -begin_time $begin_step -end_time $end_step $vcd_file
 
 # Share of pins with an activity of their own
 set annotation_file $ir_dir/${workload}_annotation.txt
@@ -183,6 +189,21 @@ if {$core_power <= 0.0} {
 puts [format "ir_drop: %s core power %.2f mW, %.2f mW at %.2f x, pads %.3f mW left out" \
   $workload [expr {$core_power * 1e3}] [expr {$core_power * $power_scale * 1e3}] $power_scale \
   [expr {$pad_power * 1e3}]]
+
+# A window that stands for a longer workload must draw at least that
+# workload's mean power, or its map would understate the drop
+if {[info exists ::env(MINIMUM_POWER_MW)] && $::env(MINIMUM_POWER_MW) ne ""} {
+  set minimum_mw $::env(MINIMUM_POWER_MW)
+  if {![string is double -strict $minimum_mw]} {
+    fail "MINIMUM_POWER_MW '$minimum_mw' is not a number"
+  }
+  if {$core_power * 1e3 < $minimum_mw} {
+    fail [format "%s window draws %.3f mW, below the workload's mean of %.3f mW" $workload \
+      [expr {$core_power * 1e3}] $minimum_mw]
+  }
+  puts [format "ir_drop: %s window draws %.3f mW, at least the workload's mean of %.3f mW" $workload \
+    [expr {$core_power * 1e3}] $minimum_mw]
+}
 
 # ============================================================================
 # Supply sources

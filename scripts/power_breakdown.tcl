@@ -330,7 +330,13 @@ if {$first_step > $begin_step || $last_step < $end_step} {
   fail "the dump covers steps $first_step to $last_step, not the window $begin_step to $end_step"
 }
 
-read_vcd -nets -scope jackdaw_tb/dut -begin_time $begin_step -end_time $end_step $vcd_file
+# The bench's runs dump the design as jackdaw_tb/dut, other workloads name
+# their own scope
+set vcd_scope jackdaw_tb/dut
+if {[info exists ::env(VCD_SCOPE)] && $::env(VCD_SCOPE) ne ""} {
+  set vcd_scope $::env(VCD_SCOPE)
+}
+read_vcd -nets -scope $vcd_scope -begin_time $begin_step -end_time $end_step $vcd_file
 
 set annotation_file $power_dir/${workload}_annotation.txt
 report_activity_annotation > $annotation_file
