@@ -55,13 +55,41 @@ $(IR_DIR)/%.vcd: $(IR_DIR)/%.window $(IR_NETLIST) $(CHECK_BENCH) scripts/ir_acti
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
+# Sustained workload at the chip's rate
+# ----------------------------------------------------------------------------
+
+# With IR_SUSTAINED=rate the sustained map takes the activity of a working
+# window of the power measurement at the chip's rate (power-rate), by
+# default the one in which steps write. The drop check then fails when that
+# window draws less than the block's mean power, since the map must show the
+# worse of the two. The block's mean is read from power-rate's result, which
+# must be there.
+IR_SUSTAINED   ?= bench
+IR_RATE_WINDOW ?= work_write
+
+ifeq ($(IR_SUSTAINED),rate)
+$(IR_DIR)/sustained.window: $(RATE_DIR)/windows.txt
+	mkdir -p $(IR_DIR)
+	awk '$$1 == "$(IR_RATE_WINDOW)" && $$4 > 0 {print $$2, $$3}' $< > $@.part
+	test -s $@.part || { echo "ir_window: no $(IR_RATE_WINDOW) window with a share in $<: FAIL"; exit 1; }
+	mv $@.part $@
+
+$(IR_DIR)/sustained.vcd: $(RATE_DIR)/$(IR_RATE_WINDOW).vcd $(IR_DIR)/sustained.window
+	ln -sf $(abspath $<) $@
+
+IR_ENV_sustained = VCD_SCOPE=rate_workload/dut MINIMUM_POWER_MW=$$(sed -n \
+  "s/^power_rate: sustained at the chip's rate \([0-9.]*\) mW$$/\1/p" $(RATE_DIR)/total.txt 2> /dev/null | grep . \
+  || echo no-block-mean)
+endif
+
+# ----------------------------------------------------------------------------
 # Drop and maps
 # ----------------------------------------------------------------------------
 
 # The maps are drawn also when the drop is over the limit
 $(addprefix ir-drop-,$(IR_WORKLOADS)): ir-drop-%: $(IR_DIR)/%.vcd $(IR_SOURCES)
 	window=($$(cat $(IR_DIR)/$*.window)); \
-	$(IR_ENV) WORKLOAD=$* VCD=$(IR_DIR)/$*.vcd SOURCES=$(IR_SOURCES) \
+	$(IR_ENV) $(IR_ENV_$*) WORKLOAD=$* VCD=$(IR_DIR)/$*.vcd SOURCES=$(IR_SOURCES) \
 	  ACTIVITY_FROM_NS=$${window[0]} ACTIVITY_TO_NS=$${window[1]} \
 	  $(IR_RUN) scripts/ir_drop.tcl > $(IR_DIR)/$*.log 2>&1; \
 	status=$$?; \
