@@ -30,6 +30,7 @@ module cov (
   input  logic              cfg_adapt,
   input  logic              cfg_irq_en,
   input  logic [15:0][7:0]  cfg_weights,
+  input  logic [7:0]        cfg_budget,
   output logic [1:0]        job_label,
   output logic [15:0]       job_forget,
   output logic [3:0]        job_kb,
@@ -37,6 +38,7 @@ module cov (
   output logic              job_adapt,
   output logic              job_irq_en,
   output logic [15:0][7:0]  job_weights,
+  output logic [7:0]        job_budget,
 
   // Rotation engine
   output logic              pause_req,
@@ -236,6 +238,7 @@ module cov (
       job_adapt   <= 1'b0;
       job_irq_en  <= 1'b0;
       job_weights <= '0;
+      job_budget  <= 8'd0;
     end else begin
       job_steps   <= steps;
       job_label   <= cfg_label;
@@ -245,6 +248,7 @@ module cov (
       job_adapt   <= cfg_adapt;
       job_irq_en  <= cfg_irq_en;
       job_weights <= cfg_weights;
+      job_budget  <= cfg_budget;
     end
   end
 

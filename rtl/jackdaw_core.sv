@@ -3,7 +3,8 @@
 // ============================================================================
 
 module jackdaw_core #(
-  parameter int LANES = 3
+  parameter int LANES          = 3,
+  parameter int BUDGET_DEFAULT = 2
 ) (
   // Clocks and resets
   input  logic       clk,
@@ -106,6 +107,7 @@ module jackdaw_core #(
   logic              cfg_adapt;
   logic              cfg_irq_en;
   logic [15:0][7:0]  cfg_weights;
+  logic [7:0]        cfg_budget;
   logic [1:0]        job_label;
   logic [15:0]       job_forget;
   logic [3:0]        job_kb;
@@ -113,9 +115,11 @@ module jackdaw_core #(
   logic              job_adapt;
   logic              job_irq_en;
   logic [15:0][7:0]  job_weights;
+  logic [7:0]        job_budget;
 
   // Status
   logic              init_busy;
+  logic              rest;
   logic [31:0]       job_steps;
   logic [31:0]       rotations;
   logic [31:0]       steps;
@@ -209,6 +213,7 @@ module jackdaw_core #(
     .cfg_adapt   (cfg_adapt),
     .cfg_irq_en  (cfg_irq_en),
     .cfg_weights (cfg_weights),
+    .cfg_budget  (cfg_budget),
     .job_label   (job_label),
     .job_forget  (job_forget),
     .job_kb      (job_kb),
@@ -216,6 +221,7 @@ module jackdaw_core #(
     .job_adapt   (job_adapt),
     .job_irq_en  (job_irq_en),
     .job_weights (job_weights),
+    .job_budget  (job_budget),
     .pause_req   (pause_req),
     .paused      (paused),
     .cmd_valid   (cmd_valid),
@@ -256,6 +262,8 @@ module jackdaw_core #(
     .cmd_done   (cmd_done),
     .job_label  (job_label),
     .job_forget (job_forget),
+    .cfg_budget (cfg_budget),
+    .job_budget (job_budget),
     .v_valid    (v_valid),
     .v_col      (v_col),
     .v_row      (v_row),
@@ -269,6 +277,7 @@ module jackdaw_core #(
     .stress_req (stress_req),
     .stress     (stress),
     .init_busy  (init_busy),
+    .rest       (rest),
     .rotations  (rotations),
     .steps      (steps)
   );
@@ -322,7 +331,8 @@ module jackdaw_core #(
   // ==========================================================================
 
   ring #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .BUDGET_DEFAULT (BUDGET_DEFAULT)
   ) u_ring (
     .ring_clk          (ring_clk),
     .ring_rst_n        (rst_ring_n),
@@ -340,7 +350,9 @@ module jackdaw_core #(
     .cfg_adapt         (cfg_adapt),
     .cfg_irq_en        (cfg_irq_en),
     .cfg_weights       (cfg_weights),
+    .cfg_budget        (cfg_budget),
     .init_busy         (init_busy),
+    .rest              (rest),
     .stress            (stress),
     .job_busy          (job_busy),
     .overrun           (overrun),

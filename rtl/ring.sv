@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ring #(
-  parameter int LANES = 3
+  parameter int LANES          = 3,
+  parameter int BUDGET_DEFAULT = 2
 ) (
   // Ring domain
   input  logic              ring_clk,
@@ -24,7 +25,9 @@ module ring #(
   output logic              cfg_adapt,
   output logic              cfg_irq_en,
   output logic [15:0][7:0]  cfg_weights,
+  output logic [7:0]        cfg_budget,
   input  logic              init_busy,
+  input  logic              rest,
   input  logic              stress,
   input  logic              job_busy,
   input  logic              overrun,
@@ -42,11 +45,11 @@ module ring #(
   logic         write_strobe;
   logic [7:0]   write_address;
   logic [31:0]  write_data;
-  logic [155:0] config_bundle;
+  logic [163:0] config_bundle;
   logic         config_request;
   logic         config_acknowledge;
   logic         snapshot_taken;
-  logic [157:0] status_bundle;
+  logic [166:0] status_bundle;
   logic         status_request;
   logic         status_acknowledge;
 
@@ -63,7 +66,8 @@ module ring #(
   );
 
   ring_regs #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .BUDGET_DEFAULT (BUDGET_DEFAULT)
   ) u_regs (
     .ring_clk           (ring_clk),
     .rst_n              (ring_rst_n),
@@ -83,7 +87,9 @@ module ring #(
     .status_acknowledge (status_acknowledge)
   );
 
-  ring_core u_core (
+  ring_core #(
+    .BUDGET_DEFAULT (BUDGET_DEFAULT)
+  ) u_core (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -98,7 +104,9 @@ module ring #(
     .cfg_adapt          (cfg_adapt),
     .cfg_irq_en         (cfg_irq_en),
     .cfg_weights        (cfg_weights),
+    .cfg_budget         (cfg_budget),
     .init_busy          (init_busy),
+    .rest               (rest),
     .stress             (stress),
     .job_busy           (job_busy),
     .overrun            (overrun),

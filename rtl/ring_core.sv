@@ -2,13 +2,15 @@
 // ring_core.sv   core-side snapshot, status bundle and counters
 // ============================================================================
 
-module ring_core (
+module ring_core #(
+  parameter int BUDGET_DEFAULT = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
 
   // Configuration from the ring
-  input  logic [155:0]      config_bundle,
+  input  logic [163:0]      config_bundle,
   input  logic              config_request,
   output logic              config_acknowledge,
   output logic              snapshot_taken,
@@ -21,9 +23,11 @@ module ring_core (
   output logic              cfg_adapt,
   output logic              cfg_irq_en,
   output logic [15:0][7:0]  cfg_weights,
+  output logic [7:0]        cfg_budget,
 
   // Status sources
   input  logic              init_busy,
+  input  logic              rest,
   input  logic              stress,
   input  logic              job_busy,
   input  logic              overrun,
@@ -36,7 +40,7 @@ module ring_core (
   input  logic [9:0]        word,
 
   // Status to the ring
-  output logic [157:0]      status_bundle,
+  output logic [166:0]      status_bundle,
   output logic              status_request,
   input  logic              status_acknowledge
 );
@@ -46,9 +50,11 @@ module ring_core (
   logic [7:0]   overruns;
   logic [7:0]   overflows;
   logic         overflow_seen;
+  logic [7:0]   rests;
+  logic         rest_seen;
   logic [9:0]   decision;
   logic         started;
-  logic [157:0] status_live;
+  logic [166:0] status_live;
   logic         snapshot_en;
   logic         status_en;
   logic         gclk_snapshot;
@@ -89,10 +95,11 @@ module ring_core (
       cfg_forget <= 16'h0800;
       cfg_label <= 2'd3;
       cfg_weights <= '0;
+      cfg_budget <= 8'(BUDGET_DEFAULT);
     end else if (request_sync != config_acknowledge) begin
       config_acknowledge <= request_sync;
       snapshot_taken <= 1'b1;
-      {cfg_irq_en, cfg_adapt, cfg_ks, cfg_kb, cfg_forget, cfg_label, cfg_weights} <= config_bundle;
+      {cfg_budget, cfg_irq_en, cfg_adapt, cfg_ks, cfg_kb, cfg_forget, cfg_label, cfg_weights} <= config_bundle;
     end
   end
 
@@ -115,6 +122,8 @@ module ring_core (
     if (!rst_n) begin
       overruns <= 8'd0;
       overflows <= 8'd0;
+      rests <= 8'd0;
+      rest_seen <= 1'b0;
       decision <= 10'd0;
     end else begin
       if (overrun && overruns != 8'hFF) begin
@@ -123,6 +132,11 @@ module ring_core (
 
       if (overflow_seen && overflows != 8'hFF) begin
         overflows <= overflows + 8'd1;
+      end
+
+      rest_seen <= rest;
+      if (rest && !rest_seen && rests != 8'hFF) begin
+        rests <= rests + 8'd1;
       end
 
       if (word_valid) begin
@@ -135,7 +149,7 @@ module ring_core (
   // Status crossing
   // ==========================================================================
 
-  assign status_live = {decision, blocks, steps, rotations, job_steps, overflows, overruns,
+  assign status_live = {rests, rest, decision, blocks, steps, rotations, job_steps, overflows, overruns,
                         snapshot_taken, job_busy, stress, init_busy};
 
   sync2 u_acknowledge_sync (

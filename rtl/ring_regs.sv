@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ring_regs #(
-  parameter int LANES = 3
+  parameter int LANES          = 3,
+  parameter int BUDGET_DEFAULT = 2
 ) (
   input  logic         ring_clk,
   input  logic         rst_n,
@@ -20,13 +21,13 @@ module ring_regs #(
   output logic         sample_soft_reset,
 
   // Configuration to the core
-  output logic [155:0] config_bundle,
+  output logic [163:0] config_bundle,
   output logic         config_request,
   input  logic         config_acknowledge,
   input  logic         snapshot_taken,
 
   // Status from the core
-  input  logic [157:0] status_bundle,
+  input  logic [166:0] status_bundle,
   input  logic         status_request,
   output logic         status_acknowledge
 );
@@ -36,6 +37,7 @@ module ring_regs #(
   localparam logic [7:0] ADDR_LABEL      = 8'h02;
   localparam logic [7:0] ADDR_FORGET     = 8'h03;
   localparam logic [7:0] ADDR_SCORE      = 8'h04;
+  localparam logic [7:0] ADDR_BUDGET     = 8'h05;
   localparam logic [7:0] ADDR_WEIGHT0    = 8'h08;
   localparam logic [7:0] ADDR_WEIGHT1    = 8'h09;
   localparam logic [7:0] ADDR_WEIGHT2    = 8'h0A;
@@ -47,13 +49,14 @@ module ring_regs #(
   localparam logic [7:0] ADDR_BLOCKS     = 8'h14;
   localparam logic [7:0] ADDR_DECISION   = 8'h15;
 
-  localparam logic [31:0] CAPABILITY = {8'd3, 8'd4, 8'd32, 8'(LANES)};
+  localparam logic [31:0] CAPABILITY = {8'd4, 8'd4, 8'd32, 8'(LANES)};
 
   logic [3:0]       control;
   logic [1:0]       label;
   logic [15:0]      forget;
   logic [3:0]       bias_shift;
   logic [3:0]       score_shift;
+  logic [7:0]       budget;
   logic [3:0][31:0] weights;
 
   logic             acknowledge_sync;
@@ -62,7 +65,7 @@ module ring_regs #(
   logic             send;
   logic             request_sync;
   logic             request_seen;
-  logic [157:0]     status;
+  logic [166:0]     status;
 
   // ==========================================================================
   // Read-write registers
@@ -75,6 +78,7 @@ module ring_regs #(
       forget <= 16'h0800;
       bias_shift <= 4'd4;
       score_shift <= 4'd8;
+      budget <= 8'(BUDGET_DEFAULT);
       weights <= '0;
     end else if (write_strobe) begin
       unique case (write_address)
@@ -85,6 +89,7 @@ module ring_regs #(
           bias_shift <= write_data[3:0];
           score_shift <= write_data[11:8];
         end
+        ADDR_BUDGET:  budget <= write_data[7:0];
         ADDR_WEIGHT0: weights[0] <= write_data;
         ADDR_WEIGHT1: weights[1] <= write_data;
         ADDR_WEIGHT2: weights[2] <= write_data;
@@ -108,11 +113,12 @@ module ring_regs #(
       ADDR_LABEL:      read_data = {30'd0, label};
       ADDR_FORGET:     read_data = {16'd0, forget};
       ADDR_SCORE:      read_data = {20'd0, score_shift, 4'd0, bias_shift};
+      ADDR_BUDGET:     read_data = {24'd0, budget};
       ADDR_WEIGHT0:    read_data = weights[0];
       ADDR_WEIGHT1:    read_data = weights[1];
       ADDR_WEIGHT2:    read_data = weights[2];
       ADDR_WEIGHT3:    read_data = weights[3];
-      ADDR_STATUS:     read_data = {8'd0, status[19:4], 4'd0, status[3:0]};
+      ADDR_STATUS:     read_data = {status[166:159], status[19:4], 3'd0, status[158], status[3:0]};
       ADDR_JOB_STEPS:  read_data = status[51:20];
       ADDR_ROTATIONS:  read_data = status[83:52];
       ADDR_STEPS:      read_data = status[115:84];
@@ -153,7 +159,7 @@ module ring_regs #(
       update_pending <= write_strobe || (update_pending && !send);
 
       if (send) begin
-        config_bundle <= {control[3:2], score_shift, bias_shift, forget, label, weights};
+        config_bundle <= {budget, control[3:2], score_shift, bias_shift, forget, label, weights};
         config_request <= !config_request;
       end
     end

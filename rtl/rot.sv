@@ -19,6 +19,10 @@ module rot #(
   input  logic [1:0]        job_label,
   input  logic [15:0]       job_forget,
 
+  // Step budget
+  input  logic [7:0]        cfg_budget,
+  input  logic [7:0]        job_budget,
+
   // V stream to prj
   output logic              v_valid,
   output logic [4:0]        v_col,
@@ -39,6 +43,7 @@ module rot #(
 
   // Status
   output logic              init_busy,
+  output logic              rest,
   output logic [31:0]       rotations,
   output logic [31:0]       steps
 );
@@ -116,6 +121,9 @@ module rot #(
     .plan_done     (plan_done),
     .plan_half_now (plan_half),
     .plan_act_now  (plan_act),
+    .cfg_budget    (cfg_budget),
+    .job_budget    (job_budget),
+    .rest          (rest),
     .rotations     (rotations),
     .steps         (steps)
   );
@@ -171,10 +179,17 @@ module rot #(
   assign angle_busy = cordic_busy || gram_busy;
   assign angle_skip = !gram_write;
 
-  always_ff @(posedge clk) begin
-    if (angle_start) begin
-      fetch_band <= angle_band;
-    end
+  logic gclk_fetch;
+
+  clock_gate u_gate_fetch (
+    .clk     (clk),
+    .en      (angle_start),
+    .test_en (scan_en),
+    .gclk    (gclk_fetch)
+  );
+
+  always_ff @(posedge gclk_fetch) begin
+    fetch_band <= angle_band;
   end
 
   logic [LANES-1:0]          plan_load_a;
@@ -211,6 +226,7 @@ module rot #(
   ) u_plan (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (plan_start),
     .start_half   (plan_start_half),
     .start_p      (plan_p),
@@ -642,6 +658,11 @@ module rot #(
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // Nothing starts and no macro is requested during a rest
+  assert property (@(posedge clk)
+    rest |-> !(angle_start || plan_start || angle_read || (gram_read != 2'b00) || job_active))
+    else $error("%m: engine activity during a rest");
 
   // The Gram block reads a band's columns only while no writing step of that
   // band is in flight, and never while the job owns the macros.

@@ -59,9 +59,22 @@ module rot_cordic (
   // Control
   // ---------------------------------------------------------------------------
 
+  // Control registers, clocked while a step is in work
+  logic control_en;
+  logic gclk_control;
+
+  assign control_en = !rst_n || start || abort || busy || done;
+
+  clock_gate u_gate_control (
+    .clk     (clk),
+    .en      (control_en),
+    .test_en (scan_en),
+    .gclk    (gclk_control)
+  );
+
   // FETCH issues the reads of entries pp, pq and qq in cycles 0 to 2, and
   // their data sits in the read registers in cycles 3 to 5.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= 4'd0;
@@ -134,7 +147,7 @@ module rot_cordic (
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_control) begin
     if (start) begin
       p_q <= p;
       q_q <= q;

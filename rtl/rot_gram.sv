@@ -61,9 +61,22 @@ module rot_gram (
   // Control
   // ---------------------------------------------------------------------------
 
+  // The control, read and valid registers below take this clock. It runs
+  // while a step is in work and until the read pipeline has drained, which
+  // includes the q flags catching up with the last read.
+  logic control_en;
+  logic gclk_control;
+
+  clock_gate u_gate_control (
+    .clk     (clk),
+    .en      (control_en),
+    .test_en (scan_en),
+    .gclk    (gclk_control)
+  );
+
   // COEF loads the multiplier with e c and e s of each coefficient in
   // counts 0 to 7 and forms the last coefficient in count 9.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       count       <= 4'd0;
@@ -112,7 +125,7 @@ module rot_gram (
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_control) begin
     if (start) begin
       at_band <= band;
       at_p    <= p;
@@ -152,7 +165,7 @@ module rot_gram (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       gap  <= 1'b0;
       turn <= 1'b0;
@@ -170,7 +183,7 @@ module rot_gram (
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_read
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_control or negedge rst_n) begin
       if (!rst_n) begin
         reads_left[m] <= 1'b0;
         row[m]        <= 4'd0;
@@ -197,7 +210,7 @@ module rot_gram (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_control) begin
       flight_q[m] <= {flight_q[m][1:0], on_q[m]};
     end
   end
@@ -312,7 +325,7 @@ module rot_gram (
     .gclk    (gclk_prod)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       pending_pq <= 2'b00;
       mul_valid  <= 1'b0;
@@ -399,6 +412,16 @@ module rot_gram (
 
   assign sums_done = (reads_left == 2'b00) && (flight == '0) && (pending_pq == 2'b00)
                   && !mul_valid && !prod_valid;
+
+  logic [1:0] q_settling;
+
+  for (genvar m = 0; m < 2; m++) begin : g_settle
+    assign q_settling[m] = (flight_q[m] != {3{on_q[m]}});
+  end
+
+  assign control_en = !rst_n || start || abort || angle_done || busy || done || gap
+                   || (flight != '0) || (q_settling != 2'b00) || (pending_pq != 2'b00)
+                   || mul_valid || prod_valid || coef_mul || coef_prod;
 
   function automatic logic signed [11:0] sat12(input logic signed [36:0] rest);
     logic signed [20:0] shifted;

@@ -40,6 +40,7 @@ module rot_lane (
   logic        gclk_set;
   logic        gclk_s1;
   logic        gclk_s2;
+  logic        gclk_valid;
 
   logic [31:0] a_q;
   logic [31:0] b_q;
@@ -103,6 +104,13 @@ module rot_lane (
     .gclk    (gclk_s2)
   );
 
+  clock_gate u_gate_valid (
+    .clk     (clk),
+    .en      (!rst_n || setup || set_q || s1_valid),
+    .test_en (scan_en),
+    .gclk    (gclk_valid)
+  );
+
   // ---------------------------------------------------------------------------
   // Operands and pass set-up
   // ---------------------------------------------------------------------------
@@ -117,7 +125,7 @@ module rot_lane (
     b_q <= field_b ? 32'($signed(load_field)) : load_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_valid or negedge rst_n) begin
     if (!rst_n) begin
       set_q    <= 1'b0;
       s1_valid <= 1'b0;

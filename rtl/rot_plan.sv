@@ -7,6 +7,7 @@ module rot_plan #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Launch
   input  logic                      start,
@@ -175,8 +176,16 @@ module rot_plan #(
   logic [3:0] slot;
   logic [4:0] p;
   logic [4:0] q;
+  logic       gclk_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_count (
+    .clk     (clk),
+    .en      (!rst_n || start || busy),
+    .test_en (scan_en),
+    .gclk    (gclk_count)
+  );
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       busy   <= 1'b0;
       period <= 5'd0;
@@ -202,7 +211,7 @@ module rot_plan #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_count) begin
     if (start) begin
       p <= start_p;
       q <= start_q;

@@ -43,7 +43,12 @@ module rot_seq (
   input  logic              plan_half_now,
   input  logic [1:0]        plan_act_now,
 
+  // Step budget in sweeps, from the core snapshot and the job's snapshot
+  input  logic [7:0]        cfg_budget,
+  input  logic [7:0]        job_budget,
+
   // Status
+  output logic              rest,
   output logic [31:0]       rotations,
   output logic [31:0]       steps
 );
@@ -99,6 +104,7 @@ module rot_seq (
   logic        complete_skip;
   logic        launch_pair;
   logic        launch_single;
+  logic        launch_alone;
   logic        band_busy;
 
   // ---------------------------------------------------------------------------
@@ -108,6 +114,8 @@ module rot_seq (
   logic armed;
   logic stress_pending;
   logic enter_stress;
+  logic spent;
+  logic reload;
 
   // Gates in front of registers with an asynchronous reset are also open
   // during the reset, because a simulator whose reset is low from the start
@@ -134,9 +142,25 @@ module rot_seq (
     end
   end
 
+  // Mode, pause and budget registers. The stress request opens the gate only
+  // while it can move armed or stress_pending, so that a rest with the
+  // request low keeps the gate shut.
+  logic control_en;
+  logic gclk_control;
+
+  assign control_en = !rst_n || init_busy || (armed == stress_req) || stress_pending || stress
+                   || pause_req || paused || angle_start;
+
+  clock_gate u_gate_control (
+    .clk     (clk),
+    .en      (control_en),
+    .test_en (scan_en),
+    .gclk    (gclk_control)
+  );
+
   // Entry is armed only once the request was seen low after reset, so that
   // a request still high from before the reset does not enter the mode.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       armed          <= 1'b0;
       stress_pending <= 1'b0;
@@ -174,9 +198,17 @@ module rot_seq (
   assign launch_single = run_free && !pause_req && !paused && !stress_pending
                       && entry_valid[0] && !entry_skip[0] && entry_at[0].band[0];
 
+  // A spent allowance can end on an even step whose partner is never
+  // issued, after a job that came between an even skip and its partner's
+  // angle. That step goes alone, as a pair whose odd step skips, so that
+  // the block still ends in a rest at its exact step count.
+  assign launch_alone  = run_free && !pause_req && !paused && !stress_pending && spent
+                      && !angle_busy && !angle_done && (entry_valid == 2'b01)
+                      && !entry_skip[0] && !entry_at[0].band[0];
+
   assign discard = run_free && (enter_stress || (pause_req && !paused && !complete_skip));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_control or negedge rst_n) begin
     if (!rst_n) begin
       paused <= 1'b0;
     end else if (!pause_req) begin
@@ -186,7 +218,7 @@ module rot_seq (
     end
   end
 
-  assign plan_start = launch_pair || launch_single;
+  assign plan_start = launch_pair || launch_single || launch_alone;
   assign plan_half  = entry_at[0].band[1];
   assign plan_p     = entry_at[0].p;
   assign plan_q     = entry_at[0].q;
@@ -203,6 +235,8 @@ module rot_seq (
   always_ff @(posedge gclk_coef) begin
     if (launch_pair) begin
       plan_coef <= {entry_coef[1], entry_coef[0]};
+    end else if (launch_alone) begin
+      plan_coef[0] <= entry_coef[0];
     end else begin
       plan_coef[1] <= entry_coef[0];
     end
@@ -214,6 +248,8 @@ module rot_seq (
       plan_act = {!entry_skip[1], 1'b1};
     end else if (launch_single) begin
       plan_act = 2'b10;
+    end else if (launch_alone) begin
+      plan_act = 2'b01;
     end
   end
 
@@ -249,7 +285,7 @@ module rot_seq (
       if (launch_pair) begin
         run_steps     <= 2'd2;
         run_rotations <= entry_skip[1] ? 2'd1 : 2'd2;
-      end else if (launch_single) begin
+      end else if (launch_single || launch_alone) begin
         run_steps     <= 2'd1;
         run_rotations <= 2'd1;
       end
@@ -264,7 +300,7 @@ module rot_seq (
   // write, by the angle unit and the Gram block alike.
   assign band_busy = plan_busy && (angle_at.band[1] == plan_half_now) && plan_act_now[angle_at.band[0]];
 
-  assign angle_start = !init_busy && !stress && !pause_req && !paused && !stress_pending
+  assign angle_start = !init_busy && !stress && !pause_req && !paused && !stress_pending && !spent
                     && !angle_busy && !angle_done && !entry_valid[1] && !band_busy;
   assign angle_abort = discard;
   assign angle_band  = angle_at.band;
@@ -273,7 +309,7 @@ module rot_seq (
 
   logic [1:0] shift_out;
 
-  assign shift_out = launch_pair ? 2'd2 : ((launch_single || complete_skip) ? 2'd1 : 2'd0);
+  assign shift_out = launch_pair ? 2'd2 : ((launch_single || launch_alone || complete_skip) ? 2'd1 : 2'd0);
 
   logic queue_en;
   logic gclk_queue;
@@ -356,5 +392,40 @@ module rot_seq (
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Step budget and rest
+  // ---------------------------------------------------------------------------
+
+  localparam int SWEEP = 1984;
+
+  logic [18:0] left;
+  logic        limited;
+  logic [7:0]  reload_budget;
+
+  // No job has latched a budget when the init pass ends, so the core
+  // snapshot is taken there. A job end takes the budget of its own snapshot.
+  assign reload        = (paused && !pause_req) || (init_busy && init_addr == 9'd511);
+  assign reload_budget = init_busy ? cfg_budget : job_budget;
+
+  always_ff @(posedge gclk_control or negedge rst_n) begin
+    if (!rst_n) begin
+      left    <= 19'd0;
+      limited <= 1'b0;
+      spent   <= 1'b0;
+    end else if (reload) begin
+      left    <= 19'(reload_budget) * 19'(SWEEP);
+      limited <= (reload_budget != 8'd0);
+      spent   <= 1'b0;
+    end else if (angle_start && limited) begin
+      left <= left - 19'd1;
+      if (left == 19'd1) begin
+        spent <= 1'b1;
+      end
+    end
+  end
+
+  assign rest = spent && !init_busy && !stress && !stress_pending && !pause_req && !paused
+             && (entry_valid == 2'b00) && !angle_busy && !angle_done && !plan_busy;
 
 endmodule
