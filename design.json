@@ -84,16 +84,16 @@
     "plusargs": [
       "+test=sustained",
       "+test=virus",
-      "+test=registers",
+      "+test=registers+overflow",
       "+test=tones +smp_phase_ns=23.1",
       "+test=config +smp_phase_ns=41.7",
       "+test=resets +smp_phase_ns=5.3",
       "+test=together +smp_phase_ns=61.9",
       "+test=handshake +smp_phase_ns=17.4",
-      "+test=overflow",
       "+test=stress +smp_phase_ns=33.3",
-      "+test=correction",
-      "+test=skips"
+      "+test=correction+skips",
+      "+test=rest +smp_phase_ns=47.3",
+      "+test=budget +smp_phase_ns=12.6"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,9 @@ module jackdaw_tb;
   // ==========================================================================
 
   string       test_name;
+  string       test_list [$];
+  int          test_turn;
+  int          name_from;
   real         clk_period;
   real         smp_phase;
   real         ring_phase;
@@ -45,6 +48,17 @@ module jackdaw_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     smp_period = SMP_NOMINAL;
+
+    // Several tests may share one run, named in order and joined by a
+    // plus sign (+test=registers+overflow); each starts with its own rst_n
+    test_turn = 0;
+    name_from = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        test_list.push_back(test_name.substr(name_from, k - 1));
+        name_from = k + 1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -308,12 +322,14 @@ module jackdaw_tb;
     cfg.irq_en = shadow[REG_CONTROL][CONTROL_IRQ];
     for (int k = 0; k < 16; k++)
       cfg.weight[k] = byte'(shadow[REG_WEIGHT0 + k / 4] >> (8 * (k % 4)));
+    cfg.budget = shadow[REG_BUDGET][7:0];
     return cfg;
   endfunction
 
-  // The model restarts exactly as the core does after any core reset
+  // The model restarts exactly as the core does after any core reset. The
+  // init pass loads the allowance from the BUDGET that the ring holds.
   function automatic void model_core_reset();
-    model.core_reset();
+    model.core_reset(shadow[REG_BUDGET][7:0]);
     job_cfg.delete();
     job_block_end.delete();
     bench_n = 0;
@@ -354,6 +370,7 @@ module jackdaw_tb;
   bit          accept_at_open;
   int          idle_next;
   int          idle_left;
+  int          block_stop;
   longint      gen_index;
   int          frame_pos;
   shortint     frame_words [32];
@@ -441,7 +458,7 @@ module jackdaw_tb;
         restart_at = 0.0;
       end else if (frame_pos < FRAME_BYTES && frame_pos == cut_limit) begin
         start = 1'b1;
-      end else if (frame_pos >= FRAME_BYTES && stream_on && !overlaps_hold(next_edge)) begin
+      end else if (frame_pos >= FRAME_BYTES && stream_on && !overlaps_hold(next_edge) && bench_n < block_stop) begin
         if (idle_left > 0)
           idle_left--;
         else
@@ -531,6 +548,9 @@ module jackdaw_tb;
       check((back[31:0] & field_mask(addr)) === expected,
             $sformatf("ring: register %02h read %08h, expected %08h in mask %08h",
                       addr, back[31:0], expected, field_mask(addr)));
+      check((back[31:0] & zero_mask(addr)) === 32'h0,
+            $sformatf("ring: register %02h read %08h, expected zeros in mask %08h",
+                      addr, back[31:0], zero_mask(addr)));
     end
   endfunction
 
@@ -820,9 +840,9 @@ module jackdaw_tb;
     rst_n = 1'b0;
     if (with_trst)
       trst_n = 1'b0;
+    shadow_reset();
     core_asserted();
     u_dec.forget_word();
-    shadow_reset();
     cfg_settled_at = 0.0;
     u_ring.flush();
     dec_in_reset = 1'b1;
@@ -935,6 +955,8 @@ module jackdaw_tb;
 
     wait_time(released);
     dec_in_reset = 1'b0;
+    if (core)
+      model_core_reset();
     note($sformatf("soft reset (core %0d, sample %0d) held %0.0f ns", core, sample, released - asserted));
     smp_unit_released(core);
     if (core) begin
@@ -1097,13 +1119,19 @@ module jackdaw_tb;
   // Run start and end
   // ==========================================================================
 
-  realtime watchdog_ns;
+  int      watchdog_count;
+  realtime run_started_at;
 
   task automatic run_start(input realtime watchdog, input bit frames);
-    watchdog_ns = watchdog;
+    int watchdog_id;
+    run_started_at = $realtime;
+    watchdog_count++;
+    watchdog_id = watchdog_count;
     model = new();
-    errors = 0;
-    checks = 0;
+    if (test_turn == 0) begin
+      errors = 0;
+      checks = 0;
+    end
     stream_on = 1'b0;
     arm_generator = 1'b1;
     restart_at = 0.0;
@@ -1112,6 +1140,7 @@ module jackdaw_tb;
     cut_next = 0;
     idle_next = 0;
     idle_left = 0;
+    block_stop = BLOCK_FRAMES;
     frames_started = 0;
     frame_class = 0;
     unsure_from = NEVER;
@@ -1145,20 +1174,36 @@ module jackdaw_tb;
     shadow_reset();
     fork
       begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_ns / 1000.0));
-        finish_run();
+        #(watchdog);
+        if (watchdog_id == watchdog_count) begin
+          fail($sformatf("watchdog: test %s still going after %0.0f us", test_list[test_turn], watchdog / 1000.0));
+          finish_run();
+        end
       end
     join_none
     pulse_rst_n(RST_N_MIN, 1'b0);
   endtask
 
+  function automatic void summary();
+    $display("SUMMARY test %s: %0d checks, %0d decisions compared, %0d blocks ended, %0d of %0d samples delivered, %0d core cycles, %0.1f us",
+             test_turn < test_list.size() ? test_list[test_turn] : test_name, checks, decisions_checked,
+             blocks_ended, samples_delivered, samples_sent, clk_cycles, $realtime / 1000.0);
+  endfunction
+
+  // Ends one test of the run, and the run after its last test
+  task automatic next_test();
+    if (test_turn + 1 < test_list.size()) begin
+      summary();
+      test_turn++;
+    end else begin
+      finish_run();
+    end
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_ring.errors + u_tap.errors + u_dec.errors;
-    $display("SUMMARY test %s: %0d checks, %0d decisions compared, %0d blocks ended, %0d of %0d samples delivered, %0d core cycles, %0.1f us",
-             test_name, checks, decisions_checked, blocks_ended, samples_delivered, samples_sent, clk_cycles,
-             $realtime / 1000.0);
+    summary();
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -1227,9 +1272,10 @@ module jackdaw_tb;
       @(posedge smp_clk);
   endtask
 
-  // Mid-block status: no job, no init pass, snapshot taken, counters as given
+  // Mid-block status: no job, no init pass, snapshot taken, counters as
+  // given. The rest bit and the rests count are judged unless given as -1.
   task automatic check_status(input bit stress, input int overruns, input int overflows,
-                              input string where);
+                              input string where, input int rest = 0, input int rests = 0);
     bit [31:0] status;
     read_status(status);
     check(status[STATUS_INIT_BUSY] === 1'b0, $sformatf("STATUS init busy set %s (%08h)", where, status));
@@ -1243,6 +1289,12 @@ module jackdaw_tb;
     if (overflows >= 0)
       check(status[23:16] == overflows,
             $sformatf("STATUS FIFO overflows %0d %s, expected %0d", status[23:16], where, overflows));
+    if (rest >= 0)
+      check(status[STATUS_REST] === rest[0],
+            $sformatf("STATUS rest bit %0d %s, expected %0d (%08h)", status[STATUS_REST], where, rest, status));
+    if (rests >= 0)
+      check(status[31:24] == rests,
+            $sformatf("STATUS rests %0d %s, expected %0d", status[31:24], where, rests));
   endtask
 
   // Start edge of a frame whose last bit is sampled at the first edge at or
@@ -1308,6 +1360,8 @@ module jackdaw_tb;
     longint    stamp_end;
     longint    stamp_status;
     bit [31:0] status;
+    bit [31:0] window_status [2];
+    bit        working;
     bit [47:0] frames [$];
     bit [31:0] in_job [$];
     longint    stamps [$];
@@ -1334,6 +1388,7 @@ module jackdaw_tb;
       if (b == 2) begin
         ring_read_stamped(REG_STEPS, steps_end, stamp_end);
         ring_read_stamped(REG_ROTATIONS, rotations_end, stamp_end);
+        read_status(window_status[1]);
       end
       wait_blocks(b + 1);
 
@@ -1368,6 +1423,7 @@ module jackdaw_tb;
       if (b == 1) begin
         ring_read_stamped(REG_STEPS, steps_start, stamp_start);
         ring_read_stamped(REG_ROTATIONS, rotations_start, stamp_start);
+        read_status(window_status[0]);
       end
     end
     wait_decisions(300.0e3);
@@ -1377,10 +1433,18 @@ module jackdaw_tb;
 
     // ROTATIONS counts every writing step, a correction alone included, and
     // each of them reads its Gram block and writes both class matrices and V
+    // The figure counts the cycles of a working engine, so a window that
+    // holds a rest, or touches one, gives none. STATUS is read just after
+    // each end of the window, and no job falls inside it, so a rest at
+    // either end still shows there.
     applied = rotations_end - rotations_start;
     cycles = stamp_end - stamp_start;
+    working = !window_status[0][STATUS_REST] && !window_status[1][STATUS_REST]
+              && window_status[0][31:24] == window_status[1][31:24];
     check(applied > 0, "no rotation applied over the measurement window");
-    if (applied > 0) begin
+    check(working, $sformatf("the engine rested in the measurement window: STATUS %08h at its start, %08h at its end",
+                             window_status[0], window_status[1]));
+    if (applied > 0 && working) begin
       note($sformatf("%0d writing steps and %0d steps in %0d core cycles, %0.2f cycles per writing step, %0d corrections alone in the model by the last job",
                      applied, steps_end - steps_start, cycles, real'(cycles) / real'(applied), model.corrections()));
       $display("FIGURE rotation_cycles %0d", (cycles + applied - 1) / applied);
@@ -1445,6 +1509,7 @@ module jackdaw_tb;
     ring_read(REG_LABEL, value);
     ring_read(REG_FORGET, value);
     ring_read(REG_SCORE, value);
+    ring_read(REG_BUDGET, value);
     for (int n = 0; n < 4; n++)
       ring_read(REG_WEIGHT0 + n, value);
   endtask
@@ -1477,7 +1542,7 @@ module jackdaw_tb;
           $sformatf("CAPABILITY %08h, expected version %0d, 4 bands, 32 channels", capability, CAPABILITY_VERSION));
 
     // Reset values after the init pass
-    wait_time(15.0e3);
+    wait_time(run_started_at + 15.0e3);
     read_all_rw();
     check_status(1'b0, 0, 0, "after reset");
     foreach (counters[k]) begin
@@ -1490,7 +1555,7 @@ module jackdaw_tb;
     steps_before = value;
 
     // Every RW register written and read back
-    rw = '{REG_LABEL, REG_FORGET, REG_SCORE, REG_WEIGHT0, REG_WEIGHT1, REG_WEIGHT2, REG_WEIGHT3};
+    rw = '{REG_LABEL, REG_FORGET, REG_SCORE, REG_BUDGET, REG_WEIGHT0, REG_WEIGHT1, REG_WEIGHT2, REG_WEIGHT3};
     patterns = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5, 32'h0000_0000, 32'h1234_5678};
     foreach (rw[k]) begin
       foreach (patterns[p]) begin
@@ -1519,7 +1584,7 @@ module jackdaw_tb;
     check(value > steps_before, $sformatf("STEPS read %0d after a write of 0, %0d before", value, steps_before));
 
     // Unknown addresses read as zero and ignore writes
-    unknown = '{8'h05, 8'h06, 8'h07, 8'h0C, 8'h0F, 8'h16, 8'h1F, 8'h20, 8'h41, 8'h80, 8'hC3, 8'hFF};
+    unknown = '{8'h06, 8'h07, 8'h0C, 8'h0F, 8'h16, 8'h1F, 8'h20, 8'h41, 8'h80, 8'hC3, 8'hFF};
     foreach (unknown[k]) begin
       ring_write(unknown[k], 32'hFFFF_FFFF);
       ring_read(unknown[k], value);
@@ -1534,10 +1599,12 @@ module jackdaw_tb;
                ring_word(4'd0, 1'b0, REG_SCORE, 32'h0),
                ring_word(4'd0, 1'b1, REG_SCORE, 32'h0A07),
                ring_word(4'd0, 1'b0, REG_SCORE, 32'h0),
+               ring_word(4'd0, 1'b1, REG_BUDGET, 32'hC3C3_C3C3),
+               ring_word(4'd0, 1'b0, REG_BUDGET, 32'h0),
                ring_word(4'd0, 1'b0, REG_CAPABILITY, 32'h0),
                ring_word(4'd0, 1'b0, 8'h33, 32'hFFFF_FFFF)};
     ring_sequence(frames, data, stamps);
-    check(data[7] == capability, "CAPABILITY read in a burst differs");
+    check(data[9] == capability, "CAPABILITY read in a burst differs");
 
     // Frames for other chips pass with the hop count decremented
     frames = '{ring_word(4'd1, 1'b1, REG_LABEL, 32'h0),
@@ -2035,7 +2102,7 @@ module jackdaw_tb;
     run_start(1.6e6, 1'b0);
     stim_set[0] = quiet_stimulus(seed);
     stim_set[0].silent = 32'hFFFF_FFFF;
-    wait_time(12.0e3);
+    wait_time(run_started_at + 12.0e3);
     check_status(1'b0, 0, 0, "before the overflow");
 
     // Zero samples in frames cut before channel 31 leave the bank as reset,
@@ -2330,116 +2397,657 @@ module jackdaw_tb;
                    model.largest_deviation(1), model.largest_deviation(2), model.largest_deviation(3)));
   endtask
 
-  // One process a run, so that each test body stays a function of its own
-  // in the simulator's generated code
+  // ==========================================================================
+  // Step budget and rest: common checks
+  // ==========================================================================
+
+  localparam realtime REST_WAIT_LIMIT = 4.0e6;
+  localparam realtime SWEEP_WAIT      = 2.8e6;
+  localparam realtime REST_POLL       = 10.0e3;
+  localparam realtime REST_HOLD       = 30.0e3;
+
+  // STATUS, STEPS, JOB_STEPS, ROTATIONS and STATUS again, in one burst
+  task automatic read_engine(output bit [31:0] values [$]);
+    bit [47:0] frames [$];
+    longint    stamps [$];
+    frames = '{ring_word(4'd0, 1'b0, REG_STATUS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_STEPS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_JOB_STEPS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_ROTATIONS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_STATUS, 32'h0)};
+    ring_sequence(frames, values, stamps);
+  endtask
+
+  // A resting engine: rest bit set in both STATUS reads, no job and no
+  // stress, the rests count and the step count as given, and the model's
+  // rotations
+  task automatic check_resting(input int unsigned steps, input int rests, input string where);
+    bit [31:0] engine [$];
+    read_engine(engine);
+    for (int k = 0; k < 5; k += 4) begin
+      check(engine[k][STATUS_REST] === 1'b1, $sformatf("STATUS rest bit clear %s (%08h)", where, engine[k]));
+      check(engine[k][STATUS_STRESS] === 1'b0 && engine[k][STATUS_JOB_BUSY] === 1'b0,
+            $sformatf("STATUS shows stress or a job %s (%08h)", where, engine[k]));
+      check(engine[k][31:24] == rests,
+            $sformatf("STATUS rests %0d %s, expected %0d", engine[k][31:24], where, rests));
+    end
+    check(engine[1] == steps, $sformatf("STEPS %0d %s, expected %0d", engine[1], where, steps));
+    check(engine[2] == job_steps_last,
+          $sformatf("JOB_STEPS %0d %s, expected %0d", engine[2], where, job_steps_last));
+    check(engine[3] == model.rotations(),
+          $sformatf("ROTATIONS %0d %s, the model applied %0d", engine[3], where, model.rotations()));
+  endtask
+
+  // Waits until the engine rests. It must rest exactly when the budget
+  // loaded at the last job end, or at the end of the init pass, is spent,
+  // and take no step while it rests.
+  task automatic expect_rest(input int rests, input string where, output int unsigned steps);
+    bit [31:0]   status;
+    bit [31:0]   engine [$];
+    realtime     limit;
+    realtime     deadline;
+    int unsigned expected;
+    expected = job_steps_last + model.loaded_budget() * SWEEP;
+    steps = expected;
+    limit = REST_WAIT_LIMIT;
+    if (model.loaded_budget() > 1)
+      limit = limit + (model.loaded_budget() - 1) * SWEEP_WAIT;
+    deadline = $realtime + limit;
+    read_status(status);
+    while (!status[STATUS_REST] && $realtime < deadline) begin
+      wait_time($realtime + REST_POLL);
+      read_status(status);
+    end
+    if (!status[STATUS_REST]) begin
+      read_engine(engine);
+      fail($sformatf("no rest %s after %0.0f us: STEPS %0d, JOB_STEPS %0d, a rest expected at %0d (STATUS %08h)",
+                     where, limit / 1000.0, engine[1], engine[2], expected, engine[4]));
+      return;
+    end
+    void'(model.run_steps(expected - model.steps()));
+    check(model.resting() && model.steps() == expected,
+          $sformatf("bench: the model stops at step %0d (resting %0d), the chip is expected to rest at %0d",
+                    model.steps(), model.resting(), expected));
+    check_resting(expected, rests, where);
+    wait_time($realtime + REST_HOLD);
+    check_resting(expected, rests, $sformatf("%s, %0.0f us later", where, REST_HOLD / 1000.0));
+    note($sformatf("rest %s at %0d steps (JOB_STEPS %0d + %0d sweeps), %0d rotations, rests %0d",
+                   where, expected, job_steps_last, model.loaded_budget(), model.rotations(), rests));
+  endtask
+
+  // After a job that found the engine resting: rest bit clear, the rests
+  // count kept, and steps taken again
+  task automatic check_awake(input int rests, input string where);
+    bit [31:0] engine [$];
+    read_engine(engine);
+    check(engine[0][STATUS_REST] === 1'b0 && engine[4][STATUS_REST] === 1'b0,
+          $sformatf("STATUS rest bit set %s (%08h, %08h)", where, engine[0], engine[4]));
+    check(engine[4][31:24] == rests,
+          $sformatf("STATUS rests %0d %s, expected %0d", engine[4][31:24], where, rests));
+    check(engine[1] > job_steps_last,
+          $sformatf("STEPS %0d %s, no step since JOB_STEPS %0d", engine[1], where, job_steps_last));
+  endtask
+
+  // Waits for the given block end and judges the counts during its job,
+  // when the sequencer stands still: STEPS is JOB_STEPS and ROTATIONS the
+  // model's by the job's start. A budget given is written after the reads,
+  // and two more STATUS reads show that it reached the core inside the job.
+  task automatic block_with_counts(input int blocks, input int budget_in_job = -1);
+    bit [47:0] frames [$];
+    bit [31:0] in_job [$];
+    longint    stamps [$];
+    wait_blocks(blocks);
+    wait_time(last_block_end + 10.0e3);
+    frames = '{ring_word(4'd0, 1'b0, REG_STATUS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_STEPS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_ROTATIONS, 32'h0),
+               ring_word(4'd0, 1'b0, REG_STATUS, 32'h0)};
+    if (budget_in_job >= 0) begin
+      frames.push_back(ring_word(4'd0, 1'b1, REG_BUDGET, budget_in_job));
+      frames.push_back(ring_word(4'd0, 1'b0, REG_STATUS, 32'h0));
+      frames.push_back(ring_word(4'd0, 1'b0, REG_STATUS, 32'h0));
+    end
+    ring_sequence(frames, in_job, stamps);
+    if (budget_in_job >= 0)
+      check(in_job[0][STATUS_JOB_BUSY] && in_job[6][STATUS_JOB_BUSY],
+            $sformatf("bench: the write of BUDGET did not reach the core inside job %0d (STATUS %08h, then %08h)",
+                      blocks, in_job[0], in_job[6]));
+    wait_decisions(300.0e3);
+    check(in_job[0][STATUS_JOB_BUSY] && in_job[3][STATUS_JOB_BUSY],
+          $sformatf("bench: job %0d not seen busy 10 us after its block end, so its counts were not judged", blocks));
+    if (in_job[0][STATUS_JOB_BUSY] && in_job[3][STATUS_JOB_BUSY]) begin
+      check(in_job[1] == job_steps_last,
+            $sformatf("STEPS read %0d during job %0d, which latched JOB_STEPS %0d", in_job[1], blocks, job_steps_last));
+      check(in_job[2] == model.rotations(),
+            $sformatf("ROTATIONS read %0d during job %0d, the model applied %0d by its start",
+                      in_job[2], blocks, model.rotations()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Jobs aimed at a step count
+  // ==========================================================================
+
+  // With both class matrices at zero every step skips, and steps complete
+  // one every SKIP_CYCLES while the angle unit computes the next. A job
+  // request discards the step in flight, so a request in the SKIP_CYCLES
+  // before STEPS reaches n latches JOB_STEPS n - 1. JOB_LATENCY is the time
+  // from the release of a block's last frame to the job request. STEPS read
+  // over the ring is older than its stamp, so the earliest time that the
+  // reads imply lies STATUS_LAG after the true one (69 to 95 cycles in this
+  // bench).
+  localparam int SKIP_CYCLES  = 114;
+  localparam int JOB_LATENCY  = 616;
+  localparam int STATUS_LAG   = 82;
+  localparam int AIM_FROM     = 100;
+  localparam int AIM_TO       = 30;
+
+  // Odd job step counts tried ahead of the engine
+  localparam int ODD_AHEAD      = 130;
+  localparam int ODD_CANDIDATES = 16;
+
+  // The block must hold its last frame. The frame is let go so that the job
+  // request falls the given number of cycles before STEPS reaches target.
+  task automatic release_before_step(input int unsigned target, input int offset);
+    bit [31:0] steps;
+    longint    stamp;
+    longint    predicted;
+    longint    release_cycle;
+    realtime   deadline;
+    deadline = $realtime + REST_WAIT_LIMIT;
+    steps = 0;
+    while (steps + AIM_FROM < target && $realtime < deadline) begin
+      wait_time($realtime + REST_POLL);
+      ring_read(REG_STEPS, steps);
+    end
+    predicted = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (steps + AIM_TO < target && $realtime < deadline) begin
+      ring_read_stamped(REG_STEPS, steps, stamp);
+      if (stamp + longint'(target - steps) * SKIP_CYCLES < predicted)
+        predicted = stamp + longint'(target - steps) * SKIP_CYCLES;
+    end
+    predicted = predicted - STATUS_LAG;
+    release_cycle = predicted - offset - JOB_LATENCY;
+    check(steps < target && release_cycle > clk_cycles,
+          $sformatf("bench: STEPS %0d at cycle %0d, too late to aim a job at step %0d",
+                    steps, clk_cycles, target));
+    while (clk_cycles < release_cycle)
+      @(posedge clk);
+    note($sformatf("release at cycle %0d for a job request at %0d, step %0d to complete at %0d",
+                   clk_cycles, release_cycle + JOB_LATENCY, target, predicted));
+  endtask
+
+  // Whether the model writes in the last step of the allowance that a job
+  // at job_steps loads. A copy of the model takes the held last frame of the
+  // block and the job.
+  function automatic bit writes_last_step(int unsigned job_steps);
+    jackdaw_model ahead;
+    int           gen_block;
+    int           next_class;
+    int unsigned  rotations_before;
+    ahead = new model;
+    gen_block = int'(gen_index / BLOCK_FRAMES);
+    next_class = 0;
+    if (gen_block < schedule.size() && schedule[gen_block] == 1)
+      next_class = 1;
+    for (int ch = 0; ch < 32; ch++)
+      void'(ahead.push_sample(ch, stimulus_sample(stim_set[next_class], gen_index[31:0], ch)));
+    void'(ahead.run_job(job_steps, cfg_now()));
+    if (ahead.loaded_budget() == 0)
+      return 1'b0;
+    void'(ahead.run_steps(ahead.steps_left() - 1));
+    rotations_before = ahead.rotations();
+    void'(ahead.run_steps(1));
+    return ahead.rotations() != rotations_before;
+  endfunction
+
+  // A job that leaves the sequencer between an even step that skipped and
+  // its odd partner, whose angle is being computed. The next allowance then
+  // ends on an even step whose partner is never issued, and the job is
+  // aimed at an odd count whose allowance ends on a writing step in the
+  // model. Every step must skip until the job, and the block must hold its
+  // last frame. Returns the count aimed at.
+  task automatic release_at_odd_step(output int unsigned aimed);
+    bit [31:0]   steps;
+    int unsigned first;
+    ring_read(REG_STEPS, steps);
+    first = (steps + ODD_AHEAD) | 1;
+    aimed = 0;
+    for (int k = 0; k < ODD_CANDIDATES && aimed == 0; k++) begin
+      if (writes_last_step(first + 2 * k))
+        aimed = first + 2 * k;
+    end
+    check(aimed != 0,
+          $sformatf("bench: none of %0d odd job step counts from %0d ends its allowance on a writing step in the model",
+                    ODD_CANDIDATES, first));
+    if (aimed == 0)
+      aimed = first;
+    release_before_step(aimed + 1, SKIP_CYCLES / 2);
+  endtask
+
+  // The model runs to the end of the allowance, whose last step must write
+  task automatic expect_last_step_writes(input string where);
+    int unsigned rotations_before;
+    void'(model.run_steps(model.steps_left() - 1));
+    rotations_before = model.rotations();
+    void'(model.run_steps(1));
+    check(model.rotations() != rotations_before,
+          $sformatf("bench: the model skips the allowance's last step %0d %s", model.steps() - 1, where));
+  endtask
+
+  // ==========================================================================
+  // Rest: a job, a sample reset, a core reset, stress and rst_n in a rest
+  // ==========================================================================
+
+  // The stream stops before the end of a block, so that the engine spends
+  // its allowance and rests until the block is let end.
+  localparam int REST_STOP = 120;
+
+  task automatic test_rest();
+    bit [7:0]    none_addr [$];
+    bit [31:0]   none_data [$];
+    bit [7:0]    previous;
+    bit [31:0]   status;
+    bit [31:0]   steps [2];
+    int unsigned rest_steps;
+    int unsigned aimed;
+    longint      first;
+    int          polls;
+    run_start(17.0e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 1, 0, 1};
+    stream_on = 1'b1;
+    tap_leave_reset();
+    configure(101, 0);
+
+    // The init pass after a core reset loads 255 sweeps, far more than
+    // block 1 takes. A write of 2 in the block is loaded at job 1.
+    ring_write(REG_BUDGET, 32'hFF);
+    block_stop = 0;
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    block_stop = BLOCK_FRAMES;
+    wait_block_index(30);
+    ring_write(REG_BUDGET, 32'h2);
+
+    // Job 1 leaves the sequencer after an even skip, and its allowance of
+    // two sweeps ends on an even writing step. BUDGET written inside the
+    // job is loaded only at the end of job 2.
+    block_stop = BLOCK_FRAMES - 1;
+    wait_block_index(BLOCK_FRAMES - 1);
+    release_at_odd_step(aimed);
+    block_stop = BLOCK_FRAMES;
+    block_with_counts(1, 1);
+    check(job_steps_last == aimed,
+          $sformatf("bench: job 1 latched JOB_STEPS %0d, aimed at %0d", job_steps_last, aimed));
+
+    // Rest after job 1, and a sample reset in it, which leaves the engine
+    // alone
+    block_stop = REST_STOP;
+    expect_last_step_writes("after job 1");
+    expect_rest(1, "after job 1", rest_steps);
+    restart_after_reset = 1'b0;
+    first = u_ring.next_free_edge(3, 48 * 2 + SOFT_RESET_EDGES);
+    soft_reset(1'b0, 1'b1, first, none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_resting(rest_steps, 1, "after a sample reset in a rest");
+
+    // A job that arrives in a rest runs at once and latches the step count
+    // of the rest, and the engine goes on from the step where it stopped
+    block_stop = BLOCK_FRAMES;
+    block_with_counts(2);
+    check(job_steps_last == rest_steps,
+          $sformatf("JOB_STEPS %0d of a job that arrived in a rest at %0d steps", job_steps_last, rest_steps));
+    check_awake(1, "after job 2, which arrived in a rest");
+
+    // Core soft reset in a rest: count and rest cleared, and the init pass
+    // loads the allowance from BUDGET as the ring holds it
+    block_stop = REST_STOP;
+    expect_rest(2, "after job 2", rest_steps);
+    block_stop = 0;
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    check_status(1'b0, 0, 0, "after a core reset in a rest", 0, 0);
+    expect_rest(1, "after the init pass that followed a core reset in a rest", rest_steps);
+
+    // Stress mode entered in a rest wakes the engine for the stress
+    // pattern. Only a core reset leaves it, and the engine then spends its
+    // allowance and rests again.
+    tap_test_ctrl(8'h01, previous);
+    polls = 0;
+    status = 32'h0;
+    while (!status[STATUS_STRESS] && polls < 6) begin
+      read_status(status);
+      polls++;
+    end
+    check(status[STATUS_STRESS] === 1'b1, "stress mode not entered from a rest");
+    ring_read(REG_STEPS, steps[0]);
+    check_status(1'b1, 0, 0, "in stress mode entered from a rest", 0, 1);
+    wait_time($realtime + 20.0e3);
+    ring_read(REG_STEPS, steps[1]);
+    check(steps[0] == rest_steps && steps[1] == rest_steps,
+          $sformatf("STEPS %0d, then %0d in stress mode entered from a rest at %0d", steps[0], steps[1], rest_steps));
+    check_status(1'b1, 0, 0, "at the end of the stress mode", 0, 1);
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+    check_status(1'b0, 0, 0, "after a core reset ended the stress mode", 0, 0);
+    expect_rest(1, "after the core reset that ended the stress mode", rest_steps);
+
+    // rst_n in a rest: BUDGET back to its reset value, count and rest
+    // cleared, and the engine running again from step 0
+    pulse_rst_n(RST_N_MIN, 1'b0);
+    first_cycle_access(REG_BUDGET, "in the first cycle after rst_n in a rest");
+    wait_time($realtime + 10.0e3);
+    read_all_rw();
+    check_status(1'b0, 0, 0, "after rst_n in a rest", 0, 0);
+    check_after_core_reset();
+    configure(102, 1);
+    ring_write(REG_BUDGET, 32'h1);
+    block_stop = BLOCK_FRAMES;
+    block_with_counts(3);
+    check(decisions_checked == 3, $sformatf("%0d of 3 decisions compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
+  // Budget: zero over long blocks, writes that wait for the job end, and
+  // jobs that arrive as the allowance runs out
+  // ==========================================================================
+
+  // Jobs aimed at the last budgeted step. A job request discards the step
+  // in flight, so JOB_STEPS is one below the allowance's end. The offsets
+  // aim at the middle of the last step.
+  localparam int TRY_OFFSET [2] = '{50, 65};
+
+  // Steps beyond one sweep that a budget of 0 must reach without a rest
+  localparam int BUDGET_BEYOND = 64;
+
+  task automatic test_budget();
+    bit [7:0]    none_addr [$];
+    bit [31:0]   none_data [$];
+    bit [31:0]   status;
+    bit [31:0]   engine [$];
+    int unsigned rest_steps;
+    int unsigned final_steps;
+    int unsigned aimed;
+    int          blocks;
+    int          rests;
+    int          in_last_step;
+    realtime     deadline;
+    run_start(14.0e6, 1'b1);
+    class_stimuli(32'h0);
+    schedule = '{0, 1, 0, 1, 0, 1};
+    stream_on = 1'b1;
+    configure(111, 3);
+    ring_write(REG_BUDGET, 32'h0);
+    block_with_counts(1);
+
+    // Budget 0 loaded at job 1: no rest, however long the block. A write
+    // of 1 early in the block waits for the next job end. Job 1 updated no
+    // class matrix, so every step of block 2 skips, and job 2 updates
+    // class 0.
+    wait_block_index(30);
+    ring_write(REG_BUDGET, 32'h1);
+    ring_write(REG_LABEL, 32'h0);
+    block_stop = REST_STOP;
+    deadline = $realtime + REST_WAIT_LIMIT;
+    engine = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    while (engine[1] < job_steps_last + SWEEP + BUDGET_BEYOND && $realtime < deadline) begin
+      wait_time($realtime + 5.0 * REST_POLL);
+      read_engine(engine);
+      check(!engine[0][STATUS_REST] && !engine[4][STATUS_REST] && engine[4][31:24] == 0,
+            $sformatf("the engine rests with a budget of 0 (STATUS %08h, STEPS %0d, JOB_STEPS %0d)",
+                      engine[4], engine[1], job_steps_last));
+    end
+    check(engine[1] >= job_steps_last + SWEEP + BUDGET_BEYOND,
+          $sformatf("STEPS %0d with a budget of 0, expected %0d or more", engine[1], job_steps_last + SWEEP + BUDGET_BEYOND));
+    note($sformatf("budget 0: %0d steps since JOB_STEPS %0d without a rest", engine[1] - job_steps_last, job_steps_last));
+
+    // Job 2 leaves the sequencer after an even skip, and its allowance of
+    // one sweep ends on an even writing step
+    block_stop = BLOCK_FRAMES - 1;
+    wait_block_index(BLOCK_FRAMES - 1);
+    release_at_odd_step(aimed);
+    block_stop = BLOCK_FRAMES;
+    block_with_counts(2);
+    check(job_steps_last == aimed,
+          $sformatf("bench: job 2 latched JOB_STEPS %0d, aimed at %0d", job_steps_last, aimed));
+
+    // Budget 1 from job 2 on. Writes in the rest leave it alone, and the
+    // value as the block ends is the one its job loads.
+    block_stop = REST_STOP;
+    expect_last_step_writes("after job 2");
+    expect_rest(1, "after job 2, the first with a budget of 1", rest_steps);
+    ring_write(REG_BUDGET, 32'h3);
+    check_resting(rest_steps, 1, "after a write of BUDGET in a rest");
+    ring_write(REG_BUDGET, 32'h1);
+    block_stop = BLOCK_FRAMES;
+    block_with_counts(3);
+    check(job_steps_last == rest_steps,
+          $sformatf("JOB_STEPS %0d of a job that arrived in a rest at %0d steps", job_steps_last, rest_steps));
+    check_awake(1, "after job 3, which arrived in a rest");
+
+    // No class updates from here, and a core reset clears both class
+    // matrices, so that every step skips
+    wait_block_index(30);
+    ring_write(REG_LABEL, 32'h3);
+    block_stop = 0;
+    core_reset_now(none_addr, none_data, shadow[REG_CONTROL][3:2]);
+    check_after_core_reset();
+
+    // The last frame of each block is held, and let go so that the job
+    // request falls at the given offset before the allowance's end, as
+    // predicted from STEPS read over the steps before it
+    in_last_step = 0;
+    for (int k = 0; k < $size(TRY_OFFSET); k++) begin
+      block_stop = BLOCK_FRAMES - 1;
+      wait_block_index(BLOCK_FRAMES - 1);
+      read_status(status);
+      rests = status[31:24];
+      final_steps = job_steps_last + model.loaded_budget() * SWEEP;
+      release_before_step(final_steps, TRY_OFFSET[k]);
+      blocks = blocks_ended + 1;
+      block_stop = BLOCK_FRAMES;
+      block_with_counts(blocks);
+      read_status(status);
+      check(status[31:24] == rests || status[31:24] == rests + 1,
+            $sformatf("STATUS rests %0d after job %0d, %0d before", status[31:24], blocks, rests));
+      check(job_steps_last <= final_steps,
+            $sformatf("JOB_STEPS %0d beyond the allowance's end at %0d", job_steps_last, final_steps));
+      if (status[31:24] == rests && job_steps_last == final_steps - 1) begin
+        in_last_step++;
+        note($sformatf("job %0d arrived in the last budgeted step, JOB_STEPS %0d", blocks, job_steps_last));
+      end else begin
+        note($sformatf("job %0d missed the last budgeted step: JOB_STEPS %0d, allowance's end %0d, rests %0d",
+                       blocks, job_steps_last, final_steps, status[31:24]));
+      end
+    end
+    check(in_last_step == $size(TRY_OFFSET),
+          $sformatf("bench: %0d of %0d jobs arrived in the last budgeted step", in_last_step, $size(TRY_OFFSET)));
+
+    // The last job reloaded the allowance in full
+    block_stop = REST_STOP;
+    expect_rest(status[31:24] + 1, "after a job that arrived in the last budgeted step", rest_steps);
+    check(decisions_checked == 3 + $size(TRY_OFFSET),
+          $sformatf("%0d of %0d decisions compared", decisions_checked, 3 + $size(TRY_OFFSET)));
+  endtask
+
+  // One process a test, so that each test body stays a function of its own
+  // in the simulator's generated code. Each waits for its turn in the run.
+
+  function automatic int turn_of(string name);
+    foreach (test_list[k]) begin
+      if (test_list[k] == name)
+        return k;
+    end
+    return -1;
+  endfunction
 
   initial begin : run_sustained
+    int turn;
     #0.002;
-    if (test_name == "sustained") begin
+    turn = turn_of("sustained");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_sustained();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_virus
+    int turn;
     #0.002;
-    if (test_name == "virus") begin
+    turn = turn_of("virus");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_virus();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_registers
+    int turn;
     #0.002;
-    if (test_name == "registers") begin
+    turn = turn_of("registers");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_registers();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_tones
+    int turn;
     #0.002;
-    if (test_name == "tones") begin
+    turn = turn_of("tones");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_tones();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_config
+    int turn;
     #0.002;
-    if (test_name == "config") begin
+    turn = turn_of("config");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_config();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_resets
+    int turn;
     #0.002;
-    if (test_name == "resets") begin
+    turn = turn_of("resets");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_resets();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_together
+    int turn;
     #0.002;
-    if (test_name == "together") begin
+    turn = turn_of("together");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_together();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_handshake
+    int turn;
     #0.002;
-    if (test_name == "handshake") begin
+    turn = turn_of("handshake");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_handshake();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_overflow
+    int turn;
     #0.002;
-    if (test_name == "overflow") begin
+    turn = turn_of("overflow");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_overflow();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_stress
+    int turn;
     #0.002;
-    if (test_name == "stress") begin
+    turn = turn_of("stress");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_stress();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_skips
+    int turn;
     #0.002;
-    if (test_name == "skips") begin
+    turn = turn_of("skips");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_skips();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin : run_correction
+    int turn;
     #0.002;
-    if (test_name == "correction") begin
+    turn = turn_of("correction");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
       test_correction();
-      finish_run();
+      next_test();
+    end
+  end
+
+  initial begin : run_rest
+    int turn;
+    #0.002;
+    turn = turn_of("rest");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
+      test_rest();
+      next_test();
+    end
+  end
+
+  initial begin : run_budget
+    int turn;
+    #0.002;
+    turn = turn_of("budget");
+    if (turn >= 0) begin
+      wait (test_turn == turn);
+      test_budget();
+      next_test();
     end
   end
 
   initial begin : run_unknown
     #0.002;
-    case (test_name)
-      "sustained", "virus", "registers", "tones", "config", "resets", "together",
-      "handshake", "overflow", "stress", "skips", "correction" : ;
-      default : begin
-        run_start(1000.0, 1'b0);
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
-      end
-    endcase
+    foreach (test_list[k]) begin
+      case (test_list[k])
+        "sustained", "virus", "registers", "tones", "config", "resets", "together",
+        "handshake", "overflow", "stress", "skips", "correction", "rest", "budget" : ;
+        default : begin
+          run_start(1000.0, 1'b0);
+          fail($sformatf("unknown test %s", test_list[k]));
+          finish_run();
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -15,6 +15,7 @@ package jackdaw_tb_pkg;
   localparam bit [7:0] REG_LABEL      = 8'h02;
   localparam bit [7:0] REG_FORGET     = 8'h03;
   localparam bit [7:0] REG_SCORE      = 8'h04;
+  localparam bit [7:0] REG_BUDGET     = 8'h05;
   localparam bit [7:0] REG_WEIGHT0    = 8'h08;
   localparam bit [7:0] REG_WEIGHT1    = 8'h09;
   localparam bit [7:0] REG_WEIGHT2    = 8'h0A;
@@ -37,15 +38,17 @@ package jackdaw_tb_pkg;
   localparam int STATUS_STRESS        = 1;
   localparam int STATUS_JOB_BUSY      = 2;
   localparam int STATUS_SNAPSHOT      = 3;
+  localparam int STATUS_REST          = 4;
 
   // Reset values of the RW registers
   localparam bit [31:0] RESET_CONTROL = 32'h0000_000C;
   localparam bit [31:0] RESET_LABEL   = 32'h0000_0003;
   localparam bit [31:0] RESET_FORGET  = 32'h0000_0800;
   localparam bit [31:0] RESET_SCORE   = 32'h0000_0804;
+  localparam bit [31:0] RESET_BUDGET  = 32'(jackdaw_model_pkg::BUDGET_DEFAULT);
 
   // CAPABILITY bits 31:24
-  localparam bit [7:0]  CAPABILITY_VERSION = 8'h03;
+  localparam bit [7:0]  CAPABILITY_VERSION = 8'h04;
 
   // TAP
   localparam bit [3:0]  IR_IDCODE     = 4'b0001;
@@ -67,6 +70,7 @@ package jackdaw_tb_pkg;
       REG_LABEL   : return 32'h0000_0003;
       REG_FORGET  : return 32'h0000_FFFF;
       REG_SCORE   : return 32'h0000_0F0F;
+      REG_BUDGET  : return 32'h0000_00FF;
       REG_WEIGHT0,
       REG_WEIGHT1,
       REG_WEIGHT2,
@@ -75,13 +79,20 @@ package jackdaw_tb_pkg;
     endcase
   endfunction
 
+  // Bits that the register must read as zero
+  function automatic bit [31:0] zero_mask(bit [7:0] addr);
+    if (addr == REG_BUDGET)
+      return 32'hFFFF_FF00;
+    return 32'h0000_0000;
+  endfunction
+
   function automatic bit is_rw(bit [7:0] addr);
     return field_mask(addr) != 0;
   endfunction
 
   function automatic bit is_known(bit [7:0] addr);
     case (addr)
-      REG_CAPABILITY, REG_CONTROL, REG_LABEL, REG_FORGET, REG_SCORE,
+      REG_CAPABILITY, REG_CONTROL, REG_LABEL, REG_FORGET, REG_SCORE, REG_BUDGET,
       REG_WEIGHT0, REG_WEIGHT1, REG_WEIGHT2, REG_WEIGHT3,
       REG_STATUS, REG_JOB_STEPS, REG_ROTATIONS, REG_STEPS, REG_BLOCKS,
       REG_DECISION : return 1'b1;
@@ -95,6 +106,7 @@ package jackdaw_tb_pkg;
       REG_LABEL   : return RESET_LABEL;
       REG_FORGET  : return RESET_FORGET;
       REG_SCORE   : return RESET_SCORE;
+      REG_BUDGET  : return RESET_BUDGET;
       default     : return 32'h0000_0000;
     endcase
   endfunction
