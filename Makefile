@@ -43,12 +43,19 @@ SRAM_SIM := $(KIT_LIB)/sg13g2_sram/verilog
 # Tool command lines and layout stages
 # ----------------------------------------------------------------------------
 
+# The sustained drop map and power are taken at the chip's rate, where the
+# rotation engine rests once its budget of sweeps is spent (u_core.rest)
+RATE_DIR     := $(BUILD)/power_rate
+RATE_REST    := u_core.rest
+IR_SUSTAINED := rate
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/pnr.mk
 include tools/ir.mk
 include tools/power.mk
-# equivalence include goes here
+# include tools/equivalence.mk
+include tools/rest_probe.mk
 include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -227,8 +234,11 @@ drift-variant:
 bench:
 	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench
 
+# The mutants rerun the whole bench for each of about a hundred mutants,
+# which takes half an hour since the bench gained its rest runs, so they
+# run with the sign-off command in make signoff and not here
 function:
-	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench,coverage
 
 synth: $(SYNTH_DIR)/jackdaw.v
 
@@ -246,18 +256,32 @@ early: $(PLACED_DEF)
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
-PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock ir-drop current-density threshold
+PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock power-rate ir-drop current-density \
+                  threshold rest-probe
 
 # The floorplan check judges the plan's utilization on the stitched layout,
 # whose cells are the scan netlist's, and the other targets on both layouts
 STITCHED_DEF := $(PNR_DIR)/4_stitch.def
 
-signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF) $(FINAL_GDS)
+# The RTL run of the power measurement at the chip's rate takes about an
+# hour and needs only the final netlist, so it runs beside the GDS and the
+# sign-off command. Its windows are then powered with sign-off's typical
+# extraction.
+SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+
+signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF)
 	status=0; \
+	{ $(MAKE) --no-print-directory $(RATE_DIR)/windows.txt > $(BUILD)/power_rate_rtl.log 2>&1; \
+	  echo $$? > $(BUILD)/power_rate_rtl.status; } & \
+	$(MAKE) --no-print-directory $(FINAL_GDS) || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF) || status=1; \
+	wait; \
+	tail -n 5 $(BUILD)/power_rate_rtl.log; \
+	test "$$(cat $(BUILD)/power_rate_rtl.status)" = 0 || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
-	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no || status=1; \
+	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no \
+	    RATE_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	done; \
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
@@ -326,7 +350,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl current-density-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl current-density-case power-rate-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 

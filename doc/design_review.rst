@@ -420,9 +420,10 @@ model and bench, at the threshold named.
      - high
      - The threshold is 512, where the lag is at most 3.9e-3 rad and moves
        ``d`` by at most 3% of the class cross terms' difference.
-     - ``make eco-threshold``: four lags from 0.0155 to 0.0037 rad keep
+     - ``make threshold``: four lags from 0.0155 to 0.0037 rad keep
        filter 0 last and ``d(0)`` negative (-7.07e6 at the smallest lag,
-       below the threshold). The same case fails at 2048 (run 09).
+       below the threshold). The same case fails at 2048 (runs 09 and 11,
+       ``make threshold-case``).
    * - D2
      - The drift program runs 500 steps a block, while the chip completes
        about 52,000 in a block of 64 ms, so its figures understate the
@@ -443,9 +444,11 @@ model and bench, at the threshold named.
        1,024 at 5 and 6 lanes.
      - medium
      - The chip is built with 3 lanes. At 512 the sustained run gives 227
-       cycles, 681 with 3 lanes. Builds of 5 and 6 lanes were not run at
-       512, so the specification's claim for them rests on release 1.2.
-     - The ``sustained`` bench run of the ECO's sign-off.
+       cycles, 681 with 3 lanes. Bench builds of release 1.4 at 4, 5 and 6
+       lanes give 217, 219 and 201 cycles, products of 868, 1,095 and
+       1,206, so the goal is missed at 5 and 6 lanes, as the specification
+       now states (section 6.7). The case stays open for those builds.
+     - The ``sustained`` bench run at 3 to 6 lanes (run 11).
    * - D4
      - The small-angle drift run applied no rotation at 2048 (largest
        angle 0), so it tested nothing and still passed.
@@ -453,8 +456,8 @@ model and bench, at the threshold named.
      - The run's leak is 0.4% so that its angles lie between the threshold
        and about three times it, and the run fails when it applies no
        rotation after its warm-up.
-     - ``make eco-model``: 26,785 writing steps, largest angle 1,509. The
-       run fails with ``+leak=0``.
+     - The small-angle run of ``make model`` (run 09): 26,785 writing
+       steps, largest angle 1,509. The run fails with ``+leak=0``.
    * - D5
      - Figures of section 6.8, review cases L4, O2 and O5 and the README
        describe a threshold of 64 without saying so.
@@ -471,3 +474,66 @@ model and bench, at the threshold named.
      - The integration notes name the versions and say that weights and
        host models must match the version read.
      - Reading of the integration notes.
+
+5 Step budget
+=============
+
+Release 1.4 lets the rotation engine rest once the block's budget of sweeps
+is spent (specification, section 6.9, capability version 4). The change
+and the specification were given with the requirements to a review that
+had no part in them. It worked the cases of a budget written in mid-sweep
+and in mid-block, a job arriving during a rest and during the last
+budgeted step, a label change during a rest, stress mode entered during a
+rest, a reset of each domain during a rest, the init pass, and budgets of 0
+and 255, through the RTL and the model, and kept only the faults it could
+show. They are listed in the table below. The review found the other cases
+sound, among them the 19-bit allowance at 255 sweeps, the snapshot refresh
+within the init pass, the enables of every new clock gate, and the
+sequencer at a budget of 0, which matched release 1.3's output for output
+over 8 million cycles of random skips, jobs and latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - A job that comes between an even step that skips and its odd
+       partner's angle leaves the next allowance starting on an odd band,
+       so that it ends on an even step whose partner is never issued. That
+       step waited in the queue, the block ended with no rest and
+       ``STEPS`` one short of ``JOB_STEPS + 1984 B``, and the step was
+       discarded and computed again after the next job.
+     - medium
+     - A spent allowance launches such a step alone, as a pair whose odd
+       step skips, so the block ends in a rest at its exact count
+       (section 6.9).
+     - Bench runs ``budget`` (job aimed at an odd count, B = 1) and
+       ``rest`` (B = 255 written down to 2); both fail on the sequencer
+       without the fix, with ``STEPS`` one short of the rest's count
+       (run 11).
+   * - B2
+     - The job latches the budget at its start, with the label, so a
+       write of BUDGET that reaches the core during a job takes effect
+       one job later. The specification and the interface document said
+       "at the next job's end".
+     - low
+     - Both documents state it (specification, section 6.9; interface
+       document, section 6).
+     - Bench run ``rest``: BUDGET 1 written inside a job, the rest after
+       that job at two sweeps and after the next at one.
+   * - B3
+     - The sequencer's band register of the angle fetch took the free
+       core clock in every cycle of a rest.
+     - low
+     - The register sits behind a clock gate opened by an angle start.
+     - ``make rest-probe`` checks every cycle of every rest of the
+       ``rest`` and ``budget`` runs for macro enables, angle starts and
+       count changes, so the gate, which only an angle start opens, stays
+       shut. The probe fails on a rest that does not wait for the plan
+       (``make rest-probe-case``).
+

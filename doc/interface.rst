@@ -173,13 +173,20 @@ The notes in the table below add to the register map.
 ===================  ============================================================
 Register             Note
 ===================  ============================================================
-CAPABILITY           reads ``0x03042003``, since bits 7:0 hold the lane count
-                     and the chip is built with ``LANES`` = 3 (a release 1.2
-                     chip reads ``0x02042003``)
+CAPABILITY           reads ``0x04042003``, since bits 7:0 hold the lane count
+                     and the chip is built with ``LANES`` = 3 (a release 1.3
+                     chip reads ``0x03042003`` and a release 1.2 chip
+                     ``0x02042003``)
 CONTROL              each soft reset bit holds its domain in reset while it is 1
 LABEL                labels 2 and 3 update neither class matrix, and the word is
                      still sent
-STATUS               both counts saturate at 255 and clear only with a core reset
+BUDGET               each job latches the budget at its start, with the label,
+                     and applies it at its end, so a write during a job takes
+                     effect a job later; 0 keeps the engine running through
+                     the whole block
+STATUS               the three counts saturate at 255 and clear only with a
+                     core reset, and bit 4 is set while the rotation engine
+                     rests
 JOB_STEPS to BLOCKS  the four counts wrap to zero and clear with a core reset
 DECISION             the last decision word of the core, zero after a core reset
 ===================  ============================================================

@@ -304,8 +304,9 @@ free, followed by the eight products of the coefficients. A step's Gram
 block therefore takes at least 113 core cycles, so steps without a rotation
 complete at most once every 113 cycles. In the sustained run at
 ``LANES`` = 3 it took 122 cycles on average, during the other half's step.
-Version 2 in the capability register marks a chip with the correction, and
-version 3 a chip with the angle threshold of 512 (release 1.3).
+Version 2 in the capability register marks a chip with the correction,
+version 3 a chip with the angle threshold of 512 (release 1.3), and version 4
+a chip with the step budget of section 6.9 (release 1.4).
 
 6.7 Counters
 ------------
@@ -316,7 +317,16 @@ correction alone) are 32-bit status registers that wrap around. A skipped
 step completes when its angle and Gram block are known and every earlier step
 has completed. The job count and ``JOB_STEPS`` wrap alike. The step number
 ``t`` of section 6.3 does not wrap, so the pair sequence is kept by its own
-band and pair counters.
+band and pair counters. A rest (section 6.9) adds no steps, and ``JOB_STEPS``
+is still the step count at the start of the job.
+
+The throughput figure ``rotation_cycles`` is the number of core cycles per
+writing step over a window in which the engine works. It never counts the
+cycles of a rest: the bench gives it only when the rest count of STATUS is
+the same at both ends of its window and the rest bit is clear at both. The
+sustained run gives 227, 217, 219 and 201 cycles at ``LANES`` of 3, 4, 5
+and 6 (run 11), so the goal of 1,024 for the product with the lane count
+holds at 3 and 4 lanes and is missed at 5 and 6 (1,095 and 1,206).
 
 6.8 Orthogonality of V
 ----------------------
@@ -479,6 +489,54 @@ worst-case bound of 4.6e-2. The steps that write rose from 198 a block
 over the first million blocks to 437 a block over the second in version 2,
 and were 28 a block over the whole run in version 3.
 
+6.9 Step budget and rest
+------------------------
+
+At the chip's rate a block of 64 ms holds about 52,000 steps, 26 sweeps of
+1,984 steps, while the class matrices change only at the job. The sequencer
+therefore runs a budget of sweeps after each job and then rests. The budget
+``B`` is bits 7:0 of BUDGET (section 9.2), in sweeps of 1,984 steps, and is
+part of the configuration that the core holds in its snapshot.
+
+At the end of every job the sequencer loads an allowance of ``1984 B``
+steps, with the ``B`` that the job latched at its start together with the
+label, and at the end of the init pass with the ``B`` of the snapshot. Each step that it issues,
+that is each angle it starts, takes one from the allowance. Once the
+allowance is spent no further step is issued, and the steps already issued
+complete and write as usual. The engine rests when the allowance loaded was
+not zero and is spent, every issued step has completed, and neither stress
+mode nor the init pass is active. During a rest no macro of the engine is
+enabled and the engine's registers take no clock edge, apart from those that
+the job and the register ring use.
+
+The rest ends when the next job starts. The job runs as in section 7.1, with
+nothing in flight to discard, and at its end the allowance is loaded again
+and the sequencer continues from the step after the last one completed. A
+job that arrives while the last budgeted steps are still in flight is taken
+as in section 7.1. Such a job can leave the next allowance starting at an
+odd band, so that its last step is an even step whose partner is never
+issued. That step is then applied alone, as a pair whose odd step skips,
+and the block still ends in a rest. With no stress mode in between, the step count at a rest
+is therefore exactly ``JOB_STEPS + 1984 B`` of the job before, provided the
+block is long enough.
+
+A write of BUDGET therefore takes effect at the end of the first job that
+starts after it reaches the snapshot, one job later where it arrives
+during a job, and the running block keeps the allowance it loaded. ``B = 0`` never rests, and the chip then
+behaves as release 1.3 in every register but the capability version and the
+fields of this section. Stress mode never rests, so the virus is unchanged.
+A core reset clears the allowance and the rest, and the init pass that
+follows loads the allowance. The refresh of the snapshot after a core reset
+(section 9.3) completes well within the init pass of 512 cycles, so the
+current BUDGET is taken. A ring reset returns BUDGET to its default, which
+the core takes at the next job's end, and a sample reset does not reach the
+engine.
+
+The engine does not rest early when a whole sweep writes nothing, although
+that would save a little more. A fixed count of steps a block keeps the
+step count of every block exact, so the host can check it against
+``JOB_STEPS``.
+
 7 Block-end job
 ===============
 
@@ -576,7 +634,7 @@ domain and keep their values through core and sample resets.
 Address  Name          Type  Reset        Fields
 =======  ============  ====  ===========  ==========================================
 0x00     CAPABILITY    RO    see fields   7:0 LANES, 15:8 channels (32), 23:16
-                                          bands (4), 31:24 version (3)
+                                          bands (4), 31:24 version (4)
 0x01     CONTROL       RW    0x0000000C   0 core soft reset, 1 sample soft reset,
                                           2 bias adaptation enable, 3 interrupt
                                           enable
@@ -584,13 +642,15 @@ Address  Name          Type  Reset        Fields
 0x03     FORGET        RW    0x00000800   15:0 forgetting rate ``f``
 0x04     SCORE         RW    0x00000804   3:0 bias shift ``kb``, 11:8 score
                                           shift ``ks``
+0x05     BUDGET        RW    0x00000002   7:0 sweeps a block ``B`` (0 = never
+                                          rest)
 0x08     WEIGHT0       RW    0            ``w(4n + r)`` in bits ``8r+7:8r``,
 0x09     WEIGHT1       RW    0            for register ``WEIGHTn``
 0x0A     WEIGHT2       RW    0
 0x0B     WEIGHT3       RW    0
 0x10     STATUS        RO    0            0 init busy, 1 stress, 2 job busy, 3
-                                          snapshot taken, 15:8 overruns, 23:16
-                                          FIFO overflows
+                                          snapshot taken, 4 rest, 15:8 overruns,
+                                          23:16 FIFO overflows, 31:24 rests
 0x11     JOB_STEPS     RO    0            step count at the last job start
 0x12     ROTATIONS     RO    0            rotations applied
 0x13     STEPS         RO    0            steps completed
@@ -603,7 +663,7 @@ Address  Name          Type  Reset        Fields
 -------------
 
 The RW registers from LABEL to WEIGHT3 and bits 3:2 of CONTROL form the
-configuration. After every write the ring copies them into a held bundle and
+configuration, BUDGET included. After every write the ring copies them into a held bundle and
 toggles a request. The core takes the bundle into its snapshot when it sees
 the toggle, and answers with an acknowledge toggle. The ring refreshes the
 bundle only after the acknowledge. After every core reset the core sends a
