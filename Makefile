@@ -54,7 +54,7 @@ include tools/checks.mk
 include tools/pnr.mk
 include tools/ir.mk
 include tools/power.mk
-# include tools/equivalence.mk
+include tools/equivalence.mk
 include tools/rest_probe.mk
 include tools/handoff.mk
 
@@ -257,7 +257,7 @@ FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
 PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock power-rate ir-drop current-density \
-                  threshold rest-probe
+                  threshold rest-probe equivalence-budget
 
 # The floorplan check judges the plan's utilization on the stitched layout,
 # whose cells are the scan netlist's, and the other targets on both layouts

@@ -211,9 +211,13 @@ set min_channel  100
 # channel and a depth of the spine, which reaches past the channel so that
 # wires turning along the column pass its corners. All buses of a channel
 # leave it there, and cells or the via stacks of the mesh took up to a
-# fifth of their tracks.
+# fifth of their tracks. With a spine depth of 25 um, the placement of
+# release 1.4's netlist put 216 cells in the spine beside the west
+# column's channel B corner (69 in release 1.3's), and global routing left
+# 8 to 11 upright gcell edges there over their kept share. At 60 um it left
+# none after the full reroute.
 set mouth_depth        80
-set mouth_spine_depth  25
+set mouth_spine_depth  60
 set mouth_spine_margin 30
 
 # Side registers stand in a strip of the channel along their macro's pin
