@@ -79,7 +79,7 @@ def read_run(path):
     return run
 
 
-def shares_of(run):
+def shares_of(run, tile_cycles):
     total = run["measured"]["cycles"]
     counted = sum(kind["cycles"] for kind in run["kinds"].values())
     if counted != total:
@@ -93,7 +93,20 @@ def shares_of(run):
         cycles["work_write" if tile["rotations"] > 0 else "work"] += tile["counts"]["work"]
     if cycles["work"] + cycles["work_write"] != run["kinds"]["work"]["cycles"]:
         raise Failure("the tiles' working cycles differ from the working kind's")
-    return {kind: count / total for kind, count in cycles.items()}, cycles
+
+    # An engine that rests works only in the sweeps after each job, where
+    # nearly every tile holds a writing step. Working cycles without one
+    # then lie only in tiles shared with the job or a rest, which give no
+    # window of their own, and they count with the working kind that does.
+    notes = []
+    pure = [tile for tile in run["tiles"]
+            if tile["counts"]["work"] == tile_cycles and tile["rotations"] == 0]
+    if cycles["work"] > 0 and not pure:
+        notes.append(f"work: no tile of {tile_cycles} working cycles without a writing step; "
+                     f"its {cycles['work']} cycles count with work_write")
+        cycles["work_write"] += cycles["work"]
+        cycles["work"] = 0
+    return {kind: count / total for kind, count in cycles.items()}, cycles, notes
 
 
 def states_for(window, states, period_ns):
@@ -181,11 +194,13 @@ def pick_windows(run, shares, tile_cycles, period_ns):
 
 def command_windows(options):
     run = read_run(options.log)
-    shares, cycles = shares_of(run)
+    shares, cycles, folded = shares_of(run, options.tile_cycles)
     chosen, notes, saved = pick_windows(run, shares, options.tile_cycles, options.period_ns)
     measured = run["measured"]
     print(f"power_rate: {measured['blocks']} blocks measured from {measured['from']:.1f} to "
           f"{measured['to']:.1f} ns, {measured['cycles']} core cycles")
+    for note in folded:
+        print(f"power_rate: {note}")
 
     # Each line: kind, window in ns, share, cycles, the state that the
     # netlist starts from, and the time and file of the state it must reach
