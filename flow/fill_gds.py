@@ -124,13 +124,23 @@ for polygon in tiles.each():
 
 # In the logic between the macro columns the kit's fill, 1.5 to 2 um from
 # other metal, finds little room, and an 800 um window there holds under 25%
-# of Metal2 to Metal4. Squares of 1 um then go into the core wherever they
+# of Metal2 to Metal5. Squares of 1 um then go into the core wherever they
 # keep the kit's least fill spacing (0.42 um) to every shape of the layer.
-# Metal1 and Metal5 meet their window densities without them.
-metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50}
+# Metal1 meets its window density without them. Metal5 fill stays off the
+# macros, whose own Metal5 the merged layout does not show, and was added
+# when release 1.4's layout left the spine's windows at 24.3 to 24.9%.
+metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 fill_space = um(0.42)
 square = um(1.0)
 trans = layer_region(26, (0,), core)
+
+macros = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith("RM_IHPSG13_"):
+        macros.insert(instance.bbox())
+macros.merge()
+if macros.is_empty():
+    raise RuntimeError("fill_gds: the layout holds no macro")
 
 added = {}
 for name, number in metal_layers.items():
@@ -139,6 +149,8 @@ for name, number in metal_layers.items():
     free -= metal.sized(fill_space)
     free -= trans.sized(um(1.0))
     free -= db.Region(keepout)
+    if name == "Metal5":
+        free -= macros.sized(fill_space)
 
     cell = layout.create_cell(f"JACKDAW_FILL_{name.upper()}")
     cell.shapes(layout.layer(number, 22)).insert(db.Box(0, 0, square, square))
