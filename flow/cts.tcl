@@ -87,8 +87,21 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "macro clock: $name stays, [$leaf getName] has no buffer above it"
       continue
     }
+    # The buffer above must keep within the library's fanout limit once
+    # the leaf hangs on its input net
+    set upper_net [[[$parent getInst] findITerm A] getNet]
+    set upper_loads 0
+    foreach iterm [$upper_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr upper_loads
+      }
+    }
+    if {$upper_loads >= $clock_leaf_fanout} {
+      puts "macro clock: $name stays, the net above [[$parent getInst] getName] has $upper_loads loads"
+      continue
+    }
     $leaf_input disconnect
-    $leaf_input connect [[[$parent getInst] findITerm A] getNet]
+    $leaf_input connect $upper_net
     puts "macro clock: $name moves up past [[$parent getInst] getName]"
     lappend moved $leaf
   }
