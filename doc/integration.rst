@@ -171,13 +171,14 @@ their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
 54.4 mA. The figures are estimates, as they rest on the typical SRAM
 Liberty.
 
-In ordinary operation release 1.2 draws 23.48 mW over the sustained
-workload at the typical corner (run 07), 1.50 mJ a block of 64 ms, against
-29.44 mW and 1.88 mJ in release 1.1. The clock gates that make the
-difference are listed in the specification, section 14.2. Its virus window
-draws 146.4 mW against 152.5 mW, so the pad currents above and the current
-density of section 3.3, both of run 05, bound those of release 1.2, whose
-worst current density ratio is 0.555.
+In ordinary operation, at 2 kSa/s and the typical corner, release 1.4
+draws 6.43 mW at its default budget (run 12), 0.41 mJ a block of 64 ms,
+against 11.53 mW in release 1.3 (run 10), whose engine never rests. The
+figure is a sum over windows of each kind of cycle (the specification,
+section 13.6). The bench's sustained workload sends frames about 98 times
+faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) is a
+figure at that rate. The virus window of release 1.4 draws 146.4 mW at the
+typical corner in the project's drop check.
 
 3.3 Current density
 -------------------
@@ -415,13 +416,16 @@ The host configures the chip with the steps below, which may be repeated at
 any time.
 
 1. Read CAPABILITY, and check the version and the number of lanes. Version
-   3 is release 1.3 and version 2 is releases 1.1 and 1.2. Both take the
-   same registers and writes, but their decisions differ, since version 3
-   skips rotations below a larger angle (the specification, section 6.4).
-   Weights and host-side models of the decision must therefore be those
-   made for the version read, and a host should refuse a version it was
-   not made for.
-2. Write FORGET, SCORE and WEIGHT0 to WEIGHT3.
+   4 is release 1.4, version 3 release 1.3 and version 2 releases 1.1 and
+   1.2. Versions 2 and 3 take the same registers and writes, but their
+   decisions differ, since version 3 skips rotations below a larger angle
+   (the specification, section 6.4). Version 4 adds BUDGET and lets the
+   rotation engine rest once the block's sweeps are done, so its decisions
+   differ from version 3's unless BUDGET is 0. Weights and host-side
+   models of the decision must therefore be those made for the version
+   read, and a host should refuse a version it was not made for.
+2. Write FORGET, SCORE and WEIGHT0 to WEIGHT3, and BUDGET if the default
+   of two sweeps a block is not wanted.
 3. Write CONTROL with bits 3:2 set as needed and bits 1:0 clear.
 4. While training, write LABEL with the class of each block. Write 2 or 3 to
    stop the covariance update.
@@ -431,6 +435,23 @@ section 9.3. The block that a new value first applies to is given in the
 interface document, section 9. A set of weights takes effect together when
 it is written between the decision word of one block and the end of the
 next, as that section states.
+
+BUDGET gives the sweeps of 1,984 steps that the rotation engine runs after
+each job before it rests until the next job ends (the specification,
+section 6.9). At the default of 2 the engine works for about 7% of a block
+of 64 ms, which cuts the sustained power, and it still follows the class
+matrices within the first block after start-up and after a change of
+label. A budget of 1 was found to lag when the labels alternate. A budget
+of 0 keeps the engine working through the whole block, as release 1.3 did.
+Each job takes the budget at its start, with the label, so a write that
+arrives during a job takes effect one job later. STATUS bit 4 shows the
+rest and bits 31:24 count the rests.
+
+A class whose label is not written for a long time drifts from the
+covariance it stands for (the specification, section 6.8). At the chip's
+rate every class must be updated at least every 3,700 blocks, about 4
+minutes, for every filter above 1% of the largest to keep its diagonal
+within 10%, at the default budget as at a budget of 0.
 
 The forgetting rate sets how quickly the class covariances follow a change of
 state. Each block multiplies the old matrix by ``1 - f / 65536``, so the
@@ -551,11 +572,12 @@ the memories are tested only through the function of the chip.
 ----------
 
 ``make handoff`` builds the views given in the table below from the final
-routed database of release 1.3 into ``build/handoff/`` and reads each one
-back. That database is the functional ECO on release 1.2, which applies the
-patch in ``eco/`` to release 1.2's final routed database (commit fa07e1d)
-and is signed off with its own configuration, ``signoff/jackdaw_eco.toml``.
-None of the views is kept in the repository.
+routed database of the checkout into ``build/handoff/`` and reads each one
+back. For release 1.4 they were built from the layout of run 12's sources,
+before the Metal5 fill and clock leaf fixes that its sign-off called for,
+so they are to be built again from the release run. Release 1.3's views
+come from a checkout of its own commit, c9c9bd8. None of the views is kept
+in the repository.
 
 =====================  ======================================================================
 File                   Content

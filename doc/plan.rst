@@ -470,16 +470,54 @@ model nothing drifts (run 08). A class must be updated at least every
 its diagonal within 10%. This remains listed as a weakness of the design
 (review case O5).
 
-The drift program runs 500 steps a block, while the chip completes about
+The drift program ran 500 steps a block, while the chip completes about
 52,000 steps in a block of 64 ms at about 141 core cycles a step, so the
-tables understate the drift per block. With ``+steps=52000`` and the label
-held for 10,000 blocks, the class that is not updated reached 1.25e-2 in
-version 3 (ratio 0.917 to 1.007) and 1.74e-2 in version 2, whose ratio left
-0.909 to 1.1 by 5,000 blocks (1.224). The writing steps at that rate were
-175 a block in version 3 against 226, and 349 against 382 with alternating
-labels. The update interval of 200,000 blocks above therefore holds at the
-drift program's rate only. The runs at the chip's rate were 10,000 blocks
-long, so no interval at that rate is established.
+tables above understate the drift per block. From release 1.4 on the
+program runs the chip's schedule: each block has its job and then the steps
+of the budget of section 6.9, at most 52,000 (``+steps``, ``+budget``;
+``+steps=500 +budget=0`` gives the runs above, line for line). Release
+1.3's chip, which never rests, is the program at ``+budget=0``. The ratio
+is now judged at every block, where the tables above judged it only at
+their rows; judged so, version 2 first leaves 0.909 to 1.1 at block 2,755
+at the old rate.
+
+At the chip's rate the held class of the label run first leaves 0.909 to
+1.1 at block 3,566 in version 3 (3.8 minutes), and at block 3,746 in
+version 4 at its default budget of two sweeps (4.0 minutes). Budgets of
+one and four sweeps give 3,749 and 4,671. The distance and ratio of the
+held class at both are given in the table below (run 10 for version 3,
+run 11 for version 4).
+
+==========  ========  ===================  ====================  ===================  ====================
+Blocks      Time      Distance, version 3  Ratio, version 3      Distance, version 4  Ratio, version 4
+==========  ========  ===================  ====================  ===================  ====================
+10,000      11 min    1.25e-2              0.959 to 1.007        5.1e-3               0.950 to 1.009
+20,000      21 min    1.39e-2              0.935 to 1.007        1.36e-2              0.965 to 1.014
+50,000      53 min    1.74e-2              0.773 to 1.037        1.77e-2              0.972 to 1.020
+100,000     1.8 h     not run              not run               3.20e-2              0.832 to 1.026
+200,000     3.6 h     not run              not run               3.28e-2              0.673 to 1.193
+500,000     8.9 h     not run              not run               1.03e-1              0.715 to 1.134
+==========  ========  ===================  ====================  ===================  ====================
+
+The budget cuts the steps a block thirteenfold and the writing steps of
+the held run from about 155 to about 80 a block, but it does not delay the
+first leave of the ratio much. The model's account of the held class's
+error in the 500 blocks before the leave (run 11) shows why: the steps
+that move its weakest diagonal are the rotations just above the
+threshold, which the engine takes when the class's own off-diagonal error
+pushes a pair over it, so that the rotation carries that error into the
+diagonal. They are as many at two sweeps a block as at 26. An early rest
+after a sweep that writes nothing, unbiased rounding of the class
+matrices, a soft threshold and a threshold of 1024 were tried in the model
+and left the first leave between 2,405 and 3,761 blocks. Only twelve more
+fraction bits for the class matrices keep the ratio within range over
+10,000 blocks, which the 32-bit entries cannot hold with the range the
+update needs. A class must therefore be updated at least every 3,700
+blocks (about 4 minutes) at the chip's rate for every filter above 1% of
+the largest to hold its diagonal within 10%. The aims of review case O5
+(the diagonal for 1,350,000 blocks and the distance below 9.1e-2 through
+2,000,000 blocks) are not met at the chip's rate: the distance is 1.03e-1
+at 500,000 blocks.
 
 The same runs are the longest tests of the bound on ``V``. The largest
 element of ``|V^T V - I|`` over the 2,000,000 blocks was 8.6e-4 in version
@@ -1044,12 +1082,44 @@ The kit's table gives 6.4 to 6.6 ns for the loads and clock slews that occur
 here. The skew limit fits in the 1.02 ns left, and an early macro clock adds
 to it.
 
+As built in release 1.4, such a read path is the worst of the chip at the
+slow corner, with +1.247 ns of setup slack at sign-off (run 12). The
+repair on global routes keeps a margin of 0.87 ns, a tenth of the period,
+and moves no cell. Without the margin it sized met paths down for area,
+and its moves off the most sagging rails spread the Goertzel bank's
+multiplier, whose product paths then set the worst slack of releases 1.2
+and 1.3 at +0.440 ns.
+
 A 16 x 16 product takes 6.8 ns at the slow corner. In one stage it would need
 6.8 x 1.05 + 0.35 + 0.33 + 0.26 = 8.08 ns with the register's clock to output,
 its setup and the uncertainty, which leaves 0.6 ns for wire, the scan
 multiplexer and skew. The lanes therefore split the multiply over two stages.
 With about half of the product in each, a stage needs about 4.5 ns and has
 about 4 ns to spare.
+
+13.6 Sustained power
+--------------------
+
+The sustained power is the power of a block of 64 ms at the specified rate
+of 2 kSa/s, at the typical corner on sign-off's typical extraction, with
+the engine at its reset budget. Gate-level activity over a whole block is
+too long to simulate, so the block is measured in windows. An RTL run sends
+the bench's stimulus at the chip's rate, after 64 blocks sent back to back
+that fill the class matrices, and sorts every core cycle of two blocks into
+a kind: the job, a frame arriving while the engine works or rests, the
+engine resting, and the engine working, in tiles of 4,096 cycles with or
+without a writing step. One window of each kind is run on the final
+netlist from the RTL's saved state, must end in the RTL's state, and is
+powered on the layout. The block's power is the sum of each kind's share
+times its window's power, and working cycles that lie only in tiles shared
+with other kinds count with the working kind that has a window.
+
+Release 1.3, whose engine never rests, draws 11.53 mW so (run 10), and
+release 1.4 at its budget of two sweeps draws 6.43 mW, 44.2% less (run
+12). Its rests take 91.7% of the block at 5.21 mW, 4.78 mW of the total,
+and its work 7.1% at 21.93 mW, 1.55 mW of the total. The bench's sustained run sends frames back to
+back, about 98 times the specified rate, and gives the sustained power at
+the bench's frame rate: 23.48 mW for release 1.2 (run 07).
 
 14 Units
 ========
@@ -1169,6 +1239,34 @@ The 16 gates take 1,433 flip-flops off the free-running core clock, which
 leaves 786 there. Over the sustained workload the clock reaches 1,628
 flip-flops a cycle on average, against 3,021 in release 1.1, counting the 68
 bits behind inferred gates as always clocked.
+
+Release 1.4 adds eight gates, so that the rotation engine takes no clock
+edge during a rest (section 6.9). They are given in the table below. Each
+opens in every cycle in which its registers can load, so the registers
+behind it keep release 1.3's next state at any budget, and the gates also
+close between steps.
+
+=======  ======================  ============================================
+Unit     Gate                    Registers, opened by
+=======  ======================  ============================================
+rot      ``u_gate_control``      stress mode, pause and step allowance of the
+                                 sequencer, by the init pass, a stress
+                                 request, a pause or an angle start
+rot      ``u_gate_fetch``        band of the angle fetch, by an angle start
+rot      ``u_gate_control``      CORDIC state and count, by a start, an
+                                 abort, busy or done
+rot      ``u_gate_control``      Gram unit's state, by a start, busy or its
+                                 read pipeline settling
+rot      ``u_gate_count``        rotation plan's count and position, by a
+                                 start or busy
+rot      ``u_gate_valid``        each lane's valid pipeline (3 gates), by a
+                                 setup, a load or a valid stage
+=======  ======================  ============================================
+
+The engine's macro wrappers keep 30 flip-flops and the job controller 43 on
+the free core clock. During a rest they hold their value, and no macro is
+enabled, so the macros' clock pins draw no internal power by the kit's
+Liberty.
 
 The gates in front of registers with an asynchronous reset are also open
 while ``rst_n`` of their unit is low. A simulator whose reset is low from
