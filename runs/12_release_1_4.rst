@@ -145,9 +145,10 @@ The two failed checks of the sign-off report::
   less wire than release 1.3's (3.96 against 4.24 m). The project's fill
   had left Metal5 to the kit's script. It now adds 1 um squares of Metal5
   in the core, 0.42 um clear of every Metal5 shape and off the macros, as
-  it did for Metal2 to Metal4 (``flow/fill_gds.py``). The GDS of this
-  layout was being made again with the new fill when this record was
-  written, and no DRC has judged it yet.
+  it did for Metal2 to Metal4 (``flow/fill_gds.py``). The GDS of the same
+  layout (DEF 90395d1ed47d), made again with the new fill (17,703 Metal5
+  squares), passed ``signoff run --only drc`` (``PASS drc 3 of 3 items
+  passed``).
 * Electrical, fanout in both modes at all three corners: the clock buffer
   ``clkbuf_4_2__f__000780_`` drove 9 pins against the library's limit of 8.
   The clock tree step moves the leaf buffer of a late macro up one level,
