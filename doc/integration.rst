@@ -19,9 +19,10 @@ registers are given in *Jackdaw LFD decoder: interface*, and the arithmetic
 in *Jackdaw LFD decoder: specification*.
 
 The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
-figures of sections 2 to 4 and 9 were measured on the final layout of the
-release run, run 04 (*Run 04: closure with the orthogonality correction of
-V*), whose pads stand where run 03 placed them.
+figures of sections 3, 4 and 9 were measured on the final layout of
+release 1.4's sign-off run, run 13 (*Run 13: release 1.4, signed off*).
+The pads of section 2 stand where run 03 placed them, and every release
+since keeps them there; their places are read from the final DEF.
 
 2 Pads
 ======
@@ -139,40 +140,41 @@ counts on all of them. Signal pins switch at the I/O supply level.
 3.2 Supply current
 ------------------
 
-Run 05's drop check measured 152.93 mW of core power over the power-virus
-window and 191.17 mW at 1.25 times that power, on the kit's typical SRAM
-Liberty, so both figures are estimates. The current of each core supply pad
-at 1.25 times the virus power is given in the table below. It is taken from
-the grid solution as the current leaving each pad's feed area, where the
-pad's strap meets its supply shape, and the six pads of each rail add up to
-the core's 159.3 mA. Section 3.3 gives the current density of the grid
-behind the pads.
+Release 1.4's sign-off run (run 13) solved the grid at a virus power of
+152.37 mW, 126.9 mA a rail, on the kit's typical SRAM Liberty, so the
+figures are estimates; the project's drop check measured 146.44 mW of core
+power over the virus window. The current of each core supply pad at 1.25
+times the virus power is given in the table below. It is taken from the
+grid solution as the current leaving each pad's feed area, where the pad's
+strap meets its supply shape, and the six pads of each rail add up to the
+core's 158.7 mA. Section 3.3 gives the current density of the grid behind
+the pads.
 
 =====================  =====  ============================  ================
 Pad                    Edge   Current at 1.25 x virus (mA)  Kit rating (mA)
 =====================  =====  ============================  ================
-``u_pad_north_vdd0``   north  31.8                          none given
-``u_pad_north_vss0``   north  27.9                          none given
-``u_pad_north_vdd1``   north  9.5                           none given
-``u_pad_north_vss1``   north  5.5                           none given
-``u_pad_east_vdd0``    east   18.2                          none given
-``u_pad_east_vss0``    east   13.6                          none given
-``u_pad_south_vdd0``   south  29.2                          none given
-``u_pad_south_vss0``   south  38.7                          none given
-``u_pad_south_vdd1``   south  54.4                          none given
-``u_pad_south_vss1``   south  46.2                          none given
-``u_pad_west_vdd0``    west   16.2                          none given
-``u_pad_west_vss0``    west   27.3                          none given
+``u_pad_north_vdd0``   north  31.5                          none given
+``u_pad_north_vss0``   north  25.8                          none given
+``u_pad_north_vdd1``   north  8.4                           none given
+``u_pad_north_vss1``   north  4.3                           none given
+``u_pad_east_vdd0``    east   17.1                          none given
+``u_pad_east_vss0``    east   14.4                          none given
+``u_pad_south_vdd0``   south  31.6                          none given
+``u_pad_south_vss0``   south  38.3                          none given
+``u_pad_south_vdd1``   south  55.5                          none given
+``u_pad_south_vss1``   south  45.9                          none given
+``u_pad_west_vdd0``    west   14.6                          none given
+``u_pad_west_vss0``    west   30.0                          none given
 =====================  =====  ============================  ================
 
 The kit gives no current rating for the pad cells ``sg13g2_IOPadVdd`` and
 ``sg13g2_IOPadVss``: their Liberty holds the supply pins and no leakage, and
 their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
-54.4 mA. The figures are estimates, as they rest on the typical SRAM
+55.5 mA. The figures are estimates, as they rest on the typical SRAM
 Liberty.
 
 In ordinary operation, at 2 kSa/s and the typical corner, release 1.4
-draws 6.43 mW at its default budget (run 12), 0.41 mJ a block of 64 ms,
+draws 6.44 mW at its default budget (run 13), 0.41 mJ a block of 64 ms,
 against 11.53 mW in release 1.3 (run 10), whose engine never rests. The
 figure is a sum over windows of each kind of cycle (the specification,
 section 13.6). The bench's sustained workload sends frames about 98 times
@@ -192,33 +194,34 @@ layout. Everything from each pad's core pin is checked: the pad straps, the
 ring, the meshes, the macro straps and their via arrays, the rail stacks,
 the Metal1 rails and the macros' Metal4 supply pins. The pad cells and their
 bond pads are not checked, because the kit gives no rating for them. The
-worst item of each layer on run 05 is given in the table below.
+worst item of each layer on release 1.4's layout (run 13) is given in the
+table below.
 
 ===============================================  ====  ============  ==============  ============  =====
 Item                                             Rail  Place (um)    1 x virus (mA)  Limit (mA)    Ratio
                                                                                      at 1.25 x
 ===============================================  ====  ============  ==============  ============  =====
-Metal1 rail, 0.44 um                             VDD   2241, 646     0.225           0.44          0.640
-Metal4 macro supply pin, 2.81 um                 VDD   2475, 456     1.035           5.62          0.230
-Metal5 macro strap, 3 um                         VDD   2453, 381     1.118           6.00          0.233
-TopMetal1 strap of ``u_pad_south_vss1``, 28 um   VSS   2736, 351     50.54           420           0.150
-TopMetal2 ring beside ``u_pad_south_vdd1``       VDD   2452, 337     26.83           160           0.210
-Via1 to Via4, rail stack of 6 cuts               VDD   1360, 654     0.211           2.40          0.110
-Via4, macro strap into Metal4 pin, 6 x 6 cuts    VSS   813, 465      0.561           14.40         0.049
-TopVia1, macro strap to mesh, 3 x 11 cuts        VSS   810, 369      2.223           46.20         0.060
-TopVia2, mesh crossing, 5 x 5 cuts               VSS   2710, 352     15.67           250           0.078
-TopVia2, pad strap to ring, 5 x 14 cuts          VSS   2736, 352     35.33           700           0.063
+Metal1 rail, 0.44 um                             VDD   1360, 654     0.189           0.44          0.537
+Metal4 macro supply pin, 2.81 um                 VDD   2475, 456     0.991           5.62          0.220
+Metal5 macro strap, 3 um                         VDD   2453, 381     1.072           6.00          0.223
+TopMetal1 strap of ``u_pad_south_vss1``, 28 um   VSS   2736, 351     48.22           420           0.143
+TopMetal2 ring beside ``u_pad_south_vdd1``       VDD   2452, 337     25.67           160           0.201
+Via1 to Via4, rail stack of 6 cuts               VDD   1360, 654     0.240           2.40          0.125
+Via4, macro strap into Metal4 pin, 6 x 6 cuts    VSS   813, 465      0.536           14.40         0.047
+TopVia1, macro strap to mesh, 3 x 11 cuts        VSS   810, 369      2.108           46.20         0.057
+TopVia2, mesh crossing, 5 x 5 cuts               VSS   2710, 352     14.95           250           0.075
+TopVia2, pad strap to ring, 5 x 14 cuts          VSS   2736, 352     33.70           700           0.060
 ===============================================  ====  ============  ==============  ============  =====
 
 The ratio is the current at 1.25 times over the limit. The worst item is a
-Metal1 rail at 0.640 of its limit. A wide strap's current is the sum of the
+Metal1 rail at 0.537 of its limit. A wide strap's current is the sum of the
 current magnitudes across one section, which is an upper bound. The check
-counts sign-off's solution, whose core current is 135.25 mA at 1 times,
-against the project's drop check's 127.4 mA (section 3.2).
+counts sign-off's solution, whose core current is 126.93 mA at 1 times,
+against the project's drop check's 122.0 mA (section 3.2).
 
 The core clock's root and trunk nets carry an average current of at most
-0.032 mA, C V f from the typical extraction at 115 MHz, against 0.60 mA at
-their narrowest wire (0.2 um on Metal5). Only average currents were
+0.048 mA, C V f from the typical extraction at 115 MHz, against 0.60 mA at
+their narrowest wire (0.2 um on Metal4), in run 13. Only average currents were
 checked, since the kit gives average limits only. RMS and peak currents
 were not checked.
 
@@ -254,38 +257,36 @@ A single south pad drives ``clk`` into the 11 macros and every flip-flop.
 The project's clock check measures the tree on extracted wires to every
 flip-flop and macro clock pin, from the pad's outer pin, which is the
 specification's reference point (section 13.3), and from the ``clk`` port
-through the board driver of the constraints. Its results on run 05 (*Run
-05: release 1.1*, section 3) are given in the table below.
+through the board driver of the constraints. Its results on release 1.4's
+layout (*Run 13: release 1.4, signed off*) are given in the table below.
 
 ==============================================  ===========  ===========  ===============
 Figure                                          Slow corner  Fast corner  Limit or budget
 ==============================================  ===========  ===========  ===============
-insertion delay from the pad's outer pin        2.272 ns     1.133 ns     3.5 ns
+insertion delay from the pad's outer pin        2.171 ns     1.016 ns     3.5 ns
 board driver of the constraints, port to pad    1.112 ns     0.475 ns
-insertion delay from the ``clk`` port           3.384 ns     1.607 ns
-skew over flip-flops and macros                 0.539 ns     0.297 ns     0.6 ns
-spread of the flip-flops                        0.364 ns     0.255 ns     0.3 ns
-earliest macro ahead of the earliest flip-flop  0.175 ns     0.042 ns     0.3 ns
-macros ahead of the mean flip-flop              0.213 ns     0.090 ns
+insertion delay from the ``clk`` port           3.283 ns     1.491 ns
+skew over flip-flops and macros                 0.505 ns     0.247 ns     0.6 ns
+spread of the flip-flops                        0.310 ns     0.175 ns     0.3 ns
+earliest macro ahead of the earliest flip-flop  0.195 ns     0.073 ns     0.3 ns
+macros ahead of the mean flip-flop              0.188 ns     0.055 ns
 ==============================================  ===========  ===========  ===============
 
 The board driver's part is the constraints' driving cell into the 1.23 pF
 that the bond pad's abstract puts on the port's net. A board with its own
 driver adds its own delay to the pad's outer pin in place of it. The port
 figure is the one that the constraints' port budgets use, and the project
-holds it to 3.5 ns as well, with a margin of 0.116 ns at the slow corner.
+holds it to 3.5 ns as well, with a margin of 0.217 ns at the slow corner.
 
 The skew splits into the flip-flops' own spread and the lead of the earliest
 macro over the earliest flip-flop. The plan gives each half the skew limit.
-The macros keep 0.125 ns of their half, and the flip-flops exceed theirs by
-0.064 ns at the slow corner, so the skew keeps 0.061 ns to its limit. The
-latest sink is ``u_core.u_rot.u_cov[4].u_mem.addr_q[6]``, behind the
-covariance macro's address clock gate, whose own subtree of two buffers
-adds 0.589 ns after the gate's input. The earliest flip-flop,
-``u_core.u_ring.u_core.status_bundle[124]``, is ungated and sits at the
-end of nine trunk and leaf buffers. The earliest sink is the clock pin of
-the covariance macro ``u_cov[6]``, whose leaf buffer the flow moves up the
-tree for the macros' lead.
+The macros keep 0.105 ns of their half, and the flip-flops exceed theirs by
+0.010 ns at the slow corner, so the skew keeps 0.095 ns to its limit. At the
+slow corner the latest sink is ``u_core.u_rot.u_cov[3].u_mem.rd_q``, the
+earliest flip-flop ``u_core.u_rot.u_seq.init_addr[0]``, and the earliest
+sink the clock pin of the covariance macro ``u_cov[7]``, whose leaf buffer
+the flow moves up the tree for the macros' lead. The tree has 7,832
+flip-flops and 11 macro clock pins on ``clk``.
 
 5 Reset and start-up
 ====================
@@ -539,28 +540,29 @@ period before the next rising edge (the interface document, section 3). At
 9.2 Chains
 ----------
 
-The final netlist of run 04 holds the eight chains given in the table below,
-traced by the project's scan check, which then shifted a pattern through
-every chain in simulation at 25 MHz and read every bit out in order. The
-chains are balanced and ordered by placement, so the order of the flops is
-read from the hand-off netlist. Where a chain passes from one clock tree to
-another it crosses a lockup latch, and no chain output is inverted.
+The final netlist of release 1.4 (run 13) holds the eight chains given in
+the table below, traced by the project's scan check, which then shifted a
+pattern through every chain in simulation at 25 MHz and read every bit out
+in order. The chains are balanced and ordered by placement, so the order of
+the flops is read from the hand-off netlist. Where a chain passes from one
+clock tree to another it crosses a lockup latch, and no chain output is
+inverted.
 
 =====  ===============  ================  =====  ==============
 Chain  Scan in          Scan out          Flops  Lockup latches
 =====  ===============  ================  =====  ==============
-0      ``smp_data[0]``  ``dec_score[0]``  1,089  0
-1      ``smp_data[1]``  ``dec_score[1]``  1,089  0
-2      ``smp_data[2]``  ``dec_score[2]``  1,089  0
-3      ``smp_data[3]``  ``dec_score[3]``  1,089  0
-4      ``smp_data[4]``  ``dec_score[4]``  1,089  3
-5      ``smp_data[5]``  ``dec_score[5]``  1,089  2
-6      ``smp_data[6]``  ``dec_score[6]``  1,089  3
-7      ``smp_data[7]``  ``dec_score[7]``  1,088  3
-all                                       8,711  11
+0      ``smp_data[0]``  ``dec_score[0]``  1,099  0
+1      ``smp_data[1]``  ``dec_score[1]``  1,099  3
+2      ``smp_data[2]``  ``dec_score[2]``  1,099  0
+3      ``smp_data[3]``  ``dec_score[3]``  1,099  0
+4      ``smp_data[4]``  ``dec_score[4]``  1,099  3
+5      ``smp_data[5]``  ``dec_score[5]``  1,099  3
+6      ``smp_data[6]``  ``dec_score[6]``  1,099  3
+7      ``smp_data[7]``  ``dec_score[7]``  1,098  3
+all                                       8,791  15
 =====  ===============  ================  =====  ==============
 
-One load of every chain takes 1,089 shift cycles, or 44 us at 25 MHz. The 55
+One load of every chain takes 1,099 shift cycles, or 44 us at 25 MHz. The 55
 flip-flops of the TAP and its reset synchronizer stay off the chains. The
 SRAM macros are not part of any chain, and their BIST ports are tied off, so
 the memories are tested only through the function of the chip.
@@ -573,9 +575,9 @@ the memories are tested only through the function of the chip.
 
 ``make handoff`` builds the views given in the table below from the final
 routed database of the checkout into ``build/handoff/`` and reads each one
-back. For release 1.4 they were built from the layout of run 12's sources,
-before the Metal5 fill and clock leaf fixes that its sign-off called for,
-so they are to be built again from the release run. Release 1.3's views
+back. For release 1.4 they were built from the layout of run 13, the
+make signoff of a clean checkout of commit b14ae57, and every read-back
+passed. Release 1.3's views
 come from a checkout of its own commit, c9c9bd8. None of the views is kept
 in the repository.
 
@@ -651,8 +653,9 @@ given in the table below, and their logs are kept in
      - Yosys, OpenROAD, OpenSTA
      - Links on the kit's cells with every module and port found and no
        multiple or missing driver. It holds 52 pads, each with its bond pad,
-       11 macros, no pad corner or pad filler, 8,711 scan flops and 11
-       lockup latches. Only the bond pad may be a black box.
+       11 macros, no pad corner or pad filler, and scan flops and lockup
+       latches (8,791 and 15 in release 1.4). Only the bond pad may be a
+       black box.
    * - SPEF
      - the router
      - OpenSTA
@@ -665,27 +668,28 @@ given in the table below, and their logs are kept in
        the design lacks fails. No register without a clock, no output
        without a delay and no loop, and setup and hold paths are reported.
 
-The results of the read-back of run 04's final layout (``make handoff`` in
-a clean checkout of commit e43fdf4) are given in the table below. The
-slacks come from plain static timing on the hand-off views, with the
-derates of the constraints. At the slow and fast corners they agree within
-1 ps with the flow's own timing after the ECO stage. They are not sign-off
-figures.
+The results of the read-back of release 1.4's final layout (``make
+handoff`` on the build of run 13, the make signoff of a clean checkout of
+commit b14ae57) are given in the table below. The slacks come from plain
+static timing on the hand-off views, with the derates of the constraints.
+They are not sign-off figures: sign-off gave setup +1.184 ns and hold
++0.274 ns at slow and +0.095 ns at fast in ``func`` on the same layout.
 
 =========================  ==============================================================
 Read-back                  Result
 =========================  ==============================================================
-GDS                        3240 x 2592 um, 52 pads, 10 + 1 macros, 36 pins labelled
+GDS                        3240 x 2592 um, 52 pads, 10 + 1 macros, seal ring, 36 pins
+                           labelled
 LEF and models             32 signal and 4 supply pins, 7 obstructions, pins equal
-netlist                    59,486 instances, 52 pads, 8,711 scan flops, 55 flops off the
-                           chains, 11 lockup latches
-SPEF, each corner          60,105 nets annotated, no unannotated driver
-``func``, slow             setup +1.056 ns, hold +0.195 ns
-``func``, typical          setup +3.752 ns, hold +0.139 ns
-``func``, fast             setup +4.136 ns, hold +0.101 ns
-``shift``, slow            setup +1.417 ns, hold +0.195 ns
-``shift``, typical         setup +4.588 ns, hold +0.139 ns
-``shift``, fast            setup +6.182 ns, hold +0.100 ns
+netlist                    59,975 instances, 52 pads, 8,791 scan flops, 55 flops off the
+                           chains, 15 lockup latches
+SPEF, each corner          60,591 nets annotated, every driver annotated
+``func``, slow             setup +1.127 ns, hold +0.249 ns
+``func``, typical          setup +3.768 ns, hold +0.159 ns
+``func``, fast             setup +4.254 ns, hold +0.101 ns
+``shift``, slow            setup +1.494 ns, hold +0.249 ns
+``shift``, typical         setup +4.632 ns, hold +0.159 ns
+``shift``, fast            setup +6.207 ns, hold +0.101 ns
 =========================  ==============================================================
 
 ``make handoff-case`` makes a bad copy of each view and requires its

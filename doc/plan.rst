@@ -1083,7 +1083,7 @@ here. The skew limit fits in the 1.02 ns left, and an early macro clock adds
 to it.
 
 As built in release 1.4, such a read path is the worst of the chip at the
-slow corner, with +1.247 ns of setup slack at sign-off (run 12). The
+slow corner, with +1.184 ns of setup slack at sign-off (run 13). The
 repair on global routes keeps a margin of 0.87 ns, a tenth of the period,
 and moves no cell. Without the margin it sized met paths down for area,
 and its moves off the most sagging rails spread the Goertzel bank's
@@ -1115,9 +1115,9 @@ times its window's power, and working cycles that lie only in tiles shared
 with other kinds count with the working kind that has a window.
 
 Release 1.3, whose engine never rests, draws 11.53 mW so (run 10), and
-release 1.4 at its budget of two sweeps draws 6.43 mW, 44.2% less (run
-12). Its rests take 91.7% of the block at 5.21 mW, 4.78 mW of the total,
-and its work 7.1% at 21.93 mW, 1.55 mW of the total. The bench's sustained run sends frames back to
+release 1.4 at its budget of two sweeps draws 6.44 mW, 44.1% less (run
+13). Its rests take 91.7% of the block at 5.22 mW, 4.79 mW of the total,
+and its work 7.1% at 21.92 mW, 1.55 mW of the total. The bench's sustained run sends frames back to
 back, about 98 times the specified rate, and gives the sustained power at
 the bench's frame rate: 23.48 mW for release 1.2 (run 07).
 

@@ -161,8 +161,8 @@ The two failed checks of the sign-off report::
   then gave 2.171 ns from the pad with a skew of 0.505 ns at slow, and
   1.016 ns with 0.247 ns at fast.
 * The make signoff of a commit with both fixes, from a clean checkout, and
-  ``signoff run --release`` on it were not run in this session, so release
-  1.4 is not signed off; release 1.3 remains the signed-off release.
+  ``signoff run --release`` on it were not part of this run, so release
+  1.4 was not signed off by it; run 13 made them and signed it off.
 * The held class's aim of ten times release 1.3's blocks in range is
   missed (run 11, section 3).
 * ``make power`` (the breakdown over the bench's workloads) was not run on
