@@ -178,8 +178,8 @@ draws 6.44 mW at its default budget (run 13), 0.41 mJ a block of 64 ms,
 against 11.53 mW in release 1.3 (run 10), whose engine never rests. The
 figure is a sum over windows of each kind of cycle (the specification,
 section 13.6). The bench's sustained workload sends frames about 98 times
-faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) is a
-figure at that rate. The virus window of release 1.4 draws 146.4 mW at the
+faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) and
+21.60 mW for release 1.4 (run 13) are figures at that rate. The virus window of release 1.4 draws 146.4 mW at the
 typical corner in the project's drop check.
 
 3.3 Current density

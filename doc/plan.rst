@@ -1119,7 +1119,8 @@ release 1.4 at its budget of two sweeps draws 6.44 mW, 44.1% less (run
 13). Its rests take 91.7% of the block at 5.22 mW, 4.79 mW of the total,
 and its work 7.1% at 21.92 mW, 1.55 mW of the total. The bench's sustained run sends frames back to
 back, about 98 times the specified rate, and gives the sustained power at
-the bench's frame rate: 23.48 mW for release 1.2 (run 07).
+the bench's frame rate: 23.48 mW for release 1.2 (run 07) and 21.60 mW
+for release 1.4 (run 13).
 
 14 Units
 ========

@@ -120,6 +120,23 @@ The clock tree check gave a flip-flop spread at slow of 0.310 ns, 0.010
 ns over the plan's share of 0.30 ns; the skew limit of 0.6 ns holds with
 0.095 ns to spare.
 
+The bench's sustained run, frames back to back at about 98 times the
+chip's rate, was powered on this layout with ``make power`` after the
+sign-off, on the sign-off run's typical extraction, its drop folder kept
+apart from the release's (``make power IR_SUSTAINED=bench
+IR_DIR=build/ir_bench POWER_SPEF=...``). It draws 21.60 mW over 787 to
+2,099 us of the run, the sustained power at the bench's frame rate,
+against 23.48 mW for release 1.2 (run 07); the share of rest in that run
+was not measured. Its parts::
+
+    power_breakdown: sustained part clock_ahead         3.055 mW  14.1 %
+    power_breakdown: sustained part register_clock      3.918 mW  18.1 %
+    power_breakdown: sustained part logic               5.106 mW  23.6 %
+    power_breakdown: sustained part macros              5.576 mW  25.8 %
+    power_breakdown: sustained core total 21.597 mW, pads 0.027 mW apart
+
+The same command gave 146.03 mW for the virus window.
+
 4 Views, pictures and tables from this run
 ==========================================
 
