@@ -33,14 +33,11 @@ data, so they were left as they are.
 ``make equivalence-rtl`` synthesizes the RTL of release 1.1 (commit
 33cfcf0) and of release 1.2 without inferred gates and proves them equal
 with the registers paired one to one and every clock gate taken as the load
-enable of its registers::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: test_mode=0; control_rule: off (glitches on clocks and resets are not looked for); clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); boxes, compared at their pins alone: 11; instances dropped: 20 in the golden, 20 in the candidate
-
-Its case, a classifier gate that misses the end of the diagonal stream, is
-rejected with the registers and the gate named::
-
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_core.u_cls.chosen[0][0]$_DFFE_PP_:data differs, with registers that no name pairs
+enable of its registers. The proof passed for every register, with the 11
+macros compared at their pins. Its case, a classifier gate that misses the
+end of the diagonal stream, was not proved equal, and the tool named the
+classifier's ``chosen`` registers as differing. The tool's own verdict
+lines are kept with the tools' notes (*Tools*, section 8).
 
 The proof holds ``test_mode`` low, so shift mode is covered by the scan
 shift check and sign-off's own equivalence check alone. The locked bench

@@ -182,16 +182,15 @@ have been reset. The others are those of release 1.3 (run 09).
 ==============================
 
 ``make equivalence-budget`` compares the RTL built with a reset budget of
-0 against release 1.3's RTL. eqcheck holds only top inputs at constants
-(naming an internal register ends it with exit 4), and the ring can write
-BUDGET, so no comparison can keep the budget at 0. The register by
-register job stopped at 80 registers without partner (exit 2,
-``registers do not pair one to one``), which are exactly the new ones:
-BUDGET and its place in the configuration and status bundles, the
-snapshot's budget, the rest count and its edge flag, the job's budget, and
-the allowance, its limit flag and ``spent``. The job from reset (exit 1)
-first differed at ``ring_dout`` in a ring read of address 0x00, the
-capability. Its search of the registers that differ ran out of time with
+0 against release 1.3's RTL. The equivalence tool holds only top inputs
+at constants and refuses a constant on an internal register, and the ring
+can write BUDGET, so no comparison can keep the budget at 0. The register
+by register job stopped with 80 registers that had no partner, which are
+exactly the new ones: BUDGET and its place in the configuration and status
+bundles, the snapshot's budget, the rest count and its edge flag, the job's
+budget, and the allowance, its limit flag and ``spent``. The job from reset
+failed, and first differed at ``ring_dout`` in a ring read of address 0x00,
+the capability. Its search of the registers that differ ran out of time with
 353 found and 158 listed; each listed register differs only with the
 allowance spent, which a budget of 0 never reaches. The registers not
 listed are not judged, so the tool does not decide whether a budget of 0
