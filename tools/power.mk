@@ -185,3 +185,67 @@ power-rate-case:
 	  > $(RATE_DIR)/case/late.log; test $$? -eq 1
 	grep -q "^power_rate: the breakdown of work read .*, not its window .*: FAIL$$" $(RATE_DIR)/case/late.log
 	cat $(RATE_DIR)/case/no_frame.log $(RATE_DIR)/case/short.log $(RATE_DIR)/case/late.log
+
+# ============================================================================
+# Where the power of a rest goes (the router)
+# ============================================================================
+
+# Each window of the power at the chip's rate is read again on the layout,
+# and the router writes the power, activity, connectivity and clock pin
+# power of every instance. scripts/rest_breakdown.py sorts them by part,
+# unit, clock branch and register group. The layout, extraction and window
+# dumps may come from another build, so no rule of power-rate runs here and
+# a changed window needs make -B.
+REST_DIR      ?= $(BUILD)/power_rest
+REST_WINDOWS  ?= rest work_write frame_rest
+REST_LAYOUT   ?= $(RATE_LAYOUT)
+REST_SPEF     ?= $(RATE_SPEF)
+REST_RATE_DIR ?= $(RATE_DIR)
+
+.PHONY: power-rest power-rest-case
+
+$(REST_DIR)/%_design.tsv: scripts/rest_breakdown.tcl
+	mkdir -p $(REST_DIR)
+	rm -f $(addprefix $(REST_DIR)/$*_,cells.tsv pins.tsv macros.tsv design.tsv)
+	window=($$(awk '$$1 == "$*" {print $$2, $$3}' $(REST_RATE_DIR)/windows.txt)); \
+	test $${#window[@]} -eq 2 || { echo "rest_breakdown: no window $* in $(REST_RATE_DIR)/windows.txt: FAIL"; exit 1; }; \
+	WINDOW=$* VCD=$(abspath $(REST_RATE_DIR)/$*.vcd) VCD_SCOPE=rate_workload/dut LAYOUT=$(REST_LAYOUT) \
+	  SPEF=$(REST_SPEF) OUTPUT_DIR=$(REST_DIR) ACTIVITY_FROM_NS=$${window[0]} ACTIVITY_TO_NS=$${window[1]} \
+	  $(POWER_RUN) scripts/rest_breakdown.tcl > $(REST_DIR)/$*.log 2>&1; \
+	status=$$?; grep '^rest_breakdown: ' $(REST_DIR)/$*.log || tail -n 20 $(REST_DIR)/$*.log; exit $$status
+
+power-rest: $(foreach window,$(REST_WINDOWS),$(REST_DIR)/$(window)_design.tsv)
+	python3 scripts/rest_breakdown.py --dir $(REST_DIR) --units scripts/power_breakdown.tcl \
+	  --shares $(REST_RATE_DIR)/windows.txt --total $(REST_RATE_DIR)/total.txt \
+	  --output $(REST_DIR)/rest_breakdown.txt $(REST_WINDOWS)
+
+# The breakdown must refuse a window that the dump does not cover, tables
+# whose parts miss the router's core total, as when a cell is lost, and a
+# register that takes another clock's signal outside the kept groups
+REST_CASE     := tests/cases/rest_breakdown
+REST_CASE_DIR := $(REST_DIR)/case
+REST_SUMMARY   = python3 scripts/rest_breakdown.py --units scripts/power_breakdown.tcl
+
+power-rest-case:
+	rm -rf $(REST_CASE_DIR)
+	mkdir -p $(REST_CASE_DIR)
+	window=($$(cat $(REST_CASE)/late_window.txt)); \
+	WINDOW=case VCD=$(REST_CASE)/case.vcd VCD_SCOPE=rate_workload/dut OUTPUT_DIR=$(REST_CASE_DIR) \
+	  ACTIVITY_FROM_NS=$${window[0]} ACTIVITY_TO_NS=$${window[1]} \
+	  $(POWER_RUN) scripts/rest_breakdown.tcl > $(REST_CASE_DIR)/late.log 2>&1; test $$? -eq 1
+	grep '^rest_breakdown: the dump covers steps .*, not the window .*: FAIL$$' $(REST_CASE_DIR)/late.log
+	for variant in good short unkept; do mkdir -p $(REST_CASE_DIR)/$$variant; cp $(REST_CASE)/case* $(REST_CASE_DIR)/$$variant; done
+	sed -i 's/^design_total_w\t.*/design_total_w\t7.11135e-05/' $(REST_CASE_DIR)/short/case_design.tsv
+	sed -i 's/u_write_sync/u_write_copy/' $(REST_CASE_DIR)/unkept/case_cells.tsv $(REST_CASE_DIR)/unkept/case_pins.tsv
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/good --output $(REST_CASE_DIR)/good/tables.txt case \
+	  > $(REST_CASE_DIR)/good.log
+	grep '^rest_breakdown: case parts sum to 0.060 mW, core total 0.060 mW, difference +0.000 uW$$' \
+	  $(REST_CASE_DIR)/good.log
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/short --output $(REST_CASE_DIR)/short/tables.txt case \
+	  > $(REST_CASE_DIR)/short.log; test $$? -eq 1
+	grep '^rest_breakdown: case parts sum to 0.0600 mW, not the core total 0.0700 mW: FAIL$$' \
+	  $(REST_CASE_DIR)/short.log
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/unkept --output $(REST_CASE_DIR)/unkept/tables.txt case \
+	  > $(REST_CASE_DIR)/unkept.log; test $$? -eq 1
+	grep '^rest_breakdown: .*u_write_copy.u_stage1 takes smp_clk and is in no kept group: FAIL$$' \
+	  $(REST_CASE_DIR)/unkept.log
