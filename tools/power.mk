@@ -217,7 +217,7 @@ $(REST_DIR)/%_design.tsv: scripts/rest_breakdown.tcl
 power-rest: $(foreach window,$(REST_WINDOWS),$(REST_DIR)/$(window)_design.tsv)
 	python3 scripts/rest_breakdown.py --dir $(REST_DIR) --units scripts/power_breakdown.tcl \
 	  --shares $(REST_RATE_DIR)/windows.txt --total $(REST_RATE_DIR)/total.txt \
-	  --output $(REST_DIR)/rest_breakdown.txt $(REST_WINDOWS)
+	  --layout $(REST_LAYOUT) --output $(REST_DIR)/rest_power.rst $(REST_WINDOWS)
 
 # The breakdown must refuse a window that the dump does not cover, tables
 # whose parts miss the router's core total, as when a cell is lost, and a
