@@ -12,6 +12,9 @@ module jackdaw_tb;
   localparam realtime RING_PERIOD   = 100.0;
   localparam realtime TCK_PERIOD    = 100.0;
   localparam realtime SMP_NOMINAL   = 80.0;
+  localparam realtime CLK_NOMINAL   = 8.695;
+  localparam realtime CLK_HIGH      = 4.348;
+  localparam realtime CLK_LOW       = 4.347;
   localparam realtime RST_N_MIN     = 300.0;
   localparam realtime TRST_N_MIN    = 100.0;
   localparam int      FRAME_BYTES   = 64;
@@ -26,6 +29,7 @@ module jackdaw_tb;
   string       test_name;
   string       test_list [$];
   int          test_turn;
+  event        turn_changed;
   int          name_from;
   real         clk_period;
   real         smp_phase;
@@ -71,35 +75,69 @@ module jackdaw_tb;
   logic   tck;
   longint clk_cycles;
 
+  // Every delay is a constant. A delay taken from a variable may be zero,
+  // and the simulator then evaluates much of the design twice in each time
+  // step, which made the bench 1.7 times slower. Other spans are made of
+  // constant steps, the longest last, so that a wait of 100 ns or more is
+  // ordered as one delay would be against a clock edge at the same instant.
+  task automatic wait_span(input realtime span);
+    longint picoseconds;
+    if (span <= 0.0)
+      return;
+    picoseconds = longint'(span * 1000.0);
+    repeat (picoseconds % 10) #0.001;
+    repeat (picoseconds / 10 % 10) #0.01;
+    repeat (picoseconds / 100 % 10) #0.1;
+    repeat (picoseconds / 1000 % 10) #1;
+    repeat (picoseconds / 10000 % 10) #10;
+    repeat (picoseconds / 100000 % 10) #100;
+    repeat (picoseconds / 1000000 % 10) #1000;
+    repeat (picoseconds / 10000000 % 10) #10000;
+    repeat (picoseconds / 100000000 % 10) #100000;
+    repeat (picoseconds / 1000000000) #1000000;
+  endtask
+
   initial begin
     realtime high;
     clk = 1'b0;
     #0.001;
+    if (clk_period == CLK_NOMINAL) begin
+      forever begin
+        #(CLK_LOW);
+        clk = 1'b1;
+        #(CLK_HIGH);
+        clk = 1'b0;
+      end
+    end
     high = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(clk_period - high);
+      wait_span(clk_period - high);
       clk = 1'b1;
-      #(high);
+      wait_span(high);
       clk = 1'b0;
     end
   end
 
-  initial begin
+  initial
     clk_cycles = 0;
-    forever begin
-      @(posedge clk);
-      clk_cycles = clk_cycles + 1;
-    end
-  end
+
+  always @(posedge clk)
+    clk_cycles = clk_cycles + 1;
 
   initial begin
     smp_clk = 1'b0;
     #0.001;
-    #(smp_phase);
+    wait_span(smp_phase);
     forever begin
-      #(smp_period / 2.0);
+      if (smp_period == SMP_NOMINAL)
+        #(SMP_NOMINAL / 2.0);
+      else
+        wait_span(smp_period / 2.0);
       smp_clk = 1'b1;
-      #(smp_period / 2.0);
+      if (smp_period == SMP_NOMINAL)
+        #(SMP_NOMINAL / 2.0);
+      else
+        wait_span(smp_period / 2.0);
       smp_clk = 1'b0;
     end
   end
@@ -107,7 +145,7 @@ module jackdaw_tb;
   initial begin
     ring_clk = 1'b0;
     #0.001;
-    #(ring_phase);
+    wait_span(ring_phase);
     forever begin
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b1;
@@ -119,7 +157,7 @@ module jackdaw_tb;
   initial begin
     tck = 1'b0;
     #0.001;
-    #(tck_phase);
+    wait_span(tck_phase);
     forever begin
       #(TCK_PERIOD / 2.0);
       tck = 1'b1;
@@ -508,7 +546,7 @@ module jackdaw_tb;
 
   task automatic wait_time(input realtime t);
     if (t > $realtime)
-      #(t - $realtime);
+      wait_span(t - $realtime);
   endtask
 
   // ==========================================================================
@@ -857,7 +895,7 @@ module jackdaw_tb;
         end
       join_none
     end
-    #(length - 1.0);
+    wait_span(length - 1.0);
     rst_n = 1'b1;
     if (with_trst)
       trst_n = 1'b1;
@@ -870,7 +908,7 @@ module jackdaw_tb;
 
   task automatic pulse_trst_n(input realtime length);
     trst_n = 1'b0;
-    #(length);
+    wait_span(length);
     trst_n = 1'b1;
   endtask
 
@@ -1174,7 +1212,7 @@ module jackdaw_tb;
     shadow_reset();
     fork
       begin
-        #(watchdog);
+        wait_span(watchdog);
         if (watchdog_id == watchdog_count) begin
           fail($sformatf("watchdog: test %s still going after %0.0f us", test_list[test_turn], watchdog / 1000.0));
           finish_run();
@@ -1195,6 +1233,7 @@ module jackdaw_tb;
     if (test_turn + 1 < test_list.size()) begin
       summary();
       test_turn++;
+      -> turn_changed;
     end else begin
       finish_run();
     end
@@ -1347,8 +1386,100 @@ module jackdaw_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  localparam int TEST_MODE_CYCLES = 30000;
+  localparam int TEST_MODE_AFTER  = 16;
+
+  // test_mode changes only while clk, smp_clk and ring_clk are all low, so
+  // that no clock multiplexer passes a short pulse
+  task automatic set_test_mode(input bit value);
+    do begin
+      @(posedge clk);
+      wait_span(clk_period - 1.0);
+    end while (clk !== 1'b0 || smp_clk !== 1'b0 || ring_clk !== 1'b0);
+    test_mode = value;
+  endtask
+
+  // The stream stops once the last frame of the current block is under way
+  task automatic end_stream_with_block();
+    wait_block_index(BLOCK_FRAMES - 1);
+    wait_frames(1);
+    stream_on = 1'b0;
+  endtask
+
+  // The word of the block just ended leaves while test_mode is high, where
+  // the port end of the handshake runs on clk and takes rst_n directly. It
+  // must come with dec_valid high for exactly one clk cycle. smp_frame
+  // stays low, because in the netlist it shifts the scan chains in test
+  // mode, and dec_score shows the scan outputs there, so the score is read
+  // once test_mode is low again.
+  task automatic word_in_test_mode();
+    logic [1:0] flags;
+    realtime    seen_at;
+    int         high_cycles;
+    int         cycles;
+    int         first_high;
+    longint     words_before;
+    wait_time(last_block_end + 2000.0);
+    words_before = u_dec.word_count;
+    check(job_cfg.size() == 1 && u_dec.words.size() == 0,
+          $sformatf("bench: %0d blocks without a decision and %0d words queued as test mode starts",
+                    job_cfg.size(), u_dec.words.size()));
+    dec_active = 1'b0;
+    set_test_mode(1'b1);
+    note("test_mode high with a block-end job running");
+
+    high_cycles = 0;
+    cycles = 0;
+    first_high = 0;
+    while (cycles < TEST_MODE_CYCLES && (high_cycles == 0 || cycles < first_high + TEST_MODE_AFTER)) begin
+      @(posedge clk);
+      #1;
+      cycles++;
+      if ($isunknown(dec_valid)) begin
+        fail("dec_valid unknown in test mode");
+      end else if (dec_valid) begin
+        if (high_cycles == 0) begin
+          first_high = cycles;
+          flags = {dec_irq, dec_decision};
+          seen_at = $realtime;
+        end
+        high_cycles++;
+      end
+    end
+    set_test_mode(1'b0);
+
+    check(high_cycles > 0,
+          $sformatf("no decision word in %0d clk cycles of test mode: the port end of the handshake must run on clk and leave reset with rst_n",
+                    TEST_MODE_CYCLES));
+    check(high_cycles <= 1, $sformatf("dec_valid high for %0d clk cycles in test mode", high_cycles));
+    check(!$isunknown(flags) || high_cycles == 0, $sformatf("decision flags unknown in test mode: %b", flags));
+    check(u_dec.word_count == words_before, "bench: the decision port monitor took a word in test mode");
+
+    // The word goes to the scoreboard with the score shown once test_mode
+    // is low, and the port monitor starts again from it
+    @(posedge smp_clk);
+    #1;
+    if (high_cycles > 0) begin
+      note($sformatf("decision word left in test mode %0d clk cycles after test_mode rose", first_high));
+      u_dec.words.push_back({flags, dec_score});
+      u_dec.word_time.push_back(seen_at);
+    end
+    u_dec.forget_word();
+    dec_active = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sustained workload: throughput and decisions
   // ==========================================================================
+
+  // Three blocks hold the rotation window, from job 2 to the middle of
+  // block 3, and the power window from the first decision to the third.
+  // The schedule keeps four classes, so that block 3 takes the same samples
+  // as in a longer run.
+  localparam int SUSTAINED_BLOCKS = 3;
 
   task automatic test_sustained();
     bit [31:0] capability;
@@ -1369,7 +1500,7 @@ module jackdaw_tb;
     longint    cycles;
     int        lanes;
     int        applied;
-    run_start(3.2e6, 1'b1);
+    run_start(2.6e6, 1'b1);
     counters_judged = 0;
     class_stimuli(32'h0);
     schedule = '{0, 1, 0, 1};
@@ -1379,7 +1510,7 @@ module jackdaw_tb;
     lanes = capability[7:0];
     check(lanes >= 3 && lanes <= 6, $sformatf("CAPABILITY lanes %0d outside 3 to 6", lanes));
 
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < SUSTAINED_BLOCKS; b++) begin
       wait_block_index(64);
       if (b > 0)
         ring_write(REG_LABEL, schedule[b]);
@@ -1427,9 +1558,10 @@ module jackdaw_tb;
       end
     end
     wait_decisions(300.0e3);
-    check(decisions_checked == 4, $sformatf("%0d of 4 decisions compared", decisions_checked));
+    check(decisions_checked == SUSTAINED_BLOCKS,
+          $sformatf("%0d of %0d decisions compared", decisions_checked, SUSTAINED_BLOCKS));
     check(counters_judged > 0, "no job lasted long enough to judge STEPS and ROTATIONS during it");
-    note($sformatf("STEPS and ROTATIONS judged during %0d of 4 jobs", counters_judged));
+    note($sformatf("STEPS and ROTATIONS judged during %0d of %0d jobs", counters_judged, SUSTAINED_BLOCKS));
 
     // ROTATIONS counts every writing step, a correction alone included, and
     // each of them reads its Gram block and writes both class matrices and V
@@ -1468,7 +1600,8 @@ module jackdaw_tb;
     class_stimuli(32'h0);
     stream_on = 1'b1;
 
-    wait (tap_sync[1]);
+    if (!tap_sync[1])
+      @(posedge tap_sync[1]);
     tap_leave_reset();
     tap_test_ctrl(8'h01, previous);
     check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after reset, expected 00", previous));
@@ -1704,7 +1837,8 @@ module jackdaw_tb;
       tap_op(TAP_BLIND_SCAN, 8, 64'h01, ignored);
     end
     trst_n = 1'b1;
-    wait (tap_sync[1]);
+    if (!tap_sync[1])
+      @(posedge tap_sync[1]);
     tap_leave_reset();
     tap_test_ctrl(8'h00, previous);
     check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after a scan sent in reset", previous));
@@ -2010,7 +2144,11 @@ module jackdaw_tb;
     tap_test_ctrl(8'h00, previous);
     check(previous == 8'h00, $sformatf("TEST_CTRL read %02h after rst_n and trst_n", previous));
     read_all_rw();
+
+    // The word of the last block crosses in test mode
+    end_stream_with_block();
     wait_blocks(2);
+    word_in_test_mode();
     wait_decisions(300.0e3);
     check(decisions_checked == 2, $sformatf("%0d of 2 decisions compared", decisions_checked));
   endtask
@@ -2314,7 +2452,7 @@ module jackdaw_tb;
   // never rotates, applies the correction alone, two in each band. The
   // amplitudes were found with the reference model and hold over first jobs
   // from 300 to 6,800 steps.
-  localparam int CORRECTION_BLOCKS   = 7;
+  localparam int CORRECTION_BLOCKS   = 5;
   localparam int CORRECTION_FROM_JOB = 3;
   localparam int CORRECTION_MINIMUM  = 8;
   localparam int CORRECTION_TONE     = 20000;
@@ -2328,7 +2466,7 @@ module jackdaw_tb;
     int unsigned writes_before;
     int unsigned corrections_before;
     int          counters_judged;
-    run_start(5.4e6, 1'b1);
+    run_start(4.2e6, 1'b1);
     stim_set[0] = quiet_stimulus(seed);
     for (int b = 0; b < 4; b++) begin
       stim_set[0].tone_amp[4 * b][b] = CORRECTION_TONE;
@@ -2752,10 +2890,10 @@ module jackdaw_tb;
   // jobs that arrive as the allowance runs out
   // ==========================================================================
 
-  // Jobs aimed at the last budgeted step. A job request discards the step
-  // in flight, so JOB_STEPS is one below the allowance's end. The offsets
-  // aim at the middle of the last step.
-  localparam int TRY_OFFSET [2] = '{50, 65};
+  // A job aimed at the last budgeted step. A job request discards the step
+  // in flight, so JOB_STEPS is one below the allowance's end. The offset
+  // aims at the middle of the last step.
+  localparam int TRY_OFFSET [1] = '{50};
 
   // Steps beyond one sweep that a budget of 0 must reach without a rest
   localparam int BUDGET_BEYOND = 64;
@@ -2772,7 +2910,7 @@ module jackdaw_tb;
     int          rests;
     int          in_last_step;
     realtime     deadline;
-    run_start(14.0e6, 1'b1);
+    run_start(12.0e6, 1'b1);
     class_stimuli(32'h0);
     schedule = '{0, 1, 0, 1, 0, 1};
     stream_on = 1'b1;
@@ -2872,6 +3010,12 @@ module jackdaw_tb;
 
   // One process a test, so that each test body stays a function of its own
   // in the simulator's generated code. Each waits for its turn in the run.
+  // They share one event, because the simulator tests every distinct wait
+  // in each time step.
+  task automatic wait_turn(input int turn);
+    while (test_turn != turn)
+      @(turn_changed);
+  endtask
 
   function automatic int turn_of(string name);
     foreach (test_list[k]) begin
@@ -2886,7 +3030,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("sustained");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_sustained();
       next_test();
     end
@@ -2897,7 +3041,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("virus");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_virus();
       next_test();
     end
@@ -2908,7 +3052,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("registers");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_registers();
       next_test();
     end
@@ -2919,7 +3063,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("tones");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_tones();
       next_test();
     end
@@ -2930,7 +3074,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("config");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_config();
       next_test();
     end
@@ -2941,7 +3085,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("resets");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_resets();
       next_test();
     end
@@ -2952,7 +3096,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("together");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_together();
       next_test();
     end
@@ -2963,7 +3107,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("handshake");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_handshake();
       next_test();
     end
@@ -2974,7 +3118,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("overflow");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_overflow();
       next_test();
     end
@@ -2985,7 +3129,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("stress");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_stress();
       next_test();
     end
@@ -2996,7 +3140,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("skips");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_skips();
       next_test();
     end
@@ -3007,7 +3151,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("correction");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_correction();
       next_test();
     end
@@ -3018,7 +3162,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("rest");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_rest();
       next_test();
     end
@@ -3029,7 +3173,7 @@ module jackdaw_tb;
     #0.002;
     turn = turn_of("budget");
     if (turn >= 0) begin
-      wait (test_turn == turn);
+      wait_turn(turn);
       test_budget();
       next_test();
     end

@@ -172,7 +172,7 @@ module ring_host (
       if (busy)
         fail($sformatf("ring busy at the planned edge %0d", edges[0]));
       while (busy)
-        @(negedge busy);
+        @(posedge ring_clk);
       busy = 1'b1;
     end else begin
       taken = 1'b0;

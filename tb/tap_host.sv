@@ -94,7 +94,7 @@ module tap_host (
 
   task automatic lock();
     while (busy)
-      @(negedge busy);
+      @(posedge tck);
     busy = 1'b1;
   endtask
 
