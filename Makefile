@@ -234,11 +234,10 @@ drift-variant:
 bench:
 	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench
 
-# The mutants rerun the whole bench for each of about a hundred mutants,
-# which takes half an hour since the bench gained its rest runs, so they
-# run with the sign-off command in make signoff and not here
+# The mutants rerun the bench for each of about a hundred mutants, so the
+# function checks take eight jobs to stay within CI's time
 function:
-	$(SIGNOFF_RUN) $(SIGNOFF) --only lock,design,bench,coverage
+	signoff run -j 8 $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 synth: $(SYNTH_DIR)/jackdaw.v
 
@@ -350,7 +349,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl current-density-case power-rate-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl current-density-case power-rate-case power-rest-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
