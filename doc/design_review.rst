@@ -537,3 +537,52 @@ over 8 million cycles of random skips, jobs and latencies.
        shut. The probe fails on a rest that does not wait for the plan
        (``make rest-probe-case``).
 
+
+6 Gates near the roots
+======================
+
+The specification of the gates near the roots of the core clock (*Jackdaw
+LFD decoder: plan*, sections 14.3 to 14.6) was read before the RTL was
+written, by a reader who had no part in it. The cases worked through it were
+a frame whose first byte arrives as the Goertzel gate closes, the block's last
+Goertzel write as a job starts, a ring write of the weights, label,
+forgetting rate or budget in a rest, a status read in a rest, stress mode
+entered and left in a rest, test mode raised in a rest, scan shift and
+capture with every functional enable low, each domain's reset in a rest and
+in the cycle a gate opens, the init pass, a budget of 0 and the virus. Each
+was traced cycle by cycle against release 1.4's RTL with the gates added, and
+every combinational cover, settle count and enable source of the
+specification was checked by hand. Only the two cases below showed a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - After every power-up reset the held registers of the Goertzel bank,
+       the projection unit and the classifier stay unknown until their
+       first input (``read_data`` until the first read of the 256x48,
+       ``product_high`` until the first sample, the classifier's power
+       registers until the first job). An assertion that the held value
+       *equals* its next state then fails in the first rest of every run.
+     - medium
+     - The assertions compare the whole group with case equality
+       (``===``), sampled at the ungated clock edge while
+       ``rst_n && !test_mode && !unit_en``.
+     - Planned: every bench run on the RTL, from power-up.
+   * - G2
+     - The macro clock pins pass ``u_gate_macro``, so the 11 macros no
+       longer see an edge in a cycle with ``MEN`` low. The macros are
+       compared at their pins, and a proof that takes gates only as load
+       enables of registers does not cover them.
+     - medium
+     - Each macro clock pin is fed through a proof line that reads ``clk``
+       in the proof copy. That an edge with ``MEN`` low changes neither the
+       contents nor ``DOUT`` rests on the kit's model.
+     - Planned: a simulation of the kit's two macro models with edges at
+       ``MEN`` low, and the proof of the RTL against release 1.4.

@@ -1279,3 +1279,1121 @@ cycle, and the equivalence proof of the RTL against release 1.1 pairs the
 registers one to one and takes each gate for a load enable. No register is
 held while its release 1.1 value would change, so no bench assertion is
 needed for the gating.
+
+14.3 Gates near the roots of the core clock
+-------------------------------------------
+
+Release 1.5 stops the core clock near the root of each branch that a rest
+leaves idle. The Goertzel bank waits between frames, the covariance update,
+the projection unit and the classifier between blocks, and the rotation
+engine once its budget is spent. Each of these units gets a root gate,
+``u_gate_unit``, on the ungated ``clk``, and every register and leaf gate of
+the unit that need not take the clock in a rest hangs below it. Each memory
+wrapper of the engine has a root gate of its own at the mouth of the channel
+that its macro faces, and every macro clock pin has a leaf gate,
+``u_gate_macro``, opened by the macro's enable. The floorplan places the root
+gates at the roots of their branches (the west zone, the spine and the
+channel mouths), and the clock tree is built below each. The free branch of
+the core clock then holds only the root gates and the registers that must
+take the clock in a rest: the synchronizers, the FIFO's read side, the
+ring's crossings, the decision handshake, the TAP's request and the reset
+synchronizers. On the sample and ring clocks the copies of status,
+configuration and weights and the FIFO's storage are gated by their own
+write.
+
+Every new gate is the ``clock_gate`` wrapper, with ``test_mode`` on its test
+enable, so it is open in scan shift and in capture. A root gate is opened by
+
+``unit_en = !rst_n | unit_active | unit_settling``
+
+``unit_active`` is an OR of terms decoded from registers of the core clock.
+It covers every leaf gate enable of the unit and the load condition of every
+register directly below the gate, in every state, so each such register takes
+release 1.4's next state in every cycle. ``unit_settling`` is high while a
+settle counter, reloaded while the unit is active, counts down. It keeps the
+gate open for the few edges that the free-running datapath registers of
+release 1.4 need to reach their fixed point after the last activity. Those
+registers take the clock ``gclk_held``, and each of their groups has an
+immediate assertion (labels ``held_*``), sampled at the edge of the ungated
+``clk``, that the next state of the whole group is identical (``===``) to its
+value whenever ``rst_n && !test_mode && !unit_en``. Case equality lets a
+group that no input has reached since power-up, such as ``read_data``
+before the first read, hold its unknown value.
+
+The function is that of release 1.4. The proof synthesizes a copy of the RTL
+in which each line ``assign X = E;  // proof: F`` reads ``F`` for ``E``. The
+copy has no settle term and clocks the held groups on ``clk``, and it is
+compared with release 1.4's RTL register by register, with each clock gate
+taken as the load enable of its registers. The held groups rest on their
+assertions, which the bench's runs exercise in every rest. Each macro clock
+pin is fed through a line of the same form that reads ``clk`` in the copy,
+so the macros take every edge there as in release 1.4. That a macro edge
+with ``MEN`` low changes neither the contents nor ``DOUT`` rests on the kit's
+model, and a simulation of the model checks it.
+
+Each enable is decoded from registers of its gate's own clock domain that
+change at the edge before the first edge that its registers need, so it is
+high for that whole cycle. A root gate sees its clock early by the insertion
+delay below it, and its clock-gating check must meet at the slow corner on
+the built tree.
+
+14.4 Gates of the Goertzel bank, projection, classifier and job control
+-----------------------------------------------------------------------
+
+14.4.1 Design
+~~~~~~~~~~~~~
+
+The Goertzel bank (``gtz``), the projection unit (``prj``), the classifier
+(``cls``) and the job controller (``cov``) each get one root gate,
+``u_gate_unit``, fed by the ungated ``clk`` and placed at the root of the
+unit's branch of the clock tree. Every register of these four units hangs
+below it, together with the unit's existing leaf gates, whose ``clk`` input
+becomes ``gclk_unit``. No register of the four units stays on the free
+branch, so none of them keeps the clock in a rest.
+
+Each root gate is enabled by
+
+``unit_en = !rst_n | unit_active | unit_settling``
+
+where ``rst_n`` is the unit's reset (``rst_core_n``), so that the gate is open
+while the reset is low, as for the existing gates of section 14.2.
+``unit_active`` is an OR of named terms. Each term is a register of the
+``clk`` domain or a decode of a few such registers, and the terms together
+cover every leaf gate enable of the unit and the load condition of every
+register clocked directly by ``gclk_unit``. The cover holds for every state
+and input, reachable or not, so that the equivalence proof can take the gate
+for the load enable of those registers. ``unit_settling`` is
+``settle_count != 0``, where ``settle_count`` is a down-counter on
+``gclk_unit``, reset to its full count, reloaded while ``unit_active`` is
+high and counting down to zero. It keeps the gate open while the
+free-running datapath registers of release 1.4 reach their fixed point after
+the last activity. These registers are clocked by ``gclk_held``, an alias of
+``gclk_unit``, and each group of them has an assertion that it never holds
+while its release 1.4 value would change (section 14.4.4). The proof copy reads
+``1'b0`` for ``unit_settling`` and ``clk`` for ``gclk_held``, as the markers
+on their two lines say.
+
+The ring core (``ring_core``) and the core end of the decision port
+(``dec_tx``) get no root gate. Their synchronizers and handshake registers
+stay on the free clock. The four status counter groups of the ring core and
+the held decision word of the decision port get leaf gates opened by the
+load condition that they already had in release 1.4.
+
+Every new gate is the ``clock_gate`` wrapper with its test enable on the
+unit's ``test_mode`` input, so it is open in scan shift and in capture.
+The existing leaf gates keep ``scan_en``.
+
+14.4.2 Gates
+~~~~~~~~~~~~
+
+The new gates and the registers behind them are listed in the table below.
+Bits are counted from the RTL. A unit's count includes the registers behind
+its existing leaf gates, which now hang below the root gate, and its settle
+counter.
+
+=========  ====================  =========  ===========================================  =====
+Unit       Gate                  Branch     Registers behind the gate                    Bits
+=========  ====================  =========  ===========================================  =====
+gtz        ``u_gate_unit``       west zone  sequencer, block index and x requests 24,    366
+                                            tag valid bits 7, macro controls and
+                                            operand selects 6, x outputs 11, settle
+                                            count 4, held groups 163, ``u_gate_sample``
+                                            21, ``u_gate_product`` 130, and the 256x48
+gtz        ``u_gate_macro``      leaf       clock pin of the 256x48 ``u_gtz_state``      macro
+prj        ``u_gate_unit``       spine      stream input and handshake flags 8, settle   2,272
+                                            count 2, held groups 140, ``u_gate_low``
+                                            512, ``u_gate_high`` 512, ``u_gate_sum``
+                                            74, ``u_gate_y`` 1,024
+cls        ``u_gate_unit``       spine      stream input, sequence and pulse             470
+                                            registers 22, settle count 1, held groups
+                                            134, ``u_gate_track`` 174,
+                                            ``u_gate_feature`` 30, ``u_gate_score`` 109
+cov        ``u_gate_unit``       spine      job sequence 16, ``u_gate_blocks`` 32,       244
+                                            ``u_gate_latch`` 196
+ring_core  ``u_gate_overruns``   leaf       overrun count                                8
+ring_core  ``u_gate_overflows``  leaf       FIFO overflow count                          8
+ring_core  ``u_gate_rests``      leaf       rest count                                   8
+ring_core  ``u_gate_decision``   leaf       last decision word of the status             10
+dec_tx     ``u_gate_word``       leaf       held decision word ``word_hold``             10
+=========  ====================  =========  ===========================================  =====
+
+The events that open and close each gate are given in the table below.
+
+=========  ====================  =======================================  ========================================
+Unit       Gate                  Opens on                                 Closes
+=========  ====================  =======================================  ========================================
+gtz        ``u_gate_unit``       a FIFO entry waiting, ``x_start`` or     8 cycles after the FIFO is empty, no x
+                                 an x read pending                        read is pending and the sample or x
+                                                                          pipeline has drained (last macro access,
+                                                                          ``x_valid``, ``block_done`` and
+                                                                          ``overrun`` low)
+gtz        ``u_gate_macro``      ``mem_men`` set, in the cycle before     the cycle after each access
+                                 the access edge
+prj        ``u_gate_unit``       ``x_valid``, ``x_start`` or ``v_valid``  2 cycles after the last x word, V word,
+                                                                          partial sum or column store
+cls        ``u_gate_unit``       ``d_valid``, ``decide``, a column store  1 cycle after the last diagonal word,
+                                 of the projection unit (``y_store``)     power step, feature, score shift,
+                                 or a band change                         decision word, band change or column
+                                                                          store
+cov        ``u_gate_unit``       ``block_done``                           the cycle after the job's release, when
+                                                                          the sequence is back in ``IDLE`` (no
+                                                                          settle count)
+ring_core  ``u_gate_overruns``   an overrun with the count below 255      the next cycle
+ring_core  ``u_gate_overflows``  a seen overflow with the count below     the next cycle
+                                 255
+ring_core  ``u_gate_rests``      the first cycle of a rest, with the      the next cycle
+                                 count below 255
+ring_core  ``u_gate_decision``   ``word_valid``                           the next cycle
+dec_tx     ``u_gate_word``       ``word_valid`` with request and          the next cycle
+                                 acknowledge low
+=========  ====================  =======================================  ========================================
+
+The projection unit's x rings extend from the spine into the west zone and
+the west column, and its subtree is built below its root gate wherever its
+registers are placed. The gates of the ring core and the decision port are
+opened by exactly the load condition of their registers in release 1.4. For
+the asynchronously reset counters the enable also holds ``!rst_n``, as for
+the existing gates. ``word_hold`` has no reset and its gate has no reset term.
+
+14.4.3 Enables
+~~~~~~~~~~~~~~
+
+The terms of each ``unit_active`` are given in the tables below, with the
+registers whose load condition or leaf enable each term covers. A register
+whose change needs two terms (its input and its own value) is covered when
+both stand in the OR.
+
+The Goertzel bank's terms are the following.
+
+==================  ================================================  ==================================================
+Term                Expression                                        Covers
+==================  ================================================  ==================================================
+``sample_waiting``  ``fifo_valid``                                    ``start_sample``: ``busy``, ``op_x``, ``step``,
+                                                                      ``u_gate_sample``
+``x_request``       ``x_start | x_pending``                           ``start_x``, ``x_pending``, ``x_read_chan``,
+                                                                      ``x_read_band``, ``x_out_chan``
+``sample_busy``     ``busy``                                          ``busy``, ``op_x``, ``step``, ``block_index``,
+                                                                      ``work_buf``, ``block_end``, ``read_slot``
+``tag_valid``       ``tag_issue_valid | tag_macro_valid |``           the tag valid chain, ``u_gate_product``
+                    ``tag_low_valid | tag_high_valid |``              (``tag_low_valid``, ``x_first_sum``,
+                    ``tag_sum_valid | tag_sine_high | tag_sine_sum``  ``tag_sine_sum``), ``x_valid``, ``x_chan``
+``macro_control``   ``mem_men | mem_wen | mem_ren``                   the three macro controls, ``u_gate_macro``
+``operand_pick``    ``!pick_held | pick_s1 | pick_s2``                ``pick_held``, ``pick_s1``, ``pick_s2`` (with
+                                                                      ``tag_macro_valid``)
+``block_pulse``     ``block_done | overrun``                          the fall of both pulses
+``x_output``        ``x_valid``                                       the fall of ``x_valid``
+==================  ================================================  ==================================================
+
+The projection unit's terms are the following.
+
+===================  ==============================================  ==================================================
+Term                 Expression                                      Covers
+===================  ==============================================  ==================================================
+``x_input``          ``x_valid | x_start``                           ``u_gate_low``, ``u_gate_high`` (x load),
+                                                                     ``x_loaded``, ``y_ready``
+``v_input``          ``v_valid | v_valid_in``                        ``v_valid_in``, the ring turn of ``u_gate_low``
+                                                                     and ``u_gate_high``, ``partial_valid``,
+                                                                     ``partial_last``, ``partial_final``
+``partial_pending``  ``partial_valid | partial_last |``              ``u_gate_sum``, ``store``, ``store_final``
+                     ``partial_final``
+``store_pending``    ``store | store_final``                         ``u_gate_y``, ``y_ready``
+===================  ==============================================  ==================================================
+
+The classifier's terms are the following.
+
+===================  ==================================================  ==================================================
+Term                 Expression                                          Covers
+===================  ==================================================  ==================================================
+``diagonal_input``   ``d_valid | d_valid_in | d_end_in | stream_end``    ``d_valid_in``, ``d_end_in``, ``stream_end``,
+                                                                         ``u_gate_track``, the start of the sequence
+``band_change``      ``d_band != d_band_in``                             ``d_band_in``
+``power_sequence``   ``sequence_busy | power_ready``                     ``sequence_busy``, ``filter_count``, ``step``,
+                                                                         ``power_ready``
+``filter_change``    ``power_filter != filter_count |``                  ``power_filter``, ``feature_filter``
+                     ``feature_filter != power_filter``
+``feature_pending``  ``feature_ready | feat_done``                       ``u_gate_feature``, ``feature_ready``,
+                                                                         ``feat_done``
+``score_pending``    ``decide | shifting | word_step | word_valid``      ``u_gate_feature``, ``u_gate_score``,
+                                                                         ``word_step``, ``word_valid``
+``y_change``         ``y_store``                                         the held group ``held_power`` (section 14.4.4)
+===================  ==================================================  ==================================================
+
+``band_change`` and ``filter_change`` are the exact load conditions of three
+narrow registers that load in every cycle, and they make those registers
+provable. ``y_store`` is a new output of the projection unit, its register
+``store``, which is the enable of ``u_gate_y``. The columns ``yi`` and ``yq``
+move at the edge after it, and the classifier's power registers follow them
+at the next edge even while the classifier waits for its diagonal stream.
+
+The job controller's terms are the following.
+
+==================  ===================================================  ==================================================
+Term                Expression                                           Covers
+==================  ===================================================  ==================================================
+``job_running``     ``state != IDLE``                                    every register of the sequence outside ``IDLE``,
+                                                                         ``u_gate_blocks``, ``u_gate_latch``
+``job_request``     ``block_done``                                       leaving ``IDLE``: ``state``, ``job_busy``,
+                                                                         ``pause_req``
+``pulse_pending``   ``x_start | cmd_valid | decide``                     the fall of the three pulses
+``handshake_seen``  ``x_loaded & !x_seen | y_ready & !y_seen |``         ``x_seen``, ``y_seen``, ``feat_seen`` in ``IDLE``
+                    ``feat_done & !feat_seen``
+==================  ===================================================  ==================================================
+
+The job controller has no free-running datapath, so it has no settle counter
+and ``unit_en = !rst_n | unit_active``.
+
+Every term is a register or a decode of at most five register bits, and
+``fifo_valid`` is the compare of the FIFO's read pointer with the second
+stage of its write pointer synchronizer. The deepest enable is the Goertzel
+bank's, the 5-bit compare and an OR of 22 inputs, about five levels of
+logic. It must meet the clock-gating check at the slow corner against the
+root gate's clock, which arrives early by the insertion delay below the gate.
+
+14.4.4 Held registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups on ``gclk_held`` are listed in the table below. Each register has
+its next state as a named signal ``<register>_next``, and each group has an
+immediate assertion, clocked by the ungated ``clk``, that the next state of
+the group equals its value in every cycle with ``rst_n`` high, ``test_mode``
+low and the gate closed. The last column gives the number of edges, after
+the first cycle with ``unit_active`` low, within which the group reaches its
+fixed point.
+
+=====  =================  ====================================================  ====  ======
+Unit   Assertion          Registers                                             Bits  Edges
+=====  =================  ====================================================  ====  ======
+gtz    ``held_tag``       ``x``, ``zero`` and ``band`` fields of the issue,     18    5
+                          macro, low, high and sum tags
+gtz    ``held_datapath``  ``read_data``, ``factor``, ``product_high``           89    7
+gtz    ``held_port``      ``mem_addr``, ``mem_din``                             56    8
+prj    ``held_v_input``   ``v_first_in``, ``v_last_in``, ``v_final_in``,        35    1
+                          ``v_lo_in``, ``v_hi_in``
+prj    ``held_partial``   ``partial_first``, ``yi_byte0``, ``yi_byte1``,        105   2
+                          ``yq_byte0``, ``yq_byte1``
+cls    ``held_diagonal``  ``d_index_in``, ``difference``                        38    1
+cls    ``held_power``     ``magnitude_i``, ``magnitude_q``, ``bits_i``,         96    1
+                          ``bits_q``, ``power``
+=====  =================  ====================================================  ====  ======
+
+The settle counts follow from the chains of held registers. In the first
+cycle with ``unit_active`` low every register on ``gclk_unit`` already holds
+the value that it keeps while the gate is closed, so a held register whose
+inputs are all such registers reaches its fixed point one edge later, and
+each held register in between adds one edge.
+
+* Goertzel bank, 8 edges (a 4-bit counter). The tag fields move one stage an
+  edge and are final after 5 edges. ``factor`` selects on the high and sum
+  tags (6), ``mem_addr`` on the sum tags (6), ``product_high`` takes the
+  product of ``factor`` (7), and ``mem_din`` takes the second-stage sum of
+  ``product_high`` (8). ``read_data`` follows ``mem_dout`` one edge after the
+  last macro read, whose ``mem_men`` is a term.
+* Projection unit, 2 edges (2 bits). ``v_lo_in``, ``v_hi_in`` and the row
+  flags follow registers of the rotation engine that move only at the edge
+  that raises ``v_valid``, a term. The partial products and
+  ``partial_first`` follow them and the ring heads, which turn at the edge
+  after the last x word or V word.
+* Classifier, 1 edge (1 bit). ``difference`` and ``d_index_in`` follow the
+  diagonal outputs of the engine, which move only with ``d_valid``. The
+  power registers follow ``yi`` and ``yq`` at the edge after a column store:
+  ``y_store`` high in cycle ``S`` passes edge ``S + 1``, which shifts the
+  columns, and reloads the count, which passes edge ``S + 2``, at which the
+  power registers take the new column.
+
+While the reset is low every gate is open, so the held registers settle
+during the reset (at least 34 core cycles for ``rst_n`` and one ring frame
+for a soft reset). The count is full again at the release, so they also
+settle after a reset that is shorter than the chain.
+
+The free-running registers of the job controller, the ring core and the
+decision port either load a known condition or stay on the free clock, so
+those units have no held group.
+
+14.4.5 Events at a closing gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge ``n`` is the rising edge of ``clk`` at which registers take the value
+set up in cycle ``n - 1``. The margin of an event is the number of cycles
+for which the enable is high before the first edge that its registers need.
+Every enable below is launched by a register at the edge before, so the
+least margin is one cycle, which is the full period less the insertion
+delay below the root gate.
+
+*Frame arriving as the Goertzel gate closes.*
+
+The Goertzel gate closes at edge ``c + 8`` after the last sample of a frame
+(edge ``c`` ends its last active cycle). The first byte of the next frame
+reaches the core only as a FIFO entry. The sample is complete with its
+second byte, the FIFO write pointer moves on the sample clock and crosses
+through two flip-flops of the free clock, and ``fifo_valid`` rises at edge
+``e``, at least two core edges after the write. In cycle ``e``
+``sample_waiting`` holds the gate open whatever the count, so edge
+``e + 1`` reaches ``busy``, ``op_x``, ``step`` and, through
+``u_gate_sample``, the sample registers, while the FIFO pops at the same
+edge on the free clock. The margin is one cycle, from the second
+synchronizer stage through the compare to the root gate, and nothing
+depends on whether the gate closed before. While the frame streams at the
+chip's rate a sample arrives every 18 to 19 core cycles and keeps the bank
+busy for 13 of them, so the gate stays open until 8 cycles after the
+frame's last write.
+
+*Last Goertzel write of a block as a job starts.*
+
+The last sample of a block ends at edge ``k`` with ``step`` at 11. Edge
+``k`` sets ``block_done`` (or ``overrun``), toggles ``work_buf`` and loads
+``mem_men`` and ``mem_wen`` for the write of band 3, whose address was set up
+in cycle ``k - 1`` with the old ``work_buf``. In cycle ``k`` ``block_pulse``
+and ``macro_control`` hold the Goertzel gate open, and ``mem_men`` opens
+``u_gate_macro``, so the write takes edge ``k + 1``. In the same cycle the
+job controller's ``job_request`` passes edge ``k + 1``, which moves it to
+``PAUSE``. Its gate then stays open through ``job_running`` until the
+release. The engine pauses at edge ``k + 2`` at the earliest, ``x_start``
+follows at ``k + 3``, ``x_pending`` at ``k + 4`` and ``busy`` at ``k + 5``, so
+the first x read reaches the macro at edge ``k + 7`` or later, well after the
+write. ``x_request`` reopens the Goertzel gate at ``x_start`` if the settle
+count has run out. Each of these enables has a margin of one cycle.
+
+*Ring write during a rest.*
+
+A write of the weights, label, forgetting factor or budget ends in a toggle
+of the configuration request, which the ring core's synchronizer takes on
+the free clock. ``u_gate_snapshot`` then loads the snapshot as in release
+1.4, with its margin of one cycle. No root gate is involved. The snapshot
+feeds ``u_gate_latch`` of the job controller, which loads only in ``PAUSE``
+under ``job_running``, and the budget feeds the rotation engine. A write
+during a rest therefore changes no register of the four gated units until
+the next job starts, exactly as in release 1.4.
+
+*Status read during a rest.*
+
+The status handshake runs on the free clock through ``u_gate_status``, which
+takes the live status at each acknowledge. The fields that now come from
+gated registers (``blocks``, ``JOB_STEPS``, job busy and the four counter
+groups) hold their value in a rest exactly as in release 1.4, because each
+is behind a gate whose enable covers its load condition. A read during a
+rest returns the same bundle as release 1.4, with no new margin.
+
+*Stress mode entered and left during a rest.*
+
+The stress request crosses into the core through its synchronizer on the
+free clock, and the rotation engine enters the mode. Of the four gated
+units only the Goertzel bank reads ``stress``, and only at a block end,
+which lies inside ``sample_busy``. A block that ends in the mode gives
+``overrun``, which opens ``u_gate_overruns`` with a margin of one cycle. No
+job starts in the mode, so the projection unit, the classifier and the job
+controller stay closed. Clearing the request does not end the mode. Only a
+core reset does, and it opens every root gate through ``!rst_n``.
+
+*Test mode raised during a rest.*
+
+``test_mode`` drives the test enable of every new gate. The bench changes it
+only while every clock is low, when the gate latches are transparent, so
+each gate opens cleanly for the next rising edge and every register takes
+every edge as in release 1.4. The settle counters keep counting on their
+open gates, and the held assertions are masked. In the together run the
+decision word of the last block crosses with ``test_mode`` high, and
+``u_gate_word`` and ``u_gate_decision`` are open then. When ``test_mode``
+falls, each gate returns to its enable. A count that has reached zero by
+then means at least the full count of edges since the last activity, so
+every held group is at its fixed point.
+
+*Scan shift and capture.*
+
+``test_mode`` is high in shift and in capture, and ``scan_en`` is a subset.
+With every functional enable low the new gates are therefore open in both,
+every flop of the four units shifts, and the capture edge reaches every
+register that took it in release 1.4: the registers directly below a root
+gate capture, as they did on the free clock, and the existing leaf gates
+follow ``scan_en`` and their enables as before. ``u_gate_macro`` is open, so
+the 256x48 sees every capture edge with its ``MEN`` from the scanned
+``mem_men``. The three settle counters add 7 flip-flops to the chains.
+
+*Resets.*
+
+A core reset (the ``rst_n`` pad or the core soft reset) asserts
+``rst_core_n`` asynchronously. ``!rst_n`` opens all four root gates from the
+next rising edge at which the latch is transparent, the registers with a
+reset clear at once, the held registers and the data behind the leaf gates
+take edges while the reset is low, and the settle counters load their full
+count. The release is synchronous to ``clk``. In the cycle after it the
+Goertzel bank stays open for 8 edges, the projection unit for 2 and the
+classifier for 1. The job controller is in ``IDLE`` with every term low and
+closes at once, which its registers do not need. The path from the reset
+synchronizer through the test-mode multiplexer to the gate is timed like
+any enable path. A core reset that arrives in the cycle in which a gate
+opens only holds it open.
+
+The sample unit reset (``rst_smp_core_n`` on the core side) clears the FIFO
+read side and the core end of the decision handshake. ``fifo_valid`` falls,
+so ``sample_waiting`` falls, and a sample that the bank has already taken
+completes. Input is dropped until the next frame start (section 4.3), so
+no entry is waiting at the release. The assertion is asynchronous, so a
+reset that lands on the edge at which ``fifo_valid`` opens the gate reaches
+the gate latch and ``busy`` through the same compare, a hazard that release
+1.4 already had at ``busy`` and ``u_gate_sample``. The enable of
+``u_gate_word`` is exactly the old load condition of ``word_hold``, so it
+follows the cleared request as before.
+
+A ring reset and a TAP reset reach none of the new gates. After a ring reset
+the configuration is sent again through ``u_gate_snapshot``, and a TAP reset
+clears the stress request, which the core sees through its synchronizer.
+
+*Init pass.*
+
+The init pass follows every core reset and belongs to the rotation engine.
+The four gated units are idle unless frames arrive, which the Goertzel bank
+takes as usual. A block that ends during the pass moves the job controller
+to ``PAUSE``, where ``job_running`` holds its gate open until the engine
+pauses after the pass.
+
+*Budget of 0.*
+
+The gated units never wait on the engine's rest. Their streams come from the
+job, which runs at any budget, so every gate opens and closes as at the
+default budget. ``u_gate_rests`` never opens, because the engine never
+rests.
+
+*Virus.*
+
+The virus runs in stress mode. The Goertzel bank takes frames back to back
+and its gate stays open, with ``u_gate_macro`` following each access, and
+``u_gate_overruns`` opens once a block. No job starts in stress mode
+(section 8), so the projection unit, the classifier and the job controller
+are idle and their root gates close after their settle counts. The virus
+power therefore falls by the clock of these three units. In run 14's rest
+breakdown their free-running clock pins drew 0.789 mW and their share of the
+tree 0.983 mW, about 1.2% of the virus power (an estimate from the rest,
+not a measurement of the virus). This stands as an open item of the virus,
+which leaves these units idle.
+
+14.4.6 Registers on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of these units that stay on the free clock are given in the
+table below. The Goertzel bank, the projection unit, the classifier and the
+job controller have none. Registers of two kept groups of the rest
+breakdown move behind root gates, because terms cover them: ``busy``,
+``op_x`` and ``step`` of the FIFO read side (``sample_waiting``,
+``x_request``, ``sample_busy``), and the whole start of a job, which is
+``block_done`` and ``overrun`` (``sample_busy``, ``block_pulse``) and the
+eleven sequence registers of the job controller (``job_running``,
+``job_request``, ``pulse_pending``, ``handshake_seen``).
+
+===========  ========================================  ====  ========  ===================================================
+Unit         Registers                                 Bits  Clock     Reason
+===========  ========================================  ====  ========  ===================================================
+ring_core    ``u_request_sync``                        2     clk       synchronizer of the configuration request
+ring_core    ``u_acknowledge_sync``                    2     clk       synchronizer of the status acknowledge
+ring_core    ``overflow_seen``, ``rest_seen``          2     clk       load in every cycle with no condition, and the
+                                                                       ring core has no root gate
+dec_tx       ``request``                               1     clk       request of the decision handshake
+dec_tx       ``u_acknowledge_sync``                    2     clk       synchronizer of the acknowledge
+dec_tx       ``unit_ready``, ``u_request_sync``,       4     smp_clk   port end of the handshake
+             ``acknowledge``
+dec_tx       ``dec_valid``, ``dec_score``,             11    smp_clk   port registers, which take the word across the
+             ``dec_decision``, ``dec_irq``                             crossing and share one local branch for the port
+                                                                       skew and the clock-to-output budget
+===========  ========================================  ====  ========  ===================================================
+
+The snapshot and status registers of the ring core stay behind their leaf
+gates of release 1.2 on the free clock. A root gate over the ring core would
+cover only ``overflow_seen``, ``rest_seen`` and the clock pins of its six
+leaf gates, about 12 uW, while its status gate opens every few hundred
+cycles in a rest. The port registers of the decision port take the
+sample clock at 12.5 MHz, and gating the ten bits of the word by ``take``
+would save about 3 uW against a later port clock.
+
+14.4.7 Notes for the proof and the integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The classifier takes a new input ``y_store``, driven by a new output
+  ``y_store`` of the projection unit (its register ``store``). The core's
+  wiring must connect them.
+* ``y_change`` is not a leaf enable or a load condition. It covers the input
+  of ``held_power``, which moves with ``yi`` while the classifier waits.
+  Without it these 96 bits would have to stay on the free clock.
+* ``u_gate_macro`` gates a macro clock pin, not registers. Its enable is the
+  macro's ``MEN``, and a macro with ``MEN`` low does nothing at an edge, so
+  the macro's pins see the same accesses.
+* The kept groups of the rest breakdown lose ``busy``, ``op_x``, ``step``,
+  ``block_done``, ``overrun`` and the job controller's sequence, which now
+  take no clock in a rest.
+* The clock of the 256x48 passes two gates. Its clock pin may stay up to
+  0.3 ns early (section 13.3), which the read path of ``read_data`` relies
+  on, so the tree below the Goertzel root must keep that lead.
+
+14.5 Root gates of the rotation engine
+--------------------------------------
+
+From release 1.5 the rotation engine takes the core clock through eleven
+root gates. One stands at the root of the engine's branch in the spine and
+clocks the sequencer, the angle unit, the Gram unit, the plan, the lanes,
+the result holds and the job controller. One stands in each of the ten
+memory wrappers (``rot_mem``), at the channel mouth that its macro faces,
+and clocks the side registers in the strip along the macro's pin edge.
+Each macro clock pin also has a leaf gate of its own, opened by the
+macro's enable. The 74 leaf gates of release 1.4 in the engine keep their
+enables and their scan enable, and now hang below the root gate of their
+part. During a rest every one of these gates is closed, so no part of the
+engine's tree below them toggles and no macro clock pin is driven.
+
+Each new gate is the ``clock_gate`` wrapper with ``test_mode`` on its test
+enable. A root gate takes the ungated ``clk`` and is opened by
+``unit_en = !rst_n || unit_active``, where ``rst_n`` is the core reset and
+``unit_active`` is an OR of the terms of sections 14.5.2 and 14.5.3. Every
+register behind these gates has a known load condition, and
+``unit_active`` covers each of them. No register of the engine is
+free-running behind a gate, and none is held while its release 1.4 value
+would change. The engine therefore needs no settle counter (its settle
+count is 0, and ``unit_settling`` is left out), no ``gclk_held`` group and
+no ``held_`` assertion.
+
+14.5.1 Gates
+~~~~~~~~~~~~
+
+The new gates of the engine are given in the table below. Bits are counted
+from the RTL at ``LANES`` = 3, and the registers that were on the free
+clock in release 1.4 are marked as taken directly.
+
+=====================  ================  =========  ==============================================  =====  ============================  ======================================
+Instance               Gate              Branch     Registers behind it                             Bits   Opened by                     Closed from
+=====================  ================  =========  ==============================================  =====  ============================  ======================================
+``u_rot``              ``u_gate_unit``   spine      sequencer 440, angle unit 329, Gram unit 367,   2,656  a core reset, the init pass,  the first cycle of a rest (section
+                                                    plan 23, lanes 798 (266 each), result holds,           a stress request, a job       6.9), settle count 0
+                                                    row factor and fetch band 546, job controller          request, steps left in the
+                                                    153 (43 directly), behind 44 leaf gates                allowance
+``u_cov[m].u_mem``     ``u_gate_unit``   channel    request flags ``ren_q``, ``wen_q``, ``rd_q``    142    a core reset, the init pass,  the third cycle after the last
+                                         mouth      (3 directly), address and mask 11, write data   each   stress mode, a busy owner     request once the owner is idle,
+                                                    64, read data 64, behind 3 leaf gates                  of the macro                  settle count 0
+``u_vec[m].u_mem``     ``u_gate_unit``   channel C  request flags (3 directly), address and mask    144    as above                      as above
+                                         mouth      13, write data 64, read data 64, behind 3              each
+                                                    leaf gates
+each ``u_mem``         ``u_gate_macro``  leaf       the macro's ``A_CLK``                           0      ``ren_q || wen_q`` (the       every cycle with the macro's
+                                                                                                           macro's ``men``)              enable low
+=====================  ================  =========  ==============================================  =====  ============================  ======================================
+
+The instances are those of ``u_rot``, with ``m`` from 0 to 7 for the class
+macros and 0 to 1 for the eigenvector macros, 21 gates in all. Together
+4,080 bits hang below the eleven root gates. Of these, 73 were on the free
+clock in release 1.4 (43 in the job controller and 3 in each wrapper), and
+4,007 sat behind the 74 leaf gates. The branch of each wrapper's gate
+is the channel mouth of its macro (section 13.2), as given in the table
+below.
+
+=============================  ==============
+Wrappers                       Channel mouth
+=============================  ==============
+``u_cov[0]``, ``u_cov[4]``     channel A west
+``u_cov[1]``, ``u_cov[5]``     channel A east
+``u_cov[2]``, ``u_cov[6]``     channel B west
+``u_cov[3]``, ``u_cov[7]``     channel B east
+``u_vec[0]``                   channel C west
+``u_vec[1]``                   channel C east
+=============================  ==============
+
+The macro gate sits beside the macro's clock pin, below the wrapper's root
+gate. It passes exactly the edges at which the macro is enabled. With
+``A_MEN`` low the macro neither reads nor writes and holds ``A_DOUT``, so
+an edge it no longer takes changed nothing in release 1.4.
+
+14.5.2 Terms of the engine's gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each part of the spine gives its terms as one signal (``clock_needed``),
+and ``unit_active`` is the OR of these and ``plan_busy``. Each term is a
+register or a shallow function of registers of the ``clk`` domain. The
+terms are given in the table below with the enables and load conditions
+that imply them.
+
+=======================================  ============  ========================================================
+Term                                     Part          Implied by
+=======================================  ============  ========================================================
+``init_busy``                            sequencer     ``u_gate_init``, the init pass in ``u_gate_control``, the
+                                                       reload of the allowance from ``cfg_budget`` at its end
+``armed == stress_req``                  sequencer     loads of ``armed`` and ``stress_pending`` in
+                                                       ``u_gate_control``
+``stress_pending``, ``stress``           sequencer     ``u_gate_control``, the discard that enters stress mode,
+                                                       the stress loads of every lane
+``pause_req``                            sequencer     ``u_gate_control``, the discard of a job, and with it the
+                                                       abort of the angle and Gram units
+``paused``                               sequencer     ``u_gate_control``, the reload from ``job_budget`` at the
+                                                       job's end
+``!spent``                               sequencer     ``angle_start``: ``u_gate_control``, ``u_gate_queue``,
+                                                       ``u_gate_fetch``, the start of the angle and Gram units
+``entry_valid[0]``                       sequencer     ``plan_start``, ``complete_skip`` and the queue shift:
+                                                       ``u_gate_coef``, ``u_gate_count``, ``u_gate_queue``,
+                                                       ``u_gate_entry``, the start of the plan
+``busy``, ``done``                       angle unit    its four gates, and ``angle_done`` of the Gram unit
+``busy``, ``done``, ``gap``,             Gram unit     its eight gates, and ``angle_done`` of the sequencer
+``flight != 0``,                                       (``u_gate_queue``, ``u_gate_entry``)
+``flight_q != {3{on_q}}``,
+``pending_pq != 0``, ``mul_valid``,
+``prod_valid``, ``coef_mul``,
+``coef_prod``
+``plan_busy``                            plan          ``u_gate_count``, ``plan_done`` and every decode of the
+                                                       plan: lane loads and set-ups, ``u_gate_hold`` of the four
+                                                       groups
+``cmd_valid && paused``, ``active``,     job           the loads of its 43 registers, ``u_gate_out``,
+``cmd_done``, ``out_valid != 0``,        controller    ``u_gate_h`` and its lane loads and set-ups
+``out_count != 0``, ``v_valid``,
+``d_valid``
+``set_q``, ``s1_valid`` of each lane     lanes         ``u_gate_s1``, ``u_gate_s2``, ``u_gate_valid``
+=======================================  ============  ========================================================
+
+The start and abort inputs of the angle and Gram units are ``angle_start``
+and the discard. ``angle_start`` requires ``!spent``, and the discard
+requires ``pause_req`` or, through ``enter_stress``, ``stress_pending``.
+The registers of the job controller load in release 1.4 only when a command
+arrives while idle, while active, when ``cmd_done`` clears, while
+``out_valid`` shifts, when ``out_count`` clears after a command, and when
+``v_valid`` or ``d_valid`` changes, which the terms of its row cover.
+
+During a rest ``init_busy``, ``stress_pending``, ``stress``, ``pause_req``
+and ``paused`` are low and ``spent`` is high, the queue is empty and the
+angle, Gram and plan units are idle, which section 6.9 requires for a rest.
+The Gram unit's pipeline flags are clear by its ``done``, and the job
+controller and lanes finished with the job and the last step. ``armed ==
+stress_req`` is low, because ``armed`` is high with the request low, or
+low with a request that has stayed high since the reset. So
+``unit_active`` is low from the first cycle of a rest, and it stays low
+until a job request, a stress request or a core reset.
+
+14.5.3 Terms of a wrapper's gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each wrapper ``unit_active = fill_init || fill_stress || owner_busy ||
+ren_q || wen_q || rd_q``. ``owner_busy`` is a new input, formed in
+``rot`` from registers of the units that route requests to the macro. It
+is implied by every request that ``rot`` passes to the wrapper, as given in
+the table below, where band ``b = m div 2``, half ``h = m div 4`` and pair
+band ``k = b mod 2``.
+
+==============  ============================================================  ==============================================
+Wrapper         ``owner_busy``                                                Requests that imply it
+==============  ============================================================  ==============================================
+``u_cov[m]``    ``(plan_busy && plan_half == h && plan_act[k])``              plan requests, which need ``plan_busy``, the
+                ``|| (job_active && job_half == h)``                          half and the band's ``act``, job requests,
+                ``|| (angle_read && fetch_band == b)``                        which need ``job_active`` and the half, and
+                                                                              angle reads of the band
+``u_vec[m]``    ``plan_busy || gram_busy || job_active``                      plan requests, Gram reads (state ``SUM``) and
+                                                                              the V stream of a job
+==============  ============================================================  ==============================================
+
+``fill_init``, ``fill_stress`` and the requests imply ``next_read ||
+next_write``, which is the enable of ``u_gate_addr`` and the load condition
+of ``ren_q`` and ``wen_q`` from 0. ``ren_q`` or ``wen_q`` high covers their
+load to 0, the load of ``rd_q`` from ``ren_q`` and the macro gate, and
+``rd_q`` covers its own load to 0 and ``u_gate_read``. A request in cycle
+``t`` therefore keeps the gate open for the edges that end cycles ``t`` to
+``t + 2``, after which it closes unless the owner is still busy.
+
+14.5.4 Registers on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register of the engine's netlist stays on the free clock. The free
+branch of the engine holds only its eleven root gates. The one register of
+the RTL that stays on ``clk`` is given in the table below.
+
+=====================  ====  ===========================================================
+Register               Bits  Reason
+=====================  ====  ===========================================================
+``u_rot.gram_known``   4     state of the bench check that a step's Gram block is
+                             complete at its launch, read by no cell, so synthesis
+                             removes it. It stays on ``clk`` so that the check samples
+                             every cycle.
+=====================  ====  ===========================================================
+
+The stress request synchronizer (``u_stress_sync``) that drives
+``stress_req`` belongs to the core and stays in its kept group.
+
+14.5.5 Events at a closing gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted by rising edges of ``clk``: cycle ``n`` runs from edge
+``n`` to edge ``n + 1``. A gate passes edge ``n + 1`` when its enable is
+high in cycle ``n``. The spare cycles of an event are the cycles in which
+the enable is already high before cycle ``n``, where edge ``n + 1`` is the
+first edge that a register behind the gate needs. Zero spare cycles is the
+normal case of a gate, which the clock-gating check times.
+
+*Job request in a rest.* The block's last Goertzel write and the swap
+happen in the Goertzel bank, and ``block_done`` reaches only ``cov``,
+which sets ``pause_req`` at edge ``n``. In cycle ``n`` the rest bit falls
+(it is logic of ``pause_req``), ``unit_active`` rises with ``pause_req``,
+and the engine's gate passes edge ``n + 1``, where ``paused`` is set. That
+is 0 spare cycles. From there ``pause_req`` and ``paused`` hold the gate
+open through the job. Each command arrives with ``cmd_valid && paused``
+while the gate is already open, at least one cycle after ``paused``. At
+the job's end ``cov`` clears ``pause_req``, and in that cycle ``paused``
+is still high, so the reload of the allowance takes its edge. From the
+next cycle ``!spent`` holds the gate open. A request that is set in the
+first cycle of a rest opens the gate at once, and ``paused`` takes the same
+edge as in release 1.4. A job that arrives while the last steps are in
+flight finds the gate open.
+
+*Frame at a closing Goertzel gate.* A frame reaches the engine only as a
+later job request, above.
+
+*Ring write of the weights, the label, the forgetting rate or the budget
+in a rest.* The write reaches the core snapshot (``cfg_*``), which the
+engine reads only as ``cfg_budget`` in the last cycle of the init pass.
+The job's copies (``job_label``, ``job_forget``, ``job_budget``) change
+only at a job start, after ``pause_req`` has opened the gate. No engine
+register loads, and the gate stays closed. A new budget is taken at the
+end of the first job that starts after it reaches the snapshot (section
+6.9).
+
+*Status read in a rest.* The status crossing takes ``rest``,
+``init_busy``, ``stress``, ``steps`` and ``rotations`` from the engine in
+every cycle. They are registers behind the closed gate or logic of them,
+and hold their values. A read sees exactly what release 1.4 shows.
+
+*Stress entered and left in a rest.* The synchronizer's output
+``stress_req`` rises at edge ``n``. In cycle ``n``, ``armed ==
+stress_req`` opens the engine's gate for edge ``n + 1``, where
+``stress_pending`` is set (0 spare cycles). In cycle ``n + 1`` the rest
+bit falls and ``enter_stress`` discards, and ``stress`` is set at edge ``n
++ 2``. In cycle ``n + 2``, ``fill_stress`` opens every wrapper's gate for
+edge ``n + 3``, where ``wen_q`` rises (0 spare cycles). In cycle ``n +
+3`` the macro gates open for the first stress write at edge ``n + 4``. A
+request that falls again after one cycle has already set
+``stress_pending``, as in release 1.4. When the request falls in stress
+mode, ``stress`` holds every gate open until a core reset ends the mode.
+
+*Test mode raised in a rest.* ``test_mode`` is the test enable of all 21
+new gates, so they open at the next low phase of ``clk``. The bench changes
+``test_mode`` only while ``clk`` is low. The 73 registers that release 1.4
+clocked every cycle take every edge again and hold, because their load
+conditions are low. The leaf gates keep their enables and ``scan_en``,
+which stays low while ``smp_frame`` is low, and the macros take edges with
+``men`` low. The core reset then comes from ``rst_n`` directly, which is
+high. When ``test_mode`` falls, the gates close at the next low phase. The
+engine's function does not change, so the decision word of the together
+run leaves as in release 1.4.
+
+*Scan shift and capture with every functional enable low.* In shift,
+``test_mode`` and ``scan_en`` open every root, macro and leaf gate, and the
+chains pass every register as in release 1.4. The engine adds no register,
+so the eight chains stay as they are. In capture ``test_mode`` still opens
+the root and macro gates, whatever ``unit_active`` is, and the leaf gates
+follow their functional enables as in release 1.4. Every register
+therefore captures exactly what it captured in release 1.4, where the
+registers now on ``gclk_unit`` took the free clock.
+
+*Core reset in a rest.* ``rst_core_n`` falls asynchronously (from
+``rst_n`` or the core soft reset) and clears every register of the engine
+without a clock edge. ``!rst_n`` opens the root gates at the next low phase,
+as for the leaf gates (section 14.2). The synchronizer releases the reset
+at an edge, after which ``init_busy`` is high from its reset value, and
+``init_busy`` and ``fill_init`` keep every root gate open with no closed
+cycle. Every macro gate is closed during the reset, because ``ren_q`` and
+``wen_q`` are clear, and a macro with ``men`` low ignored those edges in
+release 1.4.
+
+*Core reset in the cycle a gate opens.* A reset that falls in the cycle
+``pause_req`` or ``stress_req`` rises also clears ``pause_req`` (``cov``
+shares the reset) and ``stress_pending``. A reset in the cycle a request
+reaches a wrapper clears ``ren_q`` and ``wen_q``, so the macro gate does
+not pass the request, and release 1.4's macro saw it with ``men`` low as
+well. The init pass follows in both cases.
+
+*Other resets.* A sample reset does not reach the engine. The ring
+registers are reset by ``rst_n`` alone, which resets the core too. A TAP
+reset clears TEST_CTRL, and ``stress_req`` falls two cycles later. With the
+request already low nothing changes, and in stress mode ``stress`` holds the
+gates open.
+
+*Init pass.* After every core reset ``init_busy`` is high for 512 cycles.
+It opens the engine's gate, ``fill_init`` opens every wrapper's gate, and
+``wen_q`` opens every macro gate from the first init write on. The reload
+from ``cfg_budget`` takes the edge after ``init_addr`` = 511 while
+``init_busy`` is still high. In the next cycle ``!spent`` keeps the
+engine's gate open. Each wrapper's gate passes the edge of its macro's
+last init write, with ``wen_q`` high, and then closes until its owner is
+busy.
+
+*Budget of 0.* ``limited`` stays low and ``spent`` never rises, so
+``!spent`` holds the engine's gate open in every cycle and the engine never
+rests, as section 6.9 specifies. The wrappers' gates still open and close
+with their owners, and the macro gates with their enables.
+
+*Virus.* Stress mode holds ``stress`` in the engine, ``fill_stress`` in
+every wrapper and ``wen_q`` in every macro gate, so all 21 gates are open
+in every cycle of the virus. Its power changes only by that of the added
+gates.
+
+The spare cycles of the events that open a gate are given in the table
+below, at ``LANES`` = 3.
+
+=====================================  ==================  =====================================  ======
+Event                                  Gate                First edge needed                      Spare
+=====================================  ==================  =====================================  ======
+job request (``pause_req``)            engine              ``paused``                             0
+job command (``cmd_valid``)            engine              ``active`` of the job controller       1 or more
+stress request                         engine              ``stress_pending``                     0
+end of the init pass, of a job         engine              reload of the allowance                open
+core reset released                    all root gates      first init write                       open
+stress mode                            every wrapper       first stress request                   0
+angle fetch of band ``b``              ``u_cov[2b]``,      first read of the angle unit           0
+                                       ``u_cov[2b+1]``
+step of the plan                       ``u_cov[m]``        first read of group ``m mod 4``        0, 4,
+                                                                                                  8, 12
+step of the plan                       ``u_vec[m]``        first read of the macro                0, 6
+Gram block                             ``u_vec[m]``        first read                             0
+V stream, diagonal stream              ``u_vec[m]``,       first read                             0
+                                       ``u_cov[m]``
+rank-one update                        ``u_cov[m]``        first read of the row                  4
+macro request                          macro gate          edge with ``men`` high                 0
+=====================================  ==================  =====================================  ======
+
+14.5.6 Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A root gate sees ``clk`` earlier than its registers by the insertion delay
+below it, so each enable path has the period less the uncertainty, that
+delay and the gate's setup. The estimates of the table below are for the
+slow corner, before the tree is built.
+
+==========================  ==================================================  ============  =========
+Gate                        Longest enable path                                 Path (ns)     Room (ns)
+==========================  ==================================================  ============  =========
+engine                      register in the spine, OR of about 45 terms and     about 1.7     about 6.7
+                            the compares (five levels), wire in the spine
+wrapper                     ``owner_busy`` from the spine's registers, or       about 2.0     about 7.2
+                            ``ren_q`` from the strip, up to 780 um of wire
+macro                       ``ren_q || wen_q`` beside the gate                  about 0.6     about 8.0
+==========================  ==================================================  ============  =========
+
+The room assumes 0.26 ns of uncertainty, 0.2 ns of gate setup and about
+1.5 ns below the engine's gate and 1.0 ns below a wrapper's gate. The
+clock-gating check of each enable must meet at the slow corner on the
+built tree.
+
+14.6 Gates of the sample and ring clocks
+----------------------------------------
+
+The sample clock (``smp_clk``) and the ring clock (``ring_clk``) get no root
+gates. Their register groups that hold through a rest are gated at the leaf,
+each by its own write. Every such gate is opened by the load condition that
+its registers had in release 1.4, decoded from registers of the gate's own
+clock domain, and every register keeps that condition inside the gate. The
+proof therefore takes each gate as a load enable and pairs the registers one
+to one. Where one gate serves several registers of one ``always`` block, its
+enable is the OR of their conditions, so it covers each of them exactly as
+the block's own guard did.
+
+No register of these units is held while its release 1.4 value would change.
+They have no ``gclk_held`` clock, no settle counter and no ``held_``
+assertion. The core clock side of the FIFO is a kept group and stays on the
+free ``clk``.
+
+As in section 14.2, every gate is also open while the reset of its domain is
+low, because a simulator whose reset is low from the start applies it only at
+a clock edge. The test enable of every gate is ``test_mode``, so each gate is
+open in scan shift and capture. Each module of these units (``smp_rx``,
+``smp_fifo``, ``ring``, ``ring_frame``, ``ring_regs``) takes ``test_mode`` as
+an input.
+
+14.6.1 Gates
+~~~~~~~~~~~~
+
+The new gates are listed in the table below. All of them are leaf gates. The
+FIFO gates sit in the west zone beside the sample receiver, and the ring
+gates along the north edge with the register ring. Bits are those of the RTL,
+with release 1.4's synthesized count in parentheses where synthesis removed
+unread bits (the three low sample bits of each FIFO entry, which the Goertzel
+bank does not read). The open share is the share of edges of the gate's clock
+at which the enable is high, over the bench's sustained run (frames back to
+back) and, for the sample clock, at the chip's rate of one frame in 6,250
+sample clock cycles.
+
+=======  ======================  =========================================  ==========  ============================  ================================  ===============
+Unit     Gate                    Registers                                  Bits        Opened by                     Closed after                      Open
+=======  ======================  =========================================  ==========  ============================  ================================  ===============
+smp_rx   ``u_gate_entry``        FIFO storage ``entry``, write pointers     346 (298)   a completed sample that the   the edge that writes it           50.0% (0.51%)
+         (``u_fifo``)            ``write_bin`` and ``write_gray``                       FIFO takes (``push``)
+smp_rx   ``u_gate_position``     byte position ``byte_count``               7           a captured frame start, or a  the edge at which the position    99.97% (1.02%)
+                                                                                        frame in progress             reaches 64 (idle)
+ring     ``u_gate_header``       ``selected``, ``write``, ``address``       10          frame bit index 4 (last hop   bit index 15 (last address bit)   2.29%
+         (``u_frame``)                                                                  bit)
+ring     ``u_gate_data``         write data shift ``data``                  31          bit index 16                  bit index 47 (last bit)           6.10%
+         (``u_frame``)
+ring     ``u_gate_reply``        read reply ``read_shift``                  32          bit index 15 of a read for    bit index 47                      4.87%
+         (``u_frame``)                                                                  this chip
+ring     ``u_gate_write``        ``control``, ``label``, ``forget``,        166         the last bit of a write for   the same edge                     0.04%
+         (``u_regs``)            ``bias_shift``, ``score_shift``,                       this chip (``write_strobe``)
+                                 ``budget``, ``weights``
+ring     ``u_gate_bundle``       configuration copy ``config_bundle``       164         ``send``                      the same edge                     0.07%
+         (``u_regs``)
+ring     ``u_gate_status_copy``  status copy ``status``                     167         a new status request with     the same edge                     24.99%
+         (``u_regs``)                                                                   the snapshot taken
+all                                                                         923 (875)
+=======  ======================  =========================================  ==========  ============================  ================================  ===============
+
+The enables are given in the table below, each beside the release 1.4 load
+condition that it equals. ``index`` is zero outside a frame, so the frame's
+decodes are written from ``busy`` and ``bit_index`` alone, and no enable
+depends on ``ring_din``. ``write_strobe``, ``read_strobe`` and ``replying``
+are written the same way, which changes no value.
+
+======================  ==============================================  ==============================================
+Gate                    Enable                                          Release 1.4 load condition
+======================  ==============================================  ==============================================
+``u_gate_entry``        ``!smp_rst_n || push``                          ``push`` (entry and both write pointers)
+``u_gate_position``     ``!smp_rst_n || frame_in || !frame_idle``       ``frame_in || !frame_idle``
+``u_gate_header``       ``!rst_n || busy && bit_index >= 4 &&``         ``in_frame`` with index 4, 5 or 6 to 15
+                        ``bit_index <= 15``
+``u_gate_data``         ``!rst_n || busy && bit_index >= 16``           ``in_frame && index >= DATA_FIRST``
+``u_gate_reply``        ``!rst_n || read_strobe || replying``           the same
+``u_gate_write``        ``!rst_n || write_strobe``                      ``write_strobe``
+``u_gate_bundle``       ``!rst_n || send``                              ``send``
+``u_gate_status_copy``  ``!rst_n || status_take``, where                ``taken_sync && request_seen !=
+                        ``status_take = taken_sync && request_seen !=   status_acknowledge``
+                        status_acknowledge``
+======================  ==============================================  ==============================================
+
+The core sends status continuously, and each bundle costs four ring clock
+cycles to cross (two synchronizer stages, ``request_seen``, then the load).
+The status copy therefore loads at every fourth ring edge, in a rest as well,
+although its value does not change there. Release 1.4's condition must stand,
+so that gate stays open a quarter of the time. The other ring gates are
+closed through a rest unless the host sends a frame.
+
+Every enable is decoded from registers of its own domain in the cycle before
+the edge that loads. At most about six cell levels lie between those
+registers and the gate, against 80 ns (sample clock) and 100 ns (ring clock).
+A leaf gate sees its clock early only by its own leaf (about 0.3 ns), so the
+clock-gating check has nearly a whole period of margin at the slow corner
+(estimate).
+
+14.6.2 Registers on free clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of these units that keep the ungated clock are listed in the
+table below, with the reason for each.
+
+==================================  ===========  ====  ==========================================================
+Register                            Clock        Bits  Reason
+==================================  ===========  ====  ==========================================================
+``frame_in``, ``data_in``           smp_clk      9     load the port pads at every edge, with no load condition
+``high_byte``                       smp_clk      8     its condition (``frame_in || !byte_count[0]``) holds while
+                                                       the receiver is idle, so it follows the idle bytes through
+                                                       a rest and a gate would stay open
+``drop_toggle``                     smp_clk      1     one bit, less than the gate that it would need
+``u_fifo.g_sync[*].u_read_sync``    smp_clk      10    read pointer synchronizer
+``read_bin``, ``read_gray``         clk          10    FIFO read side (kept)
+``g_sync[*].u_write_sync``,         clk          12    write pointer and drop synchronizers (kept)
+``u_drop_sync``
+``drop_seen``, ``fifo_overflow``    clk          2     overflow pulse (kept)
+``u_frame.line``                    ring_clk     16    delay line, loads ``ring_din`` at every edge
+``u_frame.busy``, ``bit_index``     ring_clk     7     their condition includes a start bit on ``ring_din``, a
+                                                       pad, which no enable may take
+``u_regs`` synchronizers            ring_clk     6     configuration acknowledge, snapshot flag and status
+                                                       request (kept)
+``update_pending``,                 ring_clk     4     ring crossings (kept)
+``config_request``,
+``request_seen``,
+``status_acknowledge``
+==================================  ===========  ====  ==========================================================
+
+That leaves 28 flip-flops of these units on the free sample clock, 33 on the
+free ring clock and 24 on the free core clock, against 381 (333 synthesized),
+603 and 24 in release 1.4.
+
+14.6.3 Events at a closing gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the one that captures the event. S0 is a sample clock
+edge, E0 the ring clock edge that samples a frame's start bit, and C0 a core
+clock edge.
+
+*A frame whose first byte arrives as a Goertzel gate closes.* S0 captures
+``smp_frame`` into ``frame_in``, which opens ``u_gate_position`` for S1,
+where ``byte_count`` becomes 1. The first sample is complete in the cycle
+after S1, so ``push`` opens ``u_gate_entry`` for S2, which writes the entry
+and advances ``write_gray``. Each enable is high for the whole cycle before
+its edge. The write pointer reaches ``fifo_valid`` through two free
+synchronizer stages on ``clk``, and ``fifo_valid`` is a compare of two free
+registers there, current in every core cycle. A Goertzel root gate whose
+active term holds ``fifo_valid`` is therefore open for the core edge after
+the second stage, one core cycle after ``fifo_valid`` rises, whichever cycle
+the gate closed in. The FIFO's read side never waits for a gate.
+
+*The block's last Goertzel write as a job starts.* This reaches these units
+only as a change of the status fields, which the next status copy carries.
+
+*A ring write of the weights, label, forgetting factor or budget in a rest.*
+``busy`` and ``bit_index`` take the start bit at E0 on the free clock.
+``bit_index`` reaches 4 at E3, which opens ``u_gate_header`` for E4 to E15.
+``u_gate_data`` opens for E16 to E47. At E46 ``write_strobe`` rises from
+registers alone, so ``u_gate_write`` passes E47, the edge at which the
+register takes ``{data, ring_din}`` as in release 1.4, and
+``update_pending`` rises on the free clock. ``send`` is high after E47 if
+the last request has been acknowledged, so ``u_gate_bundle`` passes E48,
+which copies the new values and toggles ``config_request``. The core takes
+the bundle into its snapshot as before, and section 6.9 gives when the
+budget takes effect. Every enable is high for one whole ring cycle before
+its edge.
+
+*A status read in a rest.* The header passes as above. At E14 ``bit_index``
+is 15 with ``selected`` set and ``write`` clear, so ``u_gate_reply`` passes
+E15, which takes the read multiplexer, and stays open to E47 for the shift.
+The status copy behind it is the one of the latest refresh, no more than
+four ring cycles old, as in release 1.4.
+
+*Stress mode entered and left in a rest.* Stress reaches these units only
+through the status fields, which the copy takes at its next refresh.
+
+*Test mode raised in a rest.* ``test_mode`` is static, and rises while
+every clock is low, as the together run raises it. The clock multiplexers then give ``clk`` to
+both domains, and every new gate is open from the first edge after that,
+through its test enable. Each register keeps its own load condition behind
+the gate, so it takes release 1.4's next state at every edge. When
+``test_mode`` falls, every gate takes its functional enable again in the low
+phase before the next edge, and the state is release 1.4's.
+
+*Scan shift and capture with every functional enable low.* ``test_mode`` is
+high in both, so every gate is open and every flip-flop of these units
+shifts and captures. The captured value is the register's functional next
+state, because the load condition stays in front of it as a multiplexer. Only
+the gate enables themselves are then not observed by scan. No flip-flop is
+added, so the chains keep their lengths.
+
+*Resets in a rest.* A sample reset (from ``rst_n`` or either soft reset)
+asserts ``smp_rst_n`` asynchronously. Both sample gates open, and the
+pointers and the position clear at once. If the assertion falls near a
+sample clock edge, a gate may pass a short pulse. The registers with a reset
+stay in reset, and only a FIFO entry could take a wrong value, as it could in
+release 1.4, where ``push`` falls as the position clears. The reset clears
+both pointers, so no entry is read before it is written again. The release
+follows a sample clock edge, so the reset term falls a whole cycle before the
+next edge, where the load conditions take over. ``frame_in`` is on the free
+clock, so a frame start at the first edge after the release opens
+``u_gate_position`` for the edge after it, as at any frame start.
+
+The ring domain is reset by ``rst_n`` alone. Every gated ring register has an
+asynchronous reset, so a short pulse at the assertion is harmless. A write
+whose last bit meets the assertion is lost, as in release 1.4, because the
+reset holds the register. A frame whose start bit comes at the first edge
+after the release is decoded as any other, since ``busy`` and ``bit_index``
+are on the free clock. A core reset also resets the sample unit as above, and
+reaches the ring domain only through ``taken_sync`` and the acknowledge
+synchronizer. It stops the status copy (``taken_sync`` low) and leads to a
+bundle refresh through ``send``, at the same edges as in release 1.4. The
+FIFO's core side resets on its free clock. The TAP reset reaches none of
+these units.
+
+*The init pass.* After a core reset the ring refreshes the bundle once or
+twice through ``send`` and ``u_gate_bundle``, within the pass, and the status
+copy resumes with the first snapshot.
+
+*A budget of 0.* No enable of these units depends on the budget or on a
+rest, so nothing changes.
+
+*The virus.* The virus sends frames back to back and reads the ring only
+around the start and the end of its stress window. ``u_gate_entry`` is open at every
+other sample edge in frames, and the ring's gated registers, apart from
+every fourth status copy, take no edge between the reads. Its power
+therefore falls by the clock pins of those ring registers and their leaves,
+about 0.1 to 0.2 mW by run 14's figures (estimate). The register ring is the
+unit that the virus leaves idle.
