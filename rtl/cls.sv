@@ -6,6 +6,7 @@ module cls (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              d_valid,
   input  logic [4:0]        d_index,
   input  logic [31:0]       d_a0,

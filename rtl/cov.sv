@@ -6,6 +6,7 @@ module cov (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Goertzel bank
   input  logic              block_done,

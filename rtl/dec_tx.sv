@@ -6,6 +6,7 @@ module dec_tx (
   // Core end
   input  logic       clk,
   input  logic       core_rst_n,
+  input  logic       test_mode,
   input  logic       word_valid,
   input  logic [9:0] word,
 

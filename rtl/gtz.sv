@@ -6,6 +6,7 @@ module gtz (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        fifo_valid,
   input  logic [20:0] fifo_data,
   output logic        fifo_ready,

@@ -248,6 +248,7 @@ module jackdaw (
     .tdi               (tdi_in),
     .tdo               (tdo_out),
     .scan_en           (scan_en),
+    .test_mode         (test_mode_in),
     .scan_in           (smp_data_in),
     .scan_out          (scan_out)
   );

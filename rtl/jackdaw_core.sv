@@ -42,6 +42,7 @@ module jackdaw_core #(
 
   // Scan
   input  logic       scan_en,
+  input  logic       test_mode,
   // verilator lint_off UNUSEDSIGNAL
   // The chains are stitched in the layout, which connects these inputs.
   input  logic [7:0] scan_in,
@@ -132,6 +133,7 @@ module jackdaw_core #(
   smp_rx u_smp_rx (
     .smp_clk       (smp_clk),
     .smp_rst_n     (rst_smp_n),
+    .test_mode     (test_mode),
     .smp_frame     (smp_frame),
     .smp_data      (smp_data),
     .clk           (clk),
@@ -150,6 +152,7 @@ module jackdaw_core #(
     .clk        (clk),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .fifo_valid (fifo_valid),
     .fifo_data  (fifo_data),
     .fifo_ready (fifo_ready),
@@ -173,6 +176,7 @@ module jackdaw_core #(
     .clk      (clk),
     .rst_n    (rst_core_n),
     .scan_en  (scan_en),
+    .test_mode (test_mode),
     .x_start  (x_start),
     .x_valid  (x_valid),
     .x_chan   (x_chan),
@@ -197,6 +201,7 @@ module jackdaw_core #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .block_done  (block_done),
     .job_busy    (job_busy),
     .x_start     (x_start),
@@ -254,6 +259,7 @@ module jackdaw_core #(
     .clk        (clk),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .pause_req  (pause_req),
     .paused     (paused),
     .cmd_valid  (cmd_valid),
@@ -290,6 +296,7 @@ module jackdaw_core #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .d_valid     (d_valid),
     .d_index     (d_index),
     .d_a0        (d_a0),
@@ -315,6 +322,7 @@ module jackdaw_core #(
   dec_tx u_dec_tx (
     .clk             (clk),
     .core_rst_n      (rst_smp_core_n),
+    .test_mode       (test_mode),
     .word_valid      (word_valid),
     .word            (word),
     .smp_clk         (smp_clk),
@@ -343,6 +351,7 @@ module jackdaw_core #(
     .clk               (clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .cfg_label         (cfg_label),
     .cfg_forget        (cfg_forget),
     .cfg_kb            (cfg_kb),

@@ -6,6 +6,7 @@ module prj (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              x_start,
   input  logic              x_valid,
   input  logic [4:0]        x_chan,

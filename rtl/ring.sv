@@ -18,6 +18,7 @@ module ring #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   output logic [1:0]        cfg_label,
   output logic [15:0]       cfg_forget,
   output logic [3:0]        cfg_kb,
@@ -71,6 +72,7 @@ module ring #(
   ) u_regs (
     .ring_clk           (ring_clk),
     .rst_n              (ring_rst_n),
+    .test_mode          (test_mode),
     .read_address       (read_address),
     .read_data          (read_data),
     .write_strobe       (write_strobe),
@@ -93,6 +95,7 @@ module ring #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .config_bundle      (config_bundle),
     .config_request     (config_request),
     .config_acknowledge (config_acknowledge),

@@ -8,6 +8,7 @@ module ring_core #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Configuration from the ring
   input  logic [163:0]      config_bundle,

@@ -8,6 +8,7 @@ module ring_regs #(
 ) (
   input  logic         ring_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Register access
   input  logic [7:0]   read_address,

@@ -8,6 +8,7 @@ module rot #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Job control from cov
   input  logic              pause_req,

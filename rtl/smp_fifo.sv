@@ -5,6 +5,7 @@
 module smp_fifo (
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        test_mode,
   input  logic        write_valid,
   input  logic [20:0] write_data,
   input  logic        clk,

@@ -5,6 +5,7 @@
 module smp_rx (
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        test_mode,
   input  logic        smp_frame,
   input  logic [7:0]  smp_data,
   input  logic        clk,
@@ -65,6 +66,7 @@ module smp_rx (
   smp_fifo u_fifo (
     .smp_clk       (smp_clk),
     .smp_rst_n     (smp_rst_n),
+    .test_mode     (test_mode),
     .write_valid   (sample_done),
     .write_data    ({byte_count[5:1], high_byte, data_in}),
     .clk           (clk),
