@@ -108,3 +108,28 @@ virus-length-case:
 	cat $(VIRUS_DIR)/long_run.txt $(VIRUS_DIR)/missing_figure.txt
 	grep -q "the run took 12814 core cycles and the stress window lasts 10351 core cycles" $(VIRUS_DIR)/long_run.txt
 	grep -q "the log gives no stress_to_ns" $(VIRUS_DIR)/missing_figure.txt
+
+# ----------------------------------------------------------------------------
+# Macro edges with the enable low (Poppy)
+# ----------------------------------------------------------------------------
+
+# The macro clock gates rest on the kit's models: an edge with the enable
+# low must leave the output and the contents alone. The case raises the
+# enable for one write among the idle edges, which the check must catch.
+MACRO_IDLE_DIR := $(BUILD)/checks/macro_idle
+MACRO_IDLE_FILES := $(CHECK_MODELS) rtl/sram_256x48.sv rtl/sram_512x64.sv tests/macro/macro_idle_tb.sv
+
+.PHONY: macro-idle macro-idle-case
+
+macro-idle:
+	mkdir -p $(MACRO_IDLE_DIR)
+	$(CHECK_SIM) --top macro_idle_tb $(MACRO_IDLE_FILES) > $(MACRO_IDLE_DIR)/idle.log 2>&1 \
+	  || { tail -n 20 $(MACRO_IDLE_DIR)/idle.log; exit 1; }
+	grep '^macro_idle:' $(MACRO_IDLE_DIR)/idle.log
+	grep -q '^MACRO IDLE PASS' $(MACRO_IDLE_DIR)/idle.log
+
+macro-idle-case:
+	mkdir -p $(MACRO_IDLE_DIR)
+	! $(CHECK_SIM) --top macro_idle_tb $(MACRO_IDLE_FILES) +enable_in_idle > $(MACRO_IDLE_DIR)/case.log 2>&1
+	grep '^macro_idle:' $(MACRO_IDLE_DIR)/case.log | tail -n 3
+	grep -q 'MACRO IDLE FAIL' $(MACRO_IDLE_DIR)/case.log
