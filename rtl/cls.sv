@@ -14,6 +14,7 @@ module cls (
   input  logic [1:0]        d_band,
   input  logic [31:0][15:0] yi,
   input  logic [31:0][15:0] yq,
+  input  logic              y_store,
   output logic              feat_done,
   input  logic              decide,
   input  logic [15:0][7:0]  job_weights,
@@ -25,6 +26,11 @@ module cls (
   output logic [9:0]        word
 );
 
+  // Unit clock
+  logic unit_en;
+  logic gclk_unit;
+  logic gclk_held;
+
   // Diagonal stream input registers
 
   logic               d_valid_in;
@@ -32,8 +38,10 @@ module cls (
   logic [4:0]         d_index_in;
   logic [1:0]         d_band_in;
   logic signed [32:0] difference;
+  logic [4:0]         d_index_in_next;
+  logic signed [32:0] difference_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       d_valid_in <= 1'b0;
       d_end_in <= 1'b0;
@@ -43,10 +51,18 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk) begin
-    d_index_in <= d_index;
+  always_ff @(posedge gclk_unit) begin
     d_band_in <= d_band;
-    difference <= 33'($signed(d_a0)) - 33'($signed(d_a1));
+  end
+
+  always_comb begin
+    d_index_in_next = d_index;
+    difference_next = 33'($signed(d_a0)) - 33'($signed(d_a1));
+  end
+
+  always_ff @(posedge gclk_held) begin
+    d_index_in <= d_index_in_next;
+    difference <= difference_next;
   end
 
   // Extreme filter tracking
@@ -69,7 +85,7 @@ module cls (
   logic [4:0]         before_last_index;
   logic               stream_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       stream_end <= 1'b0;
     end else begin
@@ -89,7 +105,7 @@ module cls (
   assign track_en = !rst_n || stream_end || d_valid_in;
 
   clock_gate u_gate_track (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (track_en),
     .test_en (scan_en),
     .gclk    (gclk_track)
@@ -168,7 +184,7 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       sequence_busy <= 1'b0;
       filter_count <= 2'd0;
@@ -204,20 +220,36 @@ module cls (
 
   assign filter = chosen[filter_count];
 
-  always_ff @(posedge clk) begin
+  logic [15:0] magnitude_i_next;
+  logic [15:0] magnitude_q_next;
+  logic [15:0] bits_i_next;
+  logic [15:0] bits_q_next;
+  logic [31:0] power_next;
+
+  always_comb begin
     if (step == 5'd0) begin
-      magnitude_i <= magnitude(yi[filter]);
-      magnitude_q <= magnitude(yq[filter]);
-      bits_i <= magnitude(yi[filter]);
-      bits_q <= magnitude(yq[filter]);
-      power <= 32'd0;
+      magnitude_i_next = magnitude(yi[filter]);
+      magnitude_q_next = magnitude(yq[filter]);
+      bits_i_next = magnitude(yi[filter]);
+      bits_q_next = magnitude(yq[filter]);
+      power_next = 32'd0;
     end else begin
-      bits_i <= bits_i << 1;
-      bits_q <= bits_q << 1;
-      power <= (power << 1)
-             + (bits_i[15] ? 32'(magnitude_i) : 32'd0)
-             + (bits_q[15] ? 32'(magnitude_q) : 32'd0);
+      magnitude_i_next = magnitude_i;
+      magnitude_q_next = magnitude_q;
+      bits_i_next = bits_i << 1;
+      bits_q_next = bits_q << 1;
+      power_next = (power << 1)
+                 + (bits_i[15] ? 32'(magnitude_i) : 32'd0)
+                 + (bits_q[15] ? 32'(magnitude_q) : 32'd0);
     end
+  end
+
+  always_ff @(posedge gclk_held) begin
+    magnitude_i <= magnitude_i_next;
+    magnitude_q <= magnitude_q_next;
+    bits_i <= bits_i_next;
+    bits_q <= bits_q_next;
+    power <= power_next;
   end
 
   // Log power
@@ -248,7 +280,7 @@ module cls (
   assign feature_en = !rst_n || power_ready || feature_ready || decide;
 
   clock_gate u_gate_feature (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (feature_en),
     .test_en (scan_en),
     .gclk    (gclk_feature)
@@ -264,7 +296,7 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       feature_ready <= 1'b0;
       feature_filter <= 2'd0;
@@ -283,7 +315,7 @@ module cls (
   assign weight = job_weights[{band, feature_filter}];
   assign weighted = weight * $signed({1'b0, feature});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       feat_done <= 1'b0;
     end else begin
@@ -320,7 +352,7 @@ module cls (
   assign score_en = !rst_n || decide || shifting || word_step;
 
   clock_gate u_gate_score (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (score_en),
     .test_en (scan_en),
     .gclk    (gclk_score)
@@ -351,7 +383,7 @@ module cls (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       word_step <= 1'b0;
       word_valid <= 1'b0;
@@ -389,6 +421,64 @@ module cls (
   always_ff @(posedge gclk_score) begin
     if (word_step) begin
       word <= {job_irq_en && decision != previous_decision, decision, score_byte};
+    end
+  end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic diagonal_input;
+  logic band_change;
+  logic power_sequence;
+  logic filter_change;
+  logic feature_pending;
+  logic score_pending;
+  logic y_change;
+  logic unit_active;
+  logic unit_settling;
+  logic settle_count;
+
+  assign diagonal_input = d_valid | d_valid_in | d_end_in | stream_end;
+  assign band_change = d_band != d_band_in;
+  assign power_sequence = sequence_busy | power_ready;
+  assign filter_change = (power_filter != filter_count) | (feature_filter != power_filter);
+  assign feature_pending = feature_ready | feat_done;
+  assign score_pending = decide | shifting | word_step | word_valid;
+
+  // The power registers follow the column of yi and yq that the projection
+  // stores while the classifier waits, one edge after the store.
+  assign y_change = y_store;
+
+  assign unit_active = diagonal_input | band_change | power_sequence | filter_change
+                     | feature_pending | score_pending | y_change;
+
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 1'b1;
+    end else begin
+      settle_count <= unit_active;
+    end
+  end
+
+  assign unit_settling = settle_count != 1'b0;  // proof: 1'b0
+  assign unit_en = !rst_n | unit_active | unit_settling;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
+  );
+
+  assign gclk_held = gclk_unit;  // proof: clk
+
+  // Held groups
+  always @(posedge clk) begin
+    if (rst_n && !test_mode && !unit_en) begin
+      held_diagonal: assert ({d_index_in_next, difference_next} === {d_index_in, difference});
+      held_power: assert ({magnitude_i_next, magnitude_q_next, bits_i_next, bits_q_next, power_next}
+                          === {magnitude_i, magnitude_q, bits_i, bits_q, power});
     end
   end
 

@@ -78,6 +78,8 @@ module cov (
   logic       feat_seen;
   logic       latch;
   logic       gclk_latch;
+  logic       unit_en;
+  logic       gclk_unit;
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -87,7 +89,7 @@ module cov (
   // for them, so each one is remembered from the start of its band. The
   // x_loaded and y_ready levels still show the last band while x_start is
   // high, so they are ignored in that cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       band      <= 2'd0;
@@ -198,7 +200,7 @@ module cov (
   logic gclk_blocks;
 
   clock_gate u_gate_blocks (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (!rst_n || state == RELEASE),
     .test_en (scan_en),
     .gclk    (gclk_blocks)
@@ -223,7 +225,7 @@ module cov (
   assign latch = (state == PAUSE) && paused;
 
   clock_gate u_gate_latch (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (latch),
     .test_en (scan_en),
     .gclk    (gclk_latch)
@@ -252,5 +254,33 @@ module cov (
       job_budget  <= cfg_budget;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------------------
+
+  // Outside a job the sequence moves only on a job request, on the fall of
+  // its own pulses and on a handshake that it has not yet seen. Nothing in
+  // the controller needs edges to settle, so there is no settle count.
+  logic job_running;
+  logic job_request;
+  logic pulse_pending;
+  logic handshake_seen;
+  logic unit_active;
+
+  assign job_running = state != IDLE;
+  assign job_request = block_done;
+  assign pulse_pending = x_start | cmd_valid | decide;
+  assign handshake_seen = (x_loaded & !x_seen) | (y_ready & !y_seen) | (feat_done & !feat_seen);
+
+  assign unit_active = job_running | job_request | pulse_pending | handshake_seen;
+  assign unit_en = !rst_n | unit_active;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
+  );
 
 endmodule

@@ -44,7 +44,19 @@ module dec_tx (
   end
 
   // The held word needs no reset, because the request guards it.
-  always_ff @(posedge clk) begin
+  logic word_en;
+  logic gclk_word;
+
+  assign word_en = word_valid && !request && !acknowledge_sync;
+
+  clock_gate u_gate_word (
+    .clk     (clk),
+    .en      (word_en),
+    .test_en (test_mode),
+    .gclk    (gclk_word)
+  );
+
+  always_ff @(posedge gclk_word) begin
     if (word_valid && !request && !acknowledge_sync) begin
       word_hold <= word;
     end

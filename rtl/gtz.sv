@@ -22,6 +22,14 @@ module gtz (
   output logic [15:0] x_q
 );
 
+  // Unit clock
+
+  // Registers that load in every cycle take gclk_held, which is gclk_unit
+  // under another name. The gate stops them only once they have settled.
+  logic unit_en;
+  logic gclk_unit;
+  logic gclk_held;
+
   // Band constants
 
   // Returns the low or high byte of C (Q2.14) or S (Q1.15) of a band.
@@ -77,7 +85,7 @@ module gtz (
   assign fifo_ready = start_sample;
   assign read_slot = busy && (op_x ? step == 4'd0 : !step[0] && !step[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       op_x <= 1'b0;
@@ -96,7 +104,7 @@ module gtz (
   logic gclk_sample;
 
   clock_gate u_gate_sample (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (start_sample),
     .test_en (scan_en),
     .gclk    (gclk_sample)
@@ -115,7 +123,7 @@ module gtz (
   assign sample_end = busy && !op_x && step == 4'd11;
   assign block_end = sample_end && sample_chan == 5'd31 && block_index == 7'd127;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       block_index <= 7'd0;
       work_buf <= 1'b0;
@@ -135,7 +143,7 @@ module gtz (
 
   // x read requests
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       x_pending <= 1'b0;
       x_read_chan <= 5'd0;
@@ -181,49 +189,87 @@ module gtz (
 
   assign first_index = block_index == 7'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid bits
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       tag_issue_valid <= 1'b0;
-      tag_issue_x <= 1'b0;
-      tag_issue_zero <= 1'b0;
-      tag_issue_band <= 2'd0;
       tag_macro_valid <= 1'b0;
-      tag_macro_x <= 1'b0;
-      tag_macro_zero <= 1'b0;
-      tag_macro_band <= 2'd0;
       tag_low_valid <= 1'b0;
-      tag_low_x <= 1'b0;
-      tag_low_zero <= 1'b0;
-      tag_low_band <= 2'd0;
       tag_high_valid <= 1'b0;
-      tag_high_x <= 1'b0;
-      tag_high_band <= 2'd0;
       tag_sum_valid <= 1'b0;
-      tag_sum_x <= 1'b0;
-      tag_sum_band <= 2'd0;
       tag_sine_high <= 1'b0;
       tag_sine_sum <= 1'b0;
     end else begin
       tag_issue_valid <= read_slot;
-      tag_issue_x <= op_x;
-      tag_issue_zero <= !op_x && first_index;
-      tag_issue_band <= op_x ? x_read_band : step[2:1];
       tag_macro_valid <= tag_issue_valid;
-      tag_macro_x <= tag_issue_x;
-      tag_macro_zero <= tag_issue_zero;
-      tag_macro_band <= tag_issue_band;
       tag_low_valid <= tag_macro_valid;
-      tag_low_x <= tag_macro_x;
-      tag_low_zero <= tag_macro_zero;
-      tag_low_band <= tag_macro_band;
       tag_high_valid <= tag_low_valid;
-      tag_high_x <= tag_low_x;
-      tag_high_band <= tag_low_band;
       tag_sum_valid <= tag_high_valid;
-      tag_sum_x <= tag_high_x;
-      tag_sum_band <= tag_high_band;
       tag_sine_high <= tag_sum_valid && tag_sum_x;
       tag_sine_sum <= tag_sine_high;
+    end
+  end
+
+  // Tag fields
+  logic       tag_issue_x_next;
+  logic       tag_issue_zero_next;
+  logic [1:0] tag_issue_band_next;
+  logic       tag_macro_x_next;
+  logic       tag_macro_zero_next;
+  logic [1:0] tag_macro_band_next;
+  logic       tag_low_x_next;
+  logic       tag_low_zero_next;
+  logic [1:0] tag_low_band_next;
+  logic       tag_high_x_next;
+  logic [1:0] tag_high_band_next;
+  logic       tag_sum_x_next;
+  logic [1:0] tag_sum_band_next;
+
+  always_comb begin
+    tag_issue_x_next = op_x;
+    tag_issue_zero_next = !op_x && first_index;
+    tag_issue_band_next = op_x ? x_read_band : step[2:1];
+    tag_macro_x_next = tag_issue_x;
+    tag_macro_zero_next = tag_issue_zero;
+    tag_macro_band_next = tag_issue_band;
+    tag_low_x_next = tag_macro_x;
+    tag_low_zero_next = tag_macro_zero;
+    tag_low_band_next = tag_macro_band;
+    tag_high_x_next = tag_low_x;
+    tag_high_band_next = tag_low_band;
+    tag_sum_x_next = tag_high_x;
+    tag_sum_band_next = tag_high_band;
+  end
+
+  always_ff @(posedge gclk_held or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_issue_x <= 1'b0;
+      tag_issue_zero <= 1'b0;
+      tag_issue_band <= 2'd0;
+      tag_macro_x <= 1'b0;
+      tag_macro_zero <= 1'b0;
+      tag_macro_band <= 2'd0;
+      tag_low_x <= 1'b0;
+      tag_low_zero <= 1'b0;
+      tag_low_band <= 2'd0;
+      tag_high_x <= 1'b0;
+      tag_high_band <= 2'd0;
+      tag_sum_x <= 1'b0;
+      tag_sum_band <= 2'd0;
+    end else begin
+      tag_issue_x <= tag_issue_x_next;
+      tag_issue_zero <= tag_issue_zero_next;
+      tag_issue_band <= tag_issue_band_next;
+      tag_macro_x <= tag_macro_x_next;
+      tag_macro_zero <= tag_macro_zero_next;
+      tag_macro_band <= tag_macro_band_next;
+      tag_low_x <= tag_low_x_next;
+      tag_low_zero <= tag_low_zero_next;
+      tag_low_band <= tag_low_band_next;
+      tag_high_x <= tag_high_x_next;
+      tag_high_band <= tag_high_band_next;
+      tag_sum_x <= tag_sum_x_next;
+      tag_sum_band <= tag_sum_band_next;
     end
   end
 
@@ -242,7 +288,7 @@ module gtz (
 
   assign sample_write = tag_sum_valid && !tag_sum_x;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
@@ -254,19 +300,42 @@ module gtz (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [7:0]  mem_addr_next;
+  logic [47:0] mem_din_next;
+
+  always_comb begin
     if (sample_write) begin
-      mem_addr <= {work_buf, sample_chan, tag_sum_band};
+      mem_addr_next = {work_buf, sample_chan, tag_sum_band};
     end else if (op_x) begin
-      mem_addr <= {!work_buf, x_read_chan, x_read_band};
+      mem_addr_next = {!work_buf, x_read_chan, x_read_band};
     end else begin
-      mem_addr <= {work_buf, sample_chan, step[2:1]};
+      mem_addr_next = {work_buf, sample_chan, step[2:1]};
     end
-    mem_din <= {held_state, stage2_sum[23:0]};
+    mem_din_next = {held_state, stage2_sum[23:0]};
   end
 
+  always_ff @(posedge gclk_held) begin
+    mem_addr <= mem_addr_next;
+    mem_din <= mem_din_next;
+  end
+
+  // Macro clock
+  logic gclk_macro;
+  logic clk_macro;
+
+  clock_gate u_gate_macro (
+    .clk     (gclk_unit),
+    .en      (mem_men),
+    .test_en (test_mode),
+    .gclk    (gclk_macro)
+  );
+
+  // The proof copy clocks the macro from clk, because an edge with the
+  // macro enable low changes neither its contents nor its output.
+  assign clk_macro = gclk_macro;  // proof: clk
+
   sram_256x48 u_gtz_state (
-    .clk  (clk),
+    .clk  (clk_macro),
     .men  (mem_men),
     .wen  (mem_wen),
     .ren  (mem_ren),
@@ -278,8 +347,14 @@ module gtz (
 
   // The macro output leaves little of the period, so it is captured in
   // every cycle with nothing in front of the register.
-  always_ff @(posedge clk) begin
-    read_data <= mem_dout;
+  logic [47:0] read_data_next;
+
+  always_comb begin
+    read_data_next = mem_dout;
+  end
+
+  always_ff @(posedge gclk_held) begin
+    read_data <= read_data_next;
   end
 
   // Multiplier
@@ -312,22 +387,28 @@ module gtz (
   assign product_en = tag_low_valid || x_first_sum || tag_sine_sum;
 
   clock_gate u_gate_product (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (product_en),
     .test_en (scan_en),
     .gclk    (gclk_product)
   );
 
-  always_ff @(posedge clk) begin
+  logic [7:0] factor_next;
+
+  always_comb begin
     if (tag_low_valid) begin
-      factor <= constant_byte(tag_low_band, 1'b0, 1'b1);
+      factor_next = constant_byte(tag_low_band, 1'b0, 1'b1);
     end else if (tag_high_valid && tag_high_x) begin
-      factor <= constant_byte(tag_high_band, 1'b1, 1'b0);
+      factor_next = constant_byte(tag_high_band, 1'b1, 1'b0);
     end else if (x_first_sum) begin
-      factor <= constant_byte(tag_sum_band, 1'b1, 1'b1);
+      factor_next = constant_byte(tag_sum_band, 1'b1, 1'b1);
     end else begin
-      factor <= constant_byte(tag_macro_band, 1'b0, 1'b0);
+      factor_next = constant_byte(tag_macro_band, 1'b0, 1'b0);
     end
+  end
+
+  always_ff @(posedge gclk_held) begin
+    factor <= factor_next;
   end
 
   assign state_s1 = read_data[23:0];
@@ -336,7 +417,7 @@ module gtz (
 
   // The operand selects are decoded a cycle ahead, so the multiplier input
   // is one AND-OR level from the read data register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       pick_held <= 1'b1;
       pick_s1 <= 1'b0;
@@ -354,10 +435,18 @@ module gtz (
 
   assign partial = operand * $signed({1'b0, factor});
 
-  always_ff @(posedge clk) begin
-    if (!(tag_low_valid || x_first_sum)) begin
-      product_high <= partial;
+  logic signed [32:0] product_high_next;
+
+  always_comb begin
+    if (tag_low_valid || x_first_sum) begin
+      product_high_next = product_high;
+    end else begin
+      product_high_next = partial;
     end
+  end
+
+  always_ff @(posedge gclk_held) begin
+    product_high <= product_high_next;
   end
 
   always_ff @(posedge gclk_product) begin
@@ -425,7 +514,7 @@ module gtz (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       x_chan <= 5'd0;
@@ -438,6 +527,76 @@ module gtz (
         x_chan <= x_out_chan;
         x_out_chan <= x_out_chan + 5'd1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic       sample_waiting;
+  logic       x_request;
+  logic       sample_busy;
+  logic       tag_valid;
+  logic       macro_control;
+  logic       operand_pick;
+  logic       block_pulse;
+  logic       x_output;
+  logic       unit_active;
+  logic       unit_settling;
+  logic [3:0] settle_count;
+
+  assign sample_waiting = fifo_valid;
+  assign x_request = x_start | x_pending;
+  assign sample_busy = busy;
+  assign tag_valid = tag_issue_valid | tag_macro_valid | tag_low_valid | tag_high_valid
+                   | tag_sum_valid | tag_sine_high | tag_sine_sum;
+  assign macro_control = mem_men | mem_wen | mem_ren;
+  assign operand_pick = !pick_held | pick_s1 | pick_s2;
+  assign block_pulse = block_done | overrun;
+  assign x_output = x_valid;
+
+  assign unit_active = sample_waiting | x_request | sample_busy | tag_valid | macro_control
+                     | operand_pick | block_pulse | x_output;
+
+  // Eight edges cover the longest chain of held registers, from the tags
+  // through factor and product_high to mem_din.
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd8;
+    end else if (unit_active) begin
+      settle_count <= 4'd8;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign unit_settling = settle_count != 4'd0;  // proof: 1'b0
+  assign unit_en = !rst_n | unit_active | unit_settling;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
+  );
+
+  assign gclk_held = gclk_unit;  // proof: clk
+
+  // Held groups
+  always @(posedge clk) begin
+    if (rst_n && !test_mode && !unit_en) begin
+      held_tag: assert ({tag_issue_x_next, tag_issue_zero_next, tag_issue_band_next,
+                         tag_macro_x_next, tag_macro_zero_next, tag_macro_band_next,
+                         tag_low_x_next, tag_low_zero_next, tag_low_band_next,
+                         tag_high_x_next, tag_high_band_next, tag_sum_x_next, tag_sum_band_next}
+                        === {tag_issue_x, tag_issue_zero, tag_issue_band,
+                             tag_macro_x, tag_macro_zero, tag_macro_band,
+                             tag_low_x, tag_low_zero, tag_low_band,
+                             tag_high_x, tag_high_band, tag_sum_x, tag_sum_band});
+      held_datapath: assert ({read_data_next, factor_next, product_high_next}
+                             === {read_data, factor, product_high});
+      held_port: assert ({mem_addr_next, mem_din_next} === {mem_addr, mem_din});
     end
   end
 

@@ -75,6 +75,7 @@ module jackdaw_core #(
   logic [15:0]       v_lo;
   logic [15:0]       v_hi;
   logic              y_ready;
+  logic              y_store;
   logic [31:0][15:0] yi;
   logic [31:0][15:0] yq;
 
@@ -189,6 +190,7 @@ module jackdaw_core #(
     .v_lo     (v_lo),
     .v_hi     (v_hi),
     .y_ready  (y_ready),
+    .y_store  (y_store),
     .yi       (yi),
     .yq       (yq)
   );
@@ -304,6 +306,7 @@ module jackdaw_core #(
     .d_band      (d_band),
     .yi          (yi),
     .yq          (yq),
+    .y_store     (y_store),
     .feat_done   (feat_done),
     .decide      (decide),
     .job_weights (job_weights),

@@ -19,9 +19,15 @@ module prj (
   input  logic [15:0]       v_lo,
   input  logic [15:0]       v_hi,
   output logic              y_ready,
+  output logic              y_store,
   output logic [31:0][15:0] yi,
   output logic [31:0][15:0] yq
 );
+
+  // Unit clock
+  logic unit_en;
+  logic gclk_unit;
+  logic gclk_held;
 
   // V stream input registers
 
@@ -31,24 +37,43 @@ module prj (
   logic        v_final_in;
   logic [15:0] v_lo_in;
   logic [15:0] v_hi_in;
+  logic        v_first_in_next;
+  logic        v_last_in_next;
+  logic        v_final_in_next;
+  logic [15:0] v_lo_in_next;
+  logic [15:0] v_hi_in_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       v_valid_in <= 1'b0;
+    end else begin
+      v_valid_in <= v_valid;
+    end
+  end
+
+  always_comb begin
+    v_first_in_next = v_row == 4'd0;
+    v_last_in_next = v_row == 4'd15;
+    v_final_in_next = v_col == 5'd31;
+    v_lo_in_next = v_lo;
+    v_hi_in_next = v_hi;
+  end
+
+  always_ff @(posedge gclk_held or negedge rst_n) begin
+    if (!rst_n) begin
       v_first_in <= 1'b0;
       v_last_in <= 1'b0;
       v_final_in <= 1'b0;
     end else begin
-      v_valid_in <= v_valid;
-      v_first_in <= v_row == 4'd0;
-      v_last_in <= v_row == 4'd15;
-      v_final_in <= v_col == 5'd31;
+      v_first_in <= v_first_in_next;
+      v_last_in <= v_last_in_next;
+      v_final_in <= v_final_in_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    v_lo_in <= v_lo;
-    v_hi_in <= v_hi;
+  always_ff @(posedge gclk_held) begin
+    v_lo_in <= v_lo_in_next;
+    v_hi_in <= v_hi_in_next;
   end
 
   // x banks
@@ -71,14 +96,14 @@ module prj (
   assign gate_high = load_high || v_valid_in;
 
   clock_gate u_gate_low (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (gate_low),
     .test_en (scan_en),
     .gclk    (clk_low)
   );
 
   clock_gate u_gate_high (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (gate_high),
     .test_en (scan_en),
     .gclk    (clk_high)
@@ -106,7 +131,7 @@ module prj (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       x_loaded <= 1'b0;
     end else if (x_start) begin
@@ -139,33 +164,56 @@ module prj (
   assign xi_high_row = ring_high[0][31:16];
   assign xq_high_row = ring_high[0][15:0];
 
-  always_ff @(posedge clk) begin
-    yi_byte0 <= v_low_row * $signed({1'b0, xi_low_row[7:0]})
-              + v_high_row * $signed({1'b0, xi_high_row[7:0]});
-    yi_byte1 <= v_low_row * $signed(xi_low_row[15:8])
-              + v_high_row * $signed(xi_high_row[15:8]);
-    yq_byte0 <= v_low_row * $signed({1'b0, xq_low_row[7:0]})
-              + v_high_row * $signed({1'b0, xq_high_row[7:0]});
-    yq_byte1 <= v_low_row * $signed(xq_low_row[15:8])
-              + v_high_row * $signed(xq_high_row[15:8]);
+  logic signed [25:0] yi_byte0_next;
+  logic signed [25:0] yi_byte1_next;
+  logic signed [25:0] yq_byte0_next;
+  logic signed [25:0] yq_byte1_next;
+
+  always_comb begin
+    yi_byte0_next = v_low_row * $signed({1'b0, xi_low_row[7:0]})
+                  + v_high_row * $signed({1'b0, xi_high_row[7:0]});
+    yi_byte1_next = v_low_row * $signed(xi_low_row[15:8])
+                  + v_high_row * $signed(xi_high_row[15:8]);
+    yq_byte0_next = v_low_row * $signed({1'b0, xq_low_row[7:0]})
+                  + v_high_row * $signed({1'b0, xq_high_row[7:0]});
+    yq_byte1_next = v_low_row * $signed(xq_low_row[15:8])
+                  + v_high_row * $signed(xq_high_row[15:8]);
+  end
+
+  always_ff @(posedge gclk_held) begin
+    yi_byte0 <= yi_byte0_next;
+    yi_byte1 <= yi_byte1_next;
+    yq_byte0 <= yq_byte0_next;
+    yq_byte1 <= yq_byte1_next;
   end
 
   logic partial_valid;
   logic partial_first;
   logic partial_last;
   logic partial_final;
+  logic partial_first_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-      partial_first <= 1'b0;
       partial_last <= 1'b0;
       partial_final <= 1'b0;
     end else begin
       partial_valid <= v_valid_in;
-      partial_first <= v_first_in;
       partial_last <= v_valid_in && v_last_in;
       partial_final <= v_valid_in && v_last_in && v_final_in;
+    end
+  end
+
+  always_comb begin
+    partial_first_next = v_first_in;
+  end
+
+  always_ff @(posedge gclk_held or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_first <= 1'b0;
+    end else begin
+      partial_first <= partial_first_next;
     end
   end
 
@@ -184,7 +232,7 @@ module prj (
   logic clk_sum;
 
   clock_gate u_gate_sum (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (partial_valid),
     .test_en (scan_en),
     .gclk    (clk_sum)
@@ -201,7 +249,7 @@ module prj (
   logic store_final;
   logic clk_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       store <= 1'b0;
       store_final <= 1'b0;
@@ -229,8 +277,10 @@ module prj (
     end
   endfunction
 
+  assign y_store = store;
+
   clock_gate u_gate_y (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (store),
     .test_en (scan_en),
     .gclk    (clk_y)
@@ -245,6 +295,59 @@ module prj (
     end
     yi[31] <= round_column(yi_sum);
     yq[31] <= round_column(yq_sum);
+  end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  logic       x_input;
+  logic       v_input;
+  logic       partial_pending;
+  logic       store_pending;
+  logic       unit_active;
+  logic       unit_settling;
+  logic [1:0] settle_count;
+
+  assign x_input = x_valid | x_start;
+  assign v_input = v_valid | v_valid_in;
+  assign partial_pending = partial_valid | partial_last | partial_final;
+  assign store_pending = store | store_final;
+
+  assign unit_active = x_input | v_input | partial_pending | store_pending;
+
+  // Two edges take the input registers and then the partial products to
+  // their fixed point after the last x word or V word.
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 2'd2;
+    end else if (unit_active) begin
+      settle_count <= 2'd2;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign unit_settling = settle_count != 2'd0;  // proof: 1'b0
+  assign unit_en = !rst_n | unit_active | unit_settling;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
+  );
+
+  assign gclk_held = gclk_unit;  // proof: clk
+
+  // Held groups
+  always @(posedge clk) begin
+    if (rst_n && !test_mode && !unit_en) begin
+      held_v_input: assert ({v_first_in_next, v_last_in_next, v_final_in_next, v_lo_in_next, v_hi_in_next}
+                            === {v_first_in, v_last_in, v_final_in, v_lo_in, v_hi_in});
+      held_partial: assert ({partial_first_next, yi_byte0_next, yi_byte1_next, yq_byte0_next, yq_byte1_next}
+                            === {partial_first, yi_byte0, yi_byte1, yq_byte0, yq_byte1});
+    end
   end
 
 endmodule

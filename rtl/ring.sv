@@ -57,6 +57,7 @@ module ring #(
   ring_frame u_frame (
     .ring_clk      (ring_clk),
     .rst_n         (ring_rst_n),
+    .test_mode     (test_mode),
     .ring_din      (ring_din),
     .ring_dout     (ring_dout),
     .read_address  (read_address),

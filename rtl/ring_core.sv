@@ -121,28 +121,84 @@ module ring_core #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overruns <= 8'd0;
-      overflows <= 8'd0;
-      rests <= 8'd0;
       rest_seen <= 1'b0;
-      decision <= 10'd0;
     end else begin
-      if (overrun && overruns != 8'hFF) begin
-        overruns <= overruns + 8'd1;
-      end
-
-      if (overflow_seen && overflows != 8'hFF) begin
-        overflows <= overflows + 8'd1;
-      end
-
       rest_seen <= rest;
-      if (rest && !rest_seen && rests != 8'hFF) begin
-        rests <= rests + 8'd1;
-      end
+    end
+  end
 
-      if (word_valid) begin
-        decision <= word;
-      end
+  // Each count and the decision word take the clock only when they load
+  logic overruns_en;
+  logic overflows_en;
+  logic rests_en;
+  logic decision_en;
+  logic gclk_overruns;
+  logic gclk_overflows;
+  logic gclk_rests;
+  logic gclk_decision;
+
+  assign overruns_en = !rst_n || (overrun && overruns != 8'hFF);
+  assign overflows_en = !rst_n || (overflow_seen && overflows != 8'hFF);
+  assign rests_en = !rst_n || (rest && !rest_seen && rests != 8'hFF);
+  assign decision_en = !rst_n || word_valid;
+
+  clock_gate u_gate_overruns (
+    .clk     (clk),
+    .en      (overruns_en),
+    .test_en (test_mode),
+    .gclk    (gclk_overruns)
+  );
+
+  clock_gate u_gate_overflows (
+    .clk     (clk),
+    .en      (overflows_en),
+    .test_en (test_mode),
+    .gclk    (gclk_overflows)
+  );
+
+  clock_gate u_gate_rests (
+    .clk     (clk),
+    .en      (rests_en),
+    .test_en (test_mode),
+    .gclk    (gclk_rests)
+  );
+
+  clock_gate u_gate_decision (
+    .clk     (clk),
+    .en      (decision_en),
+    .test_en (test_mode),
+    .gclk    (gclk_decision)
+  );
+
+  always_ff @(posedge gclk_overruns or negedge rst_n) begin
+    if (!rst_n) begin
+      overruns <= 8'd0;
+    end else if (overrun && overruns != 8'hFF) begin
+      overruns <= overruns + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_overflows or negedge rst_n) begin
+    if (!rst_n) begin
+      overflows <= 8'd0;
+    end else if (overflow_seen && overflows != 8'hFF) begin
+      overflows <= overflows + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_rests or negedge rst_n) begin
+    if (!rst_n) begin
+      rests <= 8'd0;
+    end else if (rest && !rest_seen && rests != 8'hFF) begin
+      rests <= rests + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_decision or negedge rst_n) begin
+    if (!rst_n) begin
+      decision <= 10'd0;
+    end else if (word_valid) begin
+      decision <= word;
     end
   end
 

@@ -5,6 +5,7 @@
 module ring_frame (
   input  logic        ring_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ring_din,
   output logic        ring_dout,
 
@@ -34,6 +35,12 @@ module ring_frame (
   logic [31:0] read_shift;
   logic        read_strobe;
   logic        replying;
+  logic        header_en;
+  logic        data_en;
+  logic        reply_en;
+  logic        gclk_header;
+  logic        gclk_data;
+  logic        gclk_reply;
 
   // ==========================================================================
   // Frame position
@@ -58,7 +65,19 @@ module ring_frame (
   // Header fields
   // ==========================================================================
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  // The gates of the fields decode busy and bit_index alone. The index is
+  // zero outside a frame, so these equal the fields' own load conditions
+  // and no enable depends on ring_din.
+  assign header_en = !rst_n || (busy && bit_index >= HOP_LAST && bit_index <= ADDRESS_LAST);
+
+  clock_gate u_gate_header (
+    .clk     (ring_clk),
+    .en      (header_en),
+    .test_en (test_mode),
+    .gclk    (gclk_header)
+  );
+
+  always_ff @(posedge gclk_header or negedge rst_n) begin
     if (!rst_n) begin
       selected <= 1'b0;
       write <= 1'b0;
@@ -83,27 +102,48 @@ module ring_frame (
   // ==========================================================================
 
   assign read_address = {address[6:0], ring_din};
-  assign read_strobe = in_frame && index == ADDRESS_LAST && selected && !write;
-  assign replying = in_frame && index >= DATA_FIRST && selected && !write;
+  assign read_strobe = busy && bit_index == ADDRESS_LAST && selected && !write;
+  assign replying = busy && bit_index >= DATA_FIRST && selected && !write;
 
-  assign write_strobe = in_frame && index == FRAME_LAST && selected && write;
+  assign write_strobe = busy && bit_index == FRAME_LAST && selected && write;
   assign write_address = address;
   assign write_data = {data, ring_din};
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  assign data_en = !rst_n || (busy && bit_index >= DATA_FIRST);
+
+  clock_gate u_gate_data (
+    .clk     (ring_clk),
+    .en      (data_en),
+    .test_en (test_mode),
+    .gclk    (gclk_data)
+  );
+
+  always_ff @(posedge gclk_data or negedge rst_n) begin
     if (!rst_n) begin
       data <= 31'd0;
-      read_shift <= 32'd0;
-    end else begin
-      if (in_frame && index >= DATA_FIRST) begin
-        data <= {data[29:0], ring_din};
-      end
+    end else if (in_frame && index >= DATA_FIRST) begin
+      data <= {data[29:0], ring_din};
+    end
+  end
 
-      if (read_strobe) begin
-        read_shift <= read_data;
-      end else if (replying) begin
-        read_shift <= {read_shift[30:0], 1'b0};
-      end
+  // Read reply
+
+  assign reply_en = !rst_n || read_strobe || replying;
+
+  clock_gate u_gate_reply (
+    .clk     (ring_clk),
+    .en      (reply_en),
+    .test_en (test_mode),
+    .gclk    (gclk_reply)
+  );
+
+  always_ff @(posedge gclk_reply or negedge rst_n) begin
+    if (!rst_n) begin
+      read_shift <= 32'd0;
+    end else if (read_strobe) begin
+      read_shift <= read_data;
+    end else if (replying) begin
+      read_shift <= {read_shift[30:0], 1'b0};
     end
   end
 

@@ -66,13 +66,30 @@ module ring_regs #(
   logic             send;
   logic             request_sync;
   logic             request_seen;
+  logic             status_take;
   logic [166:0]     status;
+
+  logic             write_en;
+  logic             bundle_en;
+  logic             copy_en;
+  logic             gclk_write;
+  logic             gclk_bundle;
+  logic             gclk_status_copy;
 
   // ==========================================================================
   // Read-write registers
   // ==========================================================================
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  assign write_en = !rst_n || write_strobe;
+
+  clock_gate u_gate_write (
+    .clk     (ring_clk),
+    .en      (write_en),
+    .test_en (test_mode),
+    .gclk    (gclk_write)
+  );
+
+  always_ff @(posedge gclk_write or negedge rst_n) begin
     if (!rst_n) begin
       control <= 4'hC;
       label <= 2'd3;
@@ -155,14 +172,29 @@ module ring_regs #(
     if (!rst_n) begin
       update_pending <= 1'b0;
       config_request <= 1'b0;
-      config_bundle <= '0;
     end else begin
       update_pending <= write_strobe || (update_pending && !send);
 
       if (send) begin
-        config_bundle <= {budget, control[3:2], score_shift, bias_shift, forget, label, weights};
         config_request <= !config_request;
       end
+    end
+  end
+
+  assign bundle_en = !rst_n || send;
+
+  clock_gate u_gate_bundle (
+    .clk     (ring_clk),
+    .en      (bundle_en),
+    .test_en (test_mode),
+    .gclk    (gclk_bundle)
+  );
+
+  always_ff @(posedge gclk_bundle or negedge rst_n) begin
+    if (!rst_n) begin
+      config_bundle <= '0;
+    end else if (send) begin
+      config_bundle <= {budget, control[3:2], score_shift, bias_shift, forget, label, weights};
     end
   end
 
@@ -188,12 +220,31 @@ module ring_regs #(
     end
   end
 
+  assign status_take = taken_sync && request_seen != status_acknowledge;
+
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
-      status <= '0;
-    end else if (taken_sync && request_seen != status_acknowledge) begin
+    end else if (status_take) begin
       status_acknowledge <= request_seen;
+    end
+  end
+
+  // The core sends status continuously, so the copy still loads at every
+  // fourth edge in a rest, with the same value.
+  assign copy_en = !rst_n || status_take;
+
+  clock_gate u_gate_status_copy (
+    .clk     (ring_clk),
+    .en      (copy_en),
+    .test_en (test_mode),
+    .gclk    (gclk_status_copy)
+  );
+
+  always_ff @(posedge gclk_status_copy or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (status_take) begin
       status <= status_bundle;
     end
   end

@@ -53,6 +53,14 @@ module rot #(
   // Sequencer, angle unit, plan and job operations
   // ---------------------------------------------------------------------------
 
+  // Root gate clock and its terms
+  logic              gclk_unit;
+  logic              seq_clock_needed;
+  logic              cordic_clock_needed;
+  logic              gram_clock_needed;
+  logic              job_clock_needed;
+  logic [LANES-1:0]  lane_clock_needed;
+
   logic              stress_phase;
   logic [8:0]        init_addr;
 
@@ -93,7 +101,7 @@ module rot #(
   logic [1:0]        plan_act;
 
   rot_seq u_seq (
-    .clk           (clk),
+    .clk           (gclk_unit),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .pause_req     (pause_req),
@@ -126,14 +134,15 @@ module rot #(
     .job_budget    (job_budget),
     .rest          (rest),
     .rotations     (rotations),
-    .steps         (steps)
+    .steps         (steps),
+    .clock_needed  (seq_clock_needed)
   );
 
   logic [1:0][63:0] band_rdata;
   logic [1:0][63:0] vec_rdata;
 
   rot_cordic u_cordic (
-    .clk      (clk),
+    .clk      (gclk_unit),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .start    (angle_start),
@@ -148,11 +157,12 @@ module rot #(
     .done     (cordic_done),
     .skip     (cordic_skip),
     .cos_out  (cordic_cos),
-    .sin_out  (cordic_sin)
+    .sin_out  (cordic_sin),
+    .clock_needed (cordic_clock_needed)
   );
 
   rot_gram u_gram (
-    .clk        (clk),
+    .clk        (gclk_unit),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .start      (angle_start),
@@ -173,7 +183,8 @@ module rot #(
     .done       (angle_done),
     .write      (gram_write),
     .coef       (angle_coef),
-    .at_band    (gram_band)
+    .at_band    (gram_band),
+    .clock_needed (gram_clock_needed)
   );
 
   // A step is known once both its angle and its Gram block are
@@ -183,7 +194,7 @@ module rot #(
   logic gclk_fetch;
 
   clock_gate u_gate_fetch (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (angle_start),
     .test_en (scan_en),
     .gclk    (gclk_fetch)
@@ -225,7 +236,7 @@ module rot #(
   rot_plan #(
     .LANES (LANES)
   ) u_plan (
-    .clk          (clk),
+    .clk          (gclk_unit),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (plan_start),
@@ -295,7 +306,7 @@ module rot #(
   rot_job #(
     .LANES (LANES)
   ) u_job (
-    .clk               (clk),
+    .clk               (gclk_unit),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .cmd_valid         (cmd_valid && paused),
@@ -336,7 +347,31 @@ module rot #(
     .d_valid           (d_valid),
     .d_index           (d_index),
     .d_a0              (d_a0),
-    .d_a1              (d_a1)
+    .d_a1              (d_a1),
+    .clock_needed      (job_clock_needed)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Root gate
+  // ---------------------------------------------------------------------------
+
+  // Each part gives the terms that cover its leaf gates and the registers
+  // it clocks directly. The start and abort of the angle and Gram units, the
+  // stress loads of the lanes and the fetch band are covered by the
+  // sequencer's terms, the result holds by plan_busy and the row factor by
+  // the job's.
+  logic unit_active;
+  logic unit_en;
+
+  assign unit_active = seq_clock_needed || cordic_clock_needed || gram_clock_needed
+                    || plan_busy || job_clock_needed || (lane_clock_needed != '0);
+  assign unit_en     = !rst_n || unit_active;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
   );
 
   // ---------------------------------------------------------------------------
@@ -455,7 +490,7 @@ module rot #(
     end
 
     rot_lane u_lane (
-      .clk         (clk),
+      .clk         (gclk_unit),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .load_a      (plan_load_a[l] || job_load_a[l] || stress),
@@ -473,7 +508,8 @@ module rot #(
       .setup_round (setup_round),
       .result32       (result32[l]),
       .result16       (result16[l]),
-      .raw         (raw[l])
+      .raw         (raw[l]),
+      .clock_needed (lane_clock_needed[l])
     );
   end
 
@@ -481,7 +517,7 @@ module rot #(
   logic gclk_h;
 
   clock_gate u_gate_h (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (job_hold_h),
     .test_en (scan_en),
     .gclk    (gclk_h)
@@ -507,7 +543,7 @@ module rot #(
     logic [3:0][31:0] hold;
 
     clock_gate u_gate_hold (
-      .clk     (clk),
+      .clk     (gclk_unit),
       .en      (|hold_load[g]),
       .test_en (scan_en),
       .gclk    (gclk_hold)
@@ -541,11 +577,18 @@ module rot #(
   // ---------------------------------------------------------------------------
 
   for (genvar m = 0; m < 8; m++) begin : u_cov
+    logic       owner_busy;
     logic       req_read;
     logic       req_write;
     logic [8:0] req_addr;
     logic [1:0] req_mask;
     logic [1:0] req_back;
+
+    // Owners of the macro: the plan in a step of its band, a job of its
+    // half and the angle fetch of its band
+    assign owner_busy = (plan_busy && plan_half == 1'(m / 4) && plan_act[(m / 2) % 2])
+                     || (job_active && job_half == 1'(m / 4))
+                     || (angle_read && fetch_band == 2'(m / 2));
 
     always_comb begin
       req_read  = 1'b0;
@@ -582,10 +625,12 @@ module rot #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .test_mode   (test_mode),
       .fill_init   (init_busy),
       .fill_stress (stress),
       .fill_addr   (init_addr),
       .fill_phase  (stress_phase),
+      .owner_busy  (owner_busy),
       .req_read    (req_read),
       .req_write   (req_write),
       .req_addr    (req_addr),
@@ -601,6 +646,7 @@ module rot #(
   // ---------------------------------------------------------------------------
 
   for (genvar m = 0; m < 2; m++) begin : u_vec
+    logic        owner_busy;
     logic        req_read;
     logic        req_write;
     logic [8:0]  req_addr;
@@ -609,6 +655,9 @@ module rot #(
     logic [63:0] req_data;
 
     assign req_data = {2{result16[vec_lanes[2 * m + 1]], result16[vec_lanes[2 * m]]}};
+
+    // Owners of the macro: the plan, the Gram block and the V stream
+    assign owner_busy = plan_busy || gram_busy || job_active;
 
     // The Gram block reads in cycles that the plan and the job leave free
     assign gram_free[m] = !(plan_busy && (plan_vec_read[m] || plan_vec_write[m])) && !job_vec_read;
@@ -642,10 +691,12 @@ module rot #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .test_mode   (test_mode),
       .fill_init   (init_busy),
       .fill_stress (stress),
       .fill_addr   (init_addr),
       .fill_phase  (stress_phase),
+      .owner_busy  (owner_busy),
       .req_read    (req_read),
       .req_write   (req_write),
       .req_addr    (req_addr),

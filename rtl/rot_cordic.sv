@@ -22,7 +22,10 @@ module rot_cordic (
   output logic        done,
   output logic        skip,
   output logic [15:0] cos_out,
-  output logic [15:0] sin_out
+  output logic [15:0] sin_out,
+
+  // Terms of the engine's root gate
+  output logic        clock_needed
 );
 
   typedef enum logic [2:0] {
@@ -146,6 +149,8 @@ module rot_cordic (
   end
 
   assign busy = (state != IDLE);
+
+  assign clock_needed = busy || done;
 
   always_ff @(posedge gclk_control) begin
     if (start) begin

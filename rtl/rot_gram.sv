@@ -33,7 +33,10 @@ module rot_gram (
   output logic [3:0][16:0]  coef,
 
   // Band of the step in work
-  output logic [1:0]        at_band
+  output logic [1:0]        at_band,
+
+  // Terms of the engine's root gate
+  output logic              clock_needed
 );
 
   typedef enum logic [1:0] {
@@ -419,9 +422,10 @@ module rot_gram (
     assign q_settling[m] = (flight_q[m] != {3{on_q[m]}});
   end
 
-  assign control_en = !rst_n || start || abort || angle_done || busy || done || gap
-                   || (flight != '0) || (q_settling != 2'b00) || (pending_pq != 2'b00)
-                   || mul_valid || prod_valid || coef_mul || coef_prod;
+  assign clock_needed = busy || done || gap || (flight != '0) || (q_settling != 2'b00)
+                     || (pending_pq != 2'b00) || mul_valid || prod_valid || coef_mul || coef_prod;
+
+  assign control_en = !rst_n || start || abort || angle_done || clock_needed;
 
   function automatic logic signed [11:0] sat12(input logic signed [36:0] rest);
     logic signed [20:0] shifted;

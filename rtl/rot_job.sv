@@ -58,7 +58,10 @@ module rot_job #(
   output logic                   d_valid,
   output logic [4:0]             d_index,
   output logic [31:0]            d_a0,
-  output logic [31:0]            d_a1
+  output logic [31:0]            d_a1,
+
+  // Terms of the engine's root gate
+  output logic                   clock_needed
 );
 
   localparam logic [1:0] KIND_V      = 2'd0;
@@ -333,5 +336,14 @@ module rot_job #(
 
   // Read-back fields of the update and diagonal reads
   assign group_back = (kind == KIND_UPDATE) ? 2'b11 : 2'b00;
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+
+  // The registers above load only under these terms, and out_count != 0
+  // covers its clear after a command.
+  assign clock_needed = cmd_valid || active || cmd_done || (out_valid != 3'b000)
+                     || (out_count != 9'd0) || v_valid || d_valid;
 
 endmodule

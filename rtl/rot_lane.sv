@@ -26,7 +26,10 @@ module rot_lane (
 
   output logic [31:0] result32,
   output logic [15:0] result16,
-  output logic [31:0] raw
+  output logic [31:0] raw,
+
+  // Terms of the engine's root gate
+  output logic        clock_needed
 );
 
   // Stage 2 adds nothing or the previous sum s. For the rank-one update it
@@ -134,6 +137,10 @@ module rot_lane (
       s1_valid <= set_q;
     end
   end
+
+  // Loads and set-ups come from the plan, a job or stress mode, whose own
+  // terms cover them
+  assign clock_needed = set_q || s1_valid;
 
   always_ff @(posedge gclk_set) begin
     dual_q  <= setup_dual;

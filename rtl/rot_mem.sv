@@ -9,6 +9,7 @@ module rot_mem #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Fill modes
   input  logic              fill_init,
@@ -16,7 +17,9 @@ module rot_mem #(
   input  logic [8:0]        fill_addr,
   input  logic              fill_phase,
 
-  // Request, registered beside the macro
+  // Request, registered beside the macro. owner_busy is high whenever a
+  // unit that can send a request is busy.
+  input  logic              owner_busy,
   input  logic              req_read,
   input  logic              req_write,
   input  logic [8:0]        req_addr,
@@ -38,6 +41,8 @@ module rot_mem #(
   logic [63:0]       bm;
   logic [63:0]       dout;
 
+  logic              gclk_unit;
+  logic              gclk_macro;
   logic              gclk_addr;
   logic              gclk_data;
   logic              gclk_read;
@@ -87,31 +92,50 @@ module rot_mem #(
   end
 
   // ---------------------------------------------------------------------------
+  // Root gate
+  // ---------------------------------------------------------------------------
+
+  // The fill modes and the owners cover every request, and the request
+  // flags cover their own return to zero and the read data capture.
+  logic unit_active;
+  logic unit_en;
+
+  assign unit_active = fill_init || fill_stress || owner_busy || ren_q || wen_q || rd_q;
+  assign unit_en     = !rst_n || unit_active;
+
+  clock_gate u_gate_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (test_mode),
+    .gclk    (gclk_unit)
+  );
+
+  // ---------------------------------------------------------------------------
   // Side registers
   // ---------------------------------------------------------------------------
 
   clock_gate u_gate_addr (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (next_read | next_write),
     .test_en (scan_en),
     .gclk    (gclk_addr)
   );
 
   clock_gate u_gate_data (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (next_write),
     .test_en (scan_en),
     .gclk    (gclk_data)
   );
 
   clock_gate u_gate_read (
-    .clk     (clk),
+    .clk     (gclk_unit),
     .en      (rd_q),
     .test_en (scan_en),
     .gclk    (gclk_read)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
     if (!rst_n) begin
       ren_q <= 1'b0;
       wen_q <= 1'b0;
@@ -138,9 +162,26 @@ module rot_mem #(
     end
   end
 
+  // Macro clock, passed only at the edges where the macro is enabled. A
+  // macro edge with the enable low changes neither its contents nor its
+  // output, so the proof drives the macro from the ungated clock.
+  logic macro_en;
+  logic clk_macro;
+
+  assign macro_en = ren_q | wen_q;
+
+  clock_gate u_gate_macro (
+    .clk     (gclk_unit),
+    .en      (macro_en),
+    .test_en (test_mode),
+    .gclk    (gclk_macro)
+  );
+
+  assign clk_macro = gclk_macro;  // proof: clk
+
   sram_512x64 u_sram (
-    .clk  (clk),
-    .men  (ren_q | wen_q),
+    .clk  (clk_macro),
+    .men  (macro_en),
     .wen  (wen_q),
     .ren  (ren_q),
     .addr (addr_q),

@@ -50,7 +50,10 @@ module rot_seq (
   // Status
   output logic              rest,
   output logic [31:0]       rotations,
-  output logic [31:0]       steps
+  output logic [31:0]       steps,
+
+  // Terms of the engine's root gate
+  output logic              clock_needed
 );
 
   // ---------------------------------------------------------------------------
@@ -392,6 +395,20 @@ module rot_seq (
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+
+  // An allowance not yet spent stands for angle_start, and the head of the
+  // queue for a launch, a skip completing and the queue shift. A discard
+  // needs pause_req or stress_pending.
+  logic stress_arming;
+
+  assign stress_arming = (armed == stress_req);
+
+  assign clock_needed = init_busy || stress_arming || stress_pending || stress
+                     || pause_req || paused || !spent || entry_valid[0];
 
   // ---------------------------------------------------------------------------
   // Step budget and rest

@@ -25,24 +25,42 @@ module smp_fifo (
   logic        push;
   logic        drop_toggle;
   logic [20:0] entry [16];
+  logic        entry_en;
+  logic        gclk_entry;
 
   assign fifo_full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
   assign push = write_valid && !fifo_full;
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  // Open during reset too, because a simulator whose reset is low from the
+  // start takes the pointers' reset only at a clock edge.
+  assign entry_en = !smp_rst_n || push;
+
+  clock_gate u_gate_entry (
+    .clk     (smp_clk),
+    .en      (entry_en),
+    .test_en (test_mode),
+    .gclk    (gclk_entry)
+  );
+
+  always_ff @(posedge gclk_entry or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       write_bin <= 5'd0;
       write_gray <= 5'd0;
-      drop_toggle <= 1'b0;
     end else if (push) begin
       write_bin <= write_bin + 5'd1;
       write_gray <= (write_bin + 5'd1) ^ ((write_bin + 5'd1) >> 1);
-    end else if (write_valid) begin
+    end
+  end
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      drop_toggle <= 1'b0;
+    end else if (write_valid && !push) begin
       drop_toggle <= !drop_toggle;
     end
   end
 
-  always_ff @(posedge smp_clk) begin
+  always_ff @(posedge gclk_entry) begin
     if (push) begin
       entry[write_bin[3:0]] <= write_data;
     end

@@ -41,11 +41,22 @@ module smp_rx (
   logic [7:0] high_byte;
   logic       frame_idle;
   logic       sample_done;
+  logic       position_en;
+  logic       gclk_position;
 
   assign frame_idle = byte_count[6];
   assign sample_done = !frame_in && !frame_idle && byte_count[0];
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  assign position_en = !smp_rst_n || frame_in || !frame_idle;
+
+  clock_gate u_gate_position (
+    .clk     (smp_clk),
+    .en      (position_en),
+    .test_en (test_mode),
+    .gclk    (gclk_position)
+  );
+
+  always_ff @(posedge gclk_position or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       byte_count <= 7'd64;
     end else if (frame_in) begin
