@@ -1178,6 +1178,7 @@ d_valid, d_index[4:0],   rot, cls       diagonal stream after the update, index 
 d_a0[31:0], d_a1[31:0]                  31: A0(i,i) and A1(i,i) of the band
 d_band[1:0]              cov, cls       band of the diagonal stream
 feat_done                cls, cov       the four features of the band are done
+y_store                  prj, cls       a column of yi and yq moves at the next edge
 decide                   cov, cls       one-cycle pulse after band 3
 word_valid, word[9:0]    cls, dec_tx    decision word: 7:0 score, 8 decision, 9 irq
 cfg_*                    ring, cov      core snapshot: label, forget, kb, ks, adapt,
@@ -1554,11 +1555,15 @@ root gate's clock, which arrives early by the insertion delay below the gate.
 
 The groups on ``gclk_held`` are listed in the table below. Each register has
 its next state as a named signal ``<register>_next``, and each group has an
-immediate assertion, clocked by the ungated ``clk``, that the next state of
-the group equals its value in every cycle with ``rst_n`` high, ``test_mode``
-low and the gate closed. The last column gives the number of edges, after
-the first cycle with ``unit_active`` low, within which the group reaches its
-fixed point.
+immediate assertion at the rising edge of the ungated ``clk``. Under exactly
+``rst_n && !test_mode && !unit_en`` it requires the concatenated next states
+of the whole group to be case-equal (``===``) to the concatenated registers.
+Case equality is needed because most held registers have no reset and stay
+unknown until their first use (``read_data`` until the first read, the
+products until the first sample, the projection and classifier groups until
+the first job), and an unknown bit compares equal to itself only under
+``===``. The last column gives the number of edges, after the first cycle
+with ``unit_active`` low, within which the group reaches its fixed point.
 
 =====  =================  ====================================================  ====  ======
 Unit   Assertion          Registers                                             Bits  Edges
@@ -1600,14 +1605,23 @@ each held register in between adds one edge.
   columns, and reloads the count, which passes edge ``S + 2``, at which the
   power registers take the new column.
 
-While the reset is low every gate is open, so the held registers settle
-during the reset (at least 34 core cycles for ``rst_n`` and one ring frame
-for a soft reset). The count is full again at the release, so they also
-settle after a reset that is shorter than the chain.
+While the reset is low every gate is open, so the held registers without a
+reset settle during the reset (at least 34 core cycles for ``rst_n`` and one
+ring frame for a soft reset). The held registers with a reset (the tag
+fields, the row flags of the V stream and ``partial_first``) leave the reset
+at their reset value, which need not be their fixed point (the first tag
+takes ``first_index``, which is 1 after a reset). The full count at the
+release gives them the edges that they need.
 
 The free-running registers of the job controller, the ring core and the
 decision port either load a known condition or stay on the free clock, so
 those units have no held group.
+
+The bench's sustained run exercises every group. Each assertion fails in
+that run on a copy of the RTL with its unit's settle count at zero, or with
+one term left out of ``unit_active`` (``macro_control`` for ``held_port``,
+``v_valid`` for ``held_v_input``, ``d_valid`` for ``held_diagonal``), with
+the assertions that would fail first removed from the copy.
 
 14.4.5 Events at a closing gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1803,18 +1817,21 @@ cycles in a rest. The port registers of the decision port take the
 sample clock at 12.5 MHz, and gating the ten bits of the word by ``take``
 would save about 3 uW against a later port clock.
 
-14.4.7 Notes for the proof and the integration
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+14.4.7 Notes
+~~~~~~~~~~~~
 
 * The classifier takes a new input ``y_store``, driven by a new output
-  ``y_store`` of the projection unit (its register ``store``). The core's
-  wiring must connect them.
+  ``y_store`` of the projection unit (its register ``store``), listed in
+  section 14.1.
 * ``y_change`` is not a leaf enable or a load condition. It covers the input
   of ``held_power``, which moves with ``yi`` while the classifier waits.
   Without it these 96 bits would have to stay on the free clock.
-* ``u_gate_macro`` gates a macro clock pin, not registers. Its enable is the
-  macro's ``MEN``, and a macro with ``MEN`` low does nothing at an edge, so
-  the macro's pins see the same accesses.
+* ``u_gate_macro`` gates a macro clock pin, not registers. The 256x48 takes
+  its clock through the marker line ``assign clk_macro = gclk_macro;  //
+  proof: clk``, so the proof copy drives it from the ungated ``clk`` as in
+  release 1.4, and the claim that an edge with ``MEN`` low changes neither
+  the macro's contents nor its output rests on the kit's model, which is
+  checked separately.
 * The kept groups of the rest breakdown lose ``busy``, ``op_x``, ``step``,
   ``block_done``, ``overrun`` and the job controller's sequence, which now
   take no clock in a rest.
@@ -1894,13 +1911,20 @@ Wrappers                       Channel mouth
 The macro gate sits beside the macro's clock pin, below the wrapper's root
 gate. It passes exactly the edges at which the macro is enabled. With
 ``A_MEN`` low the macro neither reads nor writes and holds ``A_DOUT``, so
-an edge it no longer takes changed nothing in release 1.4.
+an edge it no longer takes changed nothing in release 1.4. The clock pin is
+fed through the marker line ``assign clk_macro = gclk_macro;  // proof:
+clk``, so the equivalence proof drives every macro from the ungated clock
+as release 1.4 did, and the claim that an edge with ``A_MEN`` low changes
+neither the contents nor ``A_DOUT`` rests on the kit's model, which a
+separate check of that model backs.
 
 14.5.2 Terms of the engine's gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each part of the spine gives its terms as one signal (``clock_needed``),
-and ``unit_active`` is the OR of these and ``plan_busy``. Each term is a
+Each part of the spine gives its terms as one output (``clock_needed`` of
+``rot_seq``, ``rot_cordic``, ``rot_gram``, ``rot_job`` and each
+``rot_lane``), and ``unit_active`` is the OR of these and ``plan_busy``.
+The plan needs no output of its own. Each term is a
 register or a shallow function of registers of the ``clk`` domain. The
 terms are given in the table below with the enables and load conditions
 that imply them.
@@ -1910,7 +1934,7 @@ Term                                     Part          Implied by
 =======================================  ============  ========================================================
 ``init_busy``                            sequencer     ``u_gate_init``, the init pass in ``u_gate_control``, the
                                                        reload of the allowance from ``cfg_budget`` at its end
-``armed == stress_req``                  sequencer     loads of ``armed`` and ``stress_pending`` in
+``stress_arming``                        sequencer     loads of ``armed`` and ``stress_pending`` in
                                                        ``u_gate_control``
 ``stress_pending``, ``stress``           sequencer     ``u_gate_control``, the discard that enters stress mode,
                                                        the stress loads of every lane
@@ -1940,8 +1964,8 @@ Term                                     Part          Implied by
 ``set_q``, ``s1_valid`` of each lane     lanes         ``u_gate_s1``, ``u_gate_s2``, ``u_gate_valid``
 =======================================  ============  ========================================================
 
-The start and abort inputs of the angle and Gram units are ``angle_start``
-and the discard. ``angle_start`` requires ``!spent``, and the discard
+``stress_arming`` is ``armed == stress_req``. The start and abort inputs
+of the angle and Gram units are ``angle_start`` and the discard. ``angle_start`` requires ``!spent``, and the discard
 requires ``pause_req`` or, through ``enter_stress``, ``stress_pending``.
 The registers of the job controller load in release 1.4 only when a command
 arrives while idle, while active, when ``cmd_done`` clears, while
@@ -1952,8 +1976,8 @@ During a rest ``init_busy``, ``stress_pending``, ``stress``, ``pause_req``
 and ``paused`` are low and ``spent`` is high, the queue is empty and the
 angle, Gram and plan units are idle, which section 6.9 requires for a rest.
 The Gram unit's pipeline flags are clear by its ``done``, and the job
-controller and lanes finished with the job and the last step. ``armed ==
-stress_req`` is low, because ``armed`` is high with the request low, or
+controller and lanes finished with the job and the last step.
+``stress_arming`` is low, because ``armed`` is high with the request low, or
 low with a request that has stayed high since the reset. So
 ``unit_active`` is low from the first cycle of a rest, and it stays low
 until a job request, a stress request or a core reset.
@@ -2184,8 +2208,9 @@ the block's own guard did.
 
 No register of these units is held while its release 1.4 value would change.
 They have no ``gclk_held`` clock, no settle counter and no ``held_``
-assertion. The core clock side of the FIFO is a kept group and stays on the
-free ``clk``.
+assertion, and they drive no macro clock, so they carry no ``// proof:``
+line. The core clock side of the FIFO is a kept group and stays on the free
+``clk``.
 
 As in section 14.2, every gate is also open while the reset of its domain is
 low, because a simulator whose reset is low from the start applies it only at
@@ -2197,15 +2222,16 @@ an input.
 14.6.1 Gates
 ~~~~~~~~~~~~
 
-The new gates are listed in the table below. All of them are leaf gates. The
-FIFO gates sit in the west zone beside the sample receiver, and the ring
+The new gates are listed in the table below. All of them are leaf gates, and
+the synthesized netlist holds 875 flip-flops behind them. The sample clock
+gates sit in the west zone beside the sample receiver, and the ring clock
 gates along the north edge with the register ring. Bits are those of the RTL,
-with release 1.4's synthesized count in parentheses where synthesis removed
-unread bits (the three low sample bits of each FIFO entry, which the Goertzel
-bank does not read). The open share is the share of edges of the gate's clock
-at which the enable is high, over the bench's sustained run (frames back to
-back) and, for the sample clock, at the chip's rate of one frame in 6,250
-sample clock cycles.
+with the synthesized count in parentheses where synthesis removed unread bits
+(the three low sample bits of each FIFO entry, which the Goertzel bank does
+not read). The open share is the share of edges of the gate's clock at which
+the enable is high, over the bench's sustained run (frames back to back) and,
+for the sample clock, at the chip's rate of one frame in 6,250 sample clock
+cycles.
 
 =======  ======================  =========================================  ==========  ============================  ================================  ===============
 Unit     Gate                    Registers                                  Bits        Opened by                     Closed after                      Open
