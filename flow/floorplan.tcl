@@ -247,6 +247,7 @@ foreach column {west east} {
   }
   set top_y [expr {[[[lindex $insts end] getBBox] yMax] / double($units)}]
   lappend channels $top_y [expr {$column eq "east" ? $keepout_y0 : $core_y1}]
+  set channel_spans($column) $channels
   set box [[lindex $insts 0] getBBox]
   if {$column eq "west"} {
     set edge [expr {[$box xMax] / double($units)}]
@@ -300,6 +301,147 @@ dict for {key inst} $large_macros {
   }
   if {$members == 0} {
     error "no side registers found under $unit"
+  }
+}
+
+# ============================================================================
+# Root clock gates
+# ============================================================================
+
+# Each root gate is fixed at the root of its branch, so that the tree
+# builder takes it for one sink of the trunk and builds a tree of its own
+# below it.
+
+# Legal place nearest to a point in um for the centre of an instance: the
+# row and site, and the row's orientation
+proc nearest_site {block inst x y} {
+  set units  [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set target_x [expr {round($x * $units) - $width / 2}]
+  set target_y [expr {round($y * $units) - $height / 2}]
+  set best {}
+  foreach row [$block getRows] {
+    set box  [$row getBBox]
+    set step [$row getSpacing]
+    set row_x0 [$box xMin]
+    set last_x [expr {$row_x0 + (([$box xMax] - $row_x0 - $width) / $step) * $step}]
+    if {$last_x < $row_x0} {
+      continue
+    }
+    set site_x [expr {$row_x0 + round(double($target_x - $row_x0) / $step) * $step}]
+    set site_x [expr {min(max($site_x, $row_x0), $last_x)}]
+    set distance [expr {abs($site_x - $target_x) + abs([$box yMin] - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $site_x [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    error "no row has room for [$inst getName]"
+  }
+  lrange $best 1 end
+}
+
+set db [ord::get_db]
+set gate_width [expr {double([[$db findMaster $clock_gate_cell] getWidth]) / $units}]
+
+# Every gate of the patterns must be claimed by exactly one row of the table
+set claimed [dict create]
+set root_gate_places {}
+foreach {pattern count branch place} $root_gates {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    error "root gates $pattern: found [llength $found], expected $count"
+  }
+
+  foreach inst $found {
+    set name [$inst getName]
+    if {[dict exists $claimed $name]} {
+      error "root gate $name matches two rows of the table"
+    }
+    dict set claimed $name $branch
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      error "root gate $name is a [[$inst getMaster] getName], not a $clock_gate_cell"
+    }
+
+    switch -- $branch {
+      spine {
+        lassign $place x y
+      }
+      {west zone} {
+        set index [expr {[scan $west_zone_gate_channel %c] - [scan A %c]}]
+        lassign [lrange $channel_spans(west) [expr {2 * $index}] [expr {2 * $index + 1}]] low high
+        if {$high eq ""} {
+          error "the west column has no channel $west_zone_gate_channel"
+        }
+        set x [expr {$column_x(west) - $gate_width / 2}]
+        set y [expr {($low + $high) / 2}]
+      }
+      mouth {
+        # The macro of the gate's unit, and the side register strip at its
+        # pin edge, on the channel side of the rows cut at the mouth
+        set unit [join [lrange [split $name .] 0 end-2] .]
+        set macro ""
+        dict for {key candidate} $large_macros {
+          if {[string first $unit. [$candidate getName]] == 0} {
+            set macro $candidate
+            set macro_key $key
+          }
+        }
+        if {$macro eq ""} {
+          error "root gate $name has no macro in its unit $unit"
+        }
+        set box [$macro getBBox]
+        set strip_offset [expr {$macro_halo_y + $side_register_depth / 2.0}]
+        if {[$macro getOrient] eq "MX"} {
+          set y [expr {[$box yMax] / double($units) + $strip_offset}]
+        } else {
+          set y [expr {[$box yMin] / double($units) - $strip_offset}]
+        }
+        if {$macro_key in $macro_column(west)} {
+          set x [expr {[$box xMax] / double($units) - $mouth_depth - $gate_width / 2}]
+        } else {
+          set x [expr {[$box xMin] / double($units) + $mouth_depth + $gate_width / 2}]
+        }
+      }
+      default {
+        error "root gates $pattern: unknown branch $branch"
+      }
+    }
+
+    lassign [nearest_site $block $inst $x $y] site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    lappend root_gate_places $inst
+    puts [format "root gate %-50s %-10s at %8.2f %8.2f um" $name $branch \
+      [expr {double($site_x) / $units}] [expr {double($site_y) / $units}]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  foreach pattern $root_gate_patterns {
+    if {[string match $pattern [$inst getName]] && ![dict exists $claimed [$inst getName]]} {
+      error "clock gate [$inst getName] looks like a root gate but has no row in the table"
+    }
+  }
+}
+
+# No two root gates may share sites
+foreach first $root_gate_places {
+  set a [$first getBBox]
+  foreach second $root_gate_places {
+    set b [$second getBBox]
+    if {$first ne $second && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+        && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "root gates [$first getName] and [$second getName] overlap"
+    }
   }
 }
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir timing.tcl]
 set_thread_count $thread_count
 
 foreach lib $slow_libs {
@@ -10,6 +11,7 @@ foreach lib $slow_libs {
 }
 read_db $result_dir/4_stitch.odb
 read_sdc $sdc_file
+estimate_gate_clock_lead
 use_extraction_rules $rc_rules_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -20,6 +20,12 @@ foreach mode $modes {
 }
 if {$tree_built} {
   propagate_clocks
+} else {
+  foreach mode $modes {
+    set_mode $mode
+    estimate_gate_clock_lead
+  }
+  set_mode [lindex $modes 0]
 }
 use_extraction_rules $rc_rules_file
 

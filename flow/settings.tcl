@@ -225,6 +225,33 @@ set mouth_spine_margin 30
 set side_register_depth  30
 set side_register_levels 2
 
+# ----------------------------------------------------------------------------
+# Root clock gates
+# ----------------------------------------------------------------------------
+
+# Each unit that a rest leaves idle has one root gate, fixed at the root of
+# its branch: instance pattern, count, branch and, in the spine, the place
+# of the gate's centre in um. The spine places lie near the centroid of
+# each unit's cells in the placement of release 1.4, on the spine side of
+# the west column for the projection unit, whose cells stand in channels B
+# and C of the west column and in the west zone. The gate of each memory
+# wrapper stands at the mouth of the channel that its macro faces.
+set root_gates {
+  u_core.u_gtz.u_gate_unit.u_gate            1   {west zone}  {}
+  u_core.u_rot.u_gate_unit.u_gate            1   spine        {1830 1190}
+  u_core.u_cov.u_gate_unit.u_gate            1   spine        {1845 1970}
+  u_core.u_cls.u_gate_unit.u_gate            1   spine        {1650 1435}
+  u_core.u_prj.u_gate_unit.u_gate            1   spine        {1545 1635}
+  u_core.u_rot.u_*.u_mem.u_gate_unit.u_gate  10  mouth        {}
+}
+
+# Every instance that matches these must be one of the root gates above
+set root_gate_patterns {*.u_gate_unit.u_gate}
+
+# The trunk enters the west zone at the west end of channel B, the widest
+# channel and the one nearest the Goertzel bank (centroid at 1,490 um)
+set west_zone_gate_channel B
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -325,12 +352,23 @@ set sync_first_stage     *u_stage1
 
 set repair_setup_margin 0.0
 
+# Lead of a root gate's clock ahead of its registers, which the repairs
+# before the tree take for the tree below the gate. The trees below the
+# root gates took 1.2 to 1.6 ns at the slow corner, the most below the
+# gates of the rotation engine and the projection unit.
+set root_gate_clock_lead 1.5
+
 # ============================================================================
 # Clock tree
 # ============================================================================
 
 set core_clock     clk
 set core_clock_pad u_pad_clk
+
+# The kit's clock gate with a test enable, behind the clock gate wrapper,
+# and the gates whose enable checks are reported one by one
+set clock_gate_cell     sg13g2_slgcp_1
+set macro_gate_patterns {*.u_gate_macro.u_gate}
 
 # Limits of the specification, and the fanout limit of the kit's Liberty,
 # which binds clock nets too
@@ -340,15 +378,24 @@ set clock_leaf_fanout   8
 
 # Skew bound of the tree builder, which otherwise spends skew on timing.
 # Buffers alone build the tree, since the smallest buffers and inverters put
-# 0.4 ns stages on some branches and left 70 flip-flops 0.3 ns late.
+# 0.4 ns stages on some branches and left 70 flip-flops 0.3 ns late. The
+# buf_4 is left out too. Below the root gates its stages took about 0.2 ns,
+# and without it the latest register of the first placement with root gates
+# came 0.22 ns earlier, at 2.39 ns from the clock port after the tree.
 set clock_max_skew 0.25
-set clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers  {sg13g2_buf_8 sg13g2_buf_16}
 
 # A macro clock that comes later than this lead ahead of the mean flip-flop
 # is moved up the tree. An early macro clock gives the read path and the
 # hold of the macro inputs time within the skew limit.
 set macro_clock_lead      0.15
 set macro_clock_tolerance 0.05
+
+# Moves of tree cells up one level, to bring the latest flip-flops earlier,
+# and the share of the flip-flop spread kept for repair and routing, which
+# added 0.04 ns from the tree to the final layout
+set clock_trim_moves     40
+set clock_spread_reserve 0.05
 
 # Hold is repaired to this margin at both corners, since the inputs of the
 # macros need 0.85 to 1.4 ns of hold at the slow corner

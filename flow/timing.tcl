@@ -45,6 +45,129 @@ proc clock_pins {clock} {
   return $pins
 }
 
+# Clock arrivals of a clock's flip-flops, the macros left out
+proc flop_arrivals {clock} {
+  set arrivals {}
+  foreach pin [clock_pins $clock] {
+    if {[get_property [get_property $pin instance] ref_name] ni [list $::large_macro $::small_macro]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Clock gates of the kit's cell by role: root gates of the branches, gates
+# in front of the macros, and leaf gates
+proc clock_gates {} {
+  set gates {root {} macro {} leaf {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+      continue
+    }
+    set role leaf
+    foreach {pattern count branch place} $::root_gates {
+      if {[string match $pattern [$inst getName]]} {
+        set role root
+      }
+    }
+    foreach pattern $::macro_gate_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set role macro
+      }
+    }
+    dict lappend gates $role $inst
+  }
+  return $gates
+}
+
+# Worst slack of the enable checks of some gates in one scene, with the gate
+# that has it; a dash where no path reaches them. Without a scene the
+# session's one corner is taken.
+proc gate_check {scene delay gates} {
+  set pins {}
+  foreach inst $gates {
+    lappend pins [get_pins [$inst getName]/GATE]
+  }
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  set worst ""
+  foreach path [find_timing_paths {*}$scenes -path_delay $delay -to $pins \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property [get_property $path endpoint] instance]]]
+    }
+  }
+  if {$worst eq ""} {
+    return {- -}
+  }
+  return $worst
+}
+
+proc slack_text {slack} {
+  if {$slack eq "-"} {
+    return -
+  }
+  format %.3f $slack
+}
+
+# Root gates see their clock ahead of their registers by the tree below
+# them. With ideal clocks each gets that lead as an estimate, so that the
+# repairs before the tree see the enable checks that the tree will give.
+proc estimate_gate_clock_lead {} {
+  foreach inst [dict get [clock_gates] root] {
+    set_clock_latency [expr {-$::root_gate_clock_lead}] [get_pins [$inst getName]/CLK]
+  }
+}
+
+# Lines on the enable checks of the clock gates in the main mode at every
+# corner: each root and macro gate alone, the leaf gates together, and the
+# worst gate of each mode and corner
+proc gate_check_lines {} {
+  set gates [clock_gates]
+  set main [lindex $::modes 0]
+  set header [format "%-52s %-6s" gate role]
+  foreach corner $::corners {
+    append header [format " %11s %11s" "setup $corner" "hold $corner"]
+  }
+  set lines [list "clock gate enable checks in $main, slack in ns" $header]
+
+  set rows {}
+  foreach role {root macro} {
+    set named {}
+    foreach inst [dict get $gates $role] {
+      lappend named [list [$inst getName] $inst]
+    }
+    foreach entry [lsort -index 0 $named] {
+      lappend rows [list [lindex $entry 0] $role [lrange $entry 1 1]]
+    }
+  }
+  set leaves [dict get $gates leaf]
+  if {[llength $leaves] > 0} {
+    lappend rows [list "worst of [llength $leaves] leaf gates" leaf $leaves]
+  }
+  foreach row $rows {
+    lassign $row name role members
+    set line [format "%-52s %-6s" $name $role]
+    foreach corner $::corners {
+      foreach delay {max min} {
+        append line [format " %11s" [slack_text [lindex [gate_check ${main}_$corner $delay $members] 0]]]
+      }
+    }
+    lappend lines $line
+  }
+
+  set all [concat {*}[dict values $gates]]
+  foreach mode $::modes {
+    foreach corner $::corners {
+      foreach {check delay} {setup max hold min} {
+        lassign [gate_check ${mode}_$corner $delay $all] slack gate
+        lappend lines [format "worst gate %-6s %-6s %-6s %9s  %s" $mode $corner $check [slack_text $slack] $gate]
+      }
+    }
+  }
+  return $lines
+}
+
 # Worst and total negative slack of one scene, and the count of failing ends
 proc slack_figures {scene delay} {
   set ends [find_timing_paths -scenes $scene -path_delay $delay \
@@ -119,6 +242,12 @@ proc report_stage_timing {stage file} {
   }
   puts $stream "cell area $area um2"
   close $summary
+
+  puts $stream ""
+  foreach line [gate_check_lines] {
+    puts $stream $line
+    puts $line
+  }
   close $stream
   puts "stage timing: $stage, $wires wires, $clocks clocks, cell area $area um2,\
 written to [file rootname $file].csv"

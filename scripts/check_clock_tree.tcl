@@ -158,6 +158,83 @@ foreach clock [all_clocks] {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Register and macro clock pins behind a gate, through buffers, inverters
+# and the gates below it
+proc gate_sinks {inst} {
+  set sinks {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {$master eq $::clock_gate_cell} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Each root and macro gate: its clock, the insertion delay of the tree below
+# it to the latest of its sinks, and the worst enable checks at this corner.
+# Every enable must meet its setup and hold.
+set gates [clock_gates]
+set gate_failures {}
+puts "  clock gates at $corner, arrivals and slack in ns"
+puts [format "    %-50s %-6s %6s %8s %8s %8s %8s %8s" gate role sinks clock earliest latest setup hold]
+foreach role {root macro} {
+  set named {}
+  foreach inst [dict get $gates $role] {
+    lappend named [list [$inst getName] $inst]
+  }
+  foreach entry [lsort -index 0 $named] {
+    lassign $entry name inst
+    set clock [get_property [get_pins $name/CLK] arrival_max_rise]
+    set arrivals {}
+    foreach sink [gate_sinks $inst] {
+      lappend arrivals [get_property [get_pins $sink] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+      lappend gate_failures "the $role gate $name clocks nothing"
+      continue
+    }
+    set setup [lindex [gate_check "" max [list $inst]] 0]
+    set hold  [lindex [gate_check "" min [list $inst]] 0]
+    puts [format "    %-50s %-6s %6d %8.3f %8.3f %8.3f %8s %8s" $name $role [llength $arrivals] $clock \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [slack_text $setup] [slack_text $hold]]
+    if {$setup eq "-" || $hold eq "-"} {
+      lappend gate_failures "the enable of $name is not timed"
+    } elseif {$setup < 0 || $hold < 0} {
+      lappend gate_failures [format "the enable of %s misses its check, setup %.3f ns, hold %.3f ns" \
+        $name $setup $hold]
+    }
+  }
+}
+set leaves [dict get $gates leaf]
+if {[llength $leaves] > 0} {
+  lassign [gate_check "" max $leaves] setup setup_gate
+  lassign [gate_check "" min $leaves] hold hold_gate
+  puts [format "    %d leaf gates: worst setup %s ns at %s, worst hold %s ns at %s" [llength $leaves] \
+    [slack_text $setup] $setup_gate [slack_text $hold] $hold_gate]
+}
+
+# ============================================================================
 # Pieces of the latest path
 # ============================================================================
 
@@ -247,7 +324,12 @@ if {$skew > $clock_skew_limit} {
   puts "FAIL: skew [format %.3f $skew] ns is over $clock_skew_limit ns"
   set status 1
 }
+foreach failure $gate_failures {
+  puts "FAIL: $failure"
+  set status 1
+}
 if {$status == 0} {
-  puts "check_clock_tree: $core_clock meets its insertion delay and skew limits at $corner"
+  puts "check_clock_tree: $core_clock meets its insertion delay and skew limits at $corner,\
+and every root and macro gate its enable checks"
 }
 exit $status
