@@ -46,7 +46,7 @@ $(PNR_DIR)/4_stitch.odb $(PLACED_DEF) $(EQ_NETLIST) &: $(PNR_DIR)/3_place.odb \
 	$(PNR_RUN) -log $(PNR_DIR)/4_stitch.log flow/stitch.tcl
 
 $(PNR_DIR)/5_repair.odb $(PNR_DIR)/5_repair.def &: $(PNR_DIR)/4_stitch.odb $(SDC) \
-    flow/repair.tcl flow/settings.tcl
+    flow/repair.tcl flow/timing.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/5_repair.log flow/repair.tcl
 
 $(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_repair.odb $(SDC) $(SHIFT_SDC) \
