@@ -18,14 +18,17 @@ EQ_BUDGET_THREADS ?= 4
 # ----------------------------------------------------------------------------
 
 # Words: folder for the copy. The reset budget is set in the core alone,
-# which passes it down to the ring.
+# which passes it down to the ring. The copy is also a proof copy, as in
+# equivalence-rtl, so that the settle counters go and the held groups and
+# macros run on the ungated clock.
 define eq_budget_source
 rm -rf $(1); \
 mkdir -p $(1); \
 cp --parents $(RTL) design.json $(1); \
 sed -i 's/^\( *parameter int BUDGET_DEFAULT *= *\)[0-9][0-9]*/\10/' $(1)/rtl/jackdaw_core.sv; \
 test $$(grep -c '^ *parameter int BUDGET_DEFAULT *= *0$$' $(1)/rtl/jackdaw_core.sv) -eq 1 \
-  || { echo "equivalence-budget: no reset budget to set in $(1)/rtl/jackdaw_core.sv: FAIL"; exit 1; }
+  || { echo "equivalence-budget: no reset budget to set in $(1)/rtl/jackdaw_core.sv: FAIL"; exit 1; }; \
+$(call eq_proof_markers,$(1))
 endef
 
 # Words: folder that holds design.json and its RTL, output folder, both
@@ -51,12 +54,14 @@ equivalence-budget-reference:
 # The ring can write BUDGET, and eqcheck holds top inputs alone, so no job
 # can keep the budget at 0. Two jobs therefore run on one pair of netlists.
 # The register by register job stops where a register rests on one without
-# partner, and must name exactly the new registers. The job from reset frees
-# the registers, and its first difference must be a ring read of CAPABILITY
-# at ring_dout. Every register of release 1.3 that it finds different must
-# differ only with the allowance spent, which a budget of 0 never reaches.
-# That search is cut short by time and lists only part of them, and the
-# verdict says how many go unjudged.
+# partner, and must name exactly the new registers. Its list also holds
+# every clock gate, which outgrows eqcheck's default length of the list
+# once the root gates are in, so the job asks for the whole list. The job
+# from reset frees the registers, and its first difference must be a ring
+# read of CAPABILITY at ring_dout. Every register of release 1.3 that it
+# finds different must differ only with the allowance spent, which a budget
+# of 0 never reaches. That search is cut short by time and lists only part
+# of them, and the verdict says how many go unjudged.
 define EQ_BUDGET_NEW
 u_core.u_ring.u_regs.budget[0:7]
 u_core.u_ring.u_regs.config_bundle[156:163]
@@ -100,6 +105,8 @@ for note in diagnosis.get("notes", []):
     print(f"  {note}")
 if report["exit_code"] != 2 or not report.get("why", "").startswith("registers do not pair one to one"):
     problems.append("the register by register job did not stop at registers without partner")
+if any(note.endswith("registers have no partner") for note in diagnosis.get("notes", [])):
+    problems.append("the list of registers without partner is cut short")
 for name in sorted(alone - expected):
     problems.append(f"{name} has no partner but is not a new register")
 for name in sorted(expected - alone):
@@ -172,9 +179,11 @@ export EQ_BUDGET_JUDGE
 define eq_budget_jobs
 	$(call eq_rtl_job,$(2)/paired,$(1),$(EQ_BUDGET_DIR)/reference/jackdaw.v)
 	sed -i 's/^threads: .*/threads: $(EQ_BUDGET_THREADS)/' $(2)/paired/job.yaml
+	echo "max_reported_differences: 100000" >> $(2)/paired/job.yaml
 	mkdir -p $(2)/reset
 	cp -r $(2)/paired/in $(2)/reset
-	sed -e '/^registers: /d' -e 's/^mode: .*/mode: reset/' $(2)/paired/job.yaml > $(2)/reset/job.yaml
+	sed -e '/^registers: /d' -e '/^max_reported_differences: /d' -e 's/^mode: .*/mode: reset/' \
+	  $(2)/paired/job.yaml > $(2)/reset/job.yaml
 	{ echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "max_reported_differences: 100000"; \

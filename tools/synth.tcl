@@ -2,8 +2,8 @@
 # synth.tcl   gatesyn synthesis of the chip at the slow corner
 # ============================================================================
 
-# Words: purpose (netlist, count or plain), output folder, SDC file, then
-# the RTL files in dependency order
+# Words: purpose (netlist, count, plain or model), output folder, SDC file,
+# then the RTL files in dependency order
 set purpose   [lindex $argv 0]
 set out_dir   [lindex $argv 1]
 set sdc_file  [lindex $argv 2]
@@ -19,8 +19,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # and the SRAM views come last.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+# The model run reads the kit's simulation models of the SRAMs instead
+if {$purpose ne "model"} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+}
 
 # Without the technology LEF the wire load model of the library is taken,
 # which overestimates a design of this size.
@@ -42,8 +46,13 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 # The plain netlist of the RTL proof keeps the gates of the RTL alone, so
 # that every register pairs with the same register of the other release.
-if {$purpose eq "plain"} {
+if {$purpose in {plain model}} {
   set_clock_gating -off
+}
+
+# The model of the 512x64 macro holds 32768 bits, which stay registers
+if {$purpose eq "model"} {
+  set_memory_limit 32768
 }
 
 # Registers keep their names, polarity and count, so that the netlist pairs
@@ -62,7 +71,11 @@ if {$purpose eq "count"} {
 # Design and constraints
 # ----------------------------------------------------------------------------
 
-read_rtl -top jackdaw $rtl_files
+if {$purpose eq "model"} {
+  read_rtl -top jackdaw -define FUNCTIONAL $rtl_files
+} else {
+  read_rtl -top jackdaw $rtl_files
+}
 read_sdc $sdc_file
 
 # Every pad stays, also one whose core side nothing reads yet
@@ -91,7 +104,7 @@ if {$purpose eq "netlist"} {
   exit 0
 }
 
-if {$purpose eq "plain"} {
+if {$purpose in {plain model}} {
   synthesize
   write_netlist -flat $out_dir/jackdaw.v
   exit 0
