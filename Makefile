@@ -256,7 +256,7 @@ FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
 PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock power-rate ir-drop current-density \
-                  threshold rest-probe equivalence-budget macro-idle
+                  threshold rest-probe equivalence-budget equivalence-rtl macro-idle
 
 # The floorplan check judges the plan's utilization on the stitched layout,
 # whose cells are the scan netlist's, and the other targets on both layouts
@@ -349,7 +349,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl macro-idle macro-idle-case current-density-case power-rate-case power-rest-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
