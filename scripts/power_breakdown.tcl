@@ -104,7 +104,9 @@ array set tree_gate {}
 array set register_root {}
 array set register_gate {}
 array set tree_parent {}
+array set root_gate {}
 set ahead_sinks {}
+set gated_sinks {}
 set macro_clock_pins 0
 set queue {}
 dict for {pad clock} $clock_pads {
@@ -127,7 +129,11 @@ while {[llength $queue] > 0} {
     }
     if {[$master getType] eq "BLOCK"} {
       incr macro_clock_pins
-      lappend ahead_sinks $driver $name
+      if {$gate eq ""} {
+        lappend ahead_sinks $driver $name
+      } else {
+        lappend gated_sinks $driver $name $gate
+      }
     } elseif {[string match PAD* [$master getType]]} {
       continue
     } elseif {[is_clock_gate $master]} {
@@ -137,7 +143,12 @@ while {[llength $queue] > 0} {
       set tree_part($name) gate
       set tree_gate($name) $name
       set tree_parent($name) $driver
-      lappend ahead_sinks $driver $name
+      if {$gate eq ""} {
+        lappend ahead_sinks $driver $name
+      } else {
+        set root_gate($gate) 1
+        lappend gated_sinks $driver $name $gate
+      }
       foreach next [output_nets $inst] {
         lappend queue [list $next $clock $name $name]
       }
@@ -147,6 +158,8 @@ while {[llength $queue] > 0} {
         set register_gate($name) $gate
         if {$gate eq ""} {
           lappend ahead_sinks $driver $name
+        } else {
+          lappend gated_sinks $driver $name $gate
         }
       }
     } else {
@@ -163,6 +176,9 @@ set gates {}
 foreach name [lsort [array names tree_part]] {
   if {$tree_part($name) eq "gate"} {
     lappend gates $name
+    if {[string match *.u_gate_unit.u_gate $name]} {
+      set root_gate($name) 1
+    }
   }
 }
 puts [format "power_breakdown: %s clock tree of %d cells, %d gates, %d registers and %d macro pins" \
@@ -220,8 +236,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A clock gate and the tree behind it belong to the unit that holds most of
-# the registers that they clock
+# A clock gate and the tree behind it belong to the unit of the gate's name,
+# else to the unit that holds most of the registers that they clock
 array set gate_sinks {}
 foreach name [array names register_gate] {
   set gate $register_gate($name)
@@ -230,9 +246,9 @@ foreach name [array names register_gate] {
   }
 }
 foreach gate $gates {
-  set best ""
+  set best [unit_of_name $gate]
   set best_count 0
-  if {[info exists gate_sinks($gate)]} {
+  if {$best eq "" && [info exists gate_sinks($gate)]} {
     dict for {sink_unit count} $gate_sinks($gate) {
       if {$count > $best_count} {
         set best $sink_unit
@@ -282,11 +298,25 @@ while {[llength $front] > 0} {
 lappend unit_order clock_tree_ahead unattributed
 
 # The tree ahead of the gates is shared out among the units by the clock
-# pins that each of its cells reaches, registers, gates and macros alike
+# pins that each of its cells reaches, registers, gates and macros alike.
+# A gate or macro below another gate is reached only through that gate.
 array set ahead_count {}
 foreach {driver sink} $ahead_sinks {
   set sink_unit [expr {[info exists unit($sink)] ? $unit($sink) : "unattributed"}]
   while {$driver ne ""} {
+    dict incr ahead_count($driver) $sink_unit
+    set driver $tree_parent($driver)
+  }
+}
+
+# So is the tree between a root gate, which has other gates below it, and
+# the gates and registers that it clocks
+foreach {driver sink gate} $gated_sinks {
+  if {![info exists root_gate($gate)]} {
+    continue
+  }
+  set sink_unit [expr {[info exists unit($sink)] ? $unit($sink) : "unattributed"}]
+  while {$driver ne $gate} {
     dict incr ahead_count($driver) $sink_unit
     set driver $tree_parent($driver)
   }
@@ -500,7 +530,7 @@ foreach inst [$block getInsts] {
   }
   foreach {part part_values} $shares {
     add_power part_sum($part) $part_values
-    if {$part eq "clock_ahead" && [info exists ahead_count($name)]} {
+    if {$part in {clock_ahead clock_behind} && [info exists ahead_count($name)]} {
       set pins [tcl::mathop::+ {*}[dict values $ahead_count($name)]]
       dict for {sink_unit count} $ahead_count($name) {
         set unit_sum($sink_unit,$part) [expr {$unit_sum($sink_unit,$part) + [total $part_values] * $count / $pins}]
@@ -607,8 +637,10 @@ foreach name [array names tree_part] {
 foreach gate $gates {
   set period [clock_period $gate/CLK]
   set enabled [expr {[density $gate/GCLK] / 2.0 * $period * 1e-9}]
+  set gated [expr {[info exists gate_registers($gate)] ? $gate_registers($gate) : 0}]
+  set first_register [expr {[info exists gate_first($gate)] ? [plain $gate_first($gate)] : "-"}]
   puts $stream [format "%s,%s,%.3f,%d,%.2f,%.4f,%s" [plain $gate] $unit($gate) $period \
-    $gate_registers($gate) [expr {100.0 * $enabled}] [expr {$gate_power($gate) * 1e3}] [plain $gate_first($gate)]]
+    $gated [expr {100.0 * $enabled}] [expr {$gate_power($gate) * 1e3}] $first_register]
 }
 close $stream
 

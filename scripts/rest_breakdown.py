@@ -7,6 +7,7 @@ import argparse
 import csv
 import fnmatch
 import hashlib
+import json
 import os
 import re
 import sys
@@ -41,7 +42,9 @@ TOTAL_TOLERANCE_W = 1e-6
 # the cycle after such a register or a block end changes (the FIFO read
 # pointers and the Goertzel sequencer that pops them, the job start, the
 # toggles of the handshakes). The TAP and the reset synchronizers run on
-# clocks and resets of their own.
+# clocks and resets of their own. A register of a group that stands behind a
+# root gate is not kept: the enable of that gate must cover it, as it does
+# from release 1.5 for the Goertzel sequencer and the start of a job.
 KEPT_GROUPS = (
     ("fifo_read", "sample FIFO, read side", (
         "u_core.u_smp_rx.u_fifo.g_sync[*].u_write_sync.u_stage*",
@@ -222,6 +225,24 @@ def is_gate(cell):
     return "lgcp" in cell["master"]
 
 
+# A unit's gate at the root of its branch keeps this name, with or without
+# gates below it
+ROOT_GATE_NAME = "u_gate_unit"
+
+
+def root_gates(tree):
+    """Gates with another gate below them, the heads of gates in cascade, and the units' root gates."""
+    roots = {cell["above"] for cell in tree.values() if cell["kind"] == "gate" and cell["above"] is not None}
+    roots.update(name for name, cell in tree.items()
+                 if cell["kind"] == "gate" and f".{ROOT_GATE_NAME}." in f".{name}.")
+    return roots
+
+
+def behind_root(tree, roots, gate):
+    """Whether a sink clocked through the gate hangs below a root gate."""
+    return bool(gate) and (gate in roots or tree[gate]["above"] is not None)
+
+
 def trace_clocks(window):
     """Tree cells and sinks of every clock, from its pad."""
     tree = {}
@@ -248,7 +269,8 @@ def trace_clocks(window):
                 if is_gate(cell):
                     if pin_name != "CLK":
                         continue
-                    tree[instance] = {"clock": clock, "kind": "gate", "gate": instance, "parent": driver}
+                    tree[instance] = {"clock": clock, "kind": "gate", "gate": instance, "parent": driver,
+                                      "above": gate}
                     queue.extend((out, instance, instance) for out in window.outputs(instance))
                     continue
                 if cell["sequential"]:
@@ -277,6 +299,11 @@ def core_clock(window, sinks):
 # ============================================================================
 # Zones of the floorplan
 # ============================================================================
+
+# A point this near the spine edge of a macro column, level with a channel,
+# stands at that channel's mouth
+MOUTH_UM = 50.0
+
 
 class Floorplan:
     """Zones from the macro columns: west zone, spine, and the channels."""
@@ -310,6 +337,16 @@ class Floorplan:
                 return f"{side} column"
         return "spine"
 
+    def mouth(self, x, y):
+        """The channel whose mouth on the spine a point stands at, or none."""
+        west, east = self.columns
+        for (_, _, _, channels), edge in ((west, west[2]), (east, east[1])):
+            if abs(x - edge) <= MOUTH_UM:
+                for name, low, high in channels:
+                    if low <= y <= high:
+                        return name
+        return ""
+
     def zones(self):
         names = ["west zone", "spine"]
         for _, _, _, channels in self.columns:
@@ -342,7 +379,7 @@ def unit_of(name, prefixes):
     return ""
 
 
-def assign_units(window, tree, sinks, prefixes):
+def assign_units(window, tree, sinks, prefixes, below):
     """Units as the power breakdown gives them."""
     unit = {}
     for name in window.cells:
@@ -350,15 +387,26 @@ def assign_units(window, tree, sinks, prefixes):
             found = unit_of(name, prefixes)
             if found:
                 unit[name] = found
+
+    # A gate belongs to the unit of its name, else to the unit of most of
+    # the registers it clocks, else of most of the sinks below its cascade
     gate_sinks = defaultdict(lambda: defaultdict(int))
     for name, sink in sinks.items():
         if sink["gate"] and name in unit:
             gate_sinks[sink["gate"]][unit[name]] += 1
     for name, cell in tree.items():
-        if cell["kind"] == "gate":
-            if not gate_sinks[name]:
-                raise Failure(f"clock gate {name} clocks no register of a known unit")
-            unit[name] = max(gate_sinks[name].items(), key=lambda item: item[1])[0]
+        if cell["kind"] != "gate":
+            continue
+        counts = gate_sinks[name]
+        if not counts:
+            counts = defaultdict(int)
+            for sink in below.get(name, []):
+                if sink in unit:
+                    counts[unit[sink]] += 1
+        found = unit_of(name, prefixes)
+        if not found and not counts:
+            raise Failure(f"clock gate {name} clocks no register of a known unit")
+        unit[name] = found or max(counts.items(), key=lambda item: item[1])[0]
     for name, cell in tree.items():
         if cell["kind"] == "behind":
             unit[name] = unit[cell["gate"]]
@@ -500,11 +548,21 @@ def analyse(directory, name, units_path):
     main_clock = core_clock(window, sinks)
     periods = {clock: period for clock, period, _ in window.clocks}
     floorplan = Floorplan(window)
-    unit = assign_units(window, tree, sinks, prefixes)
+    roots = root_gates(tree)
+
+    # Sinks below every tree cell
+    below = defaultdict(list)
+    for sink_name, sink in sinks.items():
+        parent = sink["parent"]
+        while parent is not None:
+            below[parent].append(sink_name)
+            parent = tree[parent]["parent"]
+
+    unit = assign_units(window, tree, sinks, prefixes, below)
     shares = cell_parts(window, tree, sinks)
     seconds = (window.to_ns - window.from_ns) * 1e-9
     result = {"window": window, "tree": tree, "sinks": sinks, "core_clock": main_clock, "unit": unit,
-              "shares": shares, "floorplan": floorplan}
+              "shares": shares, "floorplan": floorplan, "roots": roots, "below": below}
 
     # Parts against the core total
     parts = defaultdict(float)
@@ -519,25 +577,31 @@ def analyse(directory, name, units_path):
         raise Failure(f"{name} parts sum to {parts_sum * 1e3:.4f} mW, not the core total "
                       f"{window.core_total * 1e3:.4f} mW")
 
-    # Sinks below every tree cell
-    below = defaultdict(list)
-    for sink_name, sink in sinks.items():
-        parent = sink["parent"]
-        while parent is not None:
-            below[parent].append(sink_name)
-            parent = tree[parent]["parent"]
-    result["below"] = below
-
-    # Clock pins that each cell ahead of the gates reaches: free-running
+    # Clock pins that each tree cell reaches before the next gate:
     # registers, gates and macros
     reach = defaultdict(list)
-    members = [(name, sink["parent"]) for name, sink in sinks.items() if sink["gate"] is None]
+    members = [(name, sink["parent"]) for name, sink in sinks.items()]
     members += [(name, cell["parent"]) for name, cell in tree.items() if cell["kind"] == "gate"]
     for member, parent in members:
         while parent is not None:
             reach[parent].append(member)
+            if tree[parent]["kind"] == "gate":
+                break
             parent = tree[parent]["parent"]
     result["reach"] = reach
+
+    # Loads of every tree cell, where the subtree of a root gate below it
+    # counts as that one gate
+    loads = defaultdict(set)
+    for sink_name, sink in sinks.items():
+        load = sink_name
+        parent = sink["parent"]
+        while parent is not None:
+            loads[parent].add(load)
+            if parent in roots:
+                load = parent
+            parent = tree[parent]["parent"]
+    result["loads"] = loads
 
     # Transitions in the dump of every clock port and macro pin
     nets = {}
@@ -557,9 +621,12 @@ def analyse(directory, name, units_path):
             continue
         period = periods[sink["clock"]]
         rtl = rtl_name(sink_name)
+        group = kept_group(rtl)
+        moved = behind_root(tree, roots, sink["gate"])
         registers[sink_name] = {
             "clock": sink["clock"], "gate": sink["gate"] or "", "unit": unit.get(sink_name, "unattributed"),
-            "rtl": rtl, "kept": kept_group(rtl), "zone": sink_zone(window, floorplan, sink_name),
+            "rtl": rtl, "kept": "" if moved else group, "moved": group if moved else "",
+            "zone": sink_zone(window, floorplan, sink_name),
             "clocked": 0.0 if sink["clock"] in still_clocks else clocked_share(window, sink_name, period),
             "changed": changed_share(window, sink_name, period),
             "clock_pin": window.cells[sink_name]["clock_pin"],
@@ -584,19 +651,24 @@ def analyse(directory, name, units_path):
             for macro_name, base in users:
                 if macro_name == macro["name"]:
                     counts[base] += toggles.get(net, 0)
-        # The leaf of a macro is the chain of tree cells that clock it alone
+        # The leaf of a macro is the chain of tree cells that clock it alone,
+        # and it may hold a gate of the macro's own
         leaf = 0.0
+        leaf_gate = None
         parent = sinks[macro["name"]]["parent"] if macro["name"] in sinks else None
         leaf_cells = 0
         while parent is not None and below[parent] == [macro["name"]]:
             leaf += window.dynamic(parent)
             leaf_cells += 1
+            if tree[parent]["kind"] == "gate":
+                leaf_gate = window.dynamic(parent)
             parent = tree[parent]["parent"]
         cell = window.cells[macro["name"]]
         enable = window.pins[macro["name"]]["A_MEN"]["duty"]
         macro_rows.append({"name": macro["name"], "toggles": counts, "enable_high": enable,
                            "clock_pin": cell["clock_pin"], "other": cell["internal"] - cell["clock_pin"]
                            + cell["switching"], "leakage": cell["leakage"], "leaf": leaf, "leaf_cells": leaf_cells,
+                           "leaf_gate": leaf_gate,
                            "zone": sink_zone(window, floorplan, macro["name"])})
     result["macros"] = macro_rows
     result["seconds"] = seconds
@@ -650,11 +722,12 @@ def unit_rows(result, prefixes):
     order = [name for _, name in prefixes] + ["unattributed"]
     sums = defaultdict(lambda: defaultdict(float))
 
-    # The tree ahead of the gates is shared out among the units by the
-    # clock pins that each of its cells reaches, registers, gates and macros
-    # alike
+    # The tree ahead of the gates, and the tree between a root gate and the
+    # gates below it, are shared out among the units by the clock pins that
+    # each of their cells reaches, registers, gates and macros alike
     for name, part in result["shares"].items():
-        if name in tree and tree[name]["kind"] == "ahead":
+        if name in tree and (tree[name]["kind"] == "ahead" or
+                             tree[name]["kind"] == "behind" and tree[name]["gate"] in result["roots"]):
             counts = defaultdict(int)
             for member in result["reach"].get(name, []):
                 counts[unit.get(member, "unattributed")] += 1
@@ -691,9 +764,10 @@ def unit_table(results, prefixes):
         if any(value != "0.000" for value in row[1:1 + len(results)]) or registers:
             rows.append(row)
     first = names[0]
-    return table(f"Power by unit in each window (mW). The tree ahead of the gates is shared out by the clock "
-                 f"pins that each of its cells reaches. The last four columns are those of {first}: its tree "
-                 f"share, its register clock pins, its registers and those whose clock pin toggles in {first}.",
+    return table(f"Power by unit in each window (mW). The tree ahead of the gates, and between a root gate and "
+                 f"the gates below it, is shared out by the clock pins that each of its cells reaches before the "
+                 f"next gate. The last four columns are those of {first}: its share of the tree ahead of the gates, "
+                 f"its register clock pins, its registers and those whose clock pin toggles in {first}.",
                  ["Unit"] + names + [f"{first} tree", f"{first} clock pins", "Registers", f"Clocked in {first}"],
                  rows)
 
@@ -703,60 +777,114 @@ def sums_of(part, keys):
 
 
 def branch_of(result):
-    """Branch of every tree cell of the core clock: the one zone of its sinks, else the trunk."""
+    """Branch of every tree cell: the one zone of its loads, else the trunk or its root gate's branch."""
+    if "branch" in result:
+        return result["branch"], result["zone"]
     window = result["window"]
     tree = result["tree"]
     floorplan = result["floorplan"]
+    core = result["core_clock"]
     zone = {}
     for sink in result["sinks"]:
         zone[sink] = sink_zone(window, floorplan, sink)
     branch = {}
+
+    def place(name):
+        return floorplan.zone(window.cells[name]["x"], window.cells[name]["y"])
+
+    def nearest_root(name):
+        parent = tree[name]["parent"]
+        while parent is not None and parent not in result["roots"]:
+            parent = tree[parent]["parent"]
+        return parent
+
+    def depth(name):
+        count = 0
+        while tree[name]["parent"] is not None:
+            name = tree[name]["parent"]
+            count += 1
+        return count
+
+    # A root gate whose sinks lie in more than one zone belongs to the zone
+    # where it stands, and a gate at a channel's mouth to that channel. The
+    # gates lowest in a cascade come first, since a root gate above counts
+    # each of them as one load in its branch.
+    for name in sorted(result["roots"], key=depth, reverse=True):
+        if tree[name]["clock"] != core:
+            branch[name] = f"{tree[name]['clock']} tree"
+        else:
+            zones = {zone[load] for load in result["loads"].get(name, ())}
+            mouth = floorplan.mouth(window.cells[name]["x"], window.cells[name]["y"])
+            if len(zones) == 1:
+                branch[name] = zones.pop()
+            elif place(name) == "spine" and mouth in zones:
+                branch[name] = mouth
+            else:
+                branch[name] = place(name)
+        zone[name] = branch[name]
+
     for name, cell in tree.items():
-        if cell["clock"] != result["core_clock"]:
+        if name in branch:
+            continue
+        if cell["clock"] != core:
             branch[name] = f"{cell['clock']} tree"
             continue
-        # A cell that feeds more than one zone is part of the trunk when it
-        # stands in the spine, and of the branch where it stands otherwise
-        zones = {zone[sink] for sink in result["below"].get(name, [])}
-        place = floorplan.zone(window.cells[name]["x"], window.cells[name]["y"])
+        # A cell that feeds more than one zone belongs to the branch of the
+        # root gate above it. Without one it is part of the trunk when it
+        # stands in the spine, and of the branch where it stands otherwise.
+        zones = {zone[load] for load in result["loads"].get(name, ())}
         if len(zones) == 1:
             branch[name] = zones.pop()
         elif not zones:
             branch[name] = "no sink"
+        elif nearest_root(name) is not None:
+            branch[name] = branch[nearest_root(name)]
         else:
-            branch[name] = "trunk" if place == "spine" else place
+            branch[name] = "trunk" if place(name) == "spine" else place(name)
+    result["branch"] = branch
+    result["zone"] = zone
     return branch, zone
+
+
+def branch_sums(result):
+    """Clock power, cells and sinks of every branch."""
+    result_branch, result_zone = branch_of(result)
+    sums = defaultdict(lambda: defaultdict(float))
+    for name, cell in result["tree"].items():
+        part = result["shares"][name]
+        key = result_branch[name]
+        sums[key]["tree"] += part.get("clock_ahead", 0.0)
+        sums[key]["gates"] += part.get("clock_gates", 0.0)
+        sums[key]["behind"] += part.get("clock_behind", 0.0)
+        sums[key]["cells"] += 1
+        sums[key]["gate_count"] += cell["kind"] == "gate"
+    for name, register in result["registers"].items():
+        key = result_zone[name] if register["clock"] == result["core_clock"] else f"{register['clock']} tree"
+        sums[key]["pins"] += register["clock_pin"]
+        sums[key]["registers"] += 1
+        sums[key]["free"] += register["gate"] == ""
+        sums[key]["clocked"] += register["clocked"] > 0.0
+    for macro in result["macros"]:
+        sums[macro["zone"]]["macros"] += 1
+        sums[macro["zone"]]["pins"] += macro["clock_pin"]
+    for values in sums.values():
+        values["clock"] = values["tree"] + values["gates"] + values["behind"] + values["pins"]
+    return sums
+
+
+def branch_order(result, extra=()):
+    branch, _ = branch_of(result)
+    order = ["trunk"] + result["floorplan"].zones()
+    order += sorted({value for value in list(branch.values()) + list(extra) if value not in order})
+    return order
 
 
 def branch_table(results):
     names = [result["window"].name for result in results]
     first = results[0]
-    branch, _ = branch_of(first)
-    order = ["trunk"] + first["floorplan"].zones()
-    order += sorted({value for value in branch.values() if value not in order})
+    order = branch_order(first)
     rows = []
-    per_window = []
-    for result in results:
-        result_branch, result_zone = branch_of(result)
-        sums = defaultdict(lambda: defaultdict(float))
-        for name, cell in result["tree"].items():
-            part = result["shares"][name]
-            key = result_branch[name]
-            sums[key]["tree"] += part.get("clock_ahead", 0.0)
-            sums[key]["gates"] += part.get("clock_gates", 0.0)
-            sums[key]["behind"] += part.get("clock_behind", 0.0)
-            sums[key]["cells"] += 1
-            sums[key]["gate_count"] += cell["kind"] == "gate"
-        for name, register in result["registers"].items():
-            key = result_zone[name] if register["clock"] == result["core_clock"] else f"{register['clock']} tree"
-            sums[key]["pins"] += register["clock_pin"]
-            sums[key]["registers"] += 1
-            sums[key]["free"] += register["gate"] == ""
-            sums[key]["clocked"] += register["clocked"] > 0.0
-        for macro in result["macros"]:
-            sums[macro["zone"]]["macros"] += 1
-            sums[macro["zone"]]["pins"] += macro["clock_pin"]
-        per_window.append(sums)
+    per_window = [branch_sums(result) for result in results]
     for key in order:
         sums = per_window[0]
         row = [key, str(int(sums[key]["cells"])), str(int(sums[key]["gate_count"])),
@@ -781,15 +909,58 @@ def branch_table(results):
                              for key in other)))
     rows.append(totals)
     first_name = names[0]
-    return table(f"Clock power by branch (mW). A tree cell belongs to the zone that holds every sink it reaches. "
-                 f"A cell whose sinks lie in more than one zone belongs to the trunk when it stands in the spine, "
-                 f"and to the branch where it stands otherwise. A sink belongs to the zone of its "
-                 f"place, and a macro to the channel that its pins face. Registers are given as all, "
+    return table(f"Clock power by branch (mW). A tree cell belongs to the zone that holds every sink it reaches, "
+                 f"where the subtree of a root gate counts as that gate in the gate's branch. A root gate whose "
+                 f"sinks lie in more than one zone belongs to the zone where it stands, and at the mouth of a "
+                 f"channel that holds some of them, within {MOUTH_UM:.0f} um of the column's spine edge, to that "
+                 f"channel. Another cell whose sinks lie in more than one "
+                 f"zone belongs to the branch of the root gate above it, and without one to the trunk when it "
+                 f"stands in the spine and to the branch where it stands otherwise. A sink belongs to the zone of "
+                 f"its place, and a macro to the channel that its pins face. Registers are given as all, "
                  f"free-running and clocked in {first_name}. The columns up to the clock pins are those of "
                  f"{first_name}, and the last ones give the clock power of the branch in each window "
                  f"(tree, gates, tree behind and clock pins).",
                  ["Branch", "Tree cells", "Gates", "Registers", "Macros", "Tree ahead", "Gates, behind",
                   "Clock pins"] + [f"{name} clock" for name in names], rows)
+
+
+def root_gate_table(result):
+    window = result["window"]
+    tree = result["tree"]
+    sinks = result["sinks"]
+    branch, _ = branch_of(result)
+    children = defaultdict(list)
+    for name, cell in tree.items():
+        if cell["parent"] is not None:
+            children[cell["parent"]].append(name)
+    rows = []
+    for root in sorted(result["roots"]):
+        cells = []
+        stack = list(children[root])
+        while stack:
+            name = stack.pop()
+            cells.append(name)
+            stack.extend(children[name])
+        gates = sum(1 for name in cells if tree[name]["kind"] == "gate")
+        below = result["below"].get(root, [])
+        direct = sum(1 for sink in below if sinks[sink]["gate"] == root)
+        macros = sum(1 for sink in below if sinks[sink]["macro"])
+        pins = sum(window.cells[sink]["clock_pin"] for sink in below)
+        clock = window.pins[root].get("CLK", {"density": 0.0})["density"]
+        passed = max((pin["density"] for pin in window.pins[root].values() if pin["direction"] == "out"),
+                     default=0.0)
+        place = result["floorplan"].zone(window.cells[root]["x"], window.cells[root]["y"])
+        rows.append([re.sub(r"\.u_gate$", "", root), result["unit"].get(root, ""), branch[root], place, str(gates),
+                     f"{len(below) - macros}/{direct}", str(macros),
+                     f"{100 * passed / clock:.2f}" if clock else "-", f"{window.dynamic(root) * 1e6:.2f}",
+                     mw(sum(window.dynamic(name) for name in cells)), mw(pins)])
+    return table(f"Root gates in {window.name}, the gates named {ROOT_GATE_NAME} or with other gates below them: "
+                 f"their unit and branch, "
+                 f"the zone where each stands, the gates below it, its registers (all below it, and those that "
+                 f"it clocks directly), its macros, the share of its clock edges that it passes, and power (the "
+                 f"gate in uW, and in mW the tree and gates below it and the clock pins of its sinks).",
+                 ["Gate", "Unit", "Branch", "Stands in", "Gates below", "Registers", "Macros", "Open %", "Gate",
+                  "Tree below", "Clock pins"], rows)
 
 
 def clocked_register_table(result, limit):
@@ -878,19 +1049,22 @@ def kept_table(result):
                                                                              for name in cone)
         clocked = sum(1 for name in members if registers[name]["clocked"] > 0.0)
         free = sum(1 for name in members if registers[name]["gate"] == "")
+        moved = sum(1 for register in registers.values() if register["moved"] == group)
         for key, value in (("registers", len(members)), ("cells", len(members) + len(cone)), ("pins", pins),
-                           ("data", data), ("logic", logic), ("leakage", leakage)):
+                           ("data", data), ("logic", logic), ("leakage", leakage), ("moved", moved)):
             total[key] += value
         rows.append([label, ",".join(clocks), str(len(members)), str(free), str(clocked), str(len(members) + len(cone)),
-                     mw(pins), mw(data + logic), f"{leakage * 1e6:.2f}", mw(pins + data + logic + leakage)])
+                     mw(pins), mw(data + logic), f"{leakage * 1e6:.2f}", mw(pins + data + logic + leakage),
+                     str(moved)])
     rows.append(["all kept groups", "", str(int(total["registers"])), "", "", str(int(total["cells"])),
                  mw(total["pins"]), mw(total["data"] + total["logic"]), f"{total['leakage'] * 1e6:.2f}",
-                 mw(total["pins"] + total["data"] + total["logic"] + total["leakage"])])
+                 mw(total["pins"] + total["data"] + total["logic"] + total["leakage"]), str(int(total["moved"]))])
     return table(f"Logic that keeps the clock through a rest, in {window.name}: registers (all, free-running, "
-                 f"clocked in the window), cells with the logic in front of their data pins, and power in mW "
-                 f"(leakage in uW).",
+                 f"clocked in the window), cells with the logic in front of their data pins, power in mW "
+                 f"(leakage in uW), and the registers of the group that stand behind a root gate, whose enable "
+                 f"covers them, so that they are not kept.",
                  ["Group", "Clocks", "Registers", "Free", "Clocked", "Cells", "Clock pins", "Data and logic",
-                  "Leakage", "Total"], rows)
+                  "Leakage", "Total", "Behind root gates"], rows)
 
 
 def crossing_check(result):
@@ -942,6 +1116,7 @@ def crossing_check(result):
 
 def command_report(arguments):
     prefixes = read_units(arguments.units)
+    before = read_summary(arguments.before, arguments.windows) if arguments.before else None
     results = [analyse(arguments.dir, name, arguments.units) for name in arguments.windows]
     first = results[0]
     sections = []
@@ -955,6 +1130,8 @@ def command_report(arguments):
     sections.append(part_table(results))
     sections.append(unit_table(results, prefixes))
     sections.append(branch_table(results))
+    if first["roots"]:
+        sections.append(root_gate_table(first))
     sections.append(clocked_register_table(first, arguments.groups))
     sections.append(macro_table(first))
     sections.append(kept_table(first))
@@ -967,13 +1144,29 @@ def command_report(arguments):
         print(f"rest_breakdown: {name} takes {','.join(foreign)} and is in no kept group: FAIL")
         status = 1
 
-    roots, idle_sink = idle_subtrees(first)
-    sections.append(idle_table(first, roots))
+    idle_records, idle_sink = idle_subtrees(first)
+    sections.append(idle_table(first, idle_records))
     rest_share, block_power = block_figures(arguments.shares, arguments.total, first["window"].name)
-    sections.append(waste_table(first, roots, idle_sink, rest_share, block_power))
+    places, gate_pin, closed, held = waste_places(first, idle_records, idle_sink)
+    sections.append(waste_table(first, places, gate_pin, closed, held, rest_share, block_power))
+    for entry in largest_places(places):
+        print(f"rest_breakdown: {first['window'].name} place left: {entry['label']}, {mw(entry['figure'])} mW, "
+              f"{mw(entry['removable'])} mW removable")
+
+    layout = layout_digest(arguments.layout) if arguments.layout else None
+    summary = make_summary(results, prefixes, places, layout, arguments.label, rest_share, block_power)
+    if arguments.summary:
+        with open(arguments.summary, "w") as stream:
+            json.dump(summary, stream, indent=1)
+            stream.write("\n")
+        print(f"rest_breakdown: summary in {arguments.summary}")
+    if before:
+        same_layout(before, summary, arguments.before)
+        sections.insert(0, comparison(before, summary, arguments.before))
+
     text = "\n".join(sections)
     if arguments.layout:
-        text = document_header(arguments.layout, arguments.windows) + text
+        text = document_header(layout, arguments.windows) + text
     with open(arguments.output, "w") as stream:
         stream.write(text)
     write_csv(first, arguments.dir)
@@ -981,10 +1174,13 @@ def command_report(arguments):
     return status
 
 
+def layout_digest(layout):
+    with open(layout, "rb") as stream:
+        return {"file": os.path.basename(layout), "sha256": hashlib.sha256(stream.read()).hexdigest()}
+
+
 def document_header(layout, windows):
     """Banner and title for the tables as a committed document."""
-    with open(layout, "rb") as stream:
-        digest = hashlib.sha256(stream.read()).hexdigest()
     rule = ".. " + "=" * 75
     lines = [
         rule,
@@ -998,11 +1194,199 @@ def document_header(layout, windows):
         "===================",
         "",
         f"The windows {', '.join(windows)} of the power at the chip's rate are powered on the layout",
-        f"{os.path.basename(layout)} (SHA-256 {digest[:12]}) at the typical corner.",
+        f"{layout['file']} (SHA-256 {layout['sha256'][:12]}) at the typical corner.",
         "",
         "",
     ]
     return "\n".join(lines)
+
+
+# ============================================================================
+# Summary and the comparison with an earlier layout
+# ============================================================================
+
+def make_summary(results, prefixes, places, layout, label, rest_share, block_power):
+    """Figures of the tables in mW, as the tables round them from."""
+    with open(os.path.abspath(__file__), "rb") as stream:
+        generator = hashlib.sha256(stream.read()).hexdigest()
+    summary = {
+        "generator": "scripts/rest_breakdown.py (make power-rest)",
+        "generator_sha256": generator,
+        "label": label,
+        "layout": layout,
+        "parasitics": results[0]["window"].parasitics,
+        "windows": {},
+    }
+    for result in results:
+        window = result["window"]
+        order, unit_sums = unit_rows(result, prefixes)
+        units = {unit_name: sum(unit_sums[unit_name].values()) * 1e3 for unit_name in order}
+        units.update((unit_name, sum(values.values()) * 1e3) for unit_name, values in unit_sums.items()
+                     if unit_name not in units)
+        sums = branch_sums(result)
+        branches = {}
+        for key in branch_order(result, sums):
+            if key in sums:
+                branches[key] = {"tree_cells": int(sums[key]["cells"]), "gates": int(sums[key]["gate_count"]),
+                                 "registers": int(sums[key]["registers"]), "clock_mw": sums[key]["clock"] * 1e3}
+        summary["windows"][window.name] = {
+            "from_ns": window.from_ns,
+            "to_ns": window.to_ns,
+            "core_total_mw": window.core_total * 1e3,
+            "parts_mw": {key: result["parts"][key] * 1e3 for key, _ in PARTS},
+            "units_mw": units,
+            "branches": branches,
+            "gates": sum(1 for cell in result["tree"].values() if cell["kind"] == "gate"),
+            "root_gates": len(result["roots"]),
+            "registers": len(result["registers"]),
+            "clocked_registers": sum(1 for register in result["registers"].values() if register["clocked"] > 0.0),
+        }
+    summary["places"] = {
+        "window": results[0]["window"].name,
+        "rows": [{"key": entry["key"], "label": entry["label"], "figure_mw": entry["figure"] * 1e3,
+                  "removable_mw": entry["removable"] * 1e3, "gates": entry["gates"]} for entry in places],
+        "largest": [entry["key"] for entry in largest_places(places)],
+    }
+    summary["rate"] = {"share": rest_share, "block_mw": block_power * 1e3} if block_power else None
+    return json.loads(json.dumps(summary))
+
+
+def read_summary(path, windows):
+    """A summary of an earlier layout, with every figure that the comparison reads."""
+    try:
+        with open(path) as stream:
+            summary = json.load(stream)
+    except OSError as error:
+        raise Failure(f"cannot read the before summary {path}: {error.strerror}")
+    except ValueError as error:
+        raise Failure(f"the before summary {path} is not JSON: {error}")
+    if not isinstance(summary, dict) or not isinstance(summary.get("windows"), dict):
+        raise Failure(f"the before summary {path} has no windows")
+    for name in windows:
+        window = summary["windows"].get(name)
+        if not isinstance(window, dict):
+            raise Failure(f"the before summary {path} has no window {name}")
+        for key in ("core_total_mw", "parts_mw", "units_mw", "branches"):
+            if key not in window:
+                raise Failure(f"the before summary {path} has no {key} in {name}")
+        for key, _ in PARTS:
+            if not isinstance(window["parts_mw"].get(key), (int, float)):
+                raise Failure(f"the before summary {path} has no part {key} in {name}")
+        parts = sum(window["parts_mw"][key] for key, _ in PARTS)
+        if abs(parts - window["core_total_mw"]) > TOTAL_TOLERANCE_W * 1e3:
+            raise Failure(f"the before summary {path} gives {name} parts of {parts:.4f} mW, not its core total "
+                          f"{window['core_total_mw']:.4f} mW")
+    if not isinstance(summary.get("places"), dict) or not summary["places"].get("rows"):
+        raise Failure(f"the before summary {path} has no places")
+    return summary
+
+
+def same_layout(before, after, path):
+    """A summary of this very layout must give every figure of these tables."""
+    if not before.get("layout") or not after.get("layout"):
+        return
+    if before["layout"]["sha256"] != after["layout"]["sha256"]:
+        return
+    for name, window in after["windows"].items():
+        if before["windows"].get(name) != window:
+            raise Failure(f"the before summary {path} comes from this layout, but its {name} figures differ")
+    if before["places"] != after["places"]:
+        raise Failure(f"the before summary {path} comes from this layout, but its places differ")
+
+
+def describe(summary, fallback):
+    label = summary.get("label") or fallback
+    layout = summary.get("layout")
+    return f"{label} ({layout['file']}, SHA-256 {layout['sha256'][:12]})" if layout else label
+
+
+def change(before, after):
+    return f"{after - before:+.3f}"
+
+
+def comparison(before, after, path):
+    """Tables of the earlier layout beside this one, by window, part, unit, branch and place."""
+    names = list(after["windows"])
+    first = names[0]
+    text = (f"Before is {describe(before, 'the earlier layout')}, from {path}, and after is "
+            f"{describe(after, 'this layout')}.")
+    if before.get("generator_sha256") == after["generator_sha256"]:
+        text += " Both are broken down by the same version of this script."
+    else:
+        text += (" The before summary was made by another version of this script, so a change of method shows "
+                 "in the tables as a change of power.")
+    sections = [text + "\n"]
+
+    rows = []
+    for name in names:
+        old = before["windows"][name]["core_total_mw"]
+        new = after["windows"][name]["core_total_mw"]
+        rows.append([name, f"{old:.3f}", f"{new:.3f}", change(old, new), f"{100 * (new - old) / old:+.1f}%"])
+    if before.get("rate") and after.get("rate"):
+        old = before["rate"]["block_mw"]
+        new = after["rate"]["block_mw"]
+        rows.append(["block at the chip's rate", f"{old:.3f}", f"{new:.3f}", change(old, new),
+                     f"{100 * (new - old) / old:+.1f}%"])
+    sections.append(table("Core power of each window before and after (mW).",
+                          ["Window", "Before", "After", "Change", "Change %"], rows))
+
+    def side_by_side(title, header, keys, figure):
+        rows = []
+        for key, label in keys:
+            row = [label]
+            for name in names:
+                old = figure(before["windows"][name], key)
+                new = figure(after["windows"][name], key)
+                row.extend([f"{old:.3f}", f"{new:.3f}"])
+                if name == first:
+                    row.append(change(old, new))
+            if any(value not in ("0.000", "+0.000", "-0.000") for value in row[1:]):
+                rows.append(row)
+        columns = [header]
+        for name in names:
+            columns.extend([f"{name} before", f"{name} after"] + (["Change"] if name == first else []))
+        return table(title, columns, rows)
+
+    sections.append(side_by_side("Power by part before and after (mW).", "Part", PARTS,
+                                 lambda window, key: window["parts_mw"].get(key, 0.0)))
+    units = list(before["windows"][first]["units_mw"])
+    units += [unit_name for unit_name in after["windows"][first]["units_mw"] if unit_name not in units]
+    sections.append(side_by_side("Power by unit before and after (mW), with the tree shared out as in the unit "
+                                 "table below.", "Unit", [(unit_name, unit_name) for unit_name in units],
+                                 lambda window, key: window["units_mw"].get(key, 0.0)))
+
+    branches = list(before["windows"][first]["branches"])
+    branches += [key for key in after["windows"][first]["branches"] if key not in branches]
+    rows = []
+    for key in branches:
+        old = before["windows"][first]["branches"].get(key, {})
+        new = after["windows"][first]["branches"].get(key, {})
+        row = [key, str(old.get("tree_cells", 0)), str(new.get("tree_cells", 0)), str(old.get("gates", 0)),
+               str(new.get("gates", 0))]
+        for name in names:
+            old_clock = before["windows"][name]["branches"].get(key, {}).get("clock_mw", 0.0)
+            new_clock = after["windows"][name]["branches"].get(key, {}).get("clock_mw", 0.0)
+            row.extend([f"{old_clock:.3f}", f"{new_clock:.3f}"])
+            if name == first:
+                row.append(change(old_clock, new_clock))
+        rows.append(row)
+    columns = ["Branch", "Tree cells before", "after", "Gates before", "after"]
+    for name in names:
+        columns.extend([f"{name} before", f"{name} after"] + (["Change"] if name == first else []))
+    sections.append(table(f"Clock power by branch before and after (mW: tree, gates, tree behind and clock pins), "
+                          f"with the tree cells and gates of {first}, branches as in the branch table below.",
+                          columns, rows))
+
+    old_places = {entry["key"]: entry for entry in before["places"]["rows"]}
+    rows = []
+    for entry in after["places"]["rows"]:
+        old = old_places.get(entry["key"])
+        rows.append([entry["label"], f"{old['figure_mw']:.3f}" if old else "-", f"{entry['figure_mw']:.3f}",
+                     f"{old['removable_mw']:.3f}" if old else "-", f"{entry['removable_mw']:.3f}"])
+    sections.append(table(f"Places of power spent on nothing in {after['places']['window']} before and after, "
+                          f"with their figures and the power that a change at their cause could remove (mW).",
+                          ["Place", "Figure before", "Figure after", "Removable before", "Removable after"], rows))
+    return "\n".join(sections)
 
 
 def idle_subtrees(result):
@@ -1020,6 +1404,9 @@ def idle_subtrees(result):
         else:
             idle_sink[name] = not registers[name]["kept"] and registers[name]["changed"] == 0.0
     idle = {name: bool(below.get(name)) and all(idle_sink[sink] for sink in below[name]) for name in tree}
+    for name, cell in tree.items():
+        if cell["kind"] == "gate":
+            idle_sink[name] = idle[name]
     children = defaultdict(list)
     for name, cell in tree.items():
         if cell["parent"] is not None:
@@ -1031,7 +1418,8 @@ def idle_subtrees(result):
         if not idle[root] or (parent is not None and idle[parent]):
             continue
         record = {"name": root, "clock": tree[root]["clock"], "branch": branch[root], "tree": 0.0, "gates": 0.0,
-                  "pins": 0.0, "free": 0, "gated": 0, "macros": 0, "units": defaultdict(float)}
+                  "pins": 0.0, "free": 0, "gated": 0, "macros": 0, "units": defaultdict(float),
+                  "top_gate": window.dynamic(root) if tree[root]["kind"] == "gate" else None}
         stack = [root]
         while stack:
             name = stack.pop()
@@ -1070,26 +1458,37 @@ def idle_table(result, roots):
                  ["Branch", "Subtrees", "Sinks", "Tree", "Gates", "Clock pins", "Total"], rows)
 
 
-def waste_table(result, roots, idle_sink, rest_share, block_power):
+def waste_places(result, roots, idle_sink):
     """Places where the window spends power on nothing, and what a change at their cause removes."""
     window = result["window"]
     tree = result["tree"]
-    below = result["below"]
     core = result["core_clock"]
+
+    # A gate costs the clock pin of a closed gate whose own clock runs. A
+    # gate in cascade below a closed gate sees no clock and would cost nothing.
     closed = [name for name, cell in tree.items() if cell["kind"] == "gate" and
-              all(pin["density"] == 0.0 for pin in window.pins[name].values() if pin["direction"] == "out")]
+              all(pin["density"] == 0.0 for pin in window.pins[name].values() if pin["direction"] == "out")
+              and window.pins[name].get("CLK", {"density": 0.0})["density"] > 0.0]
     if not closed:
-        raise Failure(f"no clock gate stays closed through {window.name}")
+        raise Failure(f"no clock gate stays closed through {window.name} on a running clock")
     gate_pin = sum(window.cells[name]["internal"] for name in closed) / len(closed)
     places = []
 
-    # Tree and gates above idle sinks alone
+    def place(key, label, figure, change, gates, detail, kept=0.0):
+        places.append({"key": key, "label": label, "figure": figure, "change": change, "gates": gates,
+                       "detail": detail, "kept": kept})
+
+    # Tree and gates above idle sinks alone. A subtree whose top is a gate
+    # already needs no new gate, and that gate's own power stays.
     core_roots = [record for record in roots if record["clock"] == core]
     figure = sum(record["tree"] + record["gates"] for record in core_roots)
-    places.append(("core clock tree and gates above idle sinks alone", figure,
-                   "a gate at the top of each idle subtree", len(core_roots),
-                   f"{mw(sum(record['tree'] for record in core_roots))} tree + "
-                   f"{mw(sum(record['gates'] for record in core_roots))} gates"))
+    topped = [record for record in core_roots if record["top_gate"] is not None]
+    place("idle_subtrees", "core clock tree and gates above idle sinks alone", figure,
+          "a gate at the top of each idle subtree", len(core_roots) - len(topped),
+          f"{mw(sum(record['tree'] for record in core_roots))} tree + "
+          f"{mw(sum(record['gates'] for record in core_roots))} gates in {len(core_roots)} subtrees, "
+          f"{len(topped)} of them below a gate already",
+          sum(record["top_gate"] for record in topped))
 
     # Held registers on the free core clock
     held = defaultdict(lambda: [0, 0.0])
@@ -1101,11 +1500,14 @@ def waste_table(result, roots, idle_sink, rest_share, block_power):
             held[register["unit"]][1] += register["clock_pin"]
             groups.add(register["rtl"])
     figure = sum(power for _, power in held.values())
-    places.append(("clock pins of free-running core registers that hold", figure, "each register group gated",
-                   len(groups), f"{sum(count for count, _ in held.values())} registers in {len(groups)} groups"))
+    place("held_core_registers", "clock pins of free-running core registers that hold", figure,
+          "each register group gated", len(groups),
+          f"{sum(count for count, _ in held.values())} registers in {len(groups)} groups")
 
-    # Tree that feeds idle and working sinks together. Its share of the idle
-    # sinks stays while a kept register or a working one hangs below it.
+    # Tree that feeds idle and working clock pins together, shared by the
+    # pins that each cell reaches before the next gate, where a gate is idle
+    # when every sink below it is. Its share of the idle pins stays while a
+    # kept register or a working one hangs below it.
     inside = set()
     children = defaultdict(list)
     for name, cell in tree.items():
@@ -1121,16 +1523,16 @@ def waste_table(result, roots, idle_sink, rest_share, block_power):
     idle_share = 0.0
     working = set()
     for name, cell in tree.items():
-        if cell["clock"] != core or name in inside or not below.get(name):
+        if cell["clock"] != core or name in inside or not result["reach"].get(name):
             continue
-        members = below[name]
-        idle_count = sum(1 for sink in members if idle_sink[sink])
-        working.update(sink for sink in members if not idle_sink[sink])
+        members = result["reach"][name]
+        idle_count = sum(1 for pin in members if idle_sink[pin])
+        working.update(pin for pin in members if not idle_sink[pin])
         shared += window.dynamic(name)
         idle_share += window.dynamic(name) * idle_count / len(members)
-    places.append(("core clock tree above idle and working sinks together", idle_share,
-                   f"the {len(working)} working and kept sinks on a branch of their own", 0,
-                   f"{mw(idle_share)} of its {mw(shared)} mW by the share of idle sinks below each cell"))
+    place("shared_tree", "core clock tree above idle and working sinks together", idle_share,
+          f"the {len(working)} working and kept clock pins on a branch of their own", 0,
+          f"{mw(idle_share)} of its {mw(shared)} mW by the share of idle clock pins that each cell reaches")
 
     # Other clocks
     other_roots = [record for record in roots if record["clock"] != core]
@@ -1138,41 +1540,74 @@ def waste_table(result, roots, idle_sink, rest_share, block_power):
                     if register["clock"] != core and register["gate"] == "" and not register["kept"]
                     and register["changed"] == 0.0 and register["clocked"] > 0.0}
     figure = sum(record["tree"] + record["pins"] for record in other_roots)
-    places.append(("sample and ring clock registers that hold, with their tree", figure,
-                   "each register group gated", len(other_groups),
-                   f"{mw(sum(record['tree'] for record in other_roots))} tree + "
-                   f"{mw(sum(record['pins'] for record in other_roots))} pins in idle subtrees"))
+    place("other_clocks", "sample and ring clock registers that hold, with their tree", figure,
+          "each register group gated", len(other_groups),
+          f"{mw(sum(record['tree'] for record in other_roots))} tree + "
+          f"{mw(sum(record['pins'] for record in other_roots))} pins in idle subtrees")
+
+    # Gated registers that a gate passes edges to while they hold
+    gated = [register for register in result["registers"].values()
+             if register["gate"] and register["clocked"] > 0.0 and register["changed"] == 0.0]
+    figure = sum(register["clock_pin"] for register in gated)
+    place("held_gated_registers", "clock pins of gated registers that take edges and hold", figure,
+          "each gate opened only by a load", 0,
+          f"{len(gated)} registers in {len({register['rtl'] for register in gated})} groups")
 
     # Macros, within the first place
     leaves = sum(macro["leaf"] for macro in result["macros"])
     cells = sum(macro["leaf_cells"] for macro in result["macros"])
-    places.append((f"leaf buffers of the {len(result['macros'])} macro clocks (within the first place)", leaves,
-                   "each macro clock held still", len(result["macros"]), f"{cells} leaf cells"))
+    still = [macro for macro in result["macros"] if macro["leaf_gate"] is not None]
+    place("macro_leaves", f"leaf buffers of the {len(result['macros'])} macro clocks (within the first place)",
+          leaves, "each macro clock held still", len(result["macros"]) - len(still),
+          f"{cells} leaf cells" + (f", {len(still)} macros behind a gate of their own" if still else ""),
+          sum(macro["leaf_gate"] for macro in still))
 
+    total = window.core_total
+    for entry in places:
+        entry["cost"] = entry["gates"] * gate_pin + entry["kept"]
+        entry["removable"] = entry["figure"] - entry["cost"]
+        entry["of_window"] = entry["removable"] / total
+    return places, gate_pin, closed, held
+
+
+def waste_table(result, places, gate_pin, closed, held, rest_share, block_power):
+    window = result["window"]
     total = window.core_total
     rows = []
     notes = []
-    for label, figure, change, gates, detail in places:
-        cost = gates * gate_pin
-        removable = figure - cost
+    for entry in places:
+        removable = entry["removable"]
         block = removable * rest_share / block_power if block_power else 0.0
-        rows.append([label, mw(figure), change, str(gates), mw(removable), f"{100 * removable / total:.1f}%",
-                     f"{100 * block:.1f}%" if block_power else "-"])
-        notes.append(f"{label}: {detail} = {mw(figure)} mW, less {gates} gates x {gate_pin * 1e6:.2f} uW = "
-                     f"{mw(cost)} mW, leaves {mw(removable)} mW, {mw(removable)} / {mw(total)} = "
-                     f"{100 * removable / total:.1f}% of {window.name}"
+        rows.append([entry["label"], mw(entry["figure"]), entry["change"], str(entry["gates"]), mw(removable),
+                     f"{100 * removable / total:.1f}%", f"{100 * block:.1f}%" if block_power else "-"])
+        kept = f" and the {mw(entry['kept'])} mW of the gates that stay" if entry["kept"] else ""
+        notes.append(f"{entry['label']}: {entry['detail']} = {mw(entry['figure'])} mW, less {entry['gates']} gates x "
+                     f"{gate_pin * 1e6:.2f} uW = {mw(entry['gates'] * gate_pin)} mW{kept}, leaves {mw(removable)} mW, "
+                     f"{mw(removable)} / {mw(total)} = {100 * removable / total:.1f}% of {window.name}"
                      + (f", and {mw(removable)} x {rest_share:.4f} / {block_power * 1e3:.3f} = {100 * block:.1f}% "
                         f"of the block" if block_power else ""))
     units = ", ".join(f"{unit_name} {mw(power)} ({count})" for unit_name, (count, power) in
                       sorted(held.items(), key=lambda item: -item[1][1]))
-    notes.append(f"Held free-running core registers by unit, clock pins in mW (registers): {units}.")
+    notes.append(f"Held free-running core registers by unit, clock pins in mW (registers): {units or 'none'}.")
     notes.append(f"A gate costs the mean internal power of the {len(closed)} gates that stay closed through "
-                 f"{window.name}, {gate_pin * 1e6:.2f} uW.")
+                 f"{window.name} on a running clock, {gate_pin * 1e6:.2f} uW.")
+    largest = largest_places(places)
+    notes.append(f"The three largest places left in {window.name}, by their figure, are the following.\n\n"
+                 + "\n".join(f"{index}. {entry['label'][0].upper()}{entry['label'][1:]}: {mw(entry['figure'])} mW, "
+                             f"of which a change could remove {mw(entry['removable'])} mW "
+                             f"({100 * entry['of_window']:.1f}% of {window.name})."
+                             for index, entry in enumerate(largest, 1)))
     return table(f"Places where {window.name} spends power on nothing, with the change at their cause, the gates "
                  f"it adds, and the power that it could remove as a share of {window.name} and of the block at "
                  f"the chip's rate (mW).",
                  ["Place", "Figure", "Change", "Gates", "Removable", f"Of {window.name}", "Of the block"], rows,
                  note="\n\n".join(notes))
+
+
+def largest_places(places):
+    """The three largest disjoint places by their figure, leaving out the places within others."""
+    disjoint = [entry for entry in places if entry["key"] != "macro_leaves"]
+    return sorted(disjoint, key=lambda entry: -entry["figure"])[:3]
 
 
 def block_figures(shares_path, total_path, name):
@@ -1225,6 +1660,9 @@ def main():
     parser.add_argument("--shares", help="windows and shares of the power at the chip's rate")
     parser.add_argument("--total", help="sum of the power at the chip's rate")
     parser.add_argument("--layout", help="layout of the windows, named in a document header")
+    parser.add_argument("--summary", help="figures of the tables as JSON, to compare a later layout with")
+    parser.add_argument("--label", default="", help="name of the layout in its summary, such as a release")
+    parser.add_argument("--before", help="summary of an earlier layout, set beside this one")
     parser.add_argument("windows", nargs="+")
     arguments = parser.parse_args()
     try:
