@@ -202,6 +202,13 @@ REST_LAYOUT   ?= $(RATE_LAYOUT)
 REST_SPEF     ?= $(RATE_SPEF)
 REST_RATE_DIR ?= $(RATE_DIR)
 
+# The figures of the tables are also written as a summary, and the tables
+# set those of REST_BEFORE, a summary of an earlier layout, beside them.
+# REST_BEFORE= leaves the comparison out, as when a new summary is made,
+# and REST_LABEL names the layout in its summary.
+REST_BEFORE   ?= runs/rest_power_1_4.json
+REST_LABEL    ?=
+
 .PHONY: power-rest power-rest-case
 
 $(REST_DIR)/%_design.tsv: scripts/rest_breakdown.tcl
@@ -214,14 +221,16 @@ $(REST_DIR)/%_design.tsv: scripts/rest_breakdown.tcl
 	  $(POWER_RUN) scripts/rest_breakdown.tcl > $(REST_DIR)/$*.log 2>&1; \
 	status=$$?; grep '^rest_breakdown: ' $(REST_DIR)/$*.log || tail -n 20 $(REST_DIR)/$*.log; exit $$status
 
-power-rest: $(foreach window,$(REST_WINDOWS),$(REST_DIR)/$(window)_design.tsv)
+power-rest: $(foreach window,$(REST_WINDOWS),$(REST_DIR)/$(window)_design.tsv) $(REST_BEFORE)
 	python3 scripts/rest_breakdown.py --dir $(REST_DIR) --units scripts/power_breakdown.tcl \
 	  --shares $(REST_RATE_DIR)/windows.txt --total $(REST_RATE_DIR)/total.txt \
-	  --layout $(REST_LAYOUT) --output $(REST_DIR)/rest_power.rst $(REST_WINDOWS)
+	  --layout $(REST_LAYOUT) --output $(REST_DIR)/rest_power.rst --summary $(REST_DIR)/rest_power.json \
+	  $(if $(REST_LABEL),--label "$(REST_LABEL)") $(if $(REST_BEFORE),--before $(REST_BEFORE)) $(REST_WINDOWS)
 
 # The breakdown must refuse a window that the dump does not cover, tables
-# whose parts miss the router's core total, as when a cell is lost, and a
-# register that takes another clock's signal outside the kept groups
+# whose parts miss the router's core total, as when a cell is lost, a
+# register that takes another clock's signal outside the kept groups, and a
+# before summary that lacks a part
 REST_CASE     := tests/cases/rest_breakdown
 REST_CASE_DIR := $(REST_DIR)/case
 REST_SUMMARY   = python3 scripts/rest_breakdown.py --units scripts/power_breakdown.tcl
@@ -237,10 +246,18 @@ power-rest-case:
 	for variant in good short unkept; do mkdir -p $(REST_CASE_DIR)/$$variant; cp $(REST_CASE)/case* $(REST_CASE_DIR)/$$variant; done
 	sed -i 's/^design_total_w\t.*/design_total_w\t7.11135e-05/' $(REST_CASE_DIR)/short/case_design.tsv
 	sed -i 's/u_write_sync/u_write_copy/' $(REST_CASE_DIR)/unkept/case_cells.tsv $(REST_CASE_DIR)/unkept/case_pins.tsv
-	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/good --output $(REST_CASE_DIR)/good/tables.txt case \
-	  > $(REST_CASE_DIR)/good.log
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/good --output $(REST_CASE_DIR)/good/tables.txt \
+	  --summary $(REST_CASE_DIR)/good/summary.json case > $(REST_CASE_DIR)/good.log
 	grep '^rest_breakdown: case parts sum to 0.060 mW, core total 0.060 mW, difference +0.000 uW$$' \
 	  $(REST_CASE_DIR)/good.log
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/good --output $(REST_CASE_DIR)/good/compared.txt \
+	  --before $(REST_CASE_DIR)/good/summary.json case > $(REST_CASE_DIR)/compared.log
+	grep -q '^Power by part before and after (mW).$$' $(REST_CASE_DIR)/good/compared.txt
+	sed '/"clock_gates"/d' $(REST_CASE_DIR)/good/summary.json > $(REST_CASE_DIR)/no_part.json
+	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/good --output $(REST_CASE_DIR)/good/no_part.txt \
+	  --before $(REST_CASE_DIR)/no_part.json case > $(REST_CASE_DIR)/no_part.log; test $$? -eq 1
+	grep '^rest_breakdown: the before summary .*/no_part.json has no part clock_gates in case: FAIL$$' \
+	  $(REST_CASE_DIR)/no_part.log
 	$(REST_SUMMARY) --dir $(REST_CASE_DIR)/short --output $(REST_CASE_DIR)/short/tables.txt case \
 	  > $(REST_CASE_DIR)/short.log; test $$? -eq 1
 	grep '^rest_breakdown: case parts sum to 0.0600 mW, not the core total 0.0700 mW: FAIL$$' \
