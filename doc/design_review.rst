@@ -574,7 +574,11 @@ specification was checked by hand. Only the two cases below showed a fault.
      - The assertions compare the whole group with case equality
        (``===``), sampled at the ungated clock edge while
        ``rst_n && !test_mode && !unit_en``.
-     - Planned: every bench run on the RTL, from power-up.
+     - Every bench run on the RTL from power-up: the 12 runs pass with the
+       seven ``held_`` assertions in place, under sign-off's Verilator and
+       under the simulator in four states (run 15). Each assertion was seen
+       to fail once on a broken copy (a settle count of 0 or a term left
+       out).
    * - G2
      - The macro clock pins pass ``u_gate_macro``, so the 11 macros no
        longer see an edge in a cycle with ``MEN`` low. The macros are
@@ -584,5 +588,9 @@ specification was checked by hand. Only the two cases below showed a fault.
      - Each macro clock pin is fed through a proof line that reads ``clk``
        in the proof copy. That an edge with ``MEN`` low changes neither the
        contents nor ``DOUT`` rests on the kit's model.
-     - Planned: a simulation of the kit's two macro models with edges at
-       ``MEN`` low, and the proof of the RTL against release 1.4.
+     - ``make macro-idle``: both kit models take 4,000 edges with ``MEN``
+       low and every other input moving, and neither output nor contents
+       change; its case, one enabled write among them, fails. The proof
+       against release 1.4 adds a job that moves each macro's clock above
+       its gates and ands their enables into ``MEN``, which passes, and
+       fails on a macro gate opened by writes alone (run 15).

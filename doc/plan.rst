@@ -955,6 +955,35 @@ and the earliest macro leads the earliest flip-flop by 0.175 ns, within its
 share. The latest flip-flops sit behind clock gates, whose subtrees the tree
 builder balances against the free branches only coarsely.
 
+From release 1.5 the tree is built below the root gates of section 14.3,
+which the floorplan fixes at the roots of their branches, as given in the
+table below (lower-left corners).
+
+==========================  ==================================  ==================================
+Gate                        Branch                              Place (um)
+==========================  ==================================  ==================================
+Goertzel bank               west zone, at the west end of       726.72, 1,220.94
+                            channel B
+rotation engine             spine                               1,825.92, 1,186.92
+classifier                  spine                               1,645.92, 1,432.62
+projection unit             spine, west edge, nearest the       1,540.80, 1,632.96
+                            unit's cells in the west column
+job control                 spine                               1,840.80, 1,969.38
+memory wrappers             the channel mouth that the macro    x 1,430.88 (west column) and
+                            faces, in its side-register strip   2,175.84 (east column)
+==========================  ==================================  ==================================
+
+The tree builder takes each fixed gate as one sink of the trunk and builds
+a tree below it, and balances these subtrees against the free sinks only
+coarsely. The smallest buffer is left out of the tree, because below the
+largest gates, with 1.5 to 1.7 ns of tree, its stages made the latest
+registers 0.22 ns later. A trim step then moves the cell that feeds the
+latest flip-flops up one level wherever that narrows their spread. As built
+in run 15, the latest path takes 2.292 ns from the pad's outer pin and
+3.404 ns from the port. The skew is 0.321 ns, the flip-flops spread over
+0.255 ns, within their share, and the earliest macro leads the earliest
+flip-flop by 0.066 ns.
+
 The sample clock has two branches from its west pad. A short one reaches the
 input registers beside the west pads, and a long one crosses the die to the
 decision port registers at the east pads. The registers of each port share
