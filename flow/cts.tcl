@@ -265,6 +265,41 @@ foreach iterm $macro_clock_pins {
 }
 
 # ============================================================================
+# Buffers left without a load
+# ============================================================================
+
+# A cell moved up past a buffer that drove it alone leaves that buffer with
+# no load, and its net with no wire for the extraction. Such tree buffers
+# are removed with their nets, and so are buffers that this empties above.
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && [load_count $net] > 0} {
+      continue
+    }
+    puts "clock tree: [$inst getName] drives no load and is removed"
+    [$inst findITerm A] disconnect
+    $output disconnect
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr unloaded
+    set found 1
+    break
+  }
+}
+puts "clock tree: $unloaded buffers without a load removed"
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair behind the tree
 # ============================================================================
 
