@@ -19,8 +19,12 @@ registers are given in *Jackdaw LFD decoder: interface*, and the arithmetic
 in *Jackdaw LFD decoder: specification*.
 
 The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
-figures of sections 3, 4 and 9 were measured on the final layout of
-release 1.4's sign-off run, run 13 (*Run 13: release 1.4, signed off*).
+figures of sections 4 and 9 were measured on the final layout of
+release 1.5's sign-off run, run 15 (*Run 15: release 1.5, gates near the
+roots*). The pad currents and current densities of sections 3.2 and 3.3
+are those of release 1.4's sign-off run, run 13 (*Run 13: release 1.4,
+signed off*), whose virus power lies 0.15% above release 1.5's. The power
+in ordinary operation is release 1.5's.
 The pads of section 2 stand where run 03 placed them, and every release
 since keeps them there; their places are read from the final DEF.
 
@@ -173,14 +177,18 @@ their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
 55.5 mA. The figures are estimates, as they rest on the typical SRAM
 Liberty.
 
-In ordinary operation, at 2 kSa/s and the typical corner, release 1.4
-draws 6.44 mW at its default budget (run 13), 0.41 mJ a block of 64 ms,
-against 11.53 mW in release 1.3 (run 10), whose engine never rests. The
+In ordinary operation, at 2 kSa/s and the typical corner, release 1.5
+draws 2.314 mW at its default budget (run 15), 0.148 mJ a block of 64 ms.
+Release 1.4 drew 6.44 mW (0.41 mJ a block, run 13) and release 1.3, whose
+engine never rests, 11.53 mW (run 10). In a rest, which is 91.7% of a
+block, release 1.5 draws 1.136 mW against release 1.4's 5.218 mW, because
+the core clock stops at the roots of the idle branches (section 4.3). The
 figure is a sum over windows of each kind of cycle (the specification,
 section 13.6). The bench's sustained workload sends frames about 98 times
 faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) and
 21.60 mW for release 1.4 (run 13) are figures at that rate. The virus window of release 1.4 draws 146.4 mW at the
-typical corner in the project's drop check.
+typical corner in the project's drop check. Release 1.5's sign-off run
+gives a virus power of 152.15 mW, against 152.37 mW for release 1.4.
 
 3.3 Current density
 -------------------
@@ -257,36 +265,75 @@ A single south pad drives ``clk`` into the 11 macros and every flip-flop.
 The project's clock check measures the tree on extracted wires to every
 flip-flop and macro clock pin, from the pad's outer pin, which is the
 specification's reference point (section 13.3), and from the ``clk`` port
-through the board driver of the constraints. Its results on release 1.4's
-layout (*Run 13: release 1.4, signed off*) are given in the table below.
+through the board driver of the constraints. Its results on release 1.5's
+layout (run 15) are given in the table below.
 
 ==============================================  ===========  ===========  ===============
 Figure                                          Slow corner  Fast corner  Limit or budget
 ==============================================  ===========  ===========  ===============
-insertion delay from the pad's outer pin        2.171 ns     1.016 ns     3.5 ns
+insertion delay from the pad's outer pin        2.292 ns     1.060 ns     3.5 ns
 board driver of the constraints, port to pad    1.112 ns     0.475 ns
-insertion delay from the ``clk`` port           3.283 ns     1.491 ns
-skew over flip-flops and macros                 0.505 ns     0.247 ns     0.6 ns
-spread of the flip-flops                        0.310 ns     0.175 ns     0.3 ns
-earliest macro ahead of the earliest flip-flop  0.195 ns     0.073 ns     0.3 ns
-macros ahead of the mean flip-flop              0.188 ns     0.055 ns
+insertion delay from the ``clk`` port           3.404 ns     1.535 ns
+skew over flip-flops and macros                 0.321 ns     0.155 ns     0.6 ns
+spread of the flip-flops                        0.255 ns     0.120 ns     0.3 ns
+earliest macro ahead of the earliest flip-flop  0.066 ns     0.035 ns     0.3 ns
+macros ahead of the mean flip-flop              0.130 ns     0.050 ns
 ==============================================  ===========  ===========  ===============
 
 The board driver's part is the constraints' driving cell into the 1.23 pF
 that the bond pad's abstract puts on the port's net. A board with its own
 driver adds its own delay to the pad's outer pin in place of it. The port
 figure is the one that the constraints' port budgets use, and the project
-holds it to 3.5 ns as well, with a margin of 0.217 ns at the slow corner.
+holds it to 3.5 ns as well, with a margin of 0.096 ns at the slow corner
+(0.217 ns in release 1.4, whose tree had no gates near its roots).
 
 The skew splits into the flip-flops' own spread and the lead of the earliest
-macro over the earliest flip-flop. The plan gives each half the skew limit.
-The macros keep 0.105 ns of their half, and the flip-flops exceed theirs by
-0.010 ns at the slow corner, so the skew keeps 0.095 ns to its limit. At the
-slow corner the latest sink is ``u_core.u_rot.u_cov[3].u_mem.rd_q``, the
-earliest flip-flop ``u_core.u_rot.u_seq.init_addr[0]``, and the earliest
-sink the clock pin of the covariance macro ``u_cov[7]``, whose leaf buffer
-the flow moves up the tree for the macros' lead. The tree has 7,832
-flip-flops and 11 macro clock pins on ``clk``.
+macro over the earliest flip-flop. The plan gives each half the skew limit,
+and both keep within it at both corners. At the slow corner the latest sink
+is ``u_core.u_prj.yq[500]``, the earliest flip-flop
+``u_core.u_ring.u_core.overflows[4]`` and the earliest sink the clock pin of
+the 256x48 macro. The tree reaches 7,839 flip-flops and 11 macro clock pins
+on ``clk``.
+
+4.3 Clock gates
+---------------
+
+From release 1.5 the core clock stops near the roots of the branches that a
+rest leaves idle. A root gate, fixed by the floorplan at the root of its
+branch, stands in front of the Goertzel bank, the projection unit, the
+classifier, the job control, the rotation engine and each of the ten memory
+wrappers, and each macro clock pin has a gate of its own. The gates and the
+events that open them are given in the table below, and the terms of each
+enable in the specification, sections 14.3 to 14.6.
+
+=====================  ================================  ==============================================
+Gate                   Branch                            Open while
+=====================  ================================  ==============================================
+Goertzel bank          west zone                         a FIFO entry waits, a sample or x read is in
+                                                         its pipeline, and 8 cycles after
+projection unit        spine                             x or V words arrive, a partial sum or column
+                                                         store is pending, and 2 cycles after
+classifier             spine                             a diagonal stream, its power sequence, a
+                                                         feature, score or decision word, a column
+                                                         store, and 1 cycle after
+job control            spine                             a job runs, from the block's end to its release
+rotation engine        spine                             the init pass, stress mode, a job, and every
+                                                         step of the budget, until the engine rests
+memory wrappers (10)   the channel mouth of the macro    the macro's owner is busy, and 2 cycles after
+                                                         its last request
+macro clocks (11)      beside the macro                  the macro is enabled
+=====================  ================================  ==============================================
+
+Every gate is open while its unit's reset is low and for the whole of test
+mode, in scan shift and capture. On the sample and ring clocks the FIFO's
+storage, the receiver's byte position, the ring frame's fields and the
+ring's copies of configuration, weights and status have gates opened by
+their own write. The function is release 1.4's: the RTL is proven against
+release 1.4's register by register with the gates as load enables (run 15).
+In a rest the free branch of the core clock reaches only the root gates and
+the registers that must take every edge: the FIFO's read side, the ring's
+and the decision port's crossings, the stress request and the reset
+synchronizers.
 
 5 Reset and start-up
 ====================
@@ -514,7 +561,8 @@ and the TAP keeps running on ``tck`` in both modes. In shift mode every flop
 except the TAP's runs on the ``clk`` pad through the clock multiplexers, the
 domain resets come straight from ``rst_n`` without their synchronizers, and
 the scan enable is ``smp_frame`` gated by ``test_mode``. The scan enable also
-forces every clock gate open. Shift runs at 25 MHz (40 ns), the rate of the
+forces every leaf clock gate open, and ``test_mode`` holds the gates of
+section 4.3 open for the whole test. Shift runs at 25 MHz (40 ns), the rate of the
 specification, section 3. The pins in shift mode are given in the table below,
 for a chain ``i`` from 0 to 7.
 

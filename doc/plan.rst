@@ -1146,7 +1146,11 @@ with other kinds count with the working kind that has a window.
 Release 1.3, whose engine never rests, draws 11.53 mW so (run 10), and
 release 1.4 at its budget of two sweeps draws 6.44 mW, 44.1% less (run
 13). Its rests take 91.7% of the block at 5.22 mW, 4.79 mW of the total,
-and its work 7.1% at 21.92 mW, 1.55 mW of the total. The bench's sustained run sends frames back to
+and its work 7.1% at 21.92 mW, 1.55 mW of the total. Release 1.5, whose
+clock stops near the roots of the idle branches (section 14.3), draws
+2.314 mW, 64.1% below release 1.4 and 0.148 mJ a block (run 15). Its rests
+draw 1.136 mW, 1.04 mW of the total, and its work 17.03 mW, 1.20 mW of the
+total. The bench's sustained run sends frames back to
 back, about 98 times the specified rate, and gives the sustained power at
 the bench's frame rate: 23.48 mW for release 1.2 (run 07) and 21.60 mW
 for release 1.4 (run 13).
