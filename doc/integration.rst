@@ -20,10 +20,10 @@ in *Jackdaw LFD decoder: specification*.
 
 The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
 figures of sections 4 and 9 were measured on the final layout of
-release 1.5's sign-off run, run 15 (*Run 15: release 1.5, gates near the
-roots*). The pad currents and current densities of sections 3.2 and 3.3
+release 1.5's sign-off run, run 16 (*Run 16: release 1.5, signed off
+with hand-off*). The pad currents and current densities of sections 3.2 and 3.3
 are those of release 1.4's sign-off run, run 13 (*Run 13: release 1.4,
-signed off*), whose virus power lies 0.15% above release 1.5's. The power
+signed off*), whose virus power lies 0.2% above release 1.5's. The power
 in ordinary operation is release 1.5's.
 The pads of section 2 stand where run 03 placed them, and every release
 since keeps them there; their places are read from the final DEF.
@@ -178,17 +178,17 @@ their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
 Liberty.
 
 In ordinary operation, at 2 kSa/s and the typical corner, release 1.5
-draws 2.314 mW at its default budget (run 15), 0.148 mJ a block of 64 ms.
+draws 2.309 mW at its default budget (run 16), 0.148 mJ a block of 64 ms.
 Release 1.4 drew 6.44 mW (0.41 mJ a block, run 13) and release 1.3, whose
 engine never rests, 11.53 mW (run 10). In a rest, which is 91.7% of a
-block, release 1.5 draws 1.136 mW against release 1.4's 5.218 mW, because
+block, release 1.5 draws 1.133 mW against release 1.4's 5.218 mW, because
 the core clock stops at the roots of the idle branches (section 4.3). The
 figure is a sum over windows of each kind of cycle (the specification,
 section 13.6). The bench's sustained workload sends frames about 98 times
 faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) and
 21.60 mW for release 1.4 (run 13) are figures at that rate. The virus window of release 1.4 draws 146.4 mW at the
 typical corner in the project's drop check. Release 1.5's sign-off run
-gives a virus power of 152.15 mW, against 152.37 mW for release 1.4.
+gives a virus power of 152.05 mW, against 152.37 mW for release 1.4.
 
 3.3 Current density
 -------------------
@@ -266,25 +266,25 @@ The project's clock check measures the tree on extracted wires to every
 flip-flop and macro clock pin, from the pad's outer pin, which is the
 specification's reference point (section 13.3), and from the ``clk`` port
 through the board driver of the constraints. Its results on release 1.5's
-layout (run 15) are given in the table below.
+layout (run 16) are given in the table below.
 
 ==============================================  ===========  ===========  ===============
 Figure                                          Slow corner  Fast corner  Limit or budget
 ==============================================  ===========  ===========  ===============
-insertion delay from the pad's outer pin        2.292 ns     1.060 ns     3.5 ns
+insertion delay from the pad's outer pin        2.287 ns     1.049 ns     3.5 ns
 board driver of the constraints, port to pad    1.112 ns     0.475 ns
-insertion delay from the ``clk`` port           3.404 ns     1.535 ns
-skew over flip-flops and macros                 0.321 ns     0.155 ns     0.6 ns
-spread of the flip-flops                        0.255 ns     0.120 ns     0.3 ns
-earliest macro ahead of the earliest flip-flop  0.066 ns     0.035 ns     0.3 ns
-macros ahead of the mean flip-flop              0.130 ns     0.050 ns
+insertion delay from the ``clk`` port           3.399 ns     1.523 ns
+skew over flip-flops and macros                 0.312 ns     0.143 ns     0.6 ns
+spread of the flip-flops                        0.254 ns     0.109 ns     0.3 ns
+earliest macro ahead of the earliest flip-flop  0.058 ns     0.035 ns     0.3 ns
+macros ahead of the mean flip-flop              0.132 ns     0.051 ns
 ==============================================  ===========  ===========  ===============
 
 The board driver's part is the constraints' driving cell into the 1.23 pF
 that the bond pad's abstract puts on the port's net. A board with its own
 driver adds its own delay to the pad's outer pin in place of it. The port
 figure is the one that the constraints' port budgets use, and the project
-holds it to 3.5 ns as well, with a margin of 0.096 ns at the slow corner
+holds it to 3.5 ns as well, with a margin of 0.101 ns at the slow corner
 (0.217 ns in release 1.4, whose tree had no gates near its roots).
 
 The skew splits into the flip-flops' own spread and the lead of the earliest

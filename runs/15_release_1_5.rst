@@ -17,8 +17,9 @@ branches that a rest leaves idle, gates the free-running groups that hold,
 and gates the sample and ring clock copies by their own write, without
 changing what the chip does (*Jackdaw LFD decoder: plan*, sections 14.3 to
 14.6). This run is the first layout of that design. It met every target at
-the first attempt, so it is also the release: its sources are ``make
-signoff``'s from a clean checkout (section 6).
+the first attempt, and its sources were signed off with ``make signoff`` from
+a clean checkout (section 6). Its hand-off failed on one clock buffer, and
+run 16 signs off the layout without it.
 
 2 The change
 ============
@@ -259,5 +260,6 @@ parasitics.
   CI took 1,237 s on a fresh clone beside a sign-off run, against run 14's
   717 s on a quiet machine; the proof against release 1.4 and its cases
   add 256 s, and the function checks took 806 s.
-* ``make handoff`` failed on this layout (section 6); the hand-off views of
-  release 1.5 are those of run 16.
+* ``make handoff`` failed on this layout (section 6). Run 16 signs off the
+  layout of commit a005824, which removes the buffer, with its hand-off,
+  and is the sign-off of release 1.5.
