@@ -45,6 +45,7 @@ equivalence-budget-reference:
 	rm -rf $(EQ_BUDGET_DIR)/reference
 	mkdir -p $(EQ_BUDGET_DIR)/reference/source
 	git archive $(BUDGET_REFERENCE) rtl design.json | tar -x -C $(EQ_BUDGET_DIR)/reference/source
+	$(call eq_reference_mend,$(EQ_BUDGET_DIR)/reference/source)
 	$(call eq_budget_synth,$(abspath $(EQ_BUDGET_DIR)/reference/source),$(abspath $(EQ_BUDGET_DIR)/reference))
 
 # ----------------------------------------------------------------------------

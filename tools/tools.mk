@@ -195,10 +195,32 @@ define eq_rtl_job
 	} > $(1)/job.yaml
 endef
 
+# Status copy mend
+#
+# The earlier releases let the ring's status copy take a bundle while
+# CONTROL bit 0 holds the core in reset, so a toggle on its way at the reset
+# loads the cleared bundle. The RTL blocks that take, and this is the one
+# change of function since those releases. The reference is given the same
+# term, so the proofs show the RTL equal to each release with the mend and
+# nothing more. The line must be found exactly once.
+EQ_STATUS_TAKE := else if (taken_sync && request_seen != status_acknowledge)
+EQ_STATUS_MEND := else if (taken_sync \&\& !core_soft_reset \&\& request_seen != status_acknowledge)
+
+# Word: folder that holds the reference RTL
+define eq_reference_mend
+test $$(grep -cF '$(EQ_STATUS_TAKE)' $(1)/rtl/ring_regs.sv) -eq 1 \
+  || { echo "reference mend: no status take to mend in $(1)/rtl/ring_regs.sv: FAIL"; exit 1; }; \
+sed -i 's/$(EQ_STATUS_TAKE)/$(EQ_STATUS_MEND)/' $(1)/rtl/ring_regs.sv; \
+test $$(grep -c '!core_soft_reset' $(1)/rtl/ring_regs.sv) -eq 1 \
+  || { echo "reference mend: status take not mended in $(1)/rtl/ring_regs.sv: FAIL"; exit 1; }; \
+echo "reference mend: status take blocked by CONTROL bit 0 in $(1)/rtl/ring_regs.sv"
+endef
+
 equivalence-rtl-reference:
 	rm -rf $(EQ_RTL_DIR)/reference
 	mkdir -p $(EQ_RTL_DIR)/reference/source
 	git archive $(RTL_REFERENCE) rtl design.json | tar -x -C $(EQ_RTL_DIR)/reference/source
+	$(call eq_reference_mend,$(EQ_RTL_DIR)/reference/source)
 	cd $(EQ_RTL_DIR)/reference/source && \
 	  files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
 	  gatesyn $(CURDIR)/tools/synth.tcl plain $(abspath $(EQ_RTL_DIR)/reference) \
