@@ -88,7 +88,7 @@
       "+test=tones +smp_phase_ns=23.1",
       "+test=config +smp_phase_ns=41.7",
       "+test=resets +smp_phase_ns=5.3",
-      "+test=together +smp_phase_ns=61.9",
+      "+test=together+status_hold +smp_phase_ns=61.9",
       "+test=handshake +smp_phase_ns=17.4",
       "+test=stress +smp_phase_ns=33.3",
       "+test=correction+skips",

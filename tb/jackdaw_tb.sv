@@ -968,7 +968,20 @@ module jackdaw_tb;
     end
     request = ring_submit(frames, edges);
     -> ring_kick;
+    follow_soft_reset(core, sample, asserted, released);
+    if (core) begin
+      while (!ring_result_last.exists(request))
+        @(posedge ring_clk);
+      status = ring_result_data[request * 256 + frames.size() - 1];
+      check(status[STATUS_INIT_BUSY] === 1'b1,
+            $sformatf("STATUS init busy clear 2.5 us after a core reset (%08h)", status));
+    end
+  endtask
 
+  // Bench side of a soft reset whose bit is set at time asserted and
+  // cleared at time released
+  task automatic follow_soft_reset(input bit core, input bit sample, input realtime asserted,
+                                   input realtime released);
     fork
       begin
         if (!core) begin
@@ -997,13 +1010,6 @@ module jackdaw_tb;
       model_core_reset();
     note($sformatf("soft reset (core %0d, sample %0d) held %0.0f ns", core, sample, released - asserted));
     smp_unit_released(core);
-    if (core) begin
-      while (!ring_result_last.exists(request))
-        @(posedge ring_clk);
-      status = ring_result_data[request * 256 + frames.size() - 1];
-      check(status[STATUS_INIT_BUSY] === 1'b1,
-            $sformatf("STATUS init busy clear 2.5 us after a core reset (%08h)", status));
-    end
   endtask
 
   // ==========================================================================
@@ -2154,6 +2160,170 @@ module jackdaw_tb;
   endtask
 
   // ==========================================================================
+  // Status copy held through a core reset
+  // ==========================================================================
+
+  // Core reset k is set STATUS_HOLD_AFTER + 288 + k ring cycles after the
+  // release of the one before, so that the set edges step through four
+  // status transfers of four ring cycles each. Two ring cycles are 15 ps
+  // longer than 23 clk cycles, and STATUS_HOLD_AFTER is chosen for that
+  // drift to spread the sixteen set edges over the clk period, at most
+  // 0.77 ns apart at the nominal period.
+  localparam int STATUS_HOLD_RESETS = 16;
+  localparam int STATUS_HOLD_AFTER  = 212;
+  localparam int STATUS_HOLD_READS  = 6;
+
+  // Time from the last rising edge of clk to t
+  function automatic realtime clk_phase(realtime t);
+    longint period;
+    longint first_rise;
+    period = longint'(clk_period * 1000.0);
+    first_rise = 1 + period - longint'($rtoi(clk_period * 500.0 + 0.5));
+    return real'((longint'(t * 1000.0) - first_rise) % period) / 1000.0;
+  endfunction
+
+  // Names of the status registers, in the order that the test reads them
+  function automatic string status_name(int index);
+    case (index)
+      0       : return "STATUS";
+      1       : return "JOB_STEPS";
+      2       : return "ROTATIONS";
+      3       : return "STEPS";
+      4       : return "BLOCKS";
+      default : return "DECISION";
+    endcase
+  endfunction
+
+  task automatic test_status_hold();
+    bit [7:0]  status_regs [STATUS_HOLD_READS];
+    bit [47:0] frames [$];
+    longint    edges [$];
+    bit [31:0] data [$];
+    longint    stamps [$];
+    bit [31:0] before_reset [STATUS_HOLD_READS];
+    bit [31:0] during_reset [STATUS_HOLD_READS];
+    bit [31:0] steps_again;
+    bit [31:0] status_after;
+    bit [31:0] set_value;
+    bit [31:0] release_value;
+    bit        same;
+    longint    reads_from;
+    longint    first;
+    longint    release_edge;
+    realtime   asserted;
+    realtime   released;
+    int        held;
+    string     lost;
+    status_regs = '{REG_STATUS, REG_JOB_STEPS, REG_ROTATIONS, REG_STEPS, REG_BLOCKS, REG_DECISION};
+    run_start(3.0e6, 1'b0);
+    class_stimuli(32'h0);
+    stream_on = 1'b1;
+    configure(121, 0);
+
+    // One block, so that every field of the first copy is set
+    end_stream_with_block();
+    wait_blocks(1);
+    wait_decisions(300.0e3);
+    check(last_word != 10'h000, "bench: the decision word of the block is zero, so DECISION cannot show a lost copy");
+
+    held = 0;
+    for (int k = 0; k < STATUS_HOLD_RESETS; k++) begin
+      if (k == 0)
+        reads_from = u_ring.next_free_edge(3, 48 * 16 + SOFT_RESET_EDGES + 72);
+      else
+        reads_from = release_edge + 47 + STATUS_HOLD_AFTER;
+      first = reads_from + 48 * STATUS_HOLD_READS + k;
+      release_edge = first + SOFT_RESET_EDGES + 48 * (STATUS_HOLD_READS + 1);
+      asserted = ring_edge_time(first + 47);
+      released = ring_edge_time(release_edge + 47);
+      set_value = shadow[REG_CONTROL];
+      set_value[CONTROL_CORE_RESET] = 1'b1;
+      release_value = set_value;
+      release_value[CONTROL_CORE_RESET] = 1'b0;
+
+      // Reads before, the set write, the same reads and STEPS again in
+      // reset, the release write, and STATUS inside the init pass
+      frames.delete();
+      edges.delete();
+      foreach (status_regs[r]) begin
+        frames.push_back(ring_word(4'd0, 1'b0, status_regs[r], 32'h0));
+        edges.push_back(r == 0 ? reads_from : 0);
+      end
+      frames.push_back(ring_word(4'd0, 1'b1, REG_CONTROL, set_value));
+      edges.push_back(first);
+      foreach (status_regs[r]) begin
+        frames.push_back(ring_word(4'd0, 1'b0, status_regs[r], 32'h0));
+        edges.push_back(0);
+      end
+      frames.push_back(ring_word(4'd0, 1'b0, REG_STEPS, 32'h0));
+      edges.push_back(0);
+      frames.push_back(ring_word(4'd0, 1'b1, REG_CONTROL, release_value));
+      edges.push_back(release_edge);
+      frames.push_back(ring_word(4'd0, 1'b0, REG_STATUS, 32'h0));
+      edges.push_back(release_edge + 72);
+      fork
+        ring_burst(frames, edges, data, stamps);
+        follow_soft_reset(1'b1, 1'b0, asserted, released);
+      join
+      foreach (before_reset[r]) begin
+        before_reset[r] = data[r];
+        during_reset[r] = data[STATUS_HOLD_READS + 1 + r];
+      end
+      steps_again = data[2 * STATUS_HOLD_READS + 1];
+      status_after = data[2 * STATUS_HOLD_READS + 3];
+
+      // The copy before the reset: the first follows the block, and each
+      // later one the init pass, whose skipped steps are its only nonzero
+      // count
+      check(before_reset[0] === 32'h0000_0008,
+            $sformatf("STATUS %08h before core reset %0d, expected the snapshot bit alone", before_reset[0], k));
+      check(before_reset[3] > 0, $sformatf("STEPS 0 before core reset %0d", k));
+      if (k == 0) begin
+        check(before_reset[1] > 0 && before_reset[2] > 0,
+              $sformatf("bench: JOB_STEPS %0d and ROTATIONS %0d after the block, both must be above 0",
+                        before_reset[1], before_reset[2]));
+        check(before_reset[4] == 1 && before_reset[5][9:0] === last_word,
+              $sformatf("BLOCKS %0d and DECISION %08h after the block, expected 1 and the word %03h",
+                        before_reset[4], before_reset[5], last_word));
+      end else begin
+        check(before_reset[1] == 0 && before_reset[2] == 0 && before_reset[4] == 0 && before_reset[5] == 0,
+              $sformatf("JOB_STEPS %0d, ROTATIONS %0d, BLOCKS %0d and DECISION %08h after a core reset, expected 0",
+                        before_reset[1], before_reset[2], before_reset[4], before_reset[5]));
+      end
+
+      // In reset every read returns the last copy sent before it. No frame
+      // is sent, so only the step and rotation counts can move on from the
+      // read before, and no count can fall.
+      lost = "";
+      for (int r = 0; r < STATUS_HOLD_READS; r++) begin
+        case (r)
+          0       : same = during_reset[0][4:0] == before_reset[0][4:0]
+                           && during_reset[0][15:8] >= before_reset[0][15:8]
+                           && during_reset[0][23:16] >= before_reset[0][23:16]
+                           && during_reset[0][31:24] >= before_reset[0][31:24];
+          1, 2, 3 : same = during_reset[r] >= before_reset[r];
+          default : same = during_reset[r] == before_reset[r];
+        endcase
+        if (!same)
+          lost = {lost, $sformatf(" %s %08h, then %08h;", status_name(r), before_reset[r], during_reset[r])};
+      end
+      if (steps_again != during_reset[3])
+        lost = {lost, $sformatf(" STEPS %08h, then %08h in the same reset;", during_reset[3], steps_again)};
+      check(lost == "",
+            $sformatf("core reset %0d (set at ring edge %0d, %0.3f ns after a clk edge) replaced the status copy:%s",
+                      k, first + 47, clk_phase(asserted), lost));
+      if (lost == "")
+        held++;
+      note($sformatf("core reset %0d set at ring edge %0d, %0.3f ns after a clk edge: STEPS %0d before, %0d in reset",
+                     k, first + 47, clk_phase(asserted), before_reset[3], during_reset[3]));
+      check(status_after[STATUS_INIT_BUSY] === 1'b1,
+            $sformatf("STATUS init busy clear 2.5 us after core reset %0d (%08h)", k, status_after));
+    end
+    note($sformatf("status copy held through %0d of %0d core resets", held, STATUS_HOLD_RESETS));
+    check(decisions_checked == 1, $sformatf("%0d of 1 decision compared", decisions_checked));
+  endtask
+
+  // ==========================================================================
   // Sample resets across the decision handshake
   // ==========================================================================
 
@@ -3102,6 +3272,17 @@ module jackdaw_tb;
     end
   end
 
+  initial begin : run_status_hold
+    int turn;
+    #0.002;
+    turn = turn_of("status_hold");
+    if (turn >= 0) begin
+      wait_turn(turn);
+      test_status_hold();
+      next_test();
+    end
+  end
+
   initial begin : run_handshake
     int turn;
     #0.002;
@@ -3184,7 +3365,8 @@ module jackdaw_tb;
     foreach (test_list[k]) begin
       case (test_list[k])
         "sustained", "virus", "registers", "tones", "config", "resets", "together",
-        "handshake", "overflow", "stress", "skips", "correction", "rest", "budget" : ;
+        "status_hold", "handshake", "overflow", "stress", "skips", "correction", "rest",
+        "budget" : ;
         default : begin
           run_start(1000.0, 1'b0);
           fail($sformatf("unknown test %s", test_list[k]));
