@@ -209,9 +209,9 @@ module ring_regs #(
     .q     (request_sync)
   );
 
-  // The request passes one stage more than the snapshot flag. When a core
-  // reset clears both at once, the flag is seen low first, so the copy is
-  // never replaced by the core's reset values.
+  // The request passes one stage more than the snapshot flag, so the toggle
+  // that a core reset makes by clearing the request arrives after the flag
+  // is seen low.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
@@ -220,7 +220,11 @@ module ring_regs #(
     end
   end
 
-  assign status_take = taken_sync && request_seen != status_acknowledge;
+  // A toggle already on its way when CONTROL bit 0 resets the core would
+  // still meet the flag high and load the cleared bundle, so nothing is
+  // taken while the bit is set. The copy thus holds through a core soft
+  // reset until the first transfer after the release.
+  assign status_take = taken_sync && !core_soft_reset && request_seen != status_acknowledge;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
