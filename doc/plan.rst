@@ -304,6 +304,11 @@ free, followed by the eight products of the coefficients. A step's Gram
 block therefore takes at least 113 core cycles, so steps without a rotation
 complete at most once every 113 cycles. In the sustained run at
 ``LANES`` = 3 it took 122 cycles on average, during the other half's step.
+While the engine works at ``LANES`` = 3, each step completes at most 512
+core cycles after the one before it, and the first step after a job at most
+515 cycles after the job releases the engine. The longest gap comes where the
+next writing pair must still form both its Gram blocks, one after the other
+at 113 cycles each with a cycle after each, before its rotation of 284 cycles.
 Version 2 in the capability register marks a chip with the correction,
 version 3 a chip with the angle threshold of 512 (release 1.3), and version 4
 a chip with the step budget of section 6.9 (release 1.4).
@@ -556,7 +561,8 @@ odd band, so that its last step is an even step whose partner is never
 issued. That step is then applied alone, as a pair whose odd step skips,
 and the block still ends in a rest. With no stress mode in between, the step count at a rest
 is therefore exactly ``JOB_STEPS + 1984 B`` of the job before, provided the
-block is long enough.
+next job starts at least ``512 x 1984 B + 4`` core cycles after that job
+released the engine (17.7 ms at ``B`` = 2), by the step bound of section 6.6.
 
 A write of BUDGET therefore takes effect at the end of the first job that
 starts after it reaches the snapshot, one job later where it arrives
@@ -666,7 +672,8 @@ gap. An unknown address reads as zero and ignores writes.
 ----------------
 
 The registers are listed in the table below. RW registers live in the ring
-domain and keep their values through core and sample resets.
+domain and keep their values through core and sample resets. Bits outside
+the listed fields read as zero and ignore writes.
 
 =======  ============  ====  ===========  ==========================================
 Address  Name          Type  Reset        Fields
@@ -706,9 +713,15 @@ toggles a request. The core takes the bundle into its snapshot when it sees
 the toggle, and answers with an acknowledge toggle. The ring refreshes the
 bundle only after the acknowledge. After every core reset the core sends a
 refresh request back, so that it receives the current values again. Status
-moves from the core to the ring the same way, continuously. A write completes
-in the core snapshot at most 2 us after its last bit. The two soft reset bits
-drive the asynchronous assert of their domain's reset synchronizer directly.
+moves from the core to the ring the same way, continuously. A write is in
+the core snapshot at most 3 ``ring_clk`` cycles and 6 ``clk`` cycles after
+the ``ring_clk`` edge that samples its last bit, which covers a request that
+the write finds still open. After a core soft reset the snapshot holds the
+current values at most 3 ``ring_clk`` cycles and 9 ``clk`` cycles after the
+edge that releases it. The longer of the two is the crossing bound, 0.38 us
+at the clocks of section 3, and it stays within 2 us for a ``ring_clk`` of
+1.6 MHz or more. The two soft reset bits drive the asynchronous assert of
+their domain's reset synchronizer directly.
 
 10 TAP
 ======
@@ -723,6 +736,9 @@ IDCODE       0001    32 bits, 0x14A4C001 (selected after reset)
 TEST_CTRL    1000    8 bits, bit 0 requests the stress mode
 BYPASS       1111    1 bit; every other code selects it too
 ===========  ======  ================================================
+
+Capture-IR loads 0001 into the instruction register, and Capture-DR of
+TEST_CTRL loads its current value.
 
 11 Decision port
 ================
@@ -1354,11 +1370,12 @@ value whenever ``rst_n && !test_mode && !unit_en``. Case equality lets a
 group that no input has reached since power-up, such as ``read_data``
 before the first read, hold its unknown value.
 
-The function is that of release 1.4. The proof synthesizes a copy of the RTL
-in which each line ``assign X = E;  // proof: F`` reads ``F`` for ``E``. The
-copy has no settle term and clocks the held groups on ``clk``, and it is
-compared with release 1.4's RTL register by register, with each clock gate
-taken as the load enable of its registers. The held groups rest on their
+The function is that of release 1.4, apart from the status copy of section
+14.6. The proof synthesizes a copy of the RTL in which each line
+``assign X = E;  // proof: F`` reads ``F`` for ``E``. The copy has no settle
+term and clocks the held groups on ``clk``, and it is compared with release
+1.4's RTL register by register, with each clock gate taken as the load enable
+of its registers. The held groups rest on their
 assertions, which the bench's runs exercise in every rest. Each macro clock
 pin is fed through a line of the same form that reads ``clk`` in the copy,
 so the macros take every edge there as in release 1.4. That a macro edge
@@ -2231,15 +2248,18 @@ built tree.
 
 The sample clock (``smp_clk``) and the ring clock (``ring_clk``) get no root
 gates. Their register groups that hold through a rest are gated at the leaf,
-each by its own write. Every such gate is opened by the load condition that
-its registers had in release 1.4, decoded from registers of the gate's own
-clock domain, and every register keeps that condition inside the gate. The
-proof therefore takes each gate as a load enable and pairs the registers one
-to one. Where one gate serves several registers of one ``always`` block, its
-enable is the OR of their conditions, so it covers each of them exactly as
-the block's own guard did.
+each by its own write. Every such gate is opened by the load condition of its
+registers, decoded from registers of the gate's own clock domain, and every
+register keeps that condition inside the gate. Each condition is release
+1.4's, except that the status copy also waits while CONTROL bit 0 is set
+(section 14.6.1), a term that the proof's release 1.4 reference is given as
+well. The proof therefore takes each gate as a load enable and pairs the
+registers one to one. Where one gate serves several registers of
+one ``always`` block, its enable is the OR of their conditions, so it covers
+each of them exactly as the block's own guard did.
 
-No register of these units is held while its release 1.4 value would change.
+Apart from the status copy during a core soft reset, no register of these
+units is held while its release 1.4 value would change.
 They have no ``gclk_held`` clock, no settle counter and no ``held_``
 assertion, and they drive no macro clock, so they carry no ``// proof:``
 line. The core clock side of the FIFO is a kept group and stays on the free
@@ -2285,15 +2305,17 @@ ring     ``u_gate_write``        ``control``, ``label``, ``forget``,        166 
 ring     ``u_gate_bundle``       configuration copy ``config_bundle``       164         ``send``                      the same edge                     0.07%
          (``u_regs``)
 ring     ``u_gate_status_copy``  status copy ``status``                     167         a new status request with     the same edge                     24.99%
-         (``u_regs``)                                                                   the snapshot taken
+         (``u_regs``)                                                                   the snapshot taken and
+                                                                                        CONTROL bit 0 clear
 all                                                                         923 (875)
 =======  ======================  =========================================  ==========  ============================  ================================  ===============
 
 The enables are given in the table below, each beside the release 1.4 load
-condition that it equals. ``index`` is zero outside a frame, so the frame's
-decodes are written from ``busy`` and ``bit_index`` alone, and no enable
-depends on ``ring_din``. ``write_strobe``, ``read_strobe`` and ``replying``
-are written the same way, which changes no value.
+condition, which every enable but the status copy's equals. ``index`` is
+zero outside a frame, so the frame's decodes are written from ``busy`` and
+``bit_index`` alone, and no enable depends on ``ring_din``.
+``write_strobe``, ``read_strobe`` and ``replying`` are written the same way,
+which changes no value.
 
 ======================  ==============================================  ==============================================
 Gate                    Enable                                          Release 1.4 load condition
@@ -2307,16 +2329,22 @@ Gate                    Enable                                          Release 
 ``u_gate_write``        ``!rst_n || write_strobe``                      ``write_strobe``
 ``u_gate_bundle``       ``!rst_n || send``                              ``send``
 ``u_gate_status_copy``  ``!rst_n || status_take``, where                ``taken_sync && request_seen !=
-                        ``status_take = taken_sync && request_seen !=   status_acknowledge``
+                        ``status_take = taken_sync &&                   status_acknowledge``
+                        !core_soft_reset && request_seen !=
                         status_acknowledge``
 ======================  ==============================================  ==============================================
 
-The core sends status continuously, and each bundle costs four ring clock
-cycles to cross (two synchronizer stages, ``request_seen``, then the load).
-The status copy therefore loads at every fourth ring edge, in a rest as well,
-although its value does not change there. Release 1.4's condition must stand,
-so that gate stays open a quarter of the time. The other ring gates are
-closed through a rest unless the host sends a frame.
+The status copy takes nothing while CONTROL bit 0 is set, because a toggle
+already on its way when the bit resets the core would still meet the
+snapshot flag high and load the core's cleared bundle. The copy therefore
+holds its last values through a core soft reset until the first transfer
+after the release. The core sends status continuously, and each bundle
+costs four ring clock cycles to cross (two synchronizer stages,
+``request_seen``, then the load). The status copy therefore loads at every
+fourth ring edge, in a rest as well, although its value does not change
+there. Its load condition cannot be narrowed further, so that gate stays
+open a quarter of the time. The other ring gates are closed through a rest
+unless the host sends a frame.
 
 Every enable is decoded from registers of its own domain in the cycle before
 the edge that loads. At most about six cell levels lie between those
@@ -2397,8 +2425,9 @@ its edge.
 *A status read in a rest.* The header passes as above. At E14 ``bit_index``
 is 15 with ``selected`` set and ``write`` clear, so ``u_gate_reply`` passes
 E15, which takes the read multiplexer, and stays open to E47 for the shift.
-The status copy behind it is the one of the latest refresh, no more than
-four ring cycles old, as in release 1.4.
+The status copy behind it was loaded at most four ring cycles before E15,
+from a bundle that the core sent at most four ring cycles before the load,
+so its values are at most eight ring cycles old, as in release 1.4.
 
 *Stress mode entered and left in a rest.* Stress reaches these units only
 through the status fields, which the copy takes at its next refresh.
@@ -2436,11 +2465,12 @@ whose last bit meets the assertion is lost, as in release 1.4, because the
 reset holds the register. A frame whose start bit comes at the first edge
 after the release is decoded as any other, since ``busy`` and ``bit_index``
 are on the free clock. A core reset also resets the sample unit as above, and
-reaches the ring domain only through ``taken_sync`` and the acknowledge
-synchronizer. It stops the status copy (``taken_sync`` low) and leads to a
-bundle refresh through ``send``, at the same edges as in release 1.4. The
-FIFO's core side resets on its free clock. The TAP reset reaches none of
-these units.
+reaches the ring domain through ``taken_sync`` and the acknowledge
+synchronizer, which lead to a bundle refresh through ``send`` at the same
+edges as in release 1.4. A core soft reset closes ``u_gate_status_copy``
+from the edge that sets CONTROL bit 0, through ``status_take``, and the copy
+loads again at the first status transfer after the release. The FIFO's core
+side resets on its free clock. The TAP reset reaches none of these units.
 
 *The init pass.* After a core reset the ring refreshes the bundle once or
 twice through ``send`` and ``u_gate_bundle``, within the pass, and the status
