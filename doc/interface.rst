@@ -109,8 +109,12 @@ sample rate one decision word leaves every 64 ms.
 
 The port has no flow control towards the front end. Completed samples enter
 the FIFO, and a sample that finds it full is dropped and counted in STATUS.
-With frames back to back and the core clock at its specified frequency no
-sample is dropped, the block-end handover included.
+Frames back to back need the core clock at its specified 115 MHz, and then
+no sample is dropped, the block-end handover included. With a slower core
+clock the front end must keep to one frame per sample period. The Goertzel
+bank can otherwise fall behind the frames, and because its x reads for the
+block-end job wait for an empty FIFO, samples are then dropped and every
+block that ends before the job completes is an overrun.
 
 5 Decision port
 ===============
@@ -131,6 +135,15 @@ Words leave at most once per block, so two words are always many thousands of
 it, so it is a level that lasts until the next word. A receiver takes a word
 at the rising edge of ``smp_clk`` that follows the rise of ``dec_valid``.
 After ``rst_n`` every output of the port is low until the first word.
+
+With frames back to back at the clocks of the specification, section 3,
+``dec_valid`` rises at most 13,108 ``clk`` cycles and 5 ``smp_clk`` cycles
+(114.4 us) after the edge that samples the last byte of a block, and at most
+4,364 ``clk`` cycles and 5 ``smp_clk`` cycles (38.3 us) when the job's label
+(2 or 3) updates no class matrix. Of the ``smp_clk`` cycles, one takes the
+last sample into the FIFO and at most four carry the word across the
+handshake. Of the ``clk`` cycles, at most 288 wait for the rotation in
+flight.
 
 6 Register ring
 ===============
@@ -162,11 +175,12 @@ Frame               Meaning
 A read returns the register value at the ``ring_clk`` edge that samples the
 last address bit. For a read-write register this is the value in the ring
 domain. For a read-only register it is the latest copy of the core's value
-that the ring has received, which lags the core by a few ``ring_clk`` cycles.
-A write takes effect at the edge that samples its last bit, so a read in the
-next frame returns the new value. The core holds a configuration write in its
-snapshot within the crossing bound of the specification, section 9.3. The two
-soft reset bits of CONTROL act on their domains directly, without that delay.
+that the ring has received, which lags the core by at most eight ``ring_clk``
+cycles at the clocks of the specification, section 3. A write takes effect at
+the edge that samples its last bit, so a read in the next frame returns the
+new value. The core holds a configuration write in its snapshot within the
+crossing bound of the specification, section 9.3. The two soft reset bits of
+CONTROL act on their domains directly, without that delay.
 
 The notes in the table below add to the register map.
 
@@ -196,8 +210,10 @@ DECISION             the last decision word of the core, zero after a core reset
 
 The TAP is an IEEE 1149.1 controller with the instructions of the
 specification, section 10. It is the only TAP of the chip, and the chip has
-no boundary scan register. ``rst_n`` and ``trst_n`` both reset it, which
-selects IDCODE and clears TEST_CTRL. A new value of TEST_CTRL takes effect in
+no boundary scan register. ``rst_n`` and ``trst_n`` both reset it.
+Test-Logic-Reset, however it is entered, selects IDCODE and clears TEST_CTRL,
+at once under either reset and at the first rising edge of ``tck`` in the
+state when ``tms`` leads there. A new value of TEST_CTRL takes effect in
 Update-DR, and its bit 0 reaches the core through a two-stage synchronizer.
 Bits 7:1 of TEST_CTRL have no function.
 
@@ -291,10 +307,12 @@ that the order is free.
      - The frame ends early as the specification, section 4.1, states.
    * - A stress request during a plane rotation
      - The rotation completes and writes all its entries. The mode starts at
-       the next rotation boundary.
+       the next rotation boundary, at most 289 ``clk`` cycles after the
+       ``tck`` edge that loads TEST_CTRL.
    * - A stress request during a block-end job or the init pass
      - The job or the init pass completes first. The mode starts at the
-       boundary before the next step.
+       boundary before the next step, which after a job comes before the
+       job's decision word leaves the core.
    * - A stress request still set across a core reset
      - The reset ends the mode. The mode is not entered again until the core
        has seen the synchronized request low, so TEST_CTRL bit 0 must be
@@ -361,7 +379,7 @@ acknowledge reads low.
      - The ring registers return to their reset values, and the core takes
        them after the release.
      - The snapshot returns to the reset values of the ring registers, and
-       STATUS bit 3 clears.
+       the core clears its own snapshot flag.
        After the release the core asks for a refresh, and holds the ring's
        current values within the crossing bound, counted from the release.
      - No effect.
