@@ -243,20 +243,24 @@ The four clocks are mutually asynchronous, so no phase relation between them
 is needed. Their periods are given in the specification, section 3, and
 their sources in the table below.
 
-============  ========  ========================================  ==========================
+============  ========  ========================================  ================================================
 Clock         Pad edge  Source                                    Must run
-============  ========  ========================================  ==========================
+============  ========  ========================================  ================================================
 ``clk``       south     board oscillator, 115 MHz at most         always
-``smp_clk``   west      forwarded by the front end with its data  always
+``smp_clk``   west      forwarded by the front end with its data  except between frames, where a stop holds the
+                                                                  last sample of a frame and any decision word
+                                                                  in the chip until it runs again
 ``ring_clk``  north     host, 10 MHz at most                      always
 ``tck``       north     tester or host, 10 MHz at most            only while the TAP is used
-============  ========  ========================================  ==========================
+============  ========  ========================================  ================================================
 
 ``smp_clk`` also times the decision port. The stimulator controller must
 therefore capture the decision outputs with the same clock, and any skew on
 the board between the two copies of ``smp_clk`` comes out of the decision
 port's budget. ``ring_clk`` must keep running, because configuration and
-status cross between the ring and the core on its edges.
+status cross between the ring and the core on its edges. The crossing bound
+is counted in ``ring_clk`` and ``clk`` cycles, so it grows as ``ring_clk``
+slows (the specification, section 9.3).
 
 4.2 Core clock tree
 -------------------
@@ -328,7 +332,8 @@ Every gate is open while its unit's reset is low and for the whole of test
 mode, in scan shift and capture. On the sample and ring clocks the FIFO's
 storage, the receiver's byte position, the ring frame's fields and the
 ring's copies of configuration, weights and status have gates opened by
-their own write. The function is release 1.4's: the RTL is proven against
+their own write. The function is release 1.4's, apart from the ring's
+status copy, which holds through a core soft reset. The RTL is proven against
 release 1.4's register by register with the gates as load enables (run 15).
 In a rest the free branch of the core clock reaches only the root gates and
 the registers that must take every edge: the FIFO's read side, the ring's
@@ -540,8 +545,9 @@ BYPASS       1111    1 bit, also selected by every other code
 edge and ``tdo`` changes on its falling edge. ``tdo`` is driven low outside
 the shift states rather than released, so it must not share a board line
 with the ``tdo`` of another device. In a chain of devices it drives the
-``tdi`` of the next one. Both ``rst_n`` and ``trst_n`` reset the TAP, which
-selects IDCODE and clears TEST_CTRL.
+``tdi`` of the next one. Both ``rst_n`` and ``trst_n`` reset the TAP, and
+Test-Logic-Reset, however it is entered, selects IDCODE and clears TEST_CTRL
+(the interface document, section 7).
 
 The stress mode serves power measurement. The tester loads TEST_CTRL, shifts
 a 1 into bit 0 and updates the register. Every covariance and eigenvector
