@@ -77,23 +77,28 @@ KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 # longer over the whole die than the rest of the flow. The project's own fill
 # adds them outside the cells, and the metal that the kit's spacing leaves out
 # of the core.
-CORE_AREA    := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
-KEEPOUT_AREA := $(shell sed -n 's/^set keepout_area *{\(.*\)}/\1/p' flow/settings.tcl)
+CORE_AREA      := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
+KEEPOUT_AREA   := $(shell sed -n 's/^set keepout_area *{\(.*\)}/\1/p' flow/settings.tcl)
+KEEPOUT_LAYERS := $(shell sed -n 's/^set keepout_layers *{\(.*\)}/\1/p' flow/settings.tcl)
 
 # The seal ring spans the die of the layout's DEF. The kit's script lays
 # its width argument along y and its height along x, so they are swapped.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py flow/fill_gds.py flow/settings.tcl
+# The keep-out gets its no-fill shapes before the kit's fill runs.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py flow/keepout_gds.py flow/fill_gds.py flow/settings.tcl
 	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
 	  -rd output=$(PNR_DIR)/9_merged.gds > $(PNR_DIR)/9_gds.log 2>&1
 	die=($$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $<)); \
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(PNR_DIR)/9_merged.gds \
 	  -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	$(KLAYOUT_RUN) -r flow/keepout_gds.py -rd input=$(PNR_DIR)/9_sealed.gds -rd output=$(PNR_DIR)/9_keepout.gds \
+	  -rd keepout=$(subst $(space),$(comma),$(strip $(KEEPOUT_AREA))) \
+	  -rd layers=$(subst $(space),$(comma),$(strip $(KEEPOUT_LAYERS))) >> $(PNR_DIR)/9_gds.log 2>&1
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(PNR_DIR)/9_kit_fill.gds $(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	  -rd output_file=$(PNR_DIR)/9_kit_fill.gds $(PNR_DIR)/9_keepout.gds >> $(PNR_DIR)/9_gds.log 2>&1
 	$(KLAYOUT_RUN) -r flow/fill_gds.py -rd input=$(PNR_DIR)/9_kit_fill.gds -rd output=$@ \
 	  -rd core=$(subst $(space),$(comma),$(CORE_AREA)) -rd keepout=$(subst $(space),$(comma),$(KEEPOUT_AREA)) \
 	  >> $(PNR_DIR)/9_gds.log 2>&1
-	grep '^fill_gds:' $(PNR_DIR)/9_gds.log
+	grep -E '^(keepout_gds|fill_gds):' $(PNR_DIR)/9_gds.log
 
 # Pictures of the repaired placement: whole and cells alone
 images: $(PNR_DIR)/5_repair.def
