@@ -133,11 +133,15 @@ step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
 	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
 	  --output $(STEP_TIMING)
 
-# The layout that the floorplan check judges, the stitched one by default
+# The layout that the floorplan check judges, the stitched one by default,
+# and the GDS whose keep-out it judges. Continuous integration builds no
+# GDS and gives none. A GDS that is given is not rebuilt here, so a missing
+# one fails the check.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_GDS ?=
 
 check-floorplan: $(FLOORPLAN_DEF)
-	DEF=$(FLOORPLAN_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) GDS=$(FLOORPLAN_GDS) $(PNR_SHOW) scripts/check_floorplan.tcl
 
 # The check must reject the bad layout of its own case, naming its faults
 CHECK_CASE_LOG := $(PNR_DIR)/check_floorplan_case.log
@@ -264,7 +268,8 @@ PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock pow
                   threshold rest-probe equivalence-budget equivalence-rtl macro-idle
 
 # The floorplan check judges the plan's utilization on the stitched layout,
-# whose cells are the scan netlist's, and the other targets on both layouts
+# whose cells are the scan netlist's, the other targets on both layouts, and
+# the keep-out of the final GDS
 STITCHED_DEF := $(PNR_DIR)/4_stitch.def
 
 # The RTL run of the power measurement at the chip's rate takes about an
@@ -284,7 +289,7 @@ signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF)
 	test "$$(cat $(BUILD)/power_rate_rtl.status)" = 0 || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
-	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no \
+	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_GDS=$(FINAL_GDS) UTILIZATION_JUDGED=no \
 	    RATE_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	done; \
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl   placed layout against the floorplan and scan targets
+# check_floorplan.tcl   layout and GDS against the floorplan and scan targets
 # ============================================================================
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -440,12 +440,55 @@ if {$visited != [llength $scan_flops]} {
 }
 
 # ============================================================================
+# Keep-out in the GDS
+# ============================================================================
+
+# The merge into the GDS drops the obstructions of the DEF, so the keep-out
+# of a GDS is judged on its own shapes
+set gds_file ""
+if {[info exists ::env(GDS)]} {
+  set gds_file $::env(GDS)
+}
+if {$gds_file eq ""} {
+  puts "keep-out: no GDS is given, so the keep-out is not judged in a GDS"
+} else {
+  set command [list python3 [file join $project_dir scripts check_keepout_gds.py] --gds $gds_file \
+    --area {*}$keepout_area --layers {*}$keepout_layers]
+  set status [catch {exec {*}$command 2>@1} output]
+  set verdict 0
+  set gds_faults 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^FAIL: (.*)$} $line -> message]} {
+      fault "GDS: $message"
+      incr gds_faults
+    } elseif {[regexp {^check_keepout_gds: .* holds no shape} $line]} {
+      set verdict 1
+      puts $line
+    } elseif {$line ne "child process exited abnormally"} {
+      puts $line
+    }
+  }
+  if {$status != 0 && $gds_faults == 0} {
+    fault "the GDS check of $gds_file ended with no fault named"
+  } elseif {$status == 0 && !$verdict} {
+    fault "the GDS check of $gds_file gave no verdict"
+  }
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 
+if {$gds_file eq ""} {
+  set judged $def_file
+  set meet meets
+} else {
+  set judged "$def_file and $gds_file"
+  set meet meet
+}
 if {[llength $faults] > 0} {
-  puts "check_floorplan: [llength $faults] faults in $def_file"
+  puts "check_floorplan: [llength $faults] faults in $judged"
   exit 1
 }
-puts "check_floorplan: $def_file meets the floorplan and scan targets"
+puts "check_floorplan: $judged $meet the floorplan and scan targets"
 exit 0
