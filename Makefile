@@ -62,7 +62,7 @@ include tools/handoff.mk
 # GDS, layout pictures and the floorplan check
 # ----------------------------------------------------------------------------
 
-.PHONY: gds images final-images density-map check-floorplan-case step-timing
+.PHONY: gds images final-images density-map check-floorplan-case check-floorplan-gds-case step-timing
 
 PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
@@ -156,6 +156,42 @@ check-floorplan-case:
 	grep -q "pad u_pad_clk stands on the north edge" $(CHECK_CASE_LOG)
 	grep -q "stands in R90, only R0 and MX" $(CHECK_CASE_LOG)
 	grep -q "the layout holds no scan chain\|chain at u_core.flop starts from nothing" $(CHECK_CASE_LOG)
+
+# The GDS check must name every shape that its case draws into the
+# keep-out, pass the same layout without them, refuse a file that is no
+# GDS or holds no top cell, and carry its faults into the floorplan check
+KEEPOUT_CASE_DIR := $(PNR_DIR)/check_keepout_case
+KEEPOUT_CHECK     = python3 scripts/check_keepout_gds.py --area $(KEEPOUT_AREA) --layers $(KEEPOUT_LAYERS)
+
+check-floorplan-gds-case:
+	mkdir -p $(KEEPOUT_CASE_DIR)
+	python3 tests/cases/check_keepout_gds/draw_layouts.py --area $(KEEPOUT_AREA) --output $(KEEPOUT_CASE_DIR)
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/bad.gds > $(KEEPOUT_CASE_DIR)/bad.log 2>&1; test $$? -eq 1
+	cat $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal1.drawing (8/0) covers 100.00 um2 of the keep-out, the first shape from (2600.000, 1950.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal3.filler (30/22) covers 100.00 um2 of the keep-out, the first shape from (2700.000, 2000.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal5.7 (67/7) covers 3.00 um2 of the keep-out, the first shape from (2780.000, 2180.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: TopMetal1.pin (126/2) covers 20.00 um2 of the keep-out, the first shape from (2875.000, 2100.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^check_keepout_gds: 4 faults in the keep-out of" $(KEEPOUT_CASE_DIR)/bad.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/good.gds > $(KEEPOUT_CASE_DIR)/good.log 2>&1
+	cat $(KEEPOUT_CASE_DIR)/good.log
+	! grep -q FAIL $(KEEPOUT_CASE_DIR)/good.log
+	grep -q "^check_keepout_gds: .* holds no shape of Metal1, .* in the keep-out" $(KEEPOUT_CASE_DIR)/good.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/no_top.gds > $(KEEPOUT_CASE_DIR)/no_top.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL: .*no_top.gds holds no top cell$$" $(KEEPOUT_CASE_DIR)/no_top.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/not_gds.gds > $(KEEPOUT_CASE_DIR)/not_gds.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL: .*not_gds.gds cannot be read" $(KEEPOUT_CASE_DIR)/not_gds.log
+	DEF=tests/cases/check_floorplan/bad_layout.def GDS=$(KEEPOUT_CASE_DIR)/bad.gds $(PNR_SHOW) \
+	  scripts/check_floorplan.tcl > $(KEEPOUT_CASE_DIR)/floorplan.log 2>&1; test $$? -eq 1
+	test $$(grep -c "^FAIL: GDS: .* of the keep-out, the first shape from" $(KEEPOUT_CASE_DIR)/floorplan.log) -eq 4
+	DEF=tests/cases/check_floorplan/bad_layout.def $(PNR_SHOW) scripts/check_floorplan.tcl \
+	  > $(KEEPOUT_CASE_DIR)/floorplan_no_gds.log 2>&1; test $$? -eq 1
+	grep -q "^keep-out: no GDS is given, so the keep-out is not judged in a GDS$$" \
+	  $(KEEPOUT_CASE_DIR)/floorplan_no_gds.log
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -359,7 +395,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case check-floorplan-gds-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
