@@ -62,7 +62,7 @@ include tools/handoff.mk
 # GDS, layout pictures and the floorplan check
 # ----------------------------------------------------------------------------
 
-.PHONY: gds images final-images density-map check-floorplan-case step-timing
+.PHONY: gds images final-images density-map check-floorplan-case check-floorplan-gds-case step-timing
 
 PNR_SHOW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
@@ -77,23 +77,28 @@ KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 # longer over the whole die than the rest of the flow. The project's own fill
 # adds them outside the cells, and the metal that the kit's spacing leaves out
 # of the core.
-CORE_AREA    := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
-KEEPOUT_AREA := $(shell sed -n 's/^set keepout_area *{\(.*\)}/\1/p' flow/settings.tcl)
+CORE_AREA      := $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/settings.tcl)
+KEEPOUT_AREA   := $(shell sed -n 's/^set keepout_area *{\(.*\)}/\1/p' flow/settings.tcl)
+KEEPOUT_LAYERS := $(shell sed -n 's/^set keepout_layers *{\(.*\)}/\1/p' flow/settings.tcl)
 
 # The seal ring spans the die of the layout's DEF. The kit's script lays
 # its width argument along y and its height along x, so they are swapped.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py flow/fill_gds.py flow/settings.tcl
+# The keep-out gets its no-fill shapes before the kit's fill runs.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py flow/keepout_gds.py flow/fill_gds.py flow/settings.tcl
 	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
 	  -rd output=$(PNR_DIR)/9_merged.gds > $(PNR_DIR)/9_gds.log 2>&1
 	die=($$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $<)); \
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(PNR_DIR)/9_merged.gds \
 	  -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	$(KLAYOUT_RUN) -r flow/keepout_gds.py -rd input=$(PNR_DIR)/9_sealed.gds -rd output=$(PNR_DIR)/9_keepout.gds \
+	  -rd keepout=$(subst $(space),$(comma),$(strip $(KEEPOUT_AREA))) \
+	  -rd layers=$(subst $(space),$(comma),$(strip $(KEEPOUT_LAYERS))) >> $(PNR_DIR)/9_gds.log 2>&1
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(PNR_DIR)/9_kit_fill.gds $(PNR_DIR)/9_sealed.gds >> $(PNR_DIR)/9_gds.log 2>&1
+	  -rd output_file=$(PNR_DIR)/9_kit_fill.gds $(PNR_DIR)/9_keepout.gds >> $(PNR_DIR)/9_gds.log 2>&1
 	$(KLAYOUT_RUN) -r flow/fill_gds.py -rd input=$(PNR_DIR)/9_kit_fill.gds -rd output=$@ \
 	  -rd core=$(subst $(space),$(comma),$(CORE_AREA)) -rd keepout=$(subst $(space),$(comma),$(KEEPOUT_AREA)) \
 	  >> $(PNR_DIR)/9_gds.log 2>&1
-	grep '^fill_gds:' $(PNR_DIR)/9_gds.log
+	grep -E '^(keepout_gds|fill_gds):' $(PNR_DIR)/9_gds.log
 
 # Pictures of the repaired placement: whole and cells alone
 images: $(PNR_DIR)/5_repair.def
@@ -128,11 +133,15 @@ step-timing: $(PNR_DIR)/5_repair_corners.csv $(PNR_DIR)/final.def
 	python3 scripts/step_timing.py --layout $(PNR_DIR) --signoff $(STEP_SIGNOFF) \
 	  --output $(STEP_TIMING)
 
-# The layout that the floorplan check judges, the stitched one by default
+# The layout that the floorplan check judges, the stitched one by default,
+# and the GDS whose keep-out it judges. Continuous integration builds no
+# GDS and gives none. A GDS that is given is not rebuilt here, so a missing
+# one fails the check.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_GDS ?=
 
 check-floorplan: $(FLOORPLAN_DEF)
-	DEF=$(FLOORPLAN_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) GDS=$(FLOORPLAN_GDS) $(PNR_SHOW) scripts/check_floorplan.tcl
 
 # The check must reject the bad layout of its own case, naming its faults
 CHECK_CASE_LOG := $(PNR_DIR)/check_floorplan_case.log
@@ -147,6 +156,42 @@ check-floorplan-case:
 	grep -q "pad u_pad_clk stands on the north edge" $(CHECK_CASE_LOG)
 	grep -q "stands in R90, only R0 and MX" $(CHECK_CASE_LOG)
 	grep -q "the layout holds no scan chain\|chain at u_core.flop starts from nothing" $(CHECK_CASE_LOG)
+
+# The GDS check must name every shape that its case draws into the
+# keep-out, pass the same layout without them, refuse a file that is no
+# GDS or holds no top cell, and carry its faults into the floorplan check
+KEEPOUT_CASE_DIR := $(PNR_DIR)/check_keepout_case
+KEEPOUT_CHECK     = python3 scripts/check_keepout_gds.py --area $(KEEPOUT_AREA) --layers $(KEEPOUT_LAYERS)
+
+check-floorplan-gds-case:
+	mkdir -p $(KEEPOUT_CASE_DIR)
+	python3 tests/cases/check_keepout_gds/draw_layouts.py --area $(KEEPOUT_AREA) --output $(KEEPOUT_CASE_DIR)
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/bad.gds > $(KEEPOUT_CASE_DIR)/bad.log 2>&1; test $$? -eq 1
+	cat $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal1.drawing (8/0) covers 100.00 um2 of the keep-out, the first shape from (2600.000, 1950.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal3.filler (30/22) covers 100.00 um2 of the keep-out, the first shape from (2700.000, 2000.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: Metal5.7 (67/7) covers 3.00 um2 of the keep-out, the first shape from (2780.000, 2180.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^FAIL: TopMetal1.pin (126/2) covers 20.00 um2 of the keep-out, the first shape from (2875.000, 2100.200)$$" \
+	  $(KEEPOUT_CASE_DIR)/bad.log
+	grep -q "^check_keepout_gds: 4 faults in the keep-out of" $(KEEPOUT_CASE_DIR)/bad.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/good.gds > $(KEEPOUT_CASE_DIR)/good.log 2>&1
+	cat $(KEEPOUT_CASE_DIR)/good.log
+	! grep -q FAIL $(KEEPOUT_CASE_DIR)/good.log
+	grep -q "^check_keepout_gds: .* holds no shape of Metal1, .* in the keep-out" $(KEEPOUT_CASE_DIR)/good.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/no_top.gds > $(KEEPOUT_CASE_DIR)/no_top.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL: .*no_top.gds holds no top cell$$" $(KEEPOUT_CASE_DIR)/no_top.log
+	$(KEEPOUT_CHECK) --gds $(KEEPOUT_CASE_DIR)/not_gds.gds > $(KEEPOUT_CASE_DIR)/not_gds.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL: .*not_gds.gds cannot be read" $(KEEPOUT_CASE_DIR)/not_gds.log
+	DEF=tests/cases/check_floorplan/bad_layout.def GDS=$(KEEPOUT_CASE_DIR)/bad.gds $(PNR_SHOW) \
+	  scripts/check_floorplan.tcl > $(KEEPOUT_CASE_DIR)/floorplan.log 2>&1; test $$? -eq 1
+	test $$(grep -c "^FAIL: GDS: .* of the keep-out, the first shape from" $(KEEPOUT_CASE_DIR)/floorplan.log) -eq 4
+	DEF=tests/cases/check_floorplan/bad_layout.def $(PNR_SHOW) scripts/check_floorplan.tcl \
+	  > $(KEEPOUT_CASE_DIR)/floorplan_no_gds.log 2>&1; test $$? -eq 1
+	grep -q "^keep-out: no GDS is given, so the keep-out is not judged in a GDS$$" \
+	  $(KEEPOUT_CASE_DIR)/floorplan_no_gds.log
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -259,7 +304,8 @@ PROJECT_CHECKS := xcheck scan-shift virus-length check-floorplan check-clock pow
                   threshold rest-probe equivalence-budget equivalence-rtl macro-idle
 
 # The floorplan check judges the plan's utilization on the stitched layout,
-# whose cells are the scan netlist's, and the other targets on both layouts
+# whose cells are the scan netlist's, the other targets on both layouts, and
+# the keep-out of the final GDS
 STITCHED_DEF := $(PNR_DIR)/4_stitch.def
 
 # The RTL run of the power measurement at the chip's rate takes about an
@@ -279,7 +325,7 @@ signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF)
 	test "$$(cat $(BUILD)/power_rate_rtl.status)" = 0 || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
-	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) UTILIZATION_JUDGED=no \
+	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_GDS=$(FINAL_GDS) UTILIZATION_JUDGED=no \
 	    RATE_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	done; \
 	DEF=$(STITCHED_DEF) $(PNR_SHOW) scripts/check_floorplan.tcl || status=1; \
@@ -349,7 +395,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case check-floorplan-gds-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
