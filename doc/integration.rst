@@ -638,7 +638,8 @@ in the repository.
 =====================  ======================================================================
 File                   Content
 =====================  ======================================================================
-``jackdaw.gds``        the die with its pads, seal ring and fill
+``jackdaw.gds``        the die with its pads, seal ring and fill, and the kit's no-fill shapes
+                       of Metal1 to TopMetal1 over the process monitor's keep-out
 ``jackdaw.lef``        the die outline (3240 x 2592 um), the 32 signal and 4 supply pins on
                        the bond pads, and every layer obstructed over the die
 ``jackdaw_slow.lib``   the timing of the pins in functional mode at 1.08 V and 125 C
@@ -776,6 +777,8 @@ routed layout. The following was not checked.
 
 * The GDS read-back counts instances and finds the top-level pin labels. It
   runs no DRC or LVS, and it checks neither the fill nor the seal ring's
+  shapes. The floorplan check of ``make signoff`` holds the final GDS to the
+  keep-out, with no shape of Metal1 to TopMetal1 inside it but the no-fill
   shapes.
 * The arcs of the timing models are found, but their values are not compared
   with the flat timing of the netlist, nor are their supply voltages.

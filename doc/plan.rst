@@ -930,7 +930,9 @@ south edge below the spine.
 
 The keep-out is the 300 x 300 um square at the north-east corner of the core,
 from 2,580 to 2,880 um in x and 1,930.2 to 2,230.2 um in y. It holds no rows
-and blocks Metal1 to TopMetal1, and TopMetal2 may cross it.
+and blocks Metal1 to TopMetal1, and TopMetal2 may cross it. The GDS carries
+the kit's no-fill shapes of Metal1 to TopMetal1 over it, so the metal fill
+leaves it empty on those layers and fills only TopMetal2 there.
 
 13.3 Clock trees
 ----------------
