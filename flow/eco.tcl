@@ -243,8 +243,71 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $scan_buffers] scan enable buffers from level $scan_enable_restore_level up to restore"
 
+# ============================================================================
+# Core clock from the port
+# ============================================================================
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc latest_clock_sink {} {
+  set latest {0.0 {}}
+  foreach pin [clock_pins $::core_clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+  }
+  return $latest
+}
+
+# The tree step trims the latest branches on placement estimates, which give
+# the clock port's board driver 0.15 ns against the 1.11 ns of the extracted
+# pad net, and a long branch net less delay than its route. Every sink that
+# the port still reaches later than the limit has each small tree buffer on
+# its way from the pad, through the gates, that drives a longer wire than
+# clock_upsize_wire take the large one.
+set clock_small  [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set clock_large  [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set clock_gate   [[ord::get_db] findMaster $clock_gate_cell]
+set upsize_limit [expr {round($clock_upsize_wire * [$block getDefUnits])}]
+set clock_upsizes {}
+set late_sinks 0
+foreach pin [clock_pins $core_clock] {
+  if {[get_property $pin arrival_max_rise] <= $clock_latency_limit} {
+    continue
+  }
+  incr late_sinks
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {$master eq $clock_gate} {
+      set driver [net_driver [[$cell findITerm CLK] getNet]]
+      continue
+    }
+    if {$master ni [list $clock_small $clock_large]} {
+      break
+    }
+    set wire [[$driver getNet] getWire]
+    if {$master eq $clock_small && $wire ne "NULL" && [$wire getLength] > $upsize_limit} {
+      dict set clock_upsizes [$cell getName] $cell
+    }
+    set driver [net_driver [[$cell findITerm A] getNet]]
+  }
+}
+lassign [latest_clock_sink] before_latest before_latest_pin
+puts [format "eco: the core clock reaches %s %.3f ns after its port, %d sinks over %.1f ns, %d tree buffers\
+to enlarge" $before_latest_pin $before_latest $late_sinks $clock_latency_limit [dict size $clock_upsizes]]
+
 set repair_needed [expr {[llength $before_ends] + [llength $before_rules] + $before_antennas \
-  + [llength $scan_buffers] > 0}]
+  + [llength $scan_buffers] + [dict size $clock_upsizes] > 0}]
 
 # ============================================================================
 # Repair
@@ -280,6 +343,9 @@ design rule pins and $before_antennas antenna nets to repair"
   global_route -start_incremental
   foreach inst $scan_buffers {
     $inst swapMaster $scan_master
+  }
+  dict for {name inst} $clock_upsizes {
+    $inst swapMaster $clock_large
   }
   repair_design
   repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap -skip_gate_cloning \
@@ -359,6 +425,7 @@ set after_table [slack_table]
 set after_ends  [ends_under_margin]
 set after_rules [design_rule_pins $result_dir/9_eco_rules.rpt]
 set after_area  [cell_area]
+lassign [latest_clock_sink] after_latest after_latest_pin
 report_stage_timing 9_eco $result_dir/9_eco_timing.rpt
 
 # ============================================================================
@@ -385,6 +452,7 @@ puts $stream [format "%-36s %12d %12d" "pins over a design rule limit" \
   [llength $before_rules] [llength $after_rules]]
 puts $stream [format "%-36s %12d %12d" "antenna violations" $before_antennas $after_antennas]
 puts $stream [format "%-36s %12.0f %12.0f" "cell area (um2)" $before_area $after_area]
+puts $stream [format "%-36s %12.3f %12.3f" "latest core clock sink (ns)" $before_latest $after_latest]
 puts $stream ""
 puts $stream "cells added $added_count, resized or moved [expr {$changed_count - $added_count}],\
 nets routed again $rerouted_count, router markers $marker_count"
@@ -421,6 +489,8 @@ foreach pin $after_rules {
 }
 close $stream
 
+puts [format "eco: %d tree buffers enlarged, the core clock reaches %s %.3f ns after its port" \
+  [dict size $clock_upsizes] $after_latest_pin $after_latest]
 puts "eco: setup ends under margin [end_count $after_ends setup],\
 hold ends under margin [end_count $after_ends hold],\
 design rule pins [llength $after_rules], antenna violations $after_antennas,\

@@ -397,6 +397,11 @@ set macro_clock_tolerance 0.05
 set clock_trim_moves     40
 set clock_spread_reserve 0.05
 
+# Wire that a small tree buffer on the way to a core clock sink later than
+# the limit from the clock port may drive after routing. A buffer with a
+# longer one takes the large tree buffer in the ECO stage.
+set clock_upsize_wire 1000
+
 # Hold is repaired to this margin at both corners, since the inputs of the
 # macros need 0.85 to 1.4 ns of hold at the slow corner
 set hold_margin 0.1
