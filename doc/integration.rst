@@ -20,11 +20,11 @@ in *Jackdaw LFD decoder: specification*.
 
 The die measures 3240 x 2592 um, seal ring included, and carries 52 pads. The
 figures of sections 4 and 9 were measured on the final layout of
-release 1.5's sign-off run, run 16 (*Run 16: release 1.5, signed off
+release 1.6's sign-off run, run 18 (*Run 18: release 1.6, signed off
 with hand-off*). The pad currents and current densities of sections 3.2 and 3.3
 are those of release 1.4's sign-off run, run 13 (*Run 13: release 1.4,
-signed off*), whose virus power lies 0.2% above release 1.5's. The power
-in ordinary operation is release 1.5's.
+signed off*), whose virus power lies 0.4% below release 1.6's. The power
+in ordinary operation is release 1.6's.
 The pads of section 2 stand where run 03 placed them, and every release
 since keeps them there; their places are read from the final DEF.
 
@@ -177,18 +177,18 @@ their LEF only geometry. The busiest pad, ``u_pad_south_vdd1``, carries
 55.5 mA. The figures are estimates, as they rest on the typical SRAM
 Liberty.
 
-In ordinary operation, at 2 kSa/s and the typical corner, release 1.5
-draws 2.309 mW at its default budget (run 16), 0.148 mJ a block of 64 ms.
+In ordinary operation, at 2 kSa/s and the typical corner, release 1.6
+draws 2.374 mW at its default budget (run 18), 0.152 mJ a block of 64 ms.
 Release 1.4 drew 6.44 mW (0.41 mJ a block, run 13) and release 1.3, whose
 engine never rests, 11.53 mW (run 10). In a rest, which is 91.7% of a
-block, release 1.5 draws 1.133 mW against release 1.4's 5.218 mW, because
+block, release 1.6 draws 1.159 mW against release 1.4's 5.218 mW, because
 the core clock stops at the roots of the idle branches (section 4.3). The
 figure is a sum over windows of each kind of cycle (the specification,
 section 13.6). The bench's sustained workload sends frames about 98 times
 faster than the chip's rate; its 23.48 mW for release 1.2 (run 07) and
 21.60 mW for release 1.4 (run 13) are figures at that rate. The virus window of release 1.4 draws 146.4 mW at the
-typical corner in the project's drop check. Release 1.5's sign-off run
-gives a virus power of 152.05 mW, against 152.37 mW for release 1.4.
+typical corner in the project's drop check. Release 1.6's sign-off run
+gives a virus power of 153.05 mW, against 152.37 mW for release 1.4.
 
 3.3 Current density
 -------------------
@@ -269,34 +269,36 @@ A single south pad drives ``clk`` into the 11 macros and every flip-flop.
 The project's clock check measures the tree on extracted wires to every
 flip-flop and macro clock pin, from the pad's outer pin, which is the
 specification's reference point (section 13.3), and from the ``clk`` port
-through the board driver of the constraints. Its results on release 1.5's
-layout (run 16) are given in the table below.
+through the board driver of the constraints. Its results on release 1.6's
+layout (run 18) are given in the table below.
 
 ==============================================  ===========  ===========  ===============
 Figure                                          Slow corner  Fast corner  Limit or budget
 ==============================================  ===========  ===========  ===============
-insertion delay from the pad's outer pin        2.287 ns     1.049 ns     3.5 ns
+insertion delay from the pad's outer pin        2.373 ns     1.133 ns     3.5 ns
 board driver of the constraints, port to pad    1.112 ns     0.475 ns
-insertion delay from the ``clk`` port           3.399 ns     1.523 ns
-skew over flip-flops and macros                 0.312 ns     0.143 ns     0.6 ns
-spread of the flip-flops                        0.254 ns     0.109 ns     0.3 ns
-earliest macro ahead of the earliest flip-flop  0.058 ns     0.035 ns     0.3 ns
-macros ahead of the mean flip-flop              0.132 ns     0.051 ns
+insertion delay from the ``clk`` port           3.485 ns     1.608 ns
+skew over flip-flops and macros                 0.316 ns     0.197 ns     0.6 ns
+spread of the flip-flops                        0.227 ns     0.173 ns     0.3 ns
+earliest macro ahead of the earliest flip-flop  0.089 ns     0.024 ns     0.3 ns
+macros ahead of the mean flip-flop              0.155 ns     0.077 ns
 ==============================================  ===========  ===========  ===============
 
 The board driver's part is the constraints' driving cell into the 1.23 pF
 that the bond pad's abstract puts on the port's net. A board with its own
 driver adds its own delay to the pad's outer pin in place of it. The port
 figure is the one that the constraints' port budgets use, and the project
-holds it to 3.5 ns as well, with a margin of 0.101 ns at the slow corner
-(0.217 ns in release 1.4, whose tree had no gates near its roots).
+holds it to 3.5 ns as well, with a margin of 0.015 ns at the slow corner
+(0.101 ns in release 1.5, 0.217 ns in release 1.4, whose tree had no gates
+near its roots). The layout's ECO stage enlarges the tree buffers of long
+branch nets on the way to any sink later than that.
 
 The skew splits into the flip-flops' own spread and the lead of the earliest
 macro over the earliest flip-flop. The plan gives each half the skew limit,
 and both keep within it at both corners. At the slow corner the latest sink
-is ``u_core.u_prj.yq[500]``, the earliest flip-flop
-``u_core.u_ring.u_core.overflows[4]`` and the earliest sink the clock pin of
-the 256x48 macro. The tree reaches 7,839 flip-flops and 11 macro clock pins
+is ``u_core.u_ring.u_core.status_bundle[98]``, the earliest flip-flop
+``u_core.u_rot.u_cov[4].u_mem.rd_q`` and the earliest sink the clock pin of
+the Goertzel bank's 256x48 macro. The tree reaches 7,839 flip-flops and 11 macro clock pins
 on ``clk``.
 
 4.3 Clock gates

@@ -996,11 +996,15 @@ a tree below it, and balances these subtrees against the free sinks only
 coarsely. The smallest buffer is left out of the tree, because below the
 largest gates, with 1.5 to 1.7 ns of tree, its stages made the latest
 registers 0.22 ns later. A trim step then moves the cell that feeds the
-latest flip-flops up one level wherever that narrows their spread. As built
-in run 16, the latest path takes 2.287 ns from the pad's outer pin and
-3.399 ns from the port. The skew is 0.312 ns, the flip-flops spread over
-0.254 ns, within their share, and the earliest macro leads the earliest
-flip-flop by 0.058 ns.
+latest flip-flops up one level wherever that narrows their spread. The
+trim works on placement estimates, which give the port's board driver 0.15
+ns instead of the 1.11 ns of the extracted pad net, so the ECO stage looks
+again on extracted wires. Every sink later than 3.5 ns from the port has
+each ``sg13g2_buf_8`` on its way that drives more than 1,000 um of routed
+wire replaced by the ``sg13g2_buf_16``. As built in run 18, the latest path
+takes 2.373 ns from the pad's outer pin and 3.485 ns from the port. The
+skew is 0.316 ns, the flip-flops spread over 0.227 ns, within their share,
+and the earliest macro leads the earliest flip-flop by 0.089 ns.
 
 The sample clock has two branches from its west pad. A short one reaches the
 input registers beside the west pads, and a long one crosses the die to the
@@ -1164,11 +1168,11 @@ with other kinds count with the working kind that has a window.
 Release 1.3, whose engine never rests, draws 11.53 mW so (run 10), and
 release 1.4 at its budget of two sweeps draws 6.44 mW, 44.1% less (run
 13). Its rests take 91.7% of the block at 5.22 mW, 4.79 mW of the total,
-and its work 7.1% at 21.92 mW, 1.55 mW of the total. Release 1.5, whose
-clock stops near the roots of the idle branches (section 14.3), draws
-2.309 mW, 64.1% below release 1.4 and 0.148 mJ a block (run 16). Its rests
-draw 1.133 mW, 1.04 mW of the total, and its work 17.01 mW, 1.20 mW of the
-total. The bench's sustained run sends frames back to
+and its work 7.1% at 21.92 mW, 1.55 mW of the total. From release 1.5 the
+clock stops near the roots of the idle branches (section 14.3), and release
+1.6 draws 2.374 mW, 63.1% below release 1.4 and 0.152 mJ a block (run 18).
+Its rests draw 1.159 mW, 1.06 mW of the total, and its work 17.59 mW, 1.24
+mW of the total. The bench's sustained run sends frames back to
 back, about 98 times the specified rate, and gives the sustained power at
 the bench's frame rate: 23.48 mW for release 1.2 (run 07) and 21.60 mW
 for release 1.4 (run 13).
