@@ -249,6 +249,101 @@ add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ============================================================================
+# Vias inside the pads
+# ============================================================================
+
+# The connection step also puts vias where two top-metal shapes of one pad's
+# own supply pin overlap: in each supply cell and in its bond pad. The pad's
+# layout joins those shapes already, with TopVia2 cuts on a pitch of its own,
+# and two sets of cuts in one place break the kit's TopVia2 width and space
+# rules. Each via whose cuts lie wholly on shapes of one pin of one pad, on
+# both of its layers, is taken out; the straps still lie on the pad's shapes
+# of their own layer.
+set pad_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {PAD PAD_INOUT PAD_POWER PAD_INPUT PAD_OUTPUT COVER COVER_BUMP}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    foreach layer {TopMetal1 TopMetal2} {
+      foreach shape [pin_shapes $inst $pin $layer] {
+        lappend pad_pins [list [$net getName] [$inst getName] $pin $layer $shape]
+      }
+    }
+  }
+}
+
+proc covered {rect net inst pin layer pad_pins} {
+  lassign $rect x0 y0 x1 y1
+  foreach entry $pad_pins {
+    lassign $entry entry_net entry_inst entry_pin entry_layer shape
+    if {$entry_net ne $net || $entry_inst ne $inst || $entry_pin ne $pin || $entry_layer ne $layer} {
+      continue
+    }
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sx0 <= $x0 && $sy0 <= $y0 && $x1 <= $sx1 && $y1 <= $sy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach net_name [list $power_net $ground_net] {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      # The via's cut footprint
+      set cut {}
+      foreach via_box [$box getViaBoxes] {
+        if {[[$via_box getTechLayer] getType] eq "CUT"} {
+          if {[llength $cut] == 0} {
+            set cut [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+          } else {
+            lassign $cut cx0 cy0 cx1 cy1
+            set cut [list [expr {min($cx0, [$via_box xMin])}] [expr {min($cy0, [$via_box yMin])}] \
+                          [expr {max($cx1, [$via_box xMax])}] [expr {max($cy1, [$via_box yMax])}]]
+          }
+        }
+      }
+      if {[llength $cut] == 0} {
+        continue
+      }
+      # Pins of a pad under the via's two layers
+      set owners {}
+      foreach entry $pad_pins {
+        lassign $entry entry_net entry_inst entry_pin entry_layer shape
+        if {$entry_net eq $net_name && [overlaps $cut $shape 0]} {
+          lappend owners [list $entry_inst $entry_pin]
+        }
+      }
+      foreach owner [lsort -unique $owners] {
+        lassign $owner inst pin
+        if {[covered $cut $net_name $inst $pin TopMetal1 $pad_pins] &&
+            [covered $cut $net_name $inst $pin TopMetal2 $pad_pins]} {
+          puts [format "pad via: %s %s removed at %.3f %.3f, on %s/%s" $net_name [[$box getBlockVia] getName] \
+            [expr {[lindex [$box getViaXY] 0] / double($units)}] [expr {[lindex [$box getViaXY] 1] / double($units)}] \
+            $inst $pin]
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pad vias: $removed removed"
+
+# ============================================================================
 # Save
 # ============================================================================
 
