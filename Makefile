@@ -194,6 +194,70 @@ check-floorplan-gds-case:
 	  $(KEEPOUT_CASE_DIR)/floorplan_no_gds.log
 
 # ----------------------------------------------------------------------------
+# The kit's DRC over the pad ring
+# ----------------------------------------------------------------------------
+
+.PHONY: pad-ring-drc pad-ring-drc-case
+
+# The sign-off's DRC leaves the kit's extra rules out at this size and reads
+# no cut inside a pad cell. The pad ring, all that lies outside the core,
+# is cut out of the final GDS and held to the kit's main and maximal decks
+# with their recommended rules. The markers of recommended rules that the
+# bond pads and the kit's pad cells show where they meet are known with
+# their counts (README, open items), and any other marker fails:
+#   Pad.kR      TopVia2 under the pad opening, in the bond pad's own layout
+#   Pad.fR_*    metal of a pad cell that leaves the bond pad by less than 7 um
+#   Pad.d1R     a pad cell's Activ 8.1 um from the pad opening, against 11.2
+# It runs beside the sign-off command, about a quarter of an hour, most of
+# it in the maximal deck.
+PAD_RING_DIR   := $(BUILD)/pad_ring_drc
+PAD_RING_JOBS  ?= 4
+PAD_RING_KNOWN := Pad.d1R=65 Pad.fR_M2=415 Pad.fR_M3=52 Pad.fR_M4=52 Pad.fR_M5=52 Pad.fR_TM1=52 \
+                  Pad.fR_TM2=82 Pad.kR=576
+PAD_RING_RUN    = python3 $(CURDIR)/scripts/pad_ring_drc.py --jobs $(PAD_RING_JOBS)
+STDCELL_GDS    := $(KIT_LIB)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+pad-ring-drc: $(PNR_DIR)/final.gds
+	$(PAD_RING_RUN) --gds $< --core $(CORE_AREA) --run-dir $(PAD_RING_DIR) $(addprefix --expect ,$(PAD_RING_KNOWN))
+
+# The check must name the TopVia2 faults of a second via array over a pad's
+# own cuts, pass the same layout without it, fail where a known marker is
+# missing, refuse a required rule as known, a standard cell outside the
+# core and a GDS that is not there
+PAD_RING_CASE_DIR := $(BUILD)/pad_ring_case
+PAD_RING_CASE      = $(PAD_RING_RUN) --core 100 100 300 300
+
+pad-ring-drc-case:
+	mkdir -p $(PAD_RING_CASE_DIR)
+	python3 tests/cases/pad_ring_drc/draw_layouts.py --cells $(STDCELL_GDS) --output $(PAD_RING_CASE_DIR)
+	cd $(PAD_RING_CASE_DIR) && for run in "bad bad.gds" "good good.gds" "known good.gds --expect Pad.kR=1"; do \
+	  set -- $$run; name=$$1; gds=$$2; shift 2; \
+	  { $(PAD_RING_CASE) --gds $$gds --run-dir $$name "$$@" > $$name.log 2>&1; echo $$? > $$name.status; } & \
+	done; wait
+	cat $(PAD_RING_CASE_DIR)/bad.log $(PAD_RING_CASE_DIR)/good.log $(PAD_RING_CASE_DIR)/known.log
+	test "$$(cat $(PAD_RING_CASE_DIR)/bad.status)" = 1
+	grep -q "^pad_ring_drc: TV2.a (required): 25 markers: .*TopVia2 width" $(PAD_RING_CASE_DIR)/bad.log
+	grep -q "^pad_ring_drc: TV2.b (required): 40 markers: .*TopVia2 space" $(PAD_RING_CASE_DIR)/bad.log
+	grep -q "^pad_ring_drc: FAIL: 65 faults in the pad ring of bad.gds$$" $(PAD_RING_CASE_DIR)/bad.log
+	test "$$(cat $(PAD_RING_CASE_DIR)/good.status)" = 0
+	grep -q "^pad_ring_drc: 3[0-9] tables ran (3[0-9] of the main deck and the maximal deck), [0-9]* rules, 0 markers$$" \
+	  $(PAD_RING_CASE_DIR)/good.log
+	grep -q "^pad_ring_drc: PASS: the pad ring of good.gds breaks no rule" $(PAD_RING_CASE_DIR)/good.log
+	test "$$(cat $(PAD_RING_CASE_DIR)/known.status)" = 1
+	grep -q "^pad_ring_drc: Pad.kR: no marker where 1 are known$$" $(PAD_RING_CASE_DIR)/known.log
+	$(PAD_RING_CASE) --gds $(PAD_RING_CASE_DIR)/bad.gds --run-dir $(PAD_RING_CASE_DIR)/required --expect TV2.a=25 \
+	  > $(PAD_RING_CASE_DIR)/required.log 2>&1; test $$? -eq 1
+	grep -q "^pad_ring_drc: FAIL: --expect names TV2.a, which is not one of the kit's recommended rules$$" \
+	  $(PAD_RING_CASE_DIR)/required.log
+	$(PAD_RING_CASE) --gds $(PAD_RING_CASE_DIR)/stray.gds --run-dir $(PAD_RING_CASE_DIR)/stray \
+	  > $(PAD_RING_CASE_DIR)/stray.log 2>&1; test $$? -eq 1
+	grep -q "^pad_ring_gds: the standard cell sg13g2_fill_1 at (319.76,199.78;320.72,204.17) lies outside the core$$" \
+	  $(PAD_RING_CASE_DIR)/stray.log
+	$(PAD_RING_CASE) --gds $(PAD_RING_CASE_DIR)/missing.gds --run-dir $(PAD_RING_CASE_DIR)/missing \
+	  > $(PAD_RING_CASE_DIR)/missing.log 2>&1; test $$? -eq 1
+	grep -q "^pad_ring_drc: FAIL: the cut-out of .*missing.gds failed" $(PAD_RING_CASE_DIR)/missing.log
+
+# ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------
 
@@ -319,10 +383,17 @@ signoff: $(SYNTH_DIR)/jackdaw.v $(FINAL_DEF)
 	{ $(MAKE) --no-print-directory $(RATE_DIR)/windows.txt > $(BUILD)/power_rate_rtl.log 2>&1; \
 	  echo $$? > $(BUILD)/power_rate_rtl.status; } & \
 	$(MAKE) --no-print-directory $(FINAL_GDS) || status=1; \
+	echo 1 > $(BUILD)/pad_ring_drc.status; \
+	if [ $$status -eq 0 ]; then \
+	  { $(MAKE) --no-print-directory pad-ring-drc > $(BUILD)/pad_ring_drc.log 2>&1; \
+	    echo $$? > $(BUILD)/pad_ring_drc.status; } & \
+	fi; \
 	$(SIGNOFF_RUN) $(SIGNOFF) || status=1; \
 	wait; \
 	tail -n 5 $(BUILD)/power_rate_rtl.log; \
 	test "$$(cat $(BUILD)/power_rate_rtl.status)" = 0 || status=1; \
+	grep '^pad_ring_drc: ' $(BUILD)/pad_ring_drc.log; \
+	test "$$(cat $(BUILD)/pad_ring_drc.status)" = 0 || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) \
 	    SCAN_NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_GDS=$(FINAL_GDS) UTILIZATION_JUDGED=no \
@@ -395,7 +466,7 @@ current-density-case:
 
 # Each step runs in its own make call and log. A failed layout stage marks
 # every later step that reads the layout as failed without running it.
-CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case check-floorplan-gds-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
+CI_STEPS  := function xcheck-rtl equivalence-rtl equivalence-rtl-case macro-idle macro-idle-case current-density-case power-rate-case power-rest-case check-floorplan-gds-case pad-ring-drc-case synth floorplan pdn place stitch equivalence scan-shift early check-floorplan
 CI_CHAIN  := synth floorplan pdn place stitch
 CI_LAYOUT := $(CI_CHAIN) equivalence scan-shift early check-floorplan
 
