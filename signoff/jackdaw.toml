@@ -70,10 +70,10 @@ sources.VSS = [["TopMetal2",  309.0,  518.5], ["TopMetal1",  786.0,  309.0],
                ["TopMetal1", 2736.0,  309.0], ["TopMetal2", 2931.0, 2217.0],
                ["TopMetal1", 2486.0, 2283.0], ["TopMetal1", 2833.0, 2283.0]]
 
-# The kit's extra rules are left out, as a release of this size does. In the
-# first whole run they flagged TopVia2 under the pad opening (Pad.kR, Pad.gR,
-# recommended rules) where the bond pads cover the kit's own I/O cells, and
-# nothing else.
+# The kit's extra rules are left out, as a release of this size does, and
+# the DRC here reads no cut inside a pad cell. The project's pad ring check
+# (make pad-ring-drc) runs the kit's main and maximal decks over all that
+# lies outside the core, pads and bond pads included.
 
 [decks]
 extra_rules = false
