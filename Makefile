@@ -199,8 +199,8 @@ check-floorplan-gds-case:
 
 .PHONY: pad-ring-drc pad-ring-drc-case
 
-# The sign-off's DRC leaves the kit's extra rules out at this size and reads
-# no cut inside a pad cell. The pad ring, all that lies outside the core,
+# The sign-off's DRC leaves the kit's extra rules out at this size and takes
+# the pad cells and bond pads as black boxes. The pad ring, all that lies outside the core,
 # is cut out of the final GDS and held to the kit's main and maximal decks
 # with their recommended rules. The markers of recommended rules that the
 # bond pads and the kit's pad cells show where they meet are known with

@@ -9,8 +9,9 @@
 # kit's DRC on it: the main rule deck and the extra rules of the maximal
 # deck, the offgrid and angle rules and the recommended rules, without the
 # density rules, which a cut-out cannot meet. The sign-off's own DRC runs
-# over the whole die without the extra rules, and reads no cut inside a pad
-# cell; this check covers the pads and what joins them.
+# over the whole die without the extra rules, and takes the pad cells and
+# bond pads as black boxes, checking no cut over them; this check covers the
+# pads and what joins them.
 #
 # Every marker of every rule is printed with its count and first places.
 # The check fails on any marker of a rule that the kit requires, on a deck

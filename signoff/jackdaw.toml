@@ -71,7 +71,8 @@ sources.VSS = [["TopMetal2",  309.0,  518.5], ["TopMetal1",  786.0,  309.0],
                ["TopMetal1", 2486.0, 2283.0], ["TopMetal1", 2833.0, 2283.0]]
 
 # The kit's extra rules are left out, as a release of this size does, and
-# the DRC here reads no cut inside a pad cell. The project's pad ring check
+# the DRC here takes the pad cells and bond pads as black boxes, checking no
+# cut over them. The project's pad ring check
 # (make pad-ring-drc) runs the kit's main and maximal decks over all that
 # lies outside the core, pads and bond pads included.
 
