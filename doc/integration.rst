@@ -121,6 +121,28 @@ west   14     ``u_pad_smp_data[7]``   ``sg13g2_IOPadIn``       ``smp_data[7]``  
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. No pad is
 bidirectional or analog.
 
+2.3 Bond pads and the kit's recommended rules
+---------------------------------------------
+
+The pad ring of the final GDS, all that lies outside the core, is held to
+the kit's main and maximal DRC decks by ``make pad-ring-drc``. It breaks no
+rule that the kit requires. Where the 70 x 70 um bond pads meet the kit's
+pad cells it breaks three of the kit's recommended rules, which packaging
+should know of:
+
+=========  ============================================================  =======
+Rule       Where                                                         Markers
+=========  ============================================================  =======
+Pad.kR     TopVia2 under the pad opening, in the bond pad's own layout   576
+Pad.fR     pad cell metal (Metal2 to TopMetal2) that leaves the bond     705
+           pad by less than 7 um
+Pad.d1R    a pad cell's Activ 8.1 um from the pad opening, against 11.2  65
+=========  ============================================================  =======
+
+The decks count a marker once in each cell that holds it, so Pad.kR counts
+the bond pad's 144 cuts once for each of its four orientations, not once
+for each pad. The counts are those of run 19.
+
 3 Supplies
 ==========
 

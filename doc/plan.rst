@@ -1058,7 +1058,11 @@ The grid has Metal1 followpins, Metal5 straps over the macros only that cross
 their Metal4 supply pins, and meshes of vertical TopMetal1 and horizontal
 TopMetal2 straps over the whole core, with a core ring on both top metals.
 The channels get no Metal5 straps, so that the buses keep Metal5. Each core
-supply pad joins the ring through a TopMetal strap 28 um wide. TopMetal1
+supply pad joins the ring through a TopMetal strap 28 um wide that ends on
+the pad's inner supply shape. The pad cell and its bond pad join
+their TopMetal1 and TopMetal2 plates with TopVia2 cuts of their own, so the
+grid puts no via between two shapes of one pad's pin: a second array there
+would break the kit's TopVia2 size and spacing. TopMetal1
 straps stop at the keep-out, and TopMetal2 straps cross it. The hot spot is
 expected in the east column beside the keep-out, farthest from the pads, so
 the north and east core supply pairs are placed as close to it as the pad
