@@ -9,9 +9,9 @@
 #
 #   good.gds   as above
 #   bad.gds    a second array over the pad, 0.36 um off the pad's own, as
-#              the power grid step once drew over the supply pads: its cuts
-#              merge with the pad's into shapes wider than 0.9 um (TV2.a)
-#              and stand closer than 1.06 um to others (TV2.b)
+#              a grid's via between the pad's two plates would stand: its
+#              cuts merge with the pad's into shapes wider than 0.9 um
+#              (TV2.a) and stand closer than 1.06 um to others (TV2.b)
 #   stray.gds  the standard cell moved out of the core
 
 import argparse
